@@ -1,0 +1,142 @@
+=====================================
+awg electrode waveform engine: interface
+=====================================
+
+1. Ports
+========
+
+Every port is synchronous to the clock named in the next table, except the
+two resets. The external delays are the specification's budgets.
+
+================  =====  ======  ========  ========  ================================================
+Port              Dir    Width   Clock     Edge      Function
+================  =====  ======  ========  ========  ================================================
+clk_core          in     1                 north     115.2 MHz core clock
+clk_axi           in     1                 north     57.6 MHz, divided from clk_core, edges aligned
+rst_core_n        in     1       async     north     core domain reset, active low
+rst_axi_n         in     1       async     north     AXI domain reset, active low
+ts_value          in     48      clk_core  west      timestamp, sampled with the strobe
+ts_strobe         in     1       clk_core  west      frame strobe, one cycle per frame
+evt_in_data       in     96      clk_core  west      event bus from the pulse sequencer
+evt_in_valid      in     1       clk_core  west      event bus valid
+evt_out_data      out    96      clk_core  east      event bus to the modulator drivers
+evt_out_valid     out    1       clk_core  east      event bus valid
+dac_code          out    16      clk_core  south     electrode code, offset binary
+dac_channel       out    5       clk_core  south     electrode number of dac_code
+dac_valid         out    1       clk_core  south     code valid
+axi_*             both   (AXI)   clk_axi   north     AXI4-Lite slave, 16-bit address, 32-bit data
+irq               out    1       clk_axi   north     interrupt, level, active high
+scan_en           in     1       both      north     scan enable, 0 in mode func
+test_mode         in     1       both      north     test mode, 0 in mode func
+scan_in           in     8       both      west      scan chain inputs
+scan_out          out    8       both      east      scan chain outputs
+================  =====  ======  ========  ========  ================================================
+
+The AXI4-Lite ports are axi_awaddr[15:0], axi_awvalid, axi_awready,
+axi_wdata[31:0], axi_wstrb[3:0], axi_wvalid, axi_wready, axi_bresp[1:0],
+axi_bvalid, axi_bready, axi_araddr[15:0], axi_arvalid, axi_arready,
+axi_rdata[31:0], axi_rresp[1:0], axi_rvalid and axi_rready.
+
+The frame timing, the DAC bus and the event bus are given in the awg
+specification, sections 3 and 7.
+
+2. AXI4-Lite slave
+==================
+
+The slave serves one transaction at a time. It accepts a write when
+axi_awvalid and axi_wvalid are both high, raising axi_awready and axi_wready
+together for one cycle, and a read when axi_arvalid is high. When a write and
+a read are both waiting in an idle cycle, the write is served first. The
+response is held on axi_bvalid or axi_rvalid until the master takes it, and
+the next transaction is accepted only after that. Address bits 1:0 are
+ignored.
+
+Responses are OKAY (0b00) or SLVERR (0b10). An address outside the map below
+gives SLVERR, and a read of it returns 0. Memories and read-write registers
+take each byte lane that axi_wstrb enables. A write with a partial axi_wstrb to
+PUSH, QUEUE_COMMIT or CAL_SELECT gives SLVERR and does nothing.
+
+Registers in the clk_axi domain answer within 4 clk_axi cycles. An access to a
+queue, descriptor or segment is a request to the core domain and completes
+within 16 clk_axi cycles while the core is out of reset.
+
+3. Address map
+==============
+
+The next table lists the registers. Access RW is read-write, RO read-only, WO
+write-only (reads return 0), and W1C write one to clear. The domain is where
+the register lives.
+
+=======  ===============  ======  ========  ==========================================================
+Offset   Name             Access  Domain    Contents
+=======  ===============  ======  ========  ==========================================================
+0x0000   ID               RO      clk_axi   0x41574701
+0x0004   CONFIG           RO      clk_axi   [3:0] MODES, [7:4] calibration macros, [15:8] 32, [23:16] 4
+0x0008   IRQ_STATUS       W1C     clk_axi   [0] EARLY, [1] SKIP
+0x000C   IRQ_ENABLE       RW      clk_axi   [1:0] enables of IRQ_STATUS bits
+0x0010   EARLY_COUNT      RO      clk_core  [15:0] strobes dropped since core reset, wrapping
+0x0014   SKIP_COUNT       RO      clk_core  [15:0] entries skipped since core reset, wrapping
+0x0018   CAL_SELECT       RW      both      write [2:0] set to switch to; read [2:0] active set,
+                                            [8] switch pending, [14:12] pending set
+0x001C   QUEUE_STATUS     RO      clk_core  byte z: [2:0] entries held by zone z, [6:4] committed
+0x0020   QUEUE_COMMIT     WO      clk_core  [3:0] zone mask
+0x0024   PUSH_START_LO    RW      clk_axi   start time bits 31:0 of the next push
+0x0028   PUSH             WO      clk_core  [15:0] start time bits 47:32, [23:16] primitive, [25:24] zone
+0x002C   ZONE_STATUS      RO      clk_core  [3:0] loaded flags, [7:4] ended flags
+=======  ===============  ======  ========  ==========================================================
+
+irq is high while any bit of IRQ_STATUS and IRQ_ENABLE is set in both, one
+clk_axi cycle after the bits change. IRQ_STATUS bits are set by the core's
+events (section 4.1 and 4.3 of the specification) and stay set until cleared.
+An event and a clear of the same bit in the same cycle leave the bit set.
+
+The memories follow the registers.
+
+===============  ===========================  ===================================================
+Offset           Memory                       Word
+===============  ===========================  ===================================================
+0x1000 + 4p      descriptor p (0 to 255)      base [9:0], count [15:10], step [31:16]
+0x4000 + 8s      segment s (0 to 1,023), low  c1 [31:16], c0 [15:0]
+0x4004 + 8s      segment s, high              c3 [31:16], c2 [15:0]
+0x8000 + 0x400i  calibration macro i, word a  K of mode 2i + 1 [31:16], mode 2i [15:0];
++ 4a                                          a = set x 32 + electrode
+===============  ===========================  ===================================================
+
+Calibration macro i exists for i below ceil(MODES / 2). Other calibration
+offsets are outside the map.
+
+4. Requests that meet
+=====================
+
+The next table gives the outcome wherever two requests can meet on one
+address or resource. Where the order is free, either outcome in the table may
+happen and the design gives no other.
+
+=====================================  ====================================================================
+Case                                   Outcome
+=====================================  ====================================================================
+AXI segment access against frame       the access waits for an edge that the frame does not use (section 8
+reads                                  of the specification). A frame that reads a segment while AXI
+                                       writes it sees each 32-bit half either old or new (order free). A
+                                       write answered before a frame's edge 0 is seen by that frame.
+AXI descriptor access against splice   the access waits for a free edge. A splice reads the descriptor
+read                                   either before or after a write that is in flight (order free). A
+                                       write answered before edge 0 is used.
+Two-port write against frame read      refused: a write to the active or pending set gives SLVERR and
+                                       writes nothing. Writes to other sets and all reads proceed.
+Set switch against writes              the set named by CAL_SELECT is refused for writes from the moment
+                                       the write to CAL_SELECT is answered. After the switch the old set
+                                       accepts writes again.
+CAL_SELECT against a pending switch    refused with SLVERR, the pending switch is kept.
+Push against pop                       never in the same edge: pushes and commits wait out edges 1 and 2
+                                       of a frame. A slot freed by a pop takes a push from edge 3.
+Push to a full zone                    SLVERR, nothing changes. Uncommitted entries count.
+Commit against strobe                  a commit answered before edge 0 takes part in that frame. One in
+                                       flight at edge 0 takes part in that frame or the next (order free).
+IRQ_STATUS clear against event         the bit stays set.
+Transfer in flight at core reset       SLVERR. The write may or may not have taken effect (a push is then
+                                       cleared by the reset anyway).
+Transfer in flight at AXI reset        no response. A core request already seen completes.
+Access while the core is in reset      queue, descriptor and segment accesses stall without a handshake
+                                       until the core leaves reset. Registers and calibration proceed.
+=====================================  ====================================================================

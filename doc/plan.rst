@@ -1,0 +1,379 @@
+===========================================
+awg electrode waveform engine: specification
+===========================================
+
+1. Design
+=========
+
+The awg engine turns queued waveform primitives into electrode voltages for
+the 32 DACs of one trap-controller chip. It is one flat block on IHP SG13G2
+with six SRAM macros, clocked by clk_core at 115.2 MHz (8.680 ns) and by
+clk_axi at 57.6 MHz. It produces one 16-bit offset-binary DAC code per
+clk_core cycle, so each electrode is updated once per 32-cycle frame
+(3.6 MS/s).
+
+The electrodes form four zones of eight (electrode e belongs to zone e / 8).
+Each zone plays one primitive at a time. A primitive is a chain of segments,
+and each segment holds one cubic for each of the zone's MODES modes. In each
+frame the interpolator evaluates every mode of every zone at the zone's local
+time, and the calibration stage mixes the mode values of a zone into its eight
+electrode codes through an 8 x MODES coefficient matrix. A pulse sequencer
+outside the block starts each frame with ts_strobe and schedules primitives
+by their 48-bit start time.
+
+The block also passes the pulse sequencer's 96-bit event bus to the modulator
+drivers through two flop stages, and holds a 32-bit AXI4-Lite slave for the
+queues, descriptors and memories. Ports and registers are in the awg
+interface specification.
+
+1.1 Units
+---------
+
+The units below are one module each. SRAMs, clock gates and reset
+synchronizers are instantiated through wrappers only.
+
+=========  ================  ==========  ===================================================
+Instance   Module            Clock       Function
+=========  ================  ==========  ===================================================
+u_axi      awg_axi           clk_axi     AXI4-Lite slave, registers, interrupt, core requests
+u_seq      awg_sequencer     clk_core    frame timing, queues, due compare, splice, zone state
+u_interp   awg_interp        clk_core    segment address, segment SRAMs, Horner pipeline
+u_calib    awg_calib         both        mode buffers, calibration SRAMs, matrix, DAC register
+u_event    awg_event_pipe    clk_core    two flop stages of the event bus
+=========  ================  ==========  ===================================================
+
+1.2 Parameters
+--------------
+
+MODES is the number of modes per zone. It sets the number of multipliers in
+the calibration stage (MODES) and of calibration macros (ceil(MODES / 2)).
+The accepted range is 4 to 7, and the choice is recorded in section 10.
+
+==============  =====================  =============================
+Parameter       Value                  Derived from
+==============  =====================  =============================
+MODES           6                      cell count, section 10
+CAL_MACROS      3                      ceil(MODES / 2)
+Latency L       19 cycles              13 + MODES
+==============  =====================  =============================
+
+2. Clocks, resets and test
+==========================
+
+2.1 Clocks
+----------
+
+clk_core (8.680 ns) times every unit except the AXI slave. clk_axi
+(17.360 ns) is divided from clk_core outside the block. Both enter as ports
+and their rising edges must arrive aligned, within the skew that the awg
+integration notes allow (0.3 ns either way). The constraints time the two
+clocks together, so every transfer between them is a synchronous path of one
+clk_core period. No synchronizer is used between them.
+
+A signal that clk_core drives into the clk_axi domain is held for at least two
+clk_core cycles, so that one clk_axi edge samples it. Requests from clk_axi to
+clk_core are held levels until acknowledged (four-phase handshake), never
+pulses.
+
+2.2 Resets
+----------
+
+rst_core_n and rst_axi_n are active low and asynchronous at the ports. Each
+passes through a two-flop awg_reset_sync in its own domain, which synchronizes
+both the assertion and the release. Every register of a domain therefore
+enters and leaves reset at a clock edge of that domain, so no SRAM pin and no
+signal sampled by the other domain changes between edges. The clocks must run
+while a reset is asserted.
+
+The next table gives what each reset clears and what the other domain sees.
+SRAM contents are never cleared.
+
+===========  ==============================================  ================================================
+Reset        Clears                                          Seen by the other domain
+===========  ==============================================  ================================================
+rst_core_n   queues, zone state (every zone unloaded),       an outstanding queue, descriptor or segment
+             frame timing, counters, active calibration      request ends with SLVERR, and its write may or
+             set (0), pipelines, DAC outputs, event pipe,    may not have taken effect. New such accesses
+             switch acknowledge                              stall, without a handshake, until the core
+                                                             domain leaves reset. Register and calibration
+                                                             accesses proceed. Core-side registers read
+                                                             their reset values.
+rst_axi_n    AXI slave state, IRQ_STATUS, IRQ_ENABLE,        frames continue with the current settings. A
+             PUSH_START_LO, a pending set switch, irq        request that clk_core has already seen
+                                                             completes, with no response.
+===========  ==============================================  ================================================
+
+The minimum reset lengths below let every pipeline, handshake and held signal
+clear. rst_core_n must stay low for at least 8 clk_core cycles. Two of these
+assert the synchronizer, and the rest keep the core domain in reset for at
+least three clk_axi edges, so that the AXI slave sees it. rst_axi_n must stay
+low for at least 8 clk_axi cycles. The core completes any request that it has
+seen within 12 clk_core cycles, so by the time the AXI slave leaves reset the
+core has lowered its acknowledge and holds no old request.
+
+While a domain is in reset, none of its ports accepts a transfer. In core
+reset ts_strobe and the event bus are ignored and dac_valid and evt_out_valid
+are low. In AXI reset axi_awready, axi_wready and axi_arready are low.
+
+2.3 Test
+--------
+
+Scan is full, with eight chains stitched by location after placement: chains 0
+to 6 on clk_core and chain 7 on clk_axi, so no chain mixes clocks. In mode
+shift, scan_en and test_mode are 1 and both clocks run at 40 ns. test_mode
+bypasses both reset synchronizers, so the reset ports reach the registers
+directly. Clock gates are the kit's sg13g2_slgcp_1 behind awg_clock_gate, with
+the test enable on scan_en. In mode func, scan_en and test_mode are 0.
+
+3. Frames
+=========
+
+3.1 Strobe and frame
+--------------------
+
+Edge 0 of a frame is the clk_core rising edge that samples ts_strobe high,
+with ts_value, and accepts the strobe. Later edges of the frame are counted
+from it. A strobe is accepted when the core domain is out of reset and either
+no strobe has been accepted since the reset ended or at least 32 edges have
+passed since edge 0 of the last accepted frame. Frames can therefore run back
+to back. A strobe that comes earlier is dropped. It increments EARLY_COUNT
+and sets IRQ_STATUS.EARLY, and never moves a running frame. Every edge that
+samples ts_strobe high counts as one strobe.
+
+3.2 Schedule
+------------
+
+The next table gives the edge, counted from edge 0, at which each step of a
+frame happens. Zone z and mode m count from 0, and electrode e from 0 to 31.
+
+=====================  ===================================================
+Edge                   Step
+=====================  ===================================================
+0                      strobe and timestamp sampled
+1                      due flags of all sixteen queue entries registered
+2                      due entries popped, descriptor SRAM reads zone 0
+2 + z                  descriptor SRAM reads zone z, if zone z splices
+4 + z                  zone z state updated for this frame
+4 + 8z + m             segment SRAM reads zone z, mode m
+11 + 8z + m            mode value of zone z, mode m
+9 + MODES + e          calibration SRAMs read electrode e
+13 + MODES + e         DAC code of electrode e launched
+=====================  ===================================================
+
+At MODES = 6 the code of electrode 0 is launched at edge 19, and the last of
+the frame at edge 50. The latency L from edge 0 to the launch of electrode 0's
+code is 13 + MODES cycles, the same in every frame. The requirement allows 26.
+
+3.3 DAC bus
+-----------
+
+dac_valid is high after each edge that launches a code, with the code on
+dac_code and the electrode number on dac_channel. Codes come for electrodes 0
+to 31 in order, one per cycle, so dac_valid stays high through back-to-back
+frames. Between frames dac_valid is low, and dac_code and dac_channel hold the
+last code and channel. After core reset they are 0 until the first code. The
+DACs never stall the bus.
+
+4. Sequencer
+============
+
+4.1 Queue entries
+-----------------
+
+Each zone holds up to four entries. An entry is a 48-bit start time and an
+8-bit primitive number. A push (register PUSH) adds an uncommitted entry to the
+named zone. A commit (register QUEUE_COMMIT) marks every uncommitted entry of
+each zone named in its mask as committed. Only committed entries take part in
+the due compare, so software can release the entries of several zones in one
+write.
+
+A push to a zone that already holds four entries, committed or not, changes
+nothing and is answered with SLVERR. The queue has no other order than the
+push order that breaks ties in section 4.3.
+
+u_seq applies pushes and commits at any edge except edges 1 and 2 of a frame,
+when the compare and the pop take place. An operation that waits there is
+applied at edge 3. An operation applied at or before edge 0 takes part in that
+frame's compare. A push therefore never meets a pop, and a slot freed at edge 2
+can be filled from edge 3.
+
+4.2 Due rule
+------------
+
+A committed entry with start time S is due at a strobe with timestamp T when
+bit 47 of (T - S) modulo 2^48 is 0. Every entry of every queue is compared at
+each accepted strobe. The rule holds across the timestamp's wrap at 2^48, and
+an entry up to 2^47 - 1 ticks in the past is due.
+
+4.3 Pop and splice
+------------------
+
+At edge 2, every due entry of every zone is removed. A zone with one or more
+due entries splices the latest of them. Entry A is later than entry B when
+(S_A - S_B) modulo 2^48 is nonzero with bit 47 at 0, or when S_A equals S_B and
+A was pushed after B. The order between two entries is decided when the later
+of them is pushed, so the frame only selects. The due entries that are not
+spliced are skipped. SKIP_COUNT increases by their number and IRQ_STATUS.SKIP
+is set. Zones decide on the same timestamp, so zones whose entries share a
+start time switch in the same frame.
+
+4.4 Descriptors
+---------------
+
+The descriptor SRAM holds 256 descriptors of 32 bits.
+
+=======  ==========  =======================================================
+Bits     Field       Meaning
+=======  ==========  =======================================================
+9:0      base        first segment of the primitive
+15:10    count       number of segments, 0 meaning 64
+31:16    step        local time step per frame, unsigned 0.16
+=======  ==========  =======================================================
+
+4.5 Zone state
+--------------
+
+Each zone holds its descriptor fields, a segment number within the primitive
+(seg), a local time t (unsigned 0.16), a loaded flag and an ended flag. At
+edge 4 + z of every frame the state of zone z is updated as follows.
+
+* A splicing zone loads its new descriptor with seg = 0 and t = 0, and is
+  loaded and not ended.
+* A loaded zone that has not ended adds step to t. If the sum is below 2^16 it
+  becomes t. Otherwise, if seg is below count - 1, seg increases by one and t
+  becomes the sum minus 2^16. In the last segment the zone ends, with t held
+  at 0xFFFF.
+* An ended zone keeps seg and t.
+* A zone that has not spliced since core reset is unloaded. Its eight
+  electrodes get the midscale code 0x8000 with dac_valid high in every frame.
+
+Mode m of zone z reads segment (base + seg x MODES + m) modulo 1,024.
+
+5. Interpolator
+===============
+
+A segment word holds four signed 16-bit coefficients {c3, c2, c1, c0}, with c0
+in the low bits. Each mode value is a cubic in t, evaluated by Horner's rule
+on a signed accumulator of 20 bits.
+
+    acc = c3
+    acc = RNE(acc x t / 2^16) + c2
+    acc = RNE(acc x t / 2^16) + c1
+    acc = RNE(acc x t / 2^16) + c0
+    v   = saturate(acc) to signed 16 bits
+
+RNE rounds the exact quotient to the nearest integer, and a tie to the even
+one. With q = floor(x / 2^16) and r = x - q x 2^16, the result is q + 1 when
+r > 2^15 or when r = 2^15 and q is odd, and q otherwise. Since t < 1, the
+accumulator stays within -2^17 to 2^17 - 1, so 20 bits never overflow.
+
+Each Horner step fills two pipeline stages of about equal delay. The first
+reduces the partial products of acc x t, with c(next) x 2^16 as one more row,
+to carry-save form. The second is one compound add that rounds from the low 16
+bits. Because c(next) x 2^16 adds nothing to the low 16 bits, the tie parity
+of the rounding is sum bit 16 XOR c(next) bit 0, and the result equals rounding
+before the add.
+
+6. Calibration
+==============
+
+6.1 Matrix
+----------
+
+For electrode e of zone z the code is formed from the zone's mode values
+v[0] to v[MODES - 1] of the same frame and the coefficients K[e][m] of the
+active set. K is signed Q2.14 (16 bits).
+
+    S    = sum over m of K[e][m] x v[m]       (exact, 34 bits)
+    y    = S / 2^14 rounded to nearest, ties away from zero
+    y    = saturate(y) to signed 16 bits
+    code = y + 0x8000                         (offset binary, MSB inverted)
+
+The datapath has MODES multipliers and three stages of about equal delay. The
+first forms Booth partial products and reduces each product to carry-save
+form. The second reduces all rows, with the rounding constant as one more row,
+to two, and resolves the carry out of the low 14 bits and the tie flag. The
+third adds the upper bits, applies ties away from zero, saturates and inverts
+the MSB.
+
+6.2 Calibration sets
+--------------------
+
+The calibration SRAMs hold eight sets of coefficients for the 32 electrodes.
+Macro i holds modes 2i and 2i + 1, at word address set x 32 + e, with mode 2i
+in bits 15:0. Port A of each macro is on clk_axi and serves AXI. Port B is on
+clk_core and reads one word from each macro per cycle, for one electrode.
+
+A write to CAL_SELECT requests a switch to a set. The core takes the request at
+the read of electrode 0 of the next frame (edge 9 + MODES), and every read of
+that frame uses the new set. The set number travels with the read stream, so a
+frame never mixes two sets. Because one frame's 32 reads end before the next
+frame's first read, the outgoing set has been read in full when the switch
+takes place. A pending switch is kept through a core reset and taken at the
+first frame after it.
+
+The two-port macro has no collision handling, so an AXI write that targets the
+active set or the pending set is refused with SLVERR and writes nothing. A
+write to CAL_SELECT while a switch is pending is refused with SLVERR. Reads of
+any set are always allowed.
+
+7. Event bus
+============
+
+evt_in_data and evt_in_valid pass to evt_out_data and evt_out_valid through
+two clk_core flop stages, so the outputs launched at edge k + 1 carry the
+inputs sampled at edge k. The bus is not interpreted. In core reset both
+stages are cleared.
+
+8. Memories
+===========
+
+The SRAMs are the kit's macros. Their read data is registered in flops at the
+DOUT pins with no logic in between, because the slow-corner clock-to-output
+leaves about 1.5 ns of a clk_core cycle. A_DLY and B_DLY are tied to 1 and the
+BIST inputs to 0.
+
+=====================  =====================================  ==================================  ===========
+Instance               Macro                                  Contents                            Clock
+=====================  =====================================  ==================================  ===========
+u_interp.u_seg0        RM_IHPSG13_1P_512x64_c2_bm_bist        segments 0 to 511                   clk_core
+u_interp.u_seg1        RM_IHPSG13_1P_512x64_c2_bm_bist        segments 512 to 1,023               clk_core
+u_seq.u_desc           RM_IHPSG13_1P_256x32_c2_bm_bist        256 primitive descriptors           clk_core
+u_calib.u_cal0 to 2    RM_IHPSG13_2P_256x32_c2_bm_bist        modes 2i and 2i + 1, eight sets     A clk_axi, B clk_core
+=====================  =====================================  ==================================  ===========
+
+The next table gives which edges of a frame the frame itself uses on each
+single-port memory. AXI accesses take every other edge, and wait for one
+otherwise.
+
+================  ===============================================  ===========================
+Memory            Frame's edges                                    Longest wait of AXI
+================  ===============================================  ===========================
+Segment SRAMs     4 + 8z + m, for each zone z and mode m            MODES edges
+Descriptor SRAM   2 + z, for each zone z that splices               4 edges
+================  ===============================================  ===========================
+
+9. Floorplan
+============
+
+The block is a rectangle of 1.6:1, long axis east-west, between the pulse
+sequencer (west) and the modulator drivers (east). Its size follows from a
+starting utilization of 53 % (standard cells after scan, plus macros, over the
+core). The figures of section 10 give the size.
+
+The segment SRAMs form the north row (R0, pins facing south). u_cal0 and
+u_cal1 form the south row (MX, pins facing north), with the DAC pins in the
+window between them. u_cal2 and u_desc form a second tier (R0, pins facing
+south) at least 200 um above the south row, so the calibration logic sits
+between facing pin edges and the sequencer sits beside u_desc near the
+timestamp pins. The band between the second tier and the north row carries
+the event bus from west to east.
+
+Signals use Metal1 to Metal5. The grid uses Metal1 rails, Metal5 straps and
+TopMetal1 straps, with the block's supply pins on TopMetal1. TopMetal2 is left
+to the chip. Metal5 straps cross the SRAMs' Metal4 supply pins.
+
+10. Sizing
+==========
+
+The cell counts and the die size are set from the first synthesis.

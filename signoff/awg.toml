@@ -1,0 +1,61 @@
+# ---------------------------------------------------------------
+# awg.toml  sign-off configuration of the awg block
+# ---------------------------------------------------------------
+include = "signoff/awg.limits.toml"
+design  = "design.json"
+
+# clk_axi is divided from clk_core outside the block, with rising edges
+# aligned, so paths between them are timed as synchronous.
+related_clocks = [["clk_core", "clk_axi"]]
+
+[files]
+synth = "build/flow/synth/awg.v"
+def   = "build/flow/final/awg.def"
+gds   = "build/flow/final/awg.gds"
+
+# ---------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/awg_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/awg_shift.sdc"]
+
+# ---------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# ---------------------------------------------------------------
+# Clocks and crossings
+# ---------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_axi_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each into the two-flop synchronizer of its domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_axi_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives the resets directly"
+
+# ---------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"
