@@ -233,6 +233,7 @@ module awg #(
     ) u_interp (
         .clk                  (clk_core),
         .reset_n              (core_reset_n),
+        .scan_en              (scan_en),
         .frame_start          (frame_start),
         .zone_update          (zone_update),
         .zone_index           (zone_index),
@@ -264,6 +265,7 @@ module awg #(
         .clk_axi          (clk_axi),
         .core_reset_n     (core_reset_n),
         .axi_reset_n      (axi_reset_n),
+        .scan_en          (scan_en),
         .frame_start      (frame_start),
         .mode_valid       (mode_valid),
         .mode_zone        (mode_zone),
