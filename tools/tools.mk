@@ -1,0 +1,64 @@
+# ---------------------------------------------------------------
+# tools.mk  tool commands of the awg flow
+# ---------------------------------------------------------------
+
+GATESYN  ?= gatesyn
+LAYPNR   ?= laypnr
+EQCHECK  ?= eqcheck
+POPPY    ?= poppy
+THREADS  ?= 8
+
+# ===============================================================
+# Synthesis
+# ===============================================================
+
+# $(1) output folder, $(2) MODES
+define synthesize
+	mkdir -p $(1)
+	$(GATESYN) tools/synth.tcl $(1) $(2) $(SDC_FUNC) $(RTL_FILES) > $(1)/synth.log 2>&1 \
+	    || { tail -20 $(1)/synth.log; exit 1; }
+	cat $(1)/synth_counts.txt
+endef
+
+# ===============================================================
+# Layout
+# ===============================================================
+
+# Messages by which the layout tool tells of a constraint that matches
+# nothing: an object not found, or an exception left with an empty list.
+UNMATCHED := \[WARNING STA-0(3[4-9][0-9]|47[0-9])\]
+
+# $(1) stage script, $(2) constraints, $(3) log; a stage with an unmatched
+# constraint fails.
+define layout
+	mkdir -p $(PLACE_DIR) $(LOG_DIR)
+	FLOW_BUILD=$(PLACE_DIR) FLOW_SDC=$(2) FLOW_NETLIST=$(SYNTH_DIR)/awg.v FLOW_MODE=$(notdir $(basename $(2))) \
+	    $(LAYPNR) -threads $(THREADS) -exit $(1) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+	! grep -E "$(UNMATCHED)" $(3)
+endef
+
+# ===============================================================
+# Equivalence
+# ===============================================================
+
+comma := ,
+space := $(subst ,, )
+
+# The checker refuses paths through links and inputs in its own folder,
+# so it runs in the real build folder with its inputs one level down.
+EQ_DIR    = $(realpath $(dir $(BUILD)))/$(notdir $(BUILD))/equivalence
+EQ_BUDGET ?= 600
+
+define equivalence
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	$(GATESYN) ref --top awg -G MODES=$(MODES) $(foreach lib,$(EQ_LIBS),--lib $(lib)) --remove-port scan_out \
+	    -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
+	FLOW_BUILD=$(PLACE_DIR) FLOW_SDC=$(SDC_FUNC) FLOW_NETLIST=$(EQ_DIR)/in/placed.v \
+	    $(LAYPNR) -threads $(THREADS) -exit flow/write_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1 \
+	    || { tail -20 $(EQ_DIR)/netlist.log; exit 1; }
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	sed -e "s|@LIBS@|$(subst $(space),$(comma) ,$(foreach lib,$(EQ_LIBS),'$(lib)'))|" \
+	    -e "s|@THREADS@|$(THREADS)|" -e "s|@BUDGET@|$(EQ_BUDGET)|" tools/eqcheck_job.yaml > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -5 $(EQ_DIR)/run.log; \
+	    test $$status -eq 0
+endef
