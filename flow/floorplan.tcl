@@ -1,0 +1,245 @@
+# ---------------------------------------------------------------
+# floorplan.tcl  die, macros and pins of awg
+# ---------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_views
+read_verilog $::env(FLOW_NETLIST)
+link_design awg
+read_sdc $sdc_func
+source $layer_rc_file
+
+# Synthesis leaves buffer trees for placement to rebuild.
+remove_buffers
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# ===============================================================
+# Size
+# ===============================================================
+
+set cell_area  0.0
+set macro_area 0.0
+set scan_area  0.0
+set flop_count 0
+set cell_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    incr cell_count
+    set cell_area [expr {$cell_area + $area}]
+    set name [$master getName]
+    if {[dict exists $scan_swap $name]} {
+        set twin [$db findMaster [dict get $scan_swap $name]]
+        set scan_area [expr {$scan_area + [microns [$twin getWidth]] * [microns [$twin getHeight]] - $area}]
+        incr flop_count
+    }
+}
+
+# The die is 1.6 times as wide as high, with the core a fixed margin inside.
+set core_target [expr {($cell_area + $scan_area + $macro_area) / $target_utilization}]
+set margin_sum  [expr {($die_aspect + 1.0) * 2.0 * $core_margin}]
+set die_height  [expr {($margin_sum + sqrt($margin_sum ** 2 - 4.0 * $die_aspect * (4.0 * $core_margin ** 2 - $core_target)))
+                       / (2.0 * $die_aspect)}]
+set rows        [expr {round(($die_height - 2.0 * $core_margin_y) / $row_height)}]
+set core_height [expr {$rows * $row_height}]
+set die_height  [expr {$core_height + 2.0 * $core_margin_y}]
+set sites       [expr {round(($die_aspect * $die_height - 2.0 * $core_margin) / $site_width)}]
+set core_width  [expr {$sites * $site_width}]
+set die_width   [expr {$core_width + 2.0 * $core_margin}]
+
+initialize_floorplan -site $site_name \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin_y [expr {$core_margin + $core_width}] [expr {$core_margin_y + $core_height}]]
+
+foreach layer $track_layers {
+    make_tracks $layer -x_offset 0 -x_pitch $track_x_pitch -y_offset 0 -y_pitch $track_y_pitch
+}
+make_tracks $top_supply_layer
+
+set core_x0 $core_margin
+set core_y0 $core_margin_y
+set core_x1 [expr {$core_margin + $core_width}]
+set core_y1 [expr {$core_margin_y + $core_height}]
+set core_xc [expr {($core_x0 + $core_x1) / 2.0}]
+
+proc on_sites {x} {
+    global core_x0 site_width
+    return [expr {$core_x0 + round(($x - $core_x0) / $site_width) * $site_width}]
+}
+
+proc on_rows {y} {
+    global core_y0 row_height
+    return [expr {$core_y0 + ceil(($y - $core_y0) / $row_height - 1e-9) * $row_height}]
+}
+
+# ===============================================================
+# Macros
+# ===============================================================
+
+proc one_macro {role} {
+    set found [find_macros $role]
+    if {[llength $found] != 1} {
+        error "floorplan: [llength $found] macros found for $role, expected one"
+    }
+    return [lindex $found 0]
+}
+
+proc macro_size {inst} {
+    set master [$inst getMaster]
+    return [list [microns [$master getWidth]] [microns [$master getHeight]]]
+}
+
+proc put_macro {role x y} {
+    global macro_orient
+    set inst [one_macro $role]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [dict get $macro_orient $role] -exact
+    $inst setPlacementStatus FIRM
+}
+
+lassign [macro_size [one_macro seg0]] seg_width seg_height
+lassign [macro_size [one_macro cal0]] cal_width cal_height
+lassign [macro_size [one_macro cal2]] tier_width tier_height
+lassign [macro_size [one_macro desc]] desc_width desc_height
+
+# North row, flush with the corners, pins facing south onto the window
+set north_window [expr {$core_width - 2.0 * $seg_width}]
+if {$north_window < $north_window_min} {
+    error "floorplan: window between the segment SRAMs is [format %.1f $north_window] um, under $north_window_min"
+}
+set north_y [expr {$core_y1 - $seg_height}]
+put_macro seg0 $core_x0 $north_y
+put_macro seg1 [expr {$core_x1 - $seg_width}] $north_y
+
+# South row, mirrored so the pins face north, DAC window at the centre
+put_macro cal0 [on_sites [expr {$core_xc - $dac_window / 2.0 - $cal_width}]] $core_y0
+put_macro cal1 [on_sites [expr {$core_xc + $dac_window / 2.0}]] $core_y0
+
+# Second tier, pins facing south onto the calibration logic
+set tier_y [on_rows [expr {$core_y0 + $cal_height + $second_tier_gap}]]
+set cal2_x [on_sites [expr {$core_xc - $tier_width / 2.0}]]
+set desc_x [on_sites [expr {$core_x0 + $desc_west_offset}]]
+if {$desc_x + $desc_width + 2.0 * $macro_halo > $cal2_x} {
+    error "floorplan: u_desc and u_cal2 leave no channel between them"
+}
+put_macro cal2 $cal2_x $tier_y
+put_macro desc $desc_x $tier_y
+
+set tier_top  [expr {$tier_y + max($tier_height, $desc_height)}]
+set band_low  [expr {$tier_top + $macro_halo}]
+set band_high [expr {$north_y - $macro_halo}]
+if {$band_high - $band_low < 100.0} {
+    error "floorplan: event bus band is [format %.1f [expr {$band_high - $band_low}]] um high"
+}
+
+# Keep-outs: no rows within the halo of an SRAM
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# ===============================================================
+# Pins
+# ===============================================================
+
+proc on_track {value pitch} {
+    return [expr {round($value / $pitch) * $pitch}]
+}
+
+# Places ports in order along one edge, from start in steps of pitch.
+proc edge_pins {ports edge start pitch} {
+    global die_width die_height pin_layer_west_east pin_layer_north_south pin_depth track_x_pitch track_y_pitch
+    set at $start
+    foreach port $ports {
+        switch $edge {
+            west  { set spot [list 0.0 [on_track $at $track_y_pitch]] }
+            east  { set spot [list $die_width [on_track $at $track_y_pitch]] }
+            south { set spot [list [on_track $at $track_x_pitch] 0.0] }
+            north { set spot [list [on_track $at $track_x_pitch] $die_height] }
+        }
+        if {$edge in {west east}} {
+            place_pin -pin_name $port -layer $pin_layer_west_east -location $spot \
+                -pin_size [list $pin_depth 0.20] -force_to_die_boundary
+        } else {
+            place_pin -pin_name $port -layer $pin_layer_north_south -location $spot \
+                -pin_size [list 0.20 $pin_depth] -force_to_die_boundary
+        }
+        set at [expr {$at + $pitch}]
+    }
+}
+
+proc bus {name width} {
+    set bits {}
+    for {set bit 0} {$bit < $width} {incr bit} {
+        lappend bits "$name\[$bit\]"
+    }
+    return $bits
+}
+
+# West and east: scan at the south, timestamp beside u_desc, and the event
+# bus spread over the band, bit i at the same height on both edges.
+set scan_west [concat [bus scan_in 8] scan_en test_mode]
+edge_pins $scan_west           west [expr {$core_y0 + 20.0}] $pin_pitch_scan
+edge_pins [bus scan_out 8]     east [expr {$core_y0 + 20.0}] $pin_pitch_scan
+
+set ts_ports [concat [bus ts_value 48] ts_strobe]
+set ts_pitch [expr {3 * $track_y_pitch}]
+set ts_start [expr {$tier_y + $desc_height / 2.0 - [llength $ts_ports] * $ts_pitch / 2.0}]
+edge_pins $ts_ports west $ts_start $ts_pitch
+
+set evt_pitch [expr {floor(($band_high - $band_low) / 97.0 / $track_y_pitch) * $track_y_pitch}]
+if {$core_y0 + 20.0 + [llength $scan_west] * $pin_pitch_scan > $ts_start
+    || $ts_start + [llength $ts_ports] * $ts_pitch > $band_low} {
+    error "floorplan: scan, timestamp and event bus pins overlap on the west edge"
+}
+edge_pins [concat [bus evt_in_data 96] evt_in_valid]   west $band_low $evt_pitch
+edge_pins [concat [bus evt_out_data 96] evt_out_valid] east $band_low $evt_pitch
+
+# South: the DAC bus inside the window between u_cal0 and u_cal1
+set dac_ports [concat [bus dac_code 16] [bus dac_channel 5] dac_valid]
+set dac_pitch [expr {min($pin_pitch_south, floor($dac_window / ([llength $dac_ports] + 1) / $track_x_pitch) * $track_x_pitch)}]
+edge_pins $dac_ports south [expr {$core_xc - ([llength $dac_ports] - 1) * $dac_pitch / 2.0}] $dac_pitch
+
+# North: AXI write channels, then clocks and resets at the centre, then
+# the read channels and the interrupt, all inside the window.
+set north_west [concat [bus axi_awaddr 16] axi_awvalid axi_awready [bus axi_wdata 32] [bus axi_wstrb 4] \
+                    axi_wvalid axi_wready [bus axi_bresp 2] axi_bvalid axi_bready]
+set north_mid  {clk_core clk_axi rst_core_n rst_axi_n}
+set north_east [concat [bus axi_araddr 16] axi_arvalid axi_arready [bus axi_rdata 32] [bus axi_rresp 2] \
+                    axi_rvalid axi_rready irq]
+set north_ports [concat $north_west $north_mid $north_east]
+set north_start [expr {$core_xc - ([llength $north_west] + 1.5) * $pin_pitch_north}]
+if {$north_start < $core_x0 + $seg_width + $macro_halo
+    || $north_start + [llength $north_ports] * $pin_pitch_north > $core_x1 - $seg_width - $macro_halo} {
+    error "floorplan: north pins do not fit the window between the segment SRAMs"
+}
+edge_pins $north_ports north $north_start $pin_pitch_north
+
+# ===============================================================
+# Report
+# ===============================================================
+
+set report [open $build_dir/floorplan.rpt w]
+puts $report [format "%-28s %12s" item value]
+puts $report [format "%-28s %12d" "standard cells"            $cell_count]
+puts $report [format "%-28s %12d" "flops to swap"             $flop_count]
+puts $report [format "%-28s %12.1f" "cell area (um2)"         $cell_area]
+puts $report [format "%-28s %12.1f" "scan area added (um2)"   $scan_area]
+puts $report [format "%-28s %12.1f" "macro area (um2)"        $macro_area]
+puts $report [format "%-28s %12.2f" "die width (um)"          $die_width]
+puts $report [format "%-28s %12.2f" "die height (um)"         $die_height]
+puts $report [format "%-28s %12.2f" "core width (um)"         $core_width]
+puts $report [format "%-28s %12.2f" "core height (um)"        $core_height]
+puts $report [format "%-28s %12.4f" "die aspect"              [expr {$die_width / $die_height}]]
+puts $report [format "%-28s %12.4f" "utilization"             [expr {($cell_area + $scan_area + $macro_area) / ($core_width * $core_height)}]]
+puts $report [format "%-28s %12.2f" "north window (um)"       $north_window]
+puts $report [format "%-28s %12.2f" "second tier gap (um)"    [expr {$tier_y - $core_y0 - $cal_height}]]
+puts $report [format "%-28s %12.2f" "event band low (um)"     $band_low]
+puts $report [format "%-28s %12.2f" "event band high (um)"    $band_high]
+puts $report [format "%-28s %12.2f" "event pin pitch (um)"    $evt_pitch]
+close $report
+
+save_stage 2_floorplan

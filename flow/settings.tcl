@@ -1,0 +1,159 @@
+# ---------------------------------------------------------------
+# settings.tcl  layout settings of awg by stage
+# ---------------------------------------------------------------
+
+# ===============================================================
+# Libraries
+# ===============================================================
+
+# The views are those that sign-off reads: the flow platform's copies of
+# the kit's technology LEF, cells and Liberty, and the kit's own SRAM views
+# where the platform has none.
+set platform_dir    $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_kit_dir    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef        $platform_dir/lef/sg13g2_tech.lef
+set cell_lef        $platform_dir/lef/sg13g2_stdcell.lef
+set slow_corner     slow_1p08V_125C
+set cell_lib        $platform_dir/lib/sg13g2_stdcell_$slow_corner.lib
+set layer_rc_file   $platform_dir/setRC.tcl
+set sram_masters {
+    RM_IHPSG13_1P_512x64_c2_bm_bist
+    RM_IHPSG13_1P_256x32_c2_bm_bist
+    RM_IHPSG13_2P_256x32_c2_bm_bist
+}
+
+proc sram_view {master kind} {
+    global platform_dir sram_kit_dir slow_corner
+    set name [expr {$kind eq "lef" ? "$master.lef" : "${master}_$slow_corner.lib"}]
+    if {[file exists $platform_dir/$kind/$name]} {
+        return $platform_dir/$kind/$name
+    }
+    return $sram_kit_dir/$kind/$name
+}
+
+# ===============================================================
+# Floorplan
+# ===============================================================
+
+set target_utilization  0.53   ;# cells after scan plus macros, over the core
+set placed_utilization  {0.51 0.60} ;# after placement, repair buffers included
+set die_aspect          1.6    ;# die width over height, long axis east-west
+set core_margin         12.0   ;# um from die edge to core, west and east
+set core_margin_y       11.34  ;# south and north, three rows
+set site_name           CoreSite
+set row_height          3.78
+set site_width          0.48
+
+# Routing tracks sit on the cells' pin grid, which the kit's own tracks miss.
+set track_layers        {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_x_pitch       0.48
+set track_y_pitch       0.42
+set signal_layers       Metal1-Metal5
+
+# ===============================================================
+# Macros
+# ===============================================================
+
+set macro_halo          15.0   ;# placement keep-out on every side of an SRAM
+set north_window_min    120.0  ;# least width between u_seg0 and u_seg1
+set dac_window          60.0   ;# width between u_cal0 and u_cal1
+set second_tier_gap     220.0  ;# from the top of the south row to the second tier
+set second_tier_gap_min 200.0
+set desc_west_offset    60.0   ;# u_desc from the core's west edge
+
+# Master and instance patterns by which the SRAMs are found
+set macro_roles {
+    seg0 {RM_IHPSG13_1P_512x64_c2_bm_bist *u_interp*u_seg0*}
+    seg1 {RM_IHPSG13_1P_512x64_c2_bm_bist *u_interp*u_seg1*}
+    desc {RM_IHPSG13_1P_256x32_c2_bm_bist *u_seq*u_desc*}
+    cal0 {RM_IHPSG13_2P_256x32_c2_bm_bist *u_calib*u_cal0*}
+    cal1 {RM_IHPSG13_2P_256x32_c2_bm_bist *u_calib*u_cal1*}
+    cal2 {RM_IHPSG13_2P_256x32_c2_bm_bist *u_calib*u_cal2*}
+}
+
+# Orientation of each role: pins on the bottom edge at R0
+set macro_orient {
+    seg0 R0
+    seg1 R0
+    desc R0
+    cal0 MX
+    cal1 MX
+    cal2 R0
+}
+
+# ===============================================================
+# Pins
+# ===============================================================
+
+set pin_layer_west_east   Metal3
+set pin_layer_north_south Metal2
+set pin_pitch_north     0.96   ;# two Metal2 tracks
+set pin_pitch_south     2.88
+set pin_pitch_scan      4.20
+set pin_depth           0.80   ;# pin length into the core
+
+# Edge of each port pattern
+set pin_sides {
+    ts_*         west
+    evt_in_*     west
+    scan_in*     west
+    scan_en      west
+    test_mode    west
+    evt_out_*    east
+    scan_out*    east
+    dac_*        south
+    axi_*        north
+    irq          north
+    clk_*        north
+    rst_*        north
+}
+
+# ===============================================================
+# Power grid
+# ===============================================================
+
+set rail_width          0.44
+set sram_grid_halo      5.00   ;# inside the rows' keep-out, so the last rails keep their vias
+set sram_metal5_width   1.80
+set sram_metal5_pitch   22.68
+set sram_metal5_offset  6.00
+set top_width           4.00
+set top_pitch           60.00
+set top_offset          20.00
+set top_supply_layer    TopMetal1
+
+# ===============================================================
+# Scan
+# ===============================================================
+
+set scan_chains_core    7      ;# chains 0 to 6 on clk_core
+set scan_chain_axi      7      ;# chain 7 on clk_axi
+set scan_swap {
+    sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set clock_gate_masters  {sg13g2_slgcp_1}
+set sync_inputs         {rst_core_n rst_axi_n}
+set scan_row_height     40.0   ;# height of one pass of a chain across its band
+set scan_out_buffer     sg13g2_buf_4
+
+# ===============================================================
+# Placement
+# ===============================================================
+
+set place_density       0.60
+set port_buffer         sg13g2_buf_2
+set place_seed          1
+set thread_count        8
+
+# ===============================================================
+# Reports
+# ===============================================================
+
+# Pipeline stages whose setup slack is compared
+set stage_groups {
+    u_interp {1 2 3 4 5 6}
+    u_calib  {1 2 3}
+}
