@@ -124,6 +124,7 @@ module awg_axi #(
 
     awg_clock_gate u_stage_gate (
         .clk         (clk),
+        .reset_n     (reset_n),
         .enable      (stage_load),
         .test_enable (scan_en),
         .gated_clk   (stage_clk)
@@ -361,6 +362,7 @@ module awg_axi #(
 
     awg_clock_gate u_read_gate (
         .clk         (clk),
+        .reset_n     (reset_n),
         .enable      (read_load),
         .test_enable (scan_en),
         .gated_clk   (read_clk)

@@ -241,6 +241,7 @@ module awg_calib #(
 
                 awg_clock_gate u_gate (
                     .clk         (clk_core),
+                    .reset_n     (core_reset_n),
                     .enable      (mode_valid & (mode_zone[0] == buffer) & (mode_index == mode)),
                     .test_enable (scan_en),
                     .gated_clk   (slot_clk)

@@ -60,6 +60,7 @@ module awg_interp #(
 
             awg_clock_gate u_gate (
                 .clk         (clk),
+                .reset_n     (reset_n),
                 .enable      (zone_update & (zone_index == zone)),
                 .test_enable (scan_en),
                 .gated_clk   (zone_clk)
@@ -148,6 +149,7 @@ module awg_interp #(
 
     awg_clock_gate u_staged_gate (
         .clk         (clk),
+        .reset_n     (reset_n),
         .enable      (segment_take),
         .test_enable (scan_en),
         .gated_clk   (staged_clk)
@@ -321,6 +323,7 @@ module awg_interp #(
 
     awg_clock_gate u_read_gate (
         .clk         (clk),
+        .reset_n     (reset_n),
         .enable      (data_axi & ~staged_write),
         .test_enable (scan_en),
         .gated_clk   (read_clk)

@@ -53,6 +53,7 @@ module awg_sequencer #(
     // frame's due flags are taken at edge 1 and read only at edge 2.
     awg_clock_gate u_timestamp_gate (
         .clk         (clk),
+        .reset_n     (reset_n),
         .enable      (ts_strobe),
         .test_enable (scan_en),
         .gated_clk   (timestamp_clk)
@@ -120,6 +121,7 @@ module awg_sequencer #(
 
     awg_clock_gate u_request_gate (
         .clk         (clk),
+        .reset_n     (reset_n),
         .enable      (request_take),
         .test_enable (scan_en),
         .gated_clk   (request_clk)
@@ -215,6 +217,7 @@ module awg_sequencer #(
 
             awg_clock_gate u_entry_gate (
                 .clk         (clk),
+                .reset_n     (reset_n),
                 .enable      (load),
                 .test_enable (scan_en),
                 .gated_clk   (load_clk)
@@ -331,6 +334,8 @@ module awg_sequencer #(
     wire       skip_now      = pop_cycle & (skipped_total != 4'd0);
 
     // Entry flags and order
+    wire [5:0] push_order = order_after_push(entry_order[6*push_zone +: 6], push_slot, push_later);
+
     integer index;
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
@@ -346,8 +351,15 @@ module awg_sequencer #(
             if (push_write) begin
                 entry_valid[4*push_zone + push_slot]     <= 1'b1;
                 entry_committed[4*push_zone + push_slot] <= 1'b0;
-                entry_order[6*push_zone +: 6] <=
-                    order_after_push(entry_order[6*push_zone +: 6], push_slot, push_later);
+
+                // Each zone's order bits are written at a constant offset. A
+                // write at the offset 6 x push_zone is flattened to a part-select
+                // with a negative base, which Verilator evaluates wrongly.
+                for (index = 0; index < 4; index = index + 1) begin
+                    if (push_zone == index[1:0]) begin
+                        entry_order[6*index +: 6] <= push_order;
+                    end
+                end
             end
 
             if (do_commit) begin
@@ -367,6 +379,7 @@ module awg_sequencer #(
 
     awg_clock_gate u_splice_gate (
         .clk         (clk),
+        .reset_n     (reset_n),
         .enable      (pop_cycle),
         .test_enable (scan_en),
         .gated_clk   (splice_clk)
@@ -421,6 +434,7 @@ module awg_sequencer #(
 
     awg_clock_gate u_read_gate (
         .clk         (clk),
+        .reset_n     (reset_n),
         .enable      (read_stage[1]),
         .test_enable (scan_en),
         .gated_clk   (read_clk)
@@ -526,6 +540,7 @@ module awg_sequencer #(
 
             awg_clock_gate u_descriptor_gate (
                 .clk         (clk),
+                .reset_n     (reset_n),
                 .enable      (descriptor_load),
                 .test_enable (scan_en),
                 .gated_clk   (descriptor_clk)
@@ -533,6 +548,7 @@ module awg_sequencer #(
 
             awg_clock_gate u_position_gate (
                 .clk         (clk),
+                .reset_n     (reset_n),
                 .enable      (position_load),
                 .test_enable (scan_en),
                 .gated_clk   (position_clk)
