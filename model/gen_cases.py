@@ -993,7 +993,7 @@ def generated_files(directory):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the bench vectors.")
-    parser.add_argument("--modes", type=int, default=6)
+    parser.add_argument("--modes", type=int, default=7)
     parser.add_argument("--out", default=os.path.join(
         os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
     parser.add_argument("--check", action="store_true",

@@ -2,7 +2,7 @@
 // awg.v  electrode waveform engine, block top
 // ---------------------------------------------------------------
 module awg #(
-    parameter MODES = 6
+    parameter MODES = 7
 ) (
     input  wire        clk_core,
     input  wire        clk_axi,
