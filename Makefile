@@ -8,7 +8,8 @@ include tools/tools.mk
 # Inputs
 # ===============================================================
 
-MODES       ?= 6
+# MODES follows the default of the RTL's top unless given on the command line.
+MODES       ?= $(shell sed -n 's/^ *parameter *MODES *= *\([0-9][0-9]*\).*/\1/p' rtl/awg.v)
 RTL_FILES   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FUNC    := constraints/awg_func.sdc
 
@@ -20,6 +21,10 @@ SRAM_LIBS    := $(foreach master,$(SRAM_MASTERS),$(firstword \
                     $(wildcard $(PLATFORM_DIR)/lib/$(master)_slow_1p08V_125C.lib) \
                     $(SRAM_KIT_DIR)/lib/$(master)_slow_1p08V_125C.lib))
 EQ_LIBS      := $(CELL_LIB) $(SRAM_LIBS)
+
+ifeq ($(strip $(MODES)),)
+$(error MODES is neither given nor found in rtl/awg.v)
+endif
 
 # ===============================================================
 # Folders
@@ -35,15 +40,20 @@ FLOW_COMMON := flow/settings.tcl flow/common.tcl
 # Synthesis
 # ===============================================================
 
-.PHONY: synth synth-modes
+.PHONY: synth synth-modes FORCE
 synth: $(SYNTH_DIR)/awg.v
 
-$(SYNTH_DIR)/awg.v: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl flow/settings.tcl
+# The file changes only with MODES, so a new value reruns every stage.
+$(SYNTH_DIR)/modes.txt: FORCE
+	mkdir -p $(SYNTH_DIR)
+	echo $(MODES) | cmp -s - $@ || echo $(MODES) > $@
+
+$(SYNTH_DIR)/awg.v: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl flow/settings.tcl $(SYNTH_DIR)/modes.txt
 	$(call synthesize,$(SYNTH_DIR),$(MODES))
 
 # Cell counts at the other accepted sizes, synthesis only
 synth-modes:
-	for modes in 4 5 7; do \
+	for modes in $(filter-out $(MODES),4 5 6 7); do \
 	    $(MAKE) --no-print-directory SYNTH_DIR=$(BUILD)/synth_modes$$modes MODES=$$modes \
 	        $(BUILD)/synth_modes$$modes/awg.v || exit 1; \
 	done
@@ -77,6 +87,25 @@ $(PLACE_DIR)/%.timing.rpt: $(PLACE_DIR)/5_place.odb flow/report.tcl scripts/stag
 	$(call layout,flow/report.tcl,constraints/$*.sdc,$(LOG_DIR)/report_$*.log)
 
 # ===============================================================
+# Picture
+# ===============================================================
+
+.PHONY: picture
+picture: $(PLACE_DIR)/awg_placed.png
+
+# OpenROAD draws the placed DEF. The copy in doc/images is cut to 32
+# colours so that it stays small in the repository.
+$(PLACE_DIR)/awg_placed.png: $(PLACE_DIR)/5_place.odb flow/picture.tcl flow/settings.tcl
+	rm -f $@
+	FLOW_BUILD=$(PLACE_DIR) FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -threads $(THREADS) -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
+	test -s $@ || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
+	mkdir -p doc/images
+	magick $@ -colors 32 -set comment "awg placed layout at MODES = $(MODES), drawn by make picture from flow/picture.tcl" \
+	    PNG8:doc/images/awg_placed.png
+
+# ===============================================================
 # Checks
 # ===============================================================
 
@@ -87,8 +116,9 @@ check-floorplan: $(PLACE_DIR)/5_place.odb
 	grep -h "^FLOORPLAN" $(LOG_DIR)/check_floorplan.log
 
 # The faulted copy of the placed design must fail the floorplan check, on
-# each of the four faults that it holds.
-FLOORPLAN_FAULTS := orientation/cal0 pin_sides keepout/seg0 chain/3
+# each of the faults that it holds.
+FLOORPLAN_FAULTS := orientation/cal0 orientation/desc pins_face/desc rows/desc rows/tier \
+                    supply/seg1 pin_sides pin_timestamp keepout/seg0 chain/3
 
 test-check-floorplan: $(PLACE_DIR)/5_place.odb
 	$(call layout,tests/cases/floorplan_faults.tcl,$(SDC_FUNC),$(LOG_DIR)/floorplan_faults.log)

@@ -40,16 +40,28 @@ add_pdn_connect -grid core -layers [list Metal1 $top_supply_layer]
 # SRAM grid
 # ===============================================================
 
-# The SRAMs bring VDD!, VDDARRAY! and VSS! up on Metal4 stripes. Metal5
-# straps cross them and rise to the TopMetal1 straps above.
-define_pdn_grid -name sram -macro -cells $sram_masters -halo [list $sram_grid_halo $sram_grid_halo $sram_grid_halo $sram_grid_halo] \
-    -grid_over_boundary
+# The SRAMs bring VDD!, VDDARRAY! and VSS! up on Metal4 stripes, which run
+# north-south at R0 and MX. Metal5 straps cross them and rise to the
+# TopMetal1 straps above.
+define_pdn_grid -name sram -macro -cells $sram_masters -orient {R0 MX MY R180} \
+    -halo [list $sram_grid_halo $sram_grid_halo $sram_grid_halo $sram_grid_halo] -grid_over_boundary
 
 add_pdn_stripe -grid sram -layer Metal5 -width $sram_metal5_width \
     -pitch $sram_metal5_pitch -offset $sram_metal5_offset -spacing [expr {$sram_metal5_pitch / 2.0 - $sram_metal5_width}]
 
 add_pdn_connect -grid sram -layers [list Metal4 Metal5]
 add_pdn_connect -grid sram -layers [list Metal5 $top_supply_layer]
+
+# An SRAM turned by 90 degrees has its Metal4 stripes east-west, along the
+# Metal5 direction, so Metal5 straps would not cross them. The TopMetal1
+# straps of the core grid cross them instead and drop to Metal4 in stacked
+# vias. On u_desc the VDD! stripes are 39 um long, under the 60 um pitch of
+# the VDD straps, so they are reached only where the macro stands now; the
+# floorplan check counts a via on every stripe.
+define_pdn_grid -name sram_turned -macro -cells $sram_masters -orient {R90 R270 MXR90 MYR90} \
+    -halo [list $sram_grid_halo $sram_grid_halo $sram_grid_halo $sram_grid_halo] -grid_over_boundary
+
+add_pdn_connect -grid sram_turned -layers [list Metal4 $top_supply_layer]
 
 pdngen
 

@@ -57,9 +57,11 @@ set signal_layers       Metal1-Metal5
 set macro_halo          15.0   ;# placement keep-out on every side of an SRAM
 set north_window_min    120.0  ;# least width between u_seg0 and u_seg1
 set dac_window          60.0   ;# width between u_cal0 and u_cal1
+set tier_window_min     200.0  ;# least width between u_cal2 and u_cal3
 set second_tier_gap     220.0  ;# from the top of the south row to the second tier
 set second_tier_gap_min 200.0
-set desc_west_offset    60.0   ;# u_desc from the core's west edge
+set desc_channel_min    40.0   ;# rows between the halos of u_desc and u_cal0
+set event_band_min      100.0  ;# height of the band free of macros
 
 # Master and instance patterns by which the SRAMs are found
 set macro_roles {
@@ -69,16 +71,28 @@ set macro_roles {
     cal0 {RM_IHPSG13_2P_256x32_c2_bm_bist *u_calib*u_cal0*}
     cal1 {RM_IHPSG13_2P_256x32_c2_bm_bist *u_calib*u_cal1*}
     cal2 {RM_IHPSG13_2P_256x32_c2_bm_bist *u_calib*u_cal2*}
+    cal3 {RM_IHPSG13_2P_256x32_c2_bm_bist *u_calib*u_cal3*}
 }
 
-# Orientation of each role: pins on the bottom edge at R0
+# Orientation of each role, and the side that its signal pins then face.
+# The kit's SRAMs have every signal pin on the bottom edge at R0.
 set macro_orient {
     seg0 R0
     seg1 R0
-    desc R0
+    desc R90
     cal0 MX
     cal1 MX
     cal2 R0
+    cal3 R0
+}
+set macro_facing {
+    seg0 south
+    seg1 south
+    desc east
+    cal0 north
+    cal1 north
+    cal2 south
+    cal3 south
 }
 
 # ===============================================================
@@ -89,6 +103,7 @@ set pin_layer_west_east   Metal3
 set pin_layer_north_south Metal2
 set pin_pitch_north     0.96   ;# two Metal2 tracks
 set pin_pitch_south     2.88
+set pin_pitch_west      1.26   ;# three Metal3 tracks
 set pin_pitch_scan      4.20
 set pin_depth           0.80   ;# pin length into the core
 
@@ -97,8 +112,6 @@ set pin_sides {
     ts_*         west
     evt_in_*     west
     scan_in*     west
-    scan_en      west
-    test_mode    west
     evt_out_*    east
     scan_out*    east
     dac_*        south
@@ -106,6 +119,8 @@ set pin_sides {
     irq          north
     clk_*        north
     rst_*        north
+    scan_en      north
+    test_mode    north
 }
 
 # ===============================================================

@@ -81,20 +81,21 @@ foreach role [dict keys $macro_roles] {
     verdict orientation/$role [expr {$orient eq [dict get $macro_orient $role]}] \
         "[$inst getName] is $orient, wanted [dict get $macro_orient $role]"
 
-    # Side of the macro's box that holds its signal pins
+    # Side of the macro's box that holds most of its signal pins
     lassign [dict get $boxes $role] mx0 my0 mx1 my1
-    set low_pins 0
-    set high_pins 0
+    set sides {south 0 north 0 west 0 east 0}
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
             continue
         }
         lassign [box_um [$iterm getBBox]] px0 py0 px1 py1
-        if {$py0 - $my0 < 1.0} { incr low_pins }
-        if {$my1 - $py1 < 1.0} { incr high_pins }
+        if {$py0 - $my0 < 1.0} { dict incr sides south }
+        if {$my1 - $py1 < 1.0} { dict incr sides north }
+        if {$px0 - $mx0 < 1.0} { dict incr sides west }
+        if {$mx1 - $px1 < 1.0} { dict incr sides east }
     }
-    set facing [expr {$low_pins > $high_pins ? "south" : "north"}]
-    set wanted [expr {$role in {cal0 cal1} ? "north" : "south"}]
+    set facing [lindex [lsort -stride 2 -index 1 -integer -decreasing $sides] 0]
+    set wanted [dict get $macro_facing $role]
     verdict pins_face/$role [expr {$facing eq $wanted}] "signal pins face $facing, wanted $wanted"
 
     # Keep-out: no standard cell within the halo
@@ -113,23 +114,37 @@ foreach role [dict keys $macro_roles] {
         "[llength $intruders] cells within $macro_halo um [lrange $intruders 0 2]"
 }
 
-if {[dict size $boxes] == 6} {
+set all_macros [expr {[dict size $boxes] == [dict size $macro_roles]}]
+if {$all_macros} {
     lassign [dict get $boxes seg0] s0x0 s0y0 s0x1 s0y1
     lassign [dict get $boxes seg1] s1x0 s1y0 s1x1 s1y1
     lassign [dict get $boxes cal0] c0x0 c0y0 c0x1 c0y1
     lassign [dict get $boxes cal1] c1x0 c1y0 c1x1 c1y1
     lassign [dict get $boxes cal2] c2x0 c2y0 c2x1 c2y1
+    lassign [dict get $boxes cal3] c3x0 c3y0 c3x1 c3y1
     lassign [dict get $boxes desc] dx0 dy0 dx1 dy1
 
     verdict rows/north [expr {abs($s0y1 - $core_y1) < $tolerance && abs($s1y1 - $core_y1) < $tolerance && $s0x1 < $s1x0}] \
         [format "segment SRAMs on the core's north edge, window %.1f um" [expr {$s1x0 - $s0x1}]]
     verdict rows/south [expr {abs($c0y0 - $core_y0) < $tolerance && abs($c1y0 - $core_y0) < $tolerance && $c0x1 < $c1x0}] \
         [format "u_cal0 and u_cal1 on the core's south edge, window %.1f um" [expr {$c1x0 - $c0x1}]]
-    set gap [expr {$c2y0 - max($c0y1, $c1y1)}]
-    verdict rows/tier [expr {abs($c2y0 - $dy0) < $tolerance && $gap >= $second_tier_gap_min && $dx1 < $c2x0}] \
-        [format "u_desc west of u_cal2 in one tier, %.1f um above the south row (at least %.0f)" $gap $second_tier_gap_min]
 
-    set band_low  [expr {max($c2y1, $dy1)}]
+    set gap    [expr {min($c2y0, $c3y0) - max($c0y1, $c1y1)}]
+    set window [expr {$c3x0 - $c2x1}]
+    set placed [expr {abs($c2x0 - $c0x0) < $tolerance && abs($c3x1 - $core_x1) < $site_width && $c3x0 < $c1x1
+                      && abs($c2y0 - $c3y0) < $tolerance}]
+    verdict rows/tier [expr {$placed && $gap >= $second_tier_gap_min && $window >= $tier_window_min}] \
+        [format "u_cal2 %s, %.1f um above the south row (at least %.0f), window %.1f um (at least %.0f)" \
+            [expr {$placed ? "above u_cal0 and u_cal3 over u_cal1 at the east edge" : "and u_cal3 off their places"}] \
+            $gap $second_tier_gap_min $window $tier_window_min]
+
+    set channel [expr {$c0x0 - $dx1 - 2.0 * $macro_halo}]
+    set corner  [expr {abs($dx0 - $core_x0) < $tolerance && abs($dy0 - $core_y0) < $tolerance}]
+    verdict rows/desc [expr {$corner && $channel >= $desc_channel_min}] \
+        [format "u_desc %s the core's south-west corner, %.1f um of rows to u_cal0 (at least %.0f)" \
+            [expr {$corner ? "in" : "away from"}] $channel $desc_channel_min]
+
+    set band_low  [expr {max($c2y1, $c3y1, $dy1)}]
     set band_high [expr {min($s0y0, $s1y0)}]
     set in_band {}
     dict for {role box} $boxes {
@@ -138,7 +153,7 @@ if {[dict size $boxes] == 6} {
             lappend in_band $role
         }
     }
-    verdict rows/band [expr {[llength $in_band] == 0 && $band_high - $band_low > 100.0}] \
+    verdict rows/band [expr {[llength $in_band] == 0 && $band_high - $band_low > $event_band_min}] \
         [format "event bus band %.1f to %.1f um free of macros %s" $band_low $band_high $in_band]
 }
 
@@ -223,7 +238,7 @@ for {set bit 0} {$bit <= 96} {incr bit} {
 }
 verdict event_bus [expr {[llength $uneven] == 0}] "[llength $uneven] bits enter and leave at different heights [lrange $uneven 0 2]"
 
-if {[dict size $boxes] == 6} {
+if {$all_macros} {
     set outside {}
     foreach bterm [$block getBTerms] {
         if {[$bterm getSigType] in {POWER GROUND}} {
@@ -240,6 +255,19 @@ if {[dict size $boxes] == 6} {
     }
     verdict pin_windows [expr {[llength $outside] == 0}] \
         "[llength $outside] DAC or north pins outside the windows between the SRAMs [lrange $outside 0 2]"
+
+    set misplaced {}
+    foreach bterm [$block getBTerms] {
+        if {[string match "ts_*" [$bterm getName]]} {
+            set y [lindex [pin_centre $bterm] 1]
+            if {$y < $dy1 + $macro_halo || $y > $band_low} {
+                lappend misplaced [$bterm getName]
+            }
+        }
+    }
+    verdict pin_timestamp [expr {[llength $misplaced] == 0}] \
+        [format "%d timestamp pins outside %.1f to %.1f um, above u_desc and below the band %s" \
+            [llength $misplaced] [expr {$dy1 + $macro_halo}] $band_low [lrange $misplaced 0 2]]
 
     set centre [expr {($die_x0 + $die_x1) / 2}]
     set far {}
@@ -275,6 +303,89 @@ foreach net [$block getNets] {
 set supply_layers [lsort -unique $supply_layers]
 verdict supply_pins [expr {$supply_layers eq [list $top_supply_layer]}] "supply pins on $supply_layers, wanted $top_supply_layer"
 verdict top_metal2 [expr {$top_metal2 == 0}] "$top_metal2 grid shapes on TopMetal2, which belongs to the chip"
+
+# Every Metal4 supply stripe of every SRAM must carry a grid via of its own
+# net, whichever way the macro is turned.
+set stripe_vias {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} {
+                continue
+            }
+            set via [$box getTechVia]
+            if {$via eq "NULL"} {
+                set via [$box getBlockVia]
+            }
+            if {[[$via getBottomLayer] getName] eq "Metal4"} {
+                lappend stripe_vias [list [$net getName] [box_um $box]]
+            }
+        }
+    }
+}
+
+foreach role [dict keys $macro_roles] {
+    if {![dict exists $boxes $role]} {
+        continue
+    }
+    set inst [lindex [find_macros $role] 0]
+    set nearby {}
+    foreach entry $stripe_vias {
+        if {[overlaps [lindex $entry 1] [dict get $boxes $role]]} {
+            lappend nearby $entry
+        }
+    }
+    set transform [$inst getTransform]
+    set counts {}
+    set open_stripes 0
+    set wrong_net 0
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        set net [$iterm getNet]
+        set net_name [expr {$net eq "NULL" ? "" : [$net getName]}]
+        set stripes 0
+        set reached 0
+        foreach mpin [$mterm getMPins] {
+            foreach shape [$mpin getGeometry] {
+                if {[$shape getTechLayer] eq "NULL" || [[$shape getTechLayer] getName] ne "Metal4"} {
+                    continue
+                }
+                set rect [$shape getBox]
+                $transform apply $rect
+                set stripe [list [microns [$rect xMin]] [microns [$rect yMin]] [microns [$rect xMax]] [microns [$rect yMax]]]
+                incr stripes
+                set own 0
+                foreach entry $nearby {
+                    lassign $entry via_net via_box
+                    if {[overlaps $stripe $via_box]} {
+                        if {$via_net eq $net_name} {
+                            incr own
+                        } else {
+                            incr wrong_net
+                        }
+                    }
+                }
+                if {$own} {
+                    incr reached
+                } else {
+                    incr open_stripes
+                }
+            }
+        }
+        if {!$stripes} {
+            incr open_stripes
+        }
+        lappend counts "[$mterm getName] $reached/$stripes"
+    }
+    verdict supply/$role [expr {[llength $counts] == 3 && $open_stripes == 0 && $wrong_net == 0}] \
+        "Metal4 stripes with a grid via: [join $counts {, }], $wrong_net vias of another net"
+}
 
 # Signal tracks on the cells' pin grid, and none on TopMetal2
 set tech [[ord::get_db] getTech]

@@ -7,23 +7,69 @@ source [file join [file dirname [info script]] .. .. flow common.tcl]
 load_stage 5_place
 set block [ord::get_db_block]
 
-# u_cal0 turned back to R0 in the same box, so its pins face south
-set cal0 [lindex [find_macros cal0] 0]
-set old  [$cal0 getBBox]
-set x0   [$old xMin]
-set y0   [$old yMin]
-$cal0 setPlacementStatus PLACED
-$cal0 setOrient R0
-set new  [$cal0 getBBox]
-lassign [$cal0 getLocation] x y
-$cal0 setLocation [expr {$x + $x0 - [$new xMin]}] [expr {$y + $y0 - [$new yMin]}]
-$cal0 setPlacementStatus FIRM
+# Turns a macro in place, keeping the lower-left corner of its box.
+proc turn_macro {role orient} {
+    set inst [lindex [find_macros $role] 0]
+    set old  [$inst getBBox]
+    set x0   [$old xMin]
+    set y0   [$old yMin]
+    $inst setPlacementStatus PLACED
+    $inst setOrient $orient
+    set new  [$inst getBBox]
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $x0 - [$new xMin]}] [expr {$y + $y0 - [$new yMin]}]
+    $inst setPlacementStatus FIRM
+}
+
+# u_cal0 turned back to R0, so its pins face south
+turn_macro cal0 R0
+
+# u_desc turned the other way round and moved 20 um east, so its pins
+# face west and the rows between it and u_cal0 narrow
+turn_macro desc R270
+set desc [lindex [find_macros desc] 0]
+lassign [$desc getLocation] x y
+$desc setPlacementStatus PLACED
+$desc setLocation [expr {$x + [dbu 20.0]}] $y
+$desc setPlacementStatus FIRM
+
+# u_cal3 moved back over u_cal1, which narrows the window in the tier
+set cal1 [lindex [find_macros cal1] 0]
+set cal3 [lindex [find_macros cal3] 0]
+lassign [$cal3 getLocation] x y
+$cal3 setPlacementStatus PLACED
+$cal3 setLocation [[$cal1 getBBox] xMin] $y
+$cal3 setPlacementStatus FIRM
+
+# The grid's Metal4 vias over u_seg1 taken off its VDD! and VDDARRAY! stripes
+set seg1_box [[lindex [find_macros seg1] 0] getBBox]
+foreach swire [[$block findNet VDD] getSWires] {
+    foreach box [$swire getWires] {
+        if {![$box isVia]} {
+            continue
+        }
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+        }
+        if {[[$via getBottomLayer] getName] eq "Metal4"
+            && [$box xMin] >= [$seg1_box xMin] && [$box xMax] <= [$seg1_box xMax]
+            && [$box yMin] >= [$seg1_box yMin] && [$box yMax] <= [$seg1_box yMax]} {
+            odb::dbSBox_destroy $box
+        }
+    }
+}
 
 # One event bus output moved to the north edge
 set die [$block getDieArea]
 place_pin -pin_name {evt_out_data[5]} -layer $pin_layer_north_south \
     -location [list [expr {[microns [$die xMax]] / 2.0 + 40.0}] [microns [$die yMax]]] \
     -pin_size [list 0.20 $pin_depth] -force_to_die_boundary
+
+# ts_strobe moved up the west edge into the event bus band
+set strobe_y [expr {[[[lindex [find_macros seg0] 0] getBBox] yMin] - [dbu 40.0]}]
+place_pin -pin_name ts_strobe -layer $pin_layer_west_east -location [list 0.0 [microns $strobe_y]] \
+    -pin_size [list $pin_depth 0.20] -force_to_die_boundary
 
 # A standard cell inside the keep-out below u_seg0
 set seg0 [lindex [find_macros seg0] 0]
