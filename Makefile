@@ -137,3 +137,48 @@ early: $(PLACE_DIR)/5_place.odb
 	signoff run signoff/awg.toml --early $(PLACE_DIR)/5_place.def
 
 ci-flow: report check-floorplan test-check-floorplan equivalence early
+
+# ===============================================================
+# Function checks
+# ===============================================================
+
+.PHONY: signoff-function model-test vectors-check latency latency-faults
+
+SIGNOFF_CI := build/signoff/ci
+
+signoff-function:
+	signoff run signoff/awg.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI) -j $(THREADS)
+
+model-test:
+	python3 model/test_model.py
+
+vectors-check:
+	python3 model/gen_cases.py --check
+
+latency:
+	python3 scripts/check_latency.py
+
+# Both recorded bad outputs must be refused by the latency check.
+latency-faults:
+	! python3 scripts/check_latency.py --log tests/cases/latency_varying.log
+	! python3 scripts/check_latency.py --log tests/cases/latency_over.log
+
+# ===============================================================
+# Continuous integration
+# ===============================================================
+
+CI_STEPS := signoff-function model-test vectors-check latency latency-faults ci-flow
+
+.PHONY: ci
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); echo "=== $$step FAILED"; \
+	    fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
