@@ -1,6 +1,6 @@
-======================================
+==========================================
 awg electrode waveform engine: integration
-======================================
+==========================================
 
 1. Views
 ========
@@ -66,6 +66,7 @@ Metal1 to Metal5, and the block leaves TopMetal2 free for the chip.
 ===========
 
 The supply pins VDD and VSS are TopMetal1 straps of the block's grid. The top
-joins them from TopMetal2. The static drop limit of 2 % per rail is shared
-between the block and the chip grid, so the chip must keep its own drop to the
-block's pins within the share that the chip's budget gives it.
+joins them from TopMetal2. The static drop limit of 2 % per rail (of the
+1.2 V supply) is shared between the levels, since their drops add. The block
+takes 1 % from its TopMetal1 pins to the cells, and the chip must deliver the
+supply to those pins within the other 1 %.

@@ -1,6 +1,6 @@
-=====================================
+========================================
 awg electrode waveform engine: interface
-=====================================
+========================================
 
 1. Ports
 ========

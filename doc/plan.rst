@@ -1,13 +1,13 @@
-===========================================
+============================================
 awg electrode waveform engine: specification
-===========================================
+============================================
 
 1. Design
 =========
 
 The awg engine turns queued waveform primitives into electrode voltages for
 the 32 DACs of one trap-controller chip. It is one flat block on IHP SG13G2
-with six SRAM macros, clocked by clk_core at 115.2 MHz (8.680 ns) and by
+with seven SRAM macros, clocked by clk_core at 115.2 MHz (8.680 ns) and by
 clk_axi at 57.6 MHz. It produces one 16-bit offset-binary DAC code per
 clk_core cycle, so each electrode is updated once per 32-cycle frame
 (3.6 MS/s).
@@ -52,9 +52,9 @@ The accepted range is 4 to 7, and the choice is recorded in section 10.
 ==============  =====================  =============================
 Parameter       Value                  Derived from
 ==============  =====================  =============================
-MODES           6                      cell count, section 10
-CAL_MACROS      3                      ceil(MODES / 2)
-Latency L       19 cycles              13 + MODES
+MODES           7                      cell count, section 10
+CAL_MACROS      4                      ceil(MODES / 2)
+Latency L       20 cycles              13 + MODES
 ==============  =====================  =============================
 
 2. Clocks, resets and test
@@ -123,7 +123,9 @@ to 6 on clk_core and chain 7 on clk_axi, so no chain mixes clocks. In mode
 shift, scan_en and test_mode are 1 and both clocks run at 40 ns. test_mode
 bypasses both reset synchronizers, so the reset ports reach the registers
 directly. Clock gates are the kit's sg13g2_slgcp_1 behind awg_clock_gate, with
-the test enable on scan_en. In mode func, scan_en and test_mode are 0.
+the test enable on scan_en. Each gate is held open while its domain is in
+reset, so every register behind it sees a clock edge during reset whatever
+state it starts in. In mode func, scan_en and test_mode are 0.
 
 3. Frames
 =========
@@ -160,8 +162,8 @@ Edge                   Step
 13 + MODES + e         DAC code of electrode e launched
 =====================  ===================================================
 
-At MODES = 6 the code of electrode 0 is launched at edge 19, and the last of
-the frame at edge 50. The latency L from edge 0 to the launch of electrode 0's
+At MODES = 7 the code of electrode 0 is launched at edge 20, and the last of
+the frame at edge 51. The latency L from edge 0 to the launch of electrode 0's
 code is 13 + MODES cycles, the same in every frame. The requirement allows 26.
 
 3.3 DAC bus
@@ -274,6 +276,12 @@ bits. Because c(next) x 2^16 adds nothing to the low 16 bits, the tie parity
 of the rounding is sum bit 16 XOR c(next) bit 0, and the result equals rounding
 before the add.
 
+The local time t, the loaded flag and the remaining coefficients travel down
+the pipeline with each mode. At MODES = 7 the last Horner step of zone 3,
+mode 6 is at edge 39, after zone 3's state has already been updated for the
+next frame (edge 7 of that frame), so the pipeline never reads the zone state
+after the segment read.
+
 6. Calibration
 ==============
 
@@ -339,7 +347,7 @@ Instance               Macro                                  Contents          
 u_interp.u_seg0        RM_IHPSG13_1P_512x64_c2_bm_bist        segments 0 to 511                   clk_core
 u_interp.u_seg1        RM_IHPSG13_1P_512x64_c2_bm_bist        segments 512 to 1,023               clk_core
 u_seq.u_desc           RM_IHPSG13_1P_256x32_c2_bm_bist        256 primitive descriptors           clk_core
-u_calib.u_cal0 to 2    RM_IHPSG13_2P_256x32_c2_bm_bist        modes 2i and 2i + 1, eight sets     A clk_axi, B clk_core
+u_calib.u_cal0 to 3    RM_IHPSG13_2P_256x32_c2_bm_bist        modes 2i and 2i + 1, eight sets     A clk_axi, B clk_core
 =====================  =====================================  ==================================  ===========
 
 The next table gives which edges of a frame the frame itself uses on each
@@ -359,21 +367,78 @@ Descriptor SRAM   2 + z, for each zone z that splices               4 edges
 The block is a rectangle of 1.6:1, long axis east-west, between the pulse
 sequencer (west) and the modulator drivers (east). Its size follows from a
 starting utilization of 53 % (standard cells after scan, plus macros, over the
-core). The figures of section 10 give the size.
+core), as section 10 derives.
 
-The segment SRAMs form the north row (R0, pins facing south). u_cal0 and
-u_cal1 form the south row (MX, pins facing north), with the DAC pins in the
-window between them. u_cal2 and u_desc form a second tier (R0, pins facing
-south) at least 200 um above the south row, so the calibration logic sits
-between facing pin edges and the sequencer sits beside u_desc near the
-timestamp pins. The band between the second tier and the north row carries
-the event bus from west to east.
+The segment SRAMs form the north row (R0, pins facing south), with the north
+pin window between them. The four calibration SRAMs form two facing tiers
+around the calibration channel: u_cal0 and u_cal1 in the south row (MX, pins
+facing north) with the DAC pins in the window between them, and u_cal2 and
+u_cal3 in the second tier (R0, pins facing south) 222 um above the south row.
+u_cal3 sits at the east edge, so the window between u_cal2 and u_cal3 is 261
+um wide. The mode values come south through it, and placement no longer
+splits the calibration sum across a macro. u_desc is turned R90 at the
+south-west corner, with its pins facing east toward the sequencer and the
+timestamp pins on the west edge just above it. The band between the second
+tier and the north row is free of macros from edge to edge and carries the
+event bus on Metal3, with bit i at the same height on the west and east
+edges.
 
-Signals use Metal1 to Metal5. The grid uses Metal1 rails, Metal5 straps and
-TopMetal1 straps, with the block's supply pins on TopMetal1. TopMetal2 is left
-to the chip. Metal5 straps cross the SRAMs' Metal4 supply pins.
+Every SRAM has a keep-out of 15 um. Signals use Metal1 to Metal5 on tracks of
+0.48 um (x) and 0.42 um (y). The grid uses Metal1 rails and TopMetal1 straps
+(4 um wide, VDD and VSS pairs at a 60 um pitch), which are the block's supply
+pins. Metal5 straps cross the Metal4 supply pins (VDD!, VDDARRAY! and VSS!) of
+the SRAMs in R0 and MX. The turned u_desc has east-west Metal4 stripes, which
+are joined to the TopMetal1 straps by stacked vias. TopMetal2 is left to the
+chip.
+
+The rows in the DAC window and between u_desc and u_cal0 are cut short by
+macros at both ends, so their Metal1 rails are fed only where a TopMetal1
+strap of each net crosses them. The flow's grid check fails any row that no
+strap reaches, and its floorplan check counts a via on every supply stripe
+of every SRAM, since a shifted strap could miss u_desc's 38.8 um VDD! stripes.
+
+scan_en and test_mode enter at the north centre beside the clock pins,
+because they fan out to the whole block as the clocks do.
 
 10. Sizing
 ==========
 
-The cell counts and the die size are set from the first synthesis.
+10.1 Modes per zone
+-------------------
+
+MODES was set from the first synthesis at the slow corner. The table gives
+the cell counts at each accepted size (run r02).
+
+=======  ===========  ===========  ======
+MODES    Cells        Logic cells  SRAMs
+=======  ===========  ===========  ======
+4        18,567       17,606       5
+5        20,139       19,140       6
+6        21,521       20,365       6
+7        22,925       21,807       7
+=======  ===========  ===========  ======
+
+MODES = 7 lands nearest the planned 30,000 cells, so the block has seven
+multipliers and four calibration macros, and the floorplan of section 9 holds
+seven SRAMs.
+
+10.2 Die
+--------
+
+The core is sized from the synthesized netlist at MODES = 7 (run r02).
+
+=====================================  ==================
+Item                                   Value
+=====================================  ==================
+Standard cells after synthesis         360,683 um2
+Scan flops swapped in (3,688)          +53,532 um2
+Macros (2 x 512x64, 256x32, 4 x 2P)    734,760 um2
+Core at 53 %                           2,167,877 um2
+Core (3,894 sites x 307 rows)          1,869.12 x 1,160.46 um
+Die                                    1,893.12 x 1,183.14 um
+Starting utilization                   52.97 %
+=====================================  ==================
+
+The core margins are 12.0 um on the west and east and 11.34 um on the south
+and north, and the die is snapped to whole rows (3.78 um) and sites
+(0.48 um).

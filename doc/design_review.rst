@@ -1,0 +1,109 @@
+=============================================
+awg electrode waveform engine: design review
+=============================================
+
+1. Findings
+===========
+
+The plan was read against the requirements before any design work. Each
+finding below gives the failing case, its severity, the fix in the
+specification and the test or run that covers it. A run named as
++test=NAME is a run of the top-level testbench.
+
+====  ========  ========================================  ========================================  ====================================
+ID    Severity  Failing case                              Fix                                       Covered by
+====  ========  ========================================  ========================================  ====================================
+R1    high      Horner stage 2 held a 36-bit add, the     c(next) x 2^16 is one more carry-save     Per-stage slack of the placed run
+                rounding increment and the coefficient    row of stage 1, and stage 2 is one        (runs/r01, r02,
+                add in series, about 3 ns longer than     compound add with the tie parity from     scripts/stage_slack.tcl), and
+                the lightest calibration stage, against   sum bit 16 XOR c(next) bit 0. The         +test=horner (ties with odd
+                a 1.3 ns balance target.                  calibration takes its rounding constant   coefficients at every step, against
+                                                          as a row.                                 the model).
+R2    medium    The set switched at the strobe while      The set switches at electrode 0's read,   +test=calset (a switch every frame
+                electrodes 17 to 31 of the last frame     travels with the read stream, and writes  while AXI rewrites the outgoing
+                were still read, so a frame mixed two     to the active and pending sets are        set).
+                sets or a write met a read of one word.   refused with SLVERR.
+R3    high      With only heads compared, the halves B    All four entries of every queue are       +test=splice (A, B and C as
+                and C of one split (start 1,016 in zones  compared. All due entries pop, the        described, and a commit for two
+                0 and 1) switched 32 cycles apart after   latest is spliced, skipped ones are       zones across a strobe).
+                an older entry A (1,000) in zone 0.       counted, and a commit releases several
+                                                          zones.
+R4    high      A core reset with a segment write         Requests are held levels. An outstanding  +test=transfer (core, AXI and both
+                waiting cleared the request pulse, so     request ends with SLVERR at a core        resets in each cycle of a segment
+                bvalid never rose and the AXI master      reset, and new core accesses stall in     write, a descriptor write and a
+                hung.                                     reset.                                    push).
+R5    medium    MODES = 7 needs a seventh multiplier and  MODES multipliers and ceil(MODES / 2)     Synthesis at MODES 4 to 7 (runs/r02,
+                a fourth calibration macro, which the     macros. MODES = 7 was chosen, and the     specification section 10) and the
+                floorplan could not place.                floorplan was redrawn (section 3).        placed run at MODES = 7.
+R6    medium    The unsigned compare start <= timestamp   An entry is due when bit 47 of            +test=wrap (strobes across the 2^48
+                failed at the 48-bit wrap, blocking or    (timestamp - start) modulo 2^48 is 0.     wrap).
+                starting entries at the wrong time.
+R7    low       SRAM hold was given as 0.85 ns. Data and  The figure is corrected. The SRAM clock   Hold into the SRAM pins in the sign-
+                mask pins need 1.05 ns.                   advance helps hold, and the rest is       off timing run (not run yet, the
+                                                          repair.                                   block is placed, not routed).
+====  ========  ========================================  ========================================  ====================================
+
+2. Second review
+================
+
+A second reading of the plan raised the cases below.
+
+====  ========  ========================================  ========================================  ====================================
+ID    Severity  Failing case                              Fix                                       Covered by
+====  ========  ========================================  ========================================  ====================================
+S1    high      An asynchronous reset assertion cleared   Both edges of each reset are              +test=resets and +test=transfer, and
+                SRAM address flops while write enable     synchronized, so every register changes   recovery and removal in the sign-off
+                was still high, and dropped request       only at its clock's edge. The minimum     timing run (not run yet).
+                levels that the other domain sampled      lengths cover the synchronizer.
+                mid-cycle.
+S2    medium    The clock ports were taken as aligned,    0.3 ns is added to the setup and hold     Placed timing in mode func
+                so crossings closed hold with 50 ps, and  uncertainty between the clocks, and the   (runs/r02). Hold after the tree is
+                a skew of 0.2 ns at the top broke them.   integration notes limit the port skew to  not run yet.
+                                                          0.3 ns.
+S3    medium    "Latest due" could mean the latest start  Latest is the greatest start time in      +test=splice and +test=order (out-
+                time or the last pushed entry.            modulo order, ties to the last pushed,    of-order pushes and ties in every
+                                                          ordered at push.                          zone and slot).
+S4    medium    A push to a full queue had no outcome,    Such a push answers SLVERR at once and    +test=splice (full zones, a push
+                and waiting for space could hang AXI.     changes nothing. Pushes wait out the      into a slot freed by a pop).
+                                                          pop.
+S5    medium    DAC codes of a zone with no primitive     The zone gives 0x8000 with dac_valid      Every run (each starts from reset
+                since reset were undefined.               high until its first splice.              with unloaded zones) and
+                                                                                                    +test=resets.
+====  ========  ========================================  ========================================  ====================================
+
+3. Review of the seven-SRAM floorplan
+=====================================
+
+MODES = 7 brought a fourth calibration macro, and the floorplan was redrawn
+(specification, section 9). The changed plan was read again against the
+requirements, with the cases below.
+
+====  ========  ========================================  ========================================  ====================================
+ID    Severity  Failing case                              Fix                                       Covered by
+====  ========  ========================================  ========================================  ====================================
+F1    high      At MODES = 7, zone 3's last Horner step   t, the loaded flag and the coefficients   +test=workload (back-to-back frames
+                (edge 39) comes after zone 3's state      travel with each mode (specification      with every zone stepping, against
+                update for the next frame (edge 7 of      section 5). The RTL carries them.         the model).
+                that frame), so a pipeline that read t
+                from the zone state would mix two
+                frames' t.
+F2    medium    u_desc's VDD! stripes are 38.8 um long,   A second macro grid joins the turned      scripts/check_floorplan.tcl (supply
+                and a TopMetal1 strap at another offset   SRAM's stripes, and the floorplan check   tests) in CI, seen to fail on the
+                could miss them, leaving the SRAM         counts a via on every supply stripe of    faulted copy.
+                unpowered.                                every SRAM.
+F3    medium    Rows in the DAC window and beside u_desc  The grid check fails any row that no      The flow's grid check in CI.
+                are cut by macros at both ends and are    strap reaches (specification section 9).
+                fed only where straps cross them.
+F4    medium    No share of the 2 % drop limit was given  The block takes 1 % and the chip 1 %      The static drop run of the first
+                to the block, though the chip's drop      (integration notes, section 5).           full pass (not run yet).
+                adds to it.
+F5    low       MODES = 7 costs a seventh macro, and      MODES is the plan's sizing parameter,     Specification, section 10.
+                nearest the cell estimate is no function  accepted from 4 to 7, and seven modes
+                requirement.                              give each zone more freedom of electrode
+                                                          shape. The choice stands.
+====  ========  ========================================  ========================================  ====================================
+
+The same reading worked through the areas and utilization, the stacking and
+window widths, the macro orientations, the pin counts on each edge, the SRAM
+read margins, the data paths across the block, the frame schedule at
+MODES = 7 and the event bus, and found them sound.
