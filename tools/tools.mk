@@ -6,6 +6,7 @@ GATESYN  ?= gatesyn
 LAYPNR   ?= laypnr
 EQCHECK  ?= eqcheck
 POPPY    ?= poppy
+SIMULATOR ?= $(POPPY)
 THREADS  ?= 8
 
 # ===============================================================
