@@ -142,7 +142,7 @@ ci-flow: report check-floorplan test-check-floorplan equivalence early
 # Function checks
 # ===============================================================
 
-.PHONY: signoff-function model-test vectors-check latency latency-faults
+.PHONY: signoff-function model-test vectors-check latency latency-netlist latency-faults
 
 SIGNOFF_CI := build/signoff/ci
 
@@ -156,12 +156,20 @@ vectors-check:
 	python3 model/gen_cases.py --check
 
 latency:
-	python3 scripts/check_latency.py
+	python3 scripts/check_latency.py --simulator "$(SIMULATOR) verilate" --jobs $(THREADS) --work build/latency/rtl
 
-# Both recorded bad outputs must be refused by the latency check.
+# The latency on the synthesized netlist
+latency-netlist: $(SYNTH_DIR)/awg.v
+	python3 scripts/check_latency.py $(SYNTH_DIR)/awg.v --simulator "$(SIMULATOR) verilate" --jobs $(THREADS) \
+	    --work build/latency/netlist
+
+# Each recorded bad output must be refused by the latency check.
+LATENCY_FAULTS := latency_over latency_varying latency_shifted
+
 latency-faults:
-	! python3 scripts/check_latency.py --log tests/cases/latency_varying.log
-	! python3 scripts/check_latency.py --log tests/cases/latency_over.log
+	for fault in $(LATENCY_FAULTS); do \
+	    python3 scripts/check_latency.py --must-fail --log tests/cases/$$fault.log || exit 1; \
+	done
 
 # ===============================================================
 # Continuous integration

@@ -59,6 +59,7 @@
     "plusargs": [
       "+test=workload",
       "+test=splice +seed=2",
+      "+test=order +seed=10",
       "+test=wrap +seed=3",
       "+test=horner +seed=4",
       "+test=calset +seed=5",

@@ -340,6 +340,122 @@ def build_splice(modes):
 
 
 # ---------------------------------------------------------------
+# Precedence of every queue slot, and AXI reads against splices
+# ---------------------------------------------------------------
+ORDER_CASES = ["earlier", "later", "tie"]
+
+
+def order_starts(kind, victim, partner):
+    """Start offsets of E0 to E3 and N, and the offset of the strobe that
+    compares N with the partner alone (or with all three for 'latest')."""
+    others = [i for i in range(4) if i != victim]
+    starts = [0] * 4
+    starts[victim] = 1
+    if kind == "latest":
+        for rank, index in enumerate(others):
+            starts[index] = 2 + rank
+        return starts, 5, 5
+    rest = [i for i in others if i != others[partner]]
+    starts[rest[0]] = 5
+    starts[rest[1]] = 6
+    pair = {"earlier": (3, 2, 3), "later": (2, 3, 3), "tie": (2, 2, 2)}[kind]
+    starts[others[partner]] = pair[0]
+    return starts, pair[1], pair[2]
+
+
+def build_order(modes):
+    b = Build("order", modes, 101)
+    sc = b.sc
+    sc.reset(core=8, axi=16, gap=1)
+    b.config()
+    # the primitives live in the upper segment SRAM, which the memories run
+    # leaves to its few spare words
+    b.base = 600
+    for primitive in range(8):
+        b.primitive(primitive, 1, 0)
+    b.cal_matrix(1, b.random_matrix(0x2000))
+    b.select(1)
+
+    # words that AXI reads while the frames read their neighbours
+    descriptors = list(range(16, 24))
+    for index in descriptors:
+        b.descriptor(index, b.rng.randint(0, 1023), b.rng.randint(0, 63),
+                     b.rng.randint(0, 0xFFFF))
+    segments = list(range(900, 908))
+    for index in segments:
+        b.segment(index, *b.coefficients(32767))
+
+    # Start times differ in bits 47:32 only, so one PUSH_START_LO serves
+    # every push.
+    low = 0x2468ACE0
+    sc.write(m.REG_PUSH_START_LO, low)
+
+    def time_of(high):
+        return high << 32 | low
+
+    def push(zone, high, primitive):
+        sc.write(m.REG_PUSH, high | primitive << 16 | zone << 24)
+
+    # A zone that holds four entries and pops one alone takes the next push
+    # into the freed slot, whatever slot that is. Popping each of E0 to E3
+    # in turn puts N into every slot; N is then compared with one partner
+    # alone (earlier, later, tied) or with all three others (latest).
+    rounds = []
+    for victim in range(4):
+        for partner in range(3):
+            for kind in ORDER_CASES:
+                rounds.append((victim, kind, partner))
+        rounds.append((victim, "latest", 0))
+
+    last = None
+    for number, (victim, kind, partner) in enumerate(rounds):
+        high = 16 * (number + 1)
+        plans = []
+        for zone in range(4):
+            starts, start_new, compare = order_starts(kind, (victim + zone) % 4, partner)
+            primitives = [(index + number + zone) % 8 for index in range(5)]
+            plans.append((starts, start_new, primitives))
+        if last is not None:
+            sc.wait_frame(last, 3, exact=False)
+        for zone, (starts, _, primitives) in enumerate(plans):
+            for index in range(4):
+                push(zone, high + starts[index], primitives[index])
+        if number % 4 == 0:
+            sc.read(m.REG_QUEUE_STATUS)
+        sc.write(m.REG_QUEUE_COMMIT, 0xF)
+
+        # Every strobe below splices in all four zones. Each descriptor read
+        # is issued as the strobe's token is given, so the sweep of the gap
+        # moves it across the splice reads at edges 2 to 5, and the wait
+        # moves the segment read across the frame's segment reads.
+        pop = b.go(time_of(high + 1), 1, first_gap=1 + number % 16)[0]
+        sc.read(m.DESC_BASE + 4 * descriptors[number % 8], note="descriptor against splice")
+        sc.wait_frame(pop, (7 * number) % 36, exact=False)
+        address = m.SEG_BASE + 8 * segments[number % 8] + 4 * (number // 8 & 1)
+        if number % 3 == 2:
+            sc.write(address, b.rng.getrandbits(32), note="segment against frame reads")
+        else:
+            sc.read(address, note="segment against frame reads")
+        sc.wait_frame(pop, 8, exact=False)
+
+        # N into the freed slot, then the compare
+        for zone, (_, start_new, primitives) in enumerate(plans):
+            push(zone, high + start_new, primitives[4])
+        sc.write(m.REG_QUEUE_COMMIT, 0xF)
+        sc.wait_frame(pop, 40, exact=False)
+        b.go(time_of(high + compare), 1, first_gap=1 + (number + 7) % 16)
+        sc.read(m.DESC_BASE + 4 * descriptors[(number + 3) % 8],
+                note="descriptor against splice")
+        last = sc.strobe(time_of(high + 6), gap=32)
+
+    sc.wait_frame(last, 60, exact=False)
+    sc.read(m.REG_QUEUE_STATUS)
+    sc.read(m.REG_SKIP_COUNT)
+    sc.read(m.REG_ZONE_STATUS)
+    return sc
+
+
+# ---------------------------------------------------------------
 # Timestamp wrap (R6)
 # ---------------------------------------------------------------
 def build_wrap(modes):
@@ -559,6 +675,17 @@ def build_memories(modes):
     sc.write(m.REG_PUSH_START_LO, 0xA5A55A5A)
     sc.write(m.REG_PUSH_START_LO, 0x11223344, strobe=0x9)
     sc.read(m.REG_PUSH_START_LO)
+    sc.write(m.REG_PUSH_START_LO, 0x99AABBCC, strobe=0x6)
+    sc.read(m.REG_PUSH_START_LO)
+
+    # A read leaves the register as it was. The master drives random wdata
+    # and wstrb while it reads, so a read that also wrote shows at the next.
+    for _ in range(12):
+        sc.read(m.REG_PUSH_START_LO)
+    sc.write(m.REG_IRQ_ENABLE, 0x1)
+    for _ in range(12):
+        sc.read(m.REG_IRQ_ENABLE)
+    sc.write(m.REG_IRQ_ENABLE, 0x2)
     sc.read(m.REG_PUSH)
     sc.read(m.REG_QUEUE_COMMIT)
     sc.read(m.REG_CONFIG)
@@ -691,6 +818,10 @@ def build_early(modes):
     sc.wait_frame(more[2], 60)
     sc.read(m.REG_IRQ_STATUS)
     sc.read(m.REG_SKIP_COUNT)
+
+    # reads of the status clear nothing (see the same in the memories run)
+    for _ in range(12):
+        sc.read(m.REG_IRQ_STATUS)
     sc.write(m.REG_IRQ_STATUS, 0x3)
     sc.read(m.REG_IRQ_STATUS)
 
@@ -814,6 +945,65 @@ def build_resets(modes):
     sc.wait_frame(final[3], 60)
     sc.read(m.REG_ZONE_STATUS)
     sc.read(m.REG_CAL_SELECT)
+
+    # test_mode high with scan_en low: the block works as in func mode,
+    # and each reset acts from the first edge that samples it, without
+    # the two edges of the synchronizer. The bench holds the event bus,
+    # the DAC bus and irq to that.
+    token = sc.signal()
+    test_on = sc.test_mode(True, gap=2, token=token)
+    sc.wait_frame(test_on, 2)
+    sc.write(m.REG_IRQ_ENABLE, m.IRQ_EARLY)
+    for zone in range(4):
+        sc.push(zone, 2400 + 32 * zone, (zone + 1) % 4)
+    sc.write(m.REG_QUEUE_COMMIT, 0xF)
+    tested = b.go(2432, 4)
+
+    # core reset in mid-frame, while the last frame's codes are launched
+    core = sc.reset(core=8, gap=25)
+    sc.strobe(2432 + 32 * 4, gap=20)
+    early = sc.strobe(2432 + 32 * 5, gap=10)
+    sc.strobe(2432 + 32 * 6, gap=30)
+    sc.wait_reset(core)
+    sc.push(2, 2432 + 32 * 100, 3, note="first cycle after core reset, test mode")
+    sc.read(m.REG_QUEUE_STATUS)
+    sc.read(m.REG_ZONE_STATUS)
+    sc.wait_frame(early, 10, exact=False)
+    sc.read(m.REG_EARLY_COUNT)
+    sc.read(m.REG_IRQ_STATUS)
+
+    # AXI reset alone while frames run, with irq high
+    token = sc.signal()
+    axi = sc.reset(axi=16, gap=48, token=token)
+    sc.strobe(2432 + 32 * 8, gap=12)
+    sc.wait_reset(axi)
+    sc.read(m.REG_IRQ_ENABLE, note="first cycle after AXI reset, test mode")
+    sc.read(m.REG_IRQ_STATUS)
+    sc.read(m.REG_PUSH_START_LO)
+    sc.read(m.REG_ZONE_STATUS)
+
+    # both resets together, with irq high again
+    sc.write(m.REG_IRQ_ENABLE, m.IRQ_EARLY)
+    sc.wait_cycles(20)
+    token = sc.signal()
+    sc.strobe(2432 + 32 * 10, gap=4, token=token)
+    sc.strobe(2432 + 32 * 11, gap=5)
+    both = sc.reset(core=8, axi=16, gap=30)
+    sc.wait_reset(both)
+    sc.read(m.REG_ZONE_STATUS, note="first cycle after both resets, test mode")
+    sc.read(m.REG_IRQ_ENABLE)
+    sc.read(m.REG_QUEUE_STATUS)
+
+    # back to func mode
+    token = sc.signal()
+    test_off = sc.test_mode(False, gap=2, token=token)
+    sc.wait_frame(test_off, 2)
+    b.select(1)
+    sc.push(0, 3000, 2)
+    sc.write(m.REG_QUEUE_COMMIT, 0x1)
+    last = b.go(3008, 3)
+    sc.wait_frame(last[2], 60)
+    sc.read(m.REG_ZONE_STATUS)
     return sc
 
 
@@ -841,6 +1031,7 @@ def build_transfer(modes):
 BUILDERS = {
     "workload": build_workload,
     "splice": build_splice,
+    "order": build_order,
     "wrap": build_wrap,
     "horner": build_horner,
     "calset": build_calset,

@@ -31,6 +31,7 @@ FLAG_PROCEED = 0x40
 
 FRAME_STROBE = 1
 FRAME_RESET = 2
+FRAME_MODE = 3
 
 FRAME_TOKEN = 0x01
 FRAME_ACCEPTED = 0x02
@@ -126,6 +127,11 @@ class Scenario:
     def reset(self, core=0, axi=0, gap=1, token=None):
         self.frames.append(FrameEntry(FRAME_RESET, gap, token=token,
                                       core=core, axi=axi))
+        return len(self.frames) - 1
+
+    def test_mode(self, level, gap=1, token=None):
+        """test_mode driven to level, with scan_en kept low."""
+        self.frames.append(FrameEntry(FRAME_MODE, gap, int(level), token))
         return len(self.frames) - 1
 
     # -----------------------------------------------------------
@@ -312,17 +318,23 @@ class Scenario:
         accepted_edges = set()
         core_reset = []
         axi_reset = []
+        bypass = False
         for index, entry in enumerate(self.frames):
             time = entry.time[policy]
             if entry.kind == FRAME_STROBE:
                 post(time, 2, "strobe", index)
+            elif entry.kind == FRAME_MODE:
+                bypass = bool(entry.timestamp)
             else:
+                # The synchronizer takes two edges each way; test_mode
+                # bypasses it, so the reset acts from its first edge.
+                lag = 0 if bypass else 2
                 if entry.core:
-                    post(time + 2, 0, "core_on", index)
-                    post(time + entry.core + 2, 0, "core_off", index)
+                    post(time + lag, 0, "core_on", index)
+                    post(time + entry.core + lag, 0, "core_off", index)
                     core_reset.append((time - 1, time + entry.core + 3))
                 if entry.axi:
-                    post(time + 2, 0, "axi_on", index)
+                    post(time + lag, 0, "axi_on", index)
                     axi_reset.append((time - 1, time + entry.axi + 3))
         for index, command in enumerate(self.commands):
             if command.opcode == OP_SWEEP:

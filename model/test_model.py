@@ -234,6 +234,34 @@ def test_out_of_order_and_ties():
     assert engine.skip_count == 3
 
 
+def test_push_into_freed_slot():
+    # a full zone pops one entry alone, and the next push is compared with
+    # the three that stay
+    engine = m.Engine(6)
+    for primitive in range(5):
+        engine.descriptors[primitive] = primitive * 6
+        engine.segment_low[primitive * 6] = primitive + 1
+    identity_set(engine, 0)
+    for index, start in enumerate((600, 100, 300, 500)):
+        push(engine, 1, start, index)
+    engine.write(m.REG_QUEUE_COMMIT, 0x2)
+    codes = engine.frame(100)
+    assert codes[8] == 0x8000 + 2
+    assert push(engine, 1, 200, 4) == m.OKAY
+    engine.write(m.REG_QUEUE_COMMIT, 0x2)
+    # earlier than the partner at 300, so the partner splices
+    codes = engine.frame(300)
+    assert codes[8] == 0x8000 + 3
+    assert engine.skip_count == 1
+    # a tie goes to the entry pushed last
+    assert push(engine, 1, 500, 1) == m.OKAY
+    engine.write(m.REG_QUEUE_COMMIT, 0x2)
+    codes = engine.frame(550)
+    assert codes[8] == 0x8000 + 2
+    assert engine.skip_count == 2
+    assert engine.read(m.REG_QUEUE_STATUS)[1] == 0x11 << 8
+
+
 def test_full_zone():
     engine = m.Engine(6)
     for index in range(4):

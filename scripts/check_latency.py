@@ -6,6 +6,7 @@ import argparse
 import json
 import os
 import re
+import shlex
 import subprocess
 import sys
 
@@ -13,6 +14,7 @@ ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)),
 LIMIT = 26
 PERIOD_NS = 8.68
 
+HEADER_LINE = re.compile(r"^test (\S+) seed (\d+) MODES (\d+) latency (\d+) frames (\d+)$")
 FRAME_LINE = re.compile(r"^LATENCY frame=(\d+) cycles=(\d+)$")
 SUMMARY_LINE = re.compile(r"^LATENCY summary frames=(\d+) min=(\d+) max=(\d+)$")
 
@@ -42,15 +44,34 @@ class CheckError(Exception):
 # ---------------------------------------------------------------
 # Reading a run's output
 # ---------------------------------------------------------------
-def judge(lines, limit=LIMIT):
+def design_modes():
+    """MODES as the block's top sets it by default."""
+    path = os.path.join(ROOT, "rtl", "awg.v")
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        raise CheckError("cannot read %s: %s" % (path, error))
+    found = re.search(r"parameter\s+MODES\s*=\s*(\d+)", text)
+    if not found:
+        raise CheckError("no MODES default in %s" % path)
+    return int(found.group(1))
+
+
+def judge(lines, modes, limit=LIMIT):
     """Latencies of every frame, or CheckError with the reason."""
     latencies = []
     summary = None
     verdict = None
+    header = None
     for number, line in enumerate(lines, 1):
         line = line.rstrip("\n")
         if line.startswith("BENCH "):
             verdict = line
+        if line.startswith("test "):
+            header = HEADER_LINE.match(line)
+            if not header:
+                raise CheckError("line %d: unparsed run header: %s" % (number, line))
         if not line.startswith("LATENCY"):
             continue
         frame = FRAME_LINE.match(line)
@@ -73,6 +94,13 @@ def judge(lines, limit=LIMIT):
         raise CheckError("summary %r disagrees with the %d frame lines" % (summary, len(latencies)))
     if verdict is None:
         raise CheckError("no BENCH verdict in the output")
+    if header is None:
+        raise CheckError("no run header with the vectors' MODES")
+    if header.group(1) != "workload":
+        raise CheckError("the output is of run %s, not of the workload" % header.group(1))
+    if int(header.group(3)) != modes:
+        raise CheckError("the vectors are for MODES %s, the design has %d"
+                         % (header.group(3), modes))
     if min(latencies) != max(latencies):
         first = latencies.index(max(latencies)) if latencies[0] == min(latencies) \
             else latencies.index(min(latencies))
@@ -80,6 +108,10 @@ def judge(lines, limit=LIMIT):
                          % (min(latencies), max(latencies), first, latencies[first], latencies[0]))
     if latencies[0] > limit:
         raise CheckError("latency %d cycles is over the limit of %d" % (latencies[0], limit))
+    # the specification fixes the latency at 13 + MODES cycles (section 3.2)
+    if latencies[0] != 13 + modes:
+        raise CheckError("latency %d cycles differs from the specified %d at MODES %d"
+                         % (latencies[0], 13 + modes, modes))
     return latencies, verdict
 
 
@@ -124,7 +156,8 @@ def cell_models(work):
     return [cells] + models
 
 
-def simulate(netlist, work, jobs, timeout):
+def simulate(netlist, work, simulator, jobs, timeout):
+    work = os.path.abspath(work)
     os.makedirs(work, exist_ok=True)
     with open(os.path.join(ROOT, "design.json")) as handle:
         design = json.load(handle)
@@ -139,7 +172,9 @@ def simulate(netlist, work, jobs, timeout):
     sources += [os.path.join(ROOT, path) for path in bench["files"]]
     binary = os.path.join(work, "obj", "bench")
     build_log = os.path.join(work, "build.log")
-    command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps",
+    if os.path.exists(binary):
+        os.remove(binary)
+    command = shlex.split(simulator) + ["--binary", "--timing", "--timescale", "1ns/1ps",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT",
                "--x-initial", "unique", "--x-assign", "unique",
                "-j", str(jobs), "--top-module", bench["top"],
@@ -158,29 +193,53 @@ def main():
                                      "is the same in every frame and within the limit.")
     parser.add_argument("netlist", nargs="?", help="netlist to simulate instead of the RTL")
     parser.add_argument("--log", help="judge a recorded bench output, without a run")
+    parser.add_argument("--must-fail", action="store_true",
+                        help="with --log: pass only when the check rejects the output")
+    parser.add_argument("--modes", type=int, help="MODES of the design (default: rtl/awg.v)")
     parser.add_argument("--limit", type=int, default=LIMIT)
+    parser.add_argument("--simulator", default="verilator",
+                        help="command that builds the bench, with Verilator's options")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--work", help="build folder")
     arguments = parser.parse_args()
+    if arguments.must_fail and not arguments.log:
+        parser.error("--must-fail needs --log")
+
+    # A fault in the setup means the check cannot run, which fails even
+    # with --must-fail.
     try:
+        modes = arguments.modes or design_modes()
         if arguments.log:
             log = arguments.log
         else:
             kind = "netlist" if arguments.netlist else "rtl"
             work = arguments.work or os.path.join(ROOT, "build", "verif", "latency", kind)
-            log = simulate(arguments.netlist, work, arguments.jobs, arguments.timeout)
+            log = simulate(arguments.netlist, work, arguments.simulator, arguments.jobs,
+                           arguments.timeout)
         try:
             with open(log) as handle:
                 lines = handle.readlines()
         except OSError as error:
             raise CheckError("cannot read %s: %s" % (log, error))
-        latencies, verdict = judge(lines, arguments.limit)
     except CheckError as error:
         print("latency check FAIL: %s" % error)
         return 1
-    print("latency check PASS: %d frames, %d cycles each (limit %d)"
-          % (len(latencies), latencies[0], arguments.limit))
+
+    # Verdict
+    try:
+        latencies, verdict = judge(lines, modes, arguments.limit)
+    except CheckError as error:
+        print("latency check FAIL: %s" % error)
+        if arguments.must_fail:
+            print("latency check rejects %s, as it must" % log)
+            return 0
+        return 1
+    if arguments.must_fail:
+        print("latency check PASS on %s, which it must reject" % log)
+        return 1
+    print("latency check PASS: %d frames, %d cycles each at MODES %d (limit %d)"
+          % (len(latencies), latencies[0], modes, arguments.limit))
     if verdict != "BENCH PASS":
         print("note: the run's own verdict is '%s'; its code checks are not judged here"
               % verdict)

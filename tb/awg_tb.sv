@@ -30,6 +30,7 @@ module awg_tb;
 
     localparam int FRAME_STROBE  = 1;
     localparam int FRAME_RESET   = 2;
+    localparam int FRAME_MODE    = 3;
     localparam int F_TOKEN       = 8'h01;
     localparam int F_ACCEPTED    = 8'h02;
     localparam int F_SUSTAINED   = 8'h04;
@@ -192,17 +193,28 @@ module awg_tb;
     int axi_release_at;
     bit core_armed;
     bit axi_armed;
+    bit core_bypass;
+    bit axi_bypass;
+    int axi_first_edge;
 
     task automatic core_reset_on(input int length);
         rst_core_n      = 1'b0;
         core_fall       = cycle;
         core_release_at = cycle + length;
+        core_bypass     = test_mode;
     endtask
 
+    // In test mode the AXI reset is checked against irq, which must be
+    // high when the reset starts for the check to mean anything.
     task automatic axi_reset_on(input int length);
+        if (test_mode && irq !== 1'b1)
+            fail("an AXI reset in test mode needs irq high");
         rst_axi_n      = 1'b0;
         axi_fall       = cycle;
         axi_release_at = cycle + length;
+        axi_bypass     = test_mode;
+        // clk_axi rises with the odd clk_core edges
+        axi_first_edge = (cycle + 1) | 1;
     endtask
 
     task automatic release_resets();
@@ -216,8 +228,13 @@ module awg_tb;
         end
     endtask
 
-    // 0 running, 1 either side of a reset edge, 2 held in reset
+    // 0 running, 1 either side of a reset edge, 2 held in reset. In test
+    // mode the reset port reaches the registers directly, so there is no
+    // window: outputs are cleared from the first edge with the port low,
+    // and the first edge with it high still loads the cleared stage before.
     function automatic int core_state(input int at);
+        if (core_bypass)
+            return (!rst_core_n || (core_rise >= 0 && at <= core_rise + 1)) ? 2 : 0;
         if (!rst_core_n)
             return (at <= core_fall + 4) ? 1 : 2;
         if (core_rise >= 0 && at <= core_rise + 5)
@@ -226,6 +243,8 @@ module awg_tb;
     endfunction
 
     function automatic int axi_state(input int at);
+        if (axi_bypass && !rst_axi_n)
+            return 2;
         if (!rst_axi_n)
             return (at <= axi_fall + 6) ? 1 : 2;
         if (axi_rise >= 0 && at <= axi_rise + 6)
@@ -293,13 +312,21 @@ module awg_tb;
         int core_length;
         int axi_length;
         time_entry();
-        if (!frame_timed || entry_kind(frame_index) != FRAME_RESET)
+        if (!frame_timed || (entry_kind(frame_index) != FRAME_RESET
+                             && entry_kind(frame_index) != FRAME_MODE))
             return;
         if (frame_time[frame_index] <= cycle)
             fail($sformatf("frame entry %0d missed its time %0d",
                            frame_index, frame_time[frame_index]));
         if (frame_time[frame_index] != cycle + 1)
             return;
+        if (entry_kind(frame_index) == FRAME_MODE) begin
+            if (!rst_core_n || !rst_axi_n)
+                fail("test_mode changes during a reset");
+            test_mode = frames[frame_index][0];
+            next_entry();
+            return;
+        end
         core_length = int'(frames[frame_index][63:56]);
         axi_length  = int'(frames[frame_index][55:48]);
         if (core_length != 0)
@@ -530,6 +557,9 @@ module awg_tb;
             irq_status = 2'b0;
             irq_enable = 2'b0;
             irq_settle = IRQ_SETTLE;
+            if (axi_bypass && cycle >= axi_first_edge && irq !== 1'b0)
+                fail($sformatf("irq: %b after the first clk_axi edge of an AXI reset in test mode",
+                               irq));
         end
         expected = |(irq_status & irq_enable);
         if (expected != irq_expected) begin
@@ -1286,6 +1316,9 @@ module awg_tb;
         axi_release_at = -1;
         core_armed = 1'b0;
         axi_armed = 1'b0;
+        core_bypass = 1'b0;
+        axi_bypass = 1'b0;
+        axi_first_edge = -1;
         irq_status = 2'b0;
         irq_enable = 2'b0;
         irq_settle = IRQ_SETTLE;
