@@ -49,12 +49,14 @@ together for one cycle, and a read when axi_arvalid is high. When a write and
 a read are both waiting in an idle cycle, the write is served first. The
 response is held on axi_bvalid or axi_rvalid until the master takes it, and
 the next transaction is accepted only after that. Address bits 1:0 are
-ignored.
+ignored. A write that stalls because the core domain is in reset
+does not hold back a read.
 
 Responses are OKAY (0b00) or SLVERR (0b10). An address outside the map below
 gives SLVERR, and a read of it returns 0. Memories and read-write registers
-take each byte lane that axi_wstrb enables. A write with a partial axi_wstrb to
-PUSH, QUEUE_COMMIT or CAL_SELECT gives SLVERR and does nothing.
+take each byte lane that axi_wstrb enables. A write with a partial or empty
+axi_wstrb to PUSH, QUEUE_COMMIT or CAL_SELECT gives SLVERR and does nothing.
+A write to a read-only register answers OKAY and changes nothing.
 
 Registers in the clk_axi domain answer within 4 clk_axi cycles. An access to a
 queue, descriptor or segment is a request to the core domain and completes
@@ -77,7 +79,7 @@ Offset   Name             Access  Domain    Contents
 0x0010   EARLY_COUNT      RO      clk_core  [15:0] strobes dropped since core reset, wrapping
 0x0014   SKIP_COUNT       RO      clk_core  [15:0] entries skipped since core reset, wrapping
 0x0018   CAL_SELECT       RW      both      write [2:0] set to switch to; read [2:0] active set,
-                                            [8] switch pending, [14:12] pending set
+                                            [8] switch pending, [14:12] last requested set
 0x001C   QUEUE_STATUS     RO      clk_core  byte z: [2:0] entries held by zone z, [6:4] committed
 0x0020   QUEUE_COMMIT     WO      clk_core  [3:0] zone mask
 0x0024   PUSH_START_LO    RW      clk_axi   start time bits 31:0 of the next push

@@ -125,7 +125,9 @@ bypasses both reset synchronizers, so the reset ports reach the registers
 directly. Clock gates are the kit's sg13g2_slgcp_1 behind awg_clock_gate, with
 the test enable on scan_en. Each gate is held open while its domain is in
 reset, so every register behind it sees a clock edge during reset whatever
-state it starts in. In mode func, scan_en and test_mode are 0.
+state it starts in. In mode func, scan_en and test_mode are 0. With
+test_mode high and scan_en low (scan capture) the block works as in mode func,
+with the resets applied directly.
 
 3. Frames
 =========
