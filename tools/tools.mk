@@ -38,6 +38,19 @@ define layout
 	! grep -E "$(UNMATCHED)" $(3)
 endef
 
+ROUTE_CHECKS := tools/route_checks.tcl
+
+# $(1) stage script, $(2) constraints, $(3) log, for the stages after
+# placement; they read both modes' constraints and both corners.
+define route_stage
+	mkdir -p $(ROUTE_DIR) $(LOG_DIR)
+	FLOW_PLACE=$(PLACE_DIR) FLOW_ROUTE=$(ROUTE_DIR) FLOW_BUILD=$(ROUTE_DIR) FLOW_FINAL_DEF=$(FINAL_DIR)/awg.def \
+	FLOW_SDC=$(2) FLOW_SDC_SHIFT=$(SDC_SHIFT) FLOW_MODE=$(notdir $(basename $(2))) FLOW_NETLIST=$(SYNTH_DIR)/awg.v \
+	FLOW_ROUTE_CHECKS=$(ROUTE_CHECKS) \
+	    $(LAYPNR) -threads $(THREADS) -exit $(1) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+	! grep -E "$(UNMATCHED)" $(3)
+endef
+
 # ===============================================================
 # Equivalence
 # ===============================================================
@@ -62,4 +75,19 @@ define equivalence
 	    -e "s|@THREADS@|$(THREADS)|" -e "s|@BUDGET@|$(EQ_BUDGET)|" tools/eqcheck_job.yaml > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -5 $(EQ_DIR)/run.log; \
 	    test $$status -eq 0
+endef
+
+# ===============================================================
+# Scan shift and reset simulations
+# ===============================================================
+
+SIM_THREADS      ?= 4
+SCAN_SIMULATOR   ?= $(SIMULATOR) sim -nospecify --top awg_scan_tb --threads $(SIM_THREADS)
+XCHECK_SIMULATOR ?= $(SIMULATOR) sim -nospecify --top awg_xcheck_tb --threads $(SIM_THREADS)
+
+# $(1) script, $(2) netlist written, $(3) log
+define scan_netlist
+	mkdir -p $(dir $(2))
+	FLOW_BUILD=$(PLACE_DIR) FLOW_SDC=$(SDC_FUNC) FLOW_NETLIST=$(2) \
+	    $(LAYPNR) -threads $(SIM_THREADS) -exit $(1) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 endef
