@@ -12,6 +12,7 @@ include tools/tools.mk
 MODES       ?= $(shell sed -n 's/^ *parameter *MODES *= *\([0-9][0-9]*\).*/\1/p' rtl/awg.v)
 RTL_FILES   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FUNC    := constraints/awg_func.sdc
+SDC_SHIFT   := constraints/awg_shift.sdc
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_KIT_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -33,6 +34,8 @@ endif
 BUILD       ?= build/flow
 SYNTH_DIR   := $(BUILD)/synth
 PLACE_DIR   := $(BUILD)/place
+ROUTE_DIR   := $(BUILD)/route
+FINAL_DIR   := $(BUILD)/final
 LOG_DIR     := $(BUILD)/logs
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 
@@ -85,6 +88,69 @@ report: $(PLACE_DIR)/awg_func.timing.rpt $(PLACE_DIR)/awg_shift.timing.rpt
 
 $(PLACE_DIR)/%.timing.rpt: $(PLACE_DIR)/5_place.odb flow/report.tcl scripts/stage_slack.tcl constraints/%.sdc
 	$(call layout,flow/report.tcl,constraints/$*.sdc,$(LOG_DIR)/report_$*.log)
+
+# ===============================================================
+# Clock trees, routing and fill
+# ===============================================================
+
+.PHONY: cts global-route detail-route finish gds route-report test-route-report final
+cts:          $(ROUTE_DIR)/6_cts.odb
+global-route: $(ROUTE_DIR)/7_groute.odb
+detail-route: $(ROUTE_DIR)/8_route.odb
+finish:       $(FINAL_DIR)/awg.def
+gds:          $(FINAL_DIR)/awg.gds
+final:        gds route-report
+
+ROUTE_COMMON := $(FLOW_COMMON) flow/corners.tcl
+
+$(ROUTE_DIR)/6_cts.odb: $(PLACE_DIR)/5_place.odb flow/cts.tcl $(ROUTE_COMMON) $(SDC_FUNC) $(SDC_SHIFT)
+	$(call route_stage,flow/cts.tcl,$(SDC_FUNC),$(LOG_DIR)/6_cts.log)
+
+$(ROUTE_DIR)/7_groute.odb: $(ROUTE_DIR)/6_cts.odb flow/global_route.tcl
+	$(call route_stage,flow/global_route.tcl,$(SDC_FUNC),$(LOG_DIR)/7_groute.log)
+
+$(ROUTE_DIR)/8_route.odb: $(ROUTE_DIR)/7_groute.odb flow/detail_route.tcl
+	$(call route_stage,flow/detail_route.tcl,$(SDC_FUNC),$(LOG_DIR)/8_route.log)
+
+# The fill stage also saves 9_fill.odb, which the routed reports read.
+$(FINAL_DIR)/awg.def: $(ROUTE_DIR)/8_route.odb flow/finish.tcl
+	$(call route_stage,flow/finish.tcl,$(SDC_FUNC),$(LOG_DIR)/9_fill.log)
+
+# KLayout merges the final DEF with the kit's cell and SRAM layouts.
+GDS_LEFS    := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+               $(foreach master,$(SRAM_MASTERS),$(firstword $(wildcard $(PLATFORM_DIR)/lef/$(master).lef) \
+                   $(SRAM_KIT_DIR)/lef/$(master).lef))
+GDS_LAYOUTS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+               $(foreach master,$(SRAM_MASTERS),$(firstword $(wildcard $(PLATFORM_DIR)/gds/$(master).gds) \
+                   $(SRAM_KIT_DIR)/gds/$(master).gds))
+
+$(FINAL_DIR)/awg.gds: $(FINAL_DIR)/awg.def flow/gds.py
+	rm -f $@
+	klayout -zz -r flow/gds.py -rd in_def=$< -rd out_gds=$@ -rd top=awg \
+	    -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd map=$(PLATFORM_DIR)/sg13g2.map \
+	    -rd lefs="$(GDS_LEFS)" -rd layouts="$(GDS_LAYOUTS)" > $(LOG_DIR)/gds.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
+	test -s $@ || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
+
+# Routed timing at both corners and the layout checks, in each mode
+route-report: $(ROUTE_DIR)/awg_func.routed.rpt $(ROUTE_DIR)/awg_shift.routed.rpt
+
+$(ROUTE_DIR)/%.routed.rpt: $(FINAL_DIR)/awg.def flow/route_report.tcl scripts/stage_slack.tcl $(ROUTE_CHECKS) \
+                           constraints/%.sdc
+	$(call route_stage,flow/route_report.tcl,constraints/$*.sdc,$(LOG_DIR)/route_report_$*.log)
+
+# The globally routed stage has no wires, so the routed report must
+# refuse it.
+.PHONY: route-report-unrouted
+route-report-unrouted: export FLOW_REPORT_STAGE = 7_groute
+route-report-unrouted: $(ROUTE_DIR)/7_groute.odb
+	$(call route_stage,flow/route_report.tcl,$(SDC_FUNC),$(LOG_DIR)/route_report_unrouted.log)
+
+test-route-report: $(ROUTE_DIR)/7_groute.odb
+	if $(MAKE) --no-print-directory route-report-unrouted > /dev/null 2>&1; then \
+	    echo "route_report passed an unrouted layout"; exit 1; \
+	fi
+	grep -h "^FAIL" $(LOG_DIR)/route_report_unrouted.log
 
 # ===============================================================
 # Picture
@@ -190,3 +256,56 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# ===============================================================
+# Scan shift and reset simulations
+# ===============================================================
+
+.PHONY: scan-shift scan-shift-swapped test-scan-shift
+
+SCAN_DIR     := build/scan
+SCAN_NETLIST := $(SCAN_DIR)/awg_scan.v
+SCAN_REPORT  := $(PLACE_DIR)/scan_chains.rpt
+
+$(SCAN_NETLIST): $(PLACE_DIR)/5_place.odb scripts/scan_netlist.tcl
+	$(call scan_netlist,scripts/scan_netlist.tcl,$@,$(SCAN_DIR)/netlist.log)
+
+scan-shift: $(SCAN_NETLIST)
+	python3 scripts/scan_shift.py --netlist $< --report $(SCAN_REPORT) \
+	    --simulator "$(SCAN_SIMULATOR)" --work $(SCAN_DIR)/shift
+
+# Chain 3 with the scan inputs of two flops swapped; this target must fail.
+scan-shift-swapped: $(SCAN_NETLIST)
+	python3 tests/cases/scan_chain_swap.py $< $(SCAN_DIR)/awg_scan_swapped.v
+	python3 scripts/scan_shift.py --netlist $(SCAN_DIR)/awg_scan_swapped.v --report $(SCAN_REPORT) \
+	    --simulator "$(SCAN_SIMULATOR)" --work $(SCAN_DIR)/swapped
+
+test-scan-shift: $(SCAN_NETLIST)
+	if $(MAKE) --no-print-directory scan-shift-swapped > $(SCAN_DIR)/swapped.out 2>&1; then \
+	    echo "scan shift passed a swapped chain"; exit 1; \
+	fi
+	grep -h "^scan shift FAIL: chain 3: first known" $(SCAN_DIR)/swapped.out
+
+.PHONY: reset-xcheck reset-xcheck-bvalid test-reset-xcheck
+
+XCHECK_DIR := $(SCAN_DIR)/xcheck
+
+reset-xcheck: $(SYNTH_DIR)/awg.v
+	python3 scripts/reset_xcheck.py --simulator "$(XCHECK_SIMULATOR)" --work $(XCHECK_DIR)/rtl
+	python3 scripts/reset_xcheck.py --netlist $< --simulator "$(XCHECK_SIMULATOR)" --work $(XCHECK_DIR)/netlist
+
+# A copy of the RTL in which axi_bvalid has lost its reset; this target
+# must fail.
+reset-xcheck-bvalid:
+	rm -rf $(XCHECK_DIR)/bvalid && mkdir -p $(XCHECK_DIR)/bvalid
+	cp -r rtl $(XCHECK_DIR)/bvalid/rtl
+	patch -s -d $(XCHECK_DIR)/bvalid/rtl -p1 < tests/cases/reset_xcheck_bvalid.patch
+	python3 scripts/reset_xcheck.py --rtl-dir $(XCHECK_DIR)/bvalid/rtl --simulator "$(XCHECK_SIMULATOR)" \
+	    --work $(XCHECK_DIR)/bvalid
+
+test-reset-xcheck:
+	mkdir -p $(XCHECK_DIR)
+	if $(MAKE) --no-print-directory reset-xcheck-bvalid > $(XCHECK_DIR)/bvalid.out 2>&1; then \
+	    echo "reset xcheck passed a register without reset"; exit 1; \
+	fi
+	grep -h "^reset xcheck FAIL on .*: axi_bvalid unknown" $(XCHECK_DIR)/bvalid.out

@@ -16,11 +16,21 @@ set cell_lef        $platform_dir/lef/sg13g2_stdcell.lef
 set slow_corner     slow_1p08V_125C
 set cell_lib        $platform_dir/lib/sg13g2_stdcell_$slow_corner.lib
 set layer_rc_file   $platform_dir/setRC.tcl
+set rcx_rules       $platform_dir/rcx_patterns.rules
 set sram_masters {
     RM_IHPSG13_1P_512x64_c2_bm_bist
     RM_IHPSG13_1P_256x32_c2_bm_bist
     RM_IHPSG13_2P_256x32_c2_bm_bist
 }
+
+# Fast corner of the stages after placement
+set fast_corner      fast_1p32V_m40C
+set sram_fast_corner fast_1p32V_m55C
+set cell_lib_fast    $platform_dir/lib/sg13g2_stdcell_$fast_corner.lib
+
+# Clock gates, the bus keeper and the flop that the platform bars are
+# kept out of repair.
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 proc sram_view {master kind} {
     global platform_dir sram_kit_dir slow_corner
@@ -29,6 +39,15 @@ proc sram_view {master kind} {
         return $platform_dir/$kind/$name
     }
     return $sram_kit_dir/$kind/$name
+}
+
+proc sram_corner_view {master corner} {
+    global platform_dir sram_kit_dir
+    set name ${master}_$corner.lib
+    if {[file exists $platform_dir/lib/$name]} {
+        return $platform_dir/lib/$name
+    }
+    return $sram_kit_dir/lib/$name
 }
 
 # ===============================================================
@@ -172,3 +191,65 @@ set stage_groups {
     u_interp {1 2 3 4 5 6}
     u_calib  {1 2 3}
 }
+set stage_spread_limit  1.3    ;# ns, on the routed database
+
+# ===============================================================
+# Clock trees
+# ===============================================================
+
+set cts_buffers         {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer     sg13g2_buf_16
+set cts_leaf_fanout     8      ;# the cells' Liberty fanout limit
+set cts_max_skew        0.15
+
+# SRAM clock pins taken ahead of their clock's register mean, by
+# sram_clock_advance. The segment SRAMs' reads were the block's tightest
+# paths after the tree (1.19 and 1.23 ns at placement, with 1.66 and 1.51 ns
+# on their inputs). The descriptor's and the calibration read port's paths
+# had 1.6 ns or more both ways, so those macros stay balanced with the
+# registers. The calibration SRAMs' AXI port is not advanced either,
+# because the clk_axi tree is only about 1 ns deep there and a tap 0.5 ns
+# earlier loads its root with wire across the die.
+set sram_clock_advance  0.50
+set advanced_sram_pins {
+    seg0 A_CLK clk_core
+    seg1 A_CLK clk_core
+}
+
+# ===============================================================
+# Timing repair
+# ===============================================================
+
+set setup_margin        0.05
+set hold_margin         0.10   ;# hold into the SRAM pins needs it
+set hold_buffer_percent 10
+
+# Detailed routing took up to 0.1 ns of hold from the SRAMs' AXI write
+# data after it was repaired on global routes, so that repair keeps more.
+set route_hold_margin   0.15
+
+# ===============================================================
+# Routing
+# ===============================================================
+
+# Capacity kept back from global routing for the detailed router. Metal2
+# takes the cells' pin access and most vias. Metal4 keeps little, since
+# the only edges short at no adjustment were vertical ones at the mouths
+# of the calibration window, under u_cal2 and u_cal3.
+set route_adjustments {
+    Metal2 0.50
+    Metal3 0.35
+    Metal4 0.10
+    Metal5 0.15
+}
+set route_iterations    100
+set route_setup_floor   -0.10  ;# ns, least setup slack at global route
+set antenna_cell        sg13g2_antennanp
+set antenna_margin      30     ;# percent below the antenna ratio limits
+
+# ===============================================================
+# Finishing
+# ===============================================================
+
+# Plain fill only, because the kit's decap cells break rule M1.b.
+set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
