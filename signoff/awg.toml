@@ -59,3 +59,16 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+# ---------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers only OKAY (0b00) or SLVERR (0b10), so bit 0 of each response is always 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "every register and memory word is 32 bits wide, so address bits 1:0 are ignored"
