@@ -156,20 +156,31 @@ test-route-report: $(ROUTE_DIR)/7_groute.odb
 # Picture
 # ===============================================================
 
-.PHONY: picture
-picture: $(PLACE_DIR)/awg_placed.png
+.PHONY: picture picture-routed
+picture:        $(PLACE_DIR)/awg_placed.png
+picture-routed: $(FINAL_DIR)/awg_routed.png
 
 # OpenROAD draws the placed DEF. The copy in doc/images is cut to 32
 # colours so that it stays small in the repository.
 $(PLACE_DIR)/awg_placed.png: $(PLACE_DIR)/5_place.odb flow/picture.tcl flow/settings.tcl
 	rm -f $@
-	FLOW_BUILD=$(PLACE_DIR) FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	FLOW_DEF=$(PLACE_DIR)/5_place.def FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -threads $(THREADS) -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
 	test -s $@ || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
 	mkdir -p doc/images
 	magick $@ -colors 32 -set comment "awg placed layout at MODES = $(MODES), drawn by make picture from flow/picture.tcl" \
 	    PNG8:doc/images/awg_placed.png
+
+$(FINAL_DIR)/awg_routed.png: $(FINAL_DIR)/awg.def flow/picture.tcl flow/settings.tcl
+	rm -f $@
+	FLOW_DEF=$(FINAL_DIR)/awg.def FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -threads $(THREADS) -exit flow/picture.tcl > $(LOG_DIR)/picture_routed.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/picture_routed.log; exit 1; }
+	test -s $@ || { tail -20 $(LOG_DIR)/picture_routed.log; exit 1; }
+	mkdir -p doc/images
+	magick $@ -colors 32 -set comment "awg routed layout at MODES = $(MODES), drawn by make picture-routed from flow/picture.tcl" \
+	    PNG8:doc/images/awg_routed.png
 
 # ===============================================================
 # Checks
@@ -213,7 +224,7 @@ ci-flow: report check-floorplan test-check-floorplan equivalence early
 SIGNOFF_CI := build/signoff/ci
 
 signoff-function:
-	signoff run signoff/awg.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI) -j $(THREADS)
+	signoff run signoff/awg.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI) -j $(THREADS)
 
 model-test:
 	python3 model/test_model.py
@@ -241,7 +252,8 @@ latency-faults:
 # Continuous integration
 # ===============================================================
 
-CI_STEPS := signoff-function model-test vectors-check latency latency-faults ci-flow
+CI_STEPS := signoff-function model-test vectors-check latency latency-faults ci-flow \
+            scan-shift test-scan-shift reset-xcheck test-reset-xcheck
 
 .PHONY: ci
 ci:
@@ -309,3 +321,21 @@ test-reset-xcheck:
 	    echo "reset xcheck passed a register without reset"; exit 1; \
 	fi
 	grep -h "^reset xcheck FAIL on .*: axi_bvalid unknown" $(XCHECK_DIR)/bvalid.out
+
+# ===============================================================
+# Sign-off
+# ===============================================================
+
+# The whole sign-off from the sources: every stage to GDS, the sign-off
+# command, and the project's own checks on the routed block.
+SIGNOFF_FULL := build/signoff/awg
+
+.PHONY: signoff latency-final
+signoff: final
+	signoff run signoff/awg.toml --out $(SIGNOFF_FULL) -j $(THREADS)
+	$(MAKE) --no-print-directory latency-final scan-shift test-scan-shift reset-xcheck test-reset-xcheck
+
+# The latency on the final netlist that the sign-off command writes
+latency-final:
+	python3 scripts/check_latency.py $(SIGNOFF_FULL)/layout/final.v --simulator "$(SIMULATOR) verilate" \
+	    --jobs $(THREADS) --work build/latency/final

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------
-# picture.tcl  image of the placed awg layout
+# picture.tcl  image of the awg layout
 # ---------------------------------------------------------------
 
 source [file join [file dirname [info script]] settings.tcl]
@@ -9,7 +9,7 @@ read_lef $cell_lef
 foreach master $sram_masters {
     read_lef [sram_view $master lef]
 }
-read_def $::env(FLOW_BUILD)/5_place.def
+read_def $::env(FLOW_DEF)
 
 # Macros, cells and signal pins, without the supply grid
 save_image -width 1200 \
