@@ -444,3 +444,12 @@ Starting utilization                   52.97 %
 The core margins are 12.0 um on the west and east and 11.34 um on the south
 and north, and the die is snapped to whole rows (3.78 um) and sites
 (0.48 um).
+
+10.3 RTL freeze
+---------------
+
+The RTL is frozen as it stands at commit ca9dce3, with MODES = 7. The die
+that 53 % starting utilization gives at 1.6:1 for the frozen netlist is the
+die of section 10.2: 1,893.12 x 1,183.14 um, with a core of 1,869.12 x
+1,160.46 um at 52.97 %. From the freeze on, an RTL change needs a reason from
+a report, a review or a failing test.

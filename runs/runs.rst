@@ -4,20 +4,23 @@ awg: runs
 
 The table lists the layout runs of the block, newest last. Slack is the worst
 at the slow corner with 5 % OCV and 0.26 ns setup uncertainty, with ideal
-clocks before the clock tree. Overflow and DRC counts need a global and a
-detailed route, which no run has reached yet. Records of the runs that
-decided something are beside this file.
+clocks before the clock tree and extracted parasitics at sign-off. Hold is
+the worst over the slow and fast corners. Overflow counts gcell edges over
+their adjusted capacity at global route, and DRC the kit deck's markers.
+Records of the runs that decided something are beside this file.
 
-===  =====  ===============================  =========  ========  ========  =========  ========  ===  ======
-Run  MODES  Change                           Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Record
-===  =====  ===============================  =========  ========  ========  =========  ========  ===  ======
-1    6      draft RTL, plain placement       placement  -2.540    -43.5                n/a       n/a  r01
-2    6      timing-driven placement          placement  +0.72                          n/a       n/a  r01
-3    6      full RTL                         placement  +0.477    0.000     -0.414     n/a       n/a  r01
-4    6      1.0 ns margin on compound adds   placement  +1.067    0.000     -0.396     n/a       n/a  r01
-5    7      u_cal3 above u_cal1 (seed 1)     placement  -0.744                         n/a       n/a  r02
-6    7      u_cal3 at the east edge, 1.5 ns  placement  +0.789    0.000     -0.339     n/a       n/a  r02
-===  =====  ===============================  =========  ========  ========  =========  ========  ===  ======
+===  =====  ==================================  =========  ========  ========  =========  ========  ===  ============  ======
+Run  MODES  Change                              Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Cells placed  Record
+===  =====  ==================================  =========  ========  ========  =========  ========  ===  ============  ======
+1    6      draft RTL, plain placement          placement  -2.540    -43.5                n/a       n/a                r01
+2    6      timing-driven placement             placement  +0.72                          n/a       n/a                r01
+3    6      full RTL                            placement  +0.477    0.000     -0.414     n/a       n/a                r01
+4    6      1.0 ns margin on compound adds      placement  +1.067    0.000     -0.396     n/a       n/a  25,717        r01
+5    7      u_cal3 above u_cal1 (seed 1)        placement  -0.744                         n/a       n/a                r02
+6    7      u_cal3 at the east edge, 1.5 ns     placement  +0.789    0.000     -0.339     n/a       n/a  27,483        r02
+7    7      22-level clock tree                 sign-off   +1.111    0.000     +0.082     1 edge    0                  r03
+8    7      shallow tree, 0.15 ns route margin  sign-off   +1.025    0.000     +0.063     1 edge    0    28,947        r03
+===  =====  ==================================  =========  ========  ========  =========  ========  ===  ============  ======
 
-The placed area of run 6 is 27,483 standard cells and seven macros in a core
-of 1,869.12 x 1,160.46 um, at 55.0 % utilization.
+The routed area of run 8 is 479,181 um2 of cells and seven macros in a core
+of 1,869.12 x 1,160.46 um, at 55.97 % utilization.
