@@ -13,12 +13,12 @@ specification and the test or run that covers it. A run named as
 ====  ========  ========================================  ========================================  ====================================
 ID    Severity  Failing case                              Fix                                       Covered by
 ====  ========  ========================================  ========================================  ====================================
-R1    high      Horner stage 2 held a 36-bit add, the     c(next) x 2^16 is one more carry-save     Per-stage slack of the placed run
-                rounding increment and the coefficient    row of stage 1, and stage 2 is one        (runs/r01, r02,
-                add in series, about 3 ns longer than     compound add with the tie parity from     scripts/stage_slack.tcl), and
-                the lightest calibration stage, against   sum bit 16 XOR c(next) bit 0. The         +test=horner (ties with odd
-                a 1.3 ns balance target.                  calibration takes its rounding constant   coefficients at every step, against
-                                                          as a row.                                 the model).
+R1    high      Horner stage 2 held a 36-bit add, the     c(next) x 2^16 is one more carry-save     Per-stage slack of the placed and
+                rounding increment and the coefficient    row of stage 1, and stage 2 is one        routed runs (runs/r01 to r03, 1.142
+                add in series, about 3 ns longer than     compound add with the tie parity from     ns routed), and +test=horner (ties
+                the lightest calibration stage, against   sum bit 16 XOR c(next) bit 0. The         with odd coefficients at every step,
+                a 1.3 ns balance target.                  calibration takes its rounding constant   against the model).
+                                                          as a row.
 R2    medium    The set switched at the strobe while      The set switches at electrode 0's read,   +test=calset (a switch every frame
                 electrodes 17 to 31 of the last frame     travels with the read stream, and writes  while AXI rewrites the outgoing
                 were still read, so a frame mixed two     to the active and pending sets are        set).
@@ -34,13 +34,14 @@ R4    high      A core reset with a segment write         Requests are held leve
                 hung.                                     reset.                                    push).
 R5    medium    MODES = 7 needs a seventh multiplier and  MODES multipliers and ceil(MODES / 2)     Synthesis at MODES 4 to 7 (runs/r02,
                 a fourth calibration macro, which the     macros. MODES = 7 was chosen, and the     specification section 10) and the
-                floorplan could not place.                floorplan was redrawn (section 3).        placed run at MODES = 7.
+                floorplan could not place.                floorplan was redrawn (section 3).        placed and routed runs at MODES = 7.
 R6    medium    The unsigned compare start <= timestamp   An entry is due when bit 47 of            +test=wrap (strobes across the 2^48
                 failed at the 48-bit wrap, blocking or    (timestamp - start) modulo 2^48 is 0.     wrap).
                 starting entries at the wrong time.
-R7    low       SRAM hold was given as 0.85 ns. Data and  The figure is corrected. The SRAM clock   Hold into the SRAM pins in the sign-
-                mask pins need 1.05 ns.                   advance helps hold, and the rest is       off timing run (not run yet, the
-                                                          repair.                                   block is placed, not routed).
+R7    low       SRAM hold was given as 0.85 ns. Data and  The figure is corrected. The SRAM clock   Sign-off timing (runs/r03): hold
+                mask pins need 1.05 ns.                   advance helps hold, and the rest is       +0.372 ns slow and +0.063 ns fast
+                                                          repair with a 0.15 ns margin at global    over every endpoint, the SRAM pins
+                                                          route.                                    included.
 ====  ========  ========================================  ========================================  ====================================
 
 2. Second review
@@ -53,12 +54,12 @@ ID    Severity  Failing case                              Fix                   
 ====  ========  ========================================  ========================================  ====================================
 S1    high      An asynchronous reset assertion cleared   Both edges of each reset are              +test=resets and +test=transfer, and
                 SRAM address flops while write enable     synchronized, so every register changes   recovery and removal in the sign-off
-                was still high, and dropped request       only at its clock's edge. The minimum     timing run (not run yet).
+                was still high, and dropped request       only at its clock's edge. The minimum     timing run (runs/r03).
                 levels that the other domain sampled      lengths cover the synchronizer.
                 mid-cycle.
-S2    medium    The clock ports were taken as aligned,    0.3 ns is added to the setup and hold     Placed timing in mode func
-                so crossings closed hold with 50 ps, and  uncertainty between the clocks, and the   (runs/r02). Hold after the tree is
-                a skew of 0.2 ns at the top broke them.   integration notes limit the port skew to  not run yet.
+S2    medium    The clock ports were taken as aligned,    0.3 ns is added to the setup and hold     Placed and sign-off timing in mode
+                so crossings closed hold with 50 ps, and  uncertainty between the clocks, and the   func, with the added uncertainty
+                a skew of 0.2 ns at the top broke them.   integration notes limit the port skew to  (runs/r02, r03).
                                                           0.3 ns.
 S3    medium    "Latest due" could mean the latest start  Latest is the greatest start time in      +test=splice and +test=order (out-
                 time or the last pushed entry.            modulo order, ties to the last pushed,    of-order pushes and ties in every
@@ -89,13 +90,13 @@ F1    high      At MODES = 7, zone 3's last Horner step   t, the loaded flag and
                 frames' t.
 F2    medium    u_desc's VDD! stripes are 38.8 um long,   A second macro grid joins the turned      scripts/check_floorplan.tcl (supply
                 and a TopMetal1 strap at another offset   SRAM's stripes, and the floorplan check   tests) in CI, seen to fail on the
-                could miss them, leaving the SRAM         counts a via on every supply stripe of    faulted copy.
-                unpowered.                                every SRAM.
-F3    medium    Rows in the DAC window and beside u_desc  The grid check fails any row that no      The flow's grid check in CI.
-                are cut by macros at both ends and are    strap reaches (specification section 9).
+                could miss them, leaving the SRAM         counts a via on every supply stripe of    faulted copy, and the sign-off grid
+                unpowered.                                every SRAM.                               and macro checks.
+F3    medium    Rows in the DAC window and beside u_desc  The grid check fails any row that no      The flow's grid check in CI and the
+                are cut by macros at both ends and are    strap reaches (specification section 9).  sign-off grid check.
                 fed only where straps cross them.
-F4    medium    No share of the 2 % drop limit was given  The block takes 1 % and the chip 1 %      The static drop run of the first
-                to the block, though the chip's drop      (integration notes, section 5).           full pass (not run yet).
+F4    medium    No share of the 2 % drop limit was given  The block takes 1 % and the chip 1 %      Sign-off static drop, 0.029 % on
+                to the block, though the chip's drop      (integration notes, section 5).           each rail (runs/r03).
                 adds to it.
 F5    low       MODES = 7 costs a seventh macro, and      MODES is the plan's sizing parameter,     Specification, section 10.
                 nearest the cell estimate is no function  accepted from 4 to 7, and seven modes
