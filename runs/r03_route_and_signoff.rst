@@ -111,6 +111,13 @@ each of 150 frames. The routed stage-balance check gave a spread of 1.142 ns,
 with u_calib stage 3 the tightest and u_interp stage 5 the loosest, within
 the 1.3 ns target.
 
+``make signoff`` was then run from a clean checkout of commit e0b6f38. It
+rebuilt every stage, gave a DEF and a GDS equal byte for byte to the ones
+above, ended in SIGNOFF PASS with the record check passing 18 of 18 items
+against runs/signoff.csv, and passed the latency check on the final netlist,
+the scan shift simulation and the four-state reset check, each with its bad
+input, in 16 minutes 25 seconds.
+
 4. Not checked
 ==============
 
