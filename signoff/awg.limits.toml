@@ -84,3 +84,10 @@ max = 26
 [[goal]]
 figure = "bench_max_strobe_to_dac_spread"   # FIGURE strobe_to_dac_spread, largest minus smallest over a run's frames
 max = 0
+
+# Outline at RTL freeze: 53 % starting utilization at 1.6:1 gives a die of
+# 1,893.12 x 1,183.14 um (2,239,826 um2) for the frozen netlist.
+
+[[goal]]
+figure = "die_area_um2"
+max = 2240000
