@@ -195,7 +195,7 @@ check-floorplan: $(PLACE_DIR)/5_place.odb
 # The faulted copy of the placed design must fail the floorplan check, on
 # each of the faults that it holds.
 FLOORPLAN_FAULTS := orientation/cal0 orientation/desc pins_face/desc rows/desc rows/tier \
-                    supply/seg1 pin_sides pin_timestamp keepout/seg0 chain/3
+                    supply/seg1 pin_sides pin_timestamp keepout/seg0 chain/3 outline
 
 test-check-floorplan: $(PLACE_DIR)/5_place.odb
 	$(call layout,tests/cases/floorplan_faults.tcl,$(SDC_FUNC),$(LOG_DIR)/floorplan_faults.log)
@@ -213,7 +213,20 @@ equivalence: $(PLACE_DIR)/5_place.odb
 early: $(PLACE_DIR)/5_place.odb
 	signoff run signoff/awg.toml --early $(PLACE_DIR)/5_place.def
 
-ci-flow: report check-floorplan test-check-floorplan equivalence early
+ci-flow: report check-floorplan test-check-floorplan test-floorplan-band equivalence early
+# The netlist at MODES = 6 is smaller than the frozen one, so on the fixed
+# core the floorplan must stop on its starting utilization.
+BAND_DIR := $(BUILD)/band
+
+.PHONY: test-floorplan-band
+test-floorplan-band:
+	$(MAKE) --no-print-directory SYNTH_DIR=$(BAND_DIR)/synth MODES=6 $(BAND_DIR)/synth/awg.v > /dev/null
+	if $(MAKE) --no-print-directory SYNTH_DIR=$(BAND_DIR)/synth PLACE_DIR=$(BAND_DIR)/place LOG_DIR=$(BAND_DIR)/logs \
+	        MODES=6 $(BAND_DIR)/place/2_floorplan.odb > /dev/null 2>&1; then \
+	    echo "floorplan passed a netlist outside the utilization band"; exit 1; \
+	fi
+	grep -h "outside the band" $(BAND_DIR)/logs/2_floorplan.log
+
 
 # ===============================================================
 # Function checks

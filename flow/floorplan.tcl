@@ -42,17 +42,17 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The die is 1.6 times as wide as high, with the core a fixed margin inside.
-set core_target [expr {($cell_area + $scan_area + $macro_area) / $target_utilization}]
-set margin_sum  [expr {($die_aspect + 1.0) * 2.0 * $core_margin}]
-set die_height  [expr {($margin_sum + sqrt($margin_sum ** 2 - 4.0 * $die_aspect * (4.0 * $core_margin ** 2 - $core_target)))
-                       / (2.0 * $die_aspect)}]
-set rows        [expr {round(($die_height - 2.0 * $core_margin_y) / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set die_height  [expr {$core_height + 2.0 * $core_margin_y}]
-set sites       [expr {round(($die_aspect * $die_height - 2.0 * $core_margin) / $site_width)}]
-set core_width  [expr {$sites * $site_width}]
-set die_width   [expr {$core_width + 2.0 * $core_margin}]
+# The outline is fixed, so a netlist that no longer fits the band of
+# starting utilization stops here rather than growing or shrinking the die.
+lassign $die_size    die_width die_height
+lassign $core_origin core_margin core_margin_y
+lassign $core_size   core_width core_height
+set utilization [expr {($cell_area + $scan_area + $macro_area) / ($core_width * $core_height)}]
+lassign $start_utilization low high
+if {$utilization < $low || $utilization > $high} {
+    error [format "floorplan: starting utilization %.2f %% is outside the band %.0f to %.0f %% on the fixed core" \
+        [expr {100 * $utilization}] [expr {100 * $low}] [expr {100 * $high}]]
+}
 
 initialize_floorplan -site $site_name \
     -die_area  [list 0 0 $die_width $die_height] \
@@ -249,7 +249,7 @@ puts $report [format "%-28s %12.2f" "die height (um)"         $die_height]
 puts $report [format "%-28s %12.2f" "core width (um)"         $core_width]
 puts $report [format "%-28s %12.2f" "core height (um)"        $core_height]
 puts $report [format "%-28s %12.4f" "die aspect"              [expr {$die_width / $die_height}]]
-puts $report [format "%-28s %12.4f" "utilization"             [expr {($cell_area + $scan_area + $macro_area) / ($core_width * $core_height)}]]
+puts $report [format "%-28s %12.4f" "utilization"             $utilization]
 puts $report [format "%-28s %12.2f" "north window (um)"       $north_window]
 puts $report [format "%-28s %12.2f" "DAC window (um)"         [expr {$cal1_x - $cal0_x - $cal_width}]]
 puts $report [format "%-28s %12.2f" "tier window (um)"        $tier_window]

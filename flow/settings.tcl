@@ -54,11 +54,14 @@ proc sram_corner_view {master corner} {
 # Floorplan
 # ===============================================================
 
-set target_utilization  0.53   ;# cells after scan plus macros, over the core
+# The outline is fixed at RTL freeze. It was sized for 53 % starting
+# utilization at 1.6:1 from the frozen netlist, and the floorplan stops when
+# a netlist leaves the band around that figure.
+set die_size            {1893.12 1183.14}
+set core_origin         {12.0 11.34}
+set core_size           {1869.12 1160.46}
+set start_utilization   {0.51 0.55} ;# cells after scan plus macros, over the core
 set placed_utilization  {0.51 0.60} ;# after placement, repair buffers included
-set die_aspect          1.6    ;# die width over height, long axis east-west
-set core_margin         12.0   ;# um from die edge to core, west and east
-set core_margin_y       11.34  ;# south and north, three rows
 set site_name           CoreSite
 set row_height          3.78
 set site_width          0.48

@@ -41,10 +41,20 @@ set tolerance 0.01
 # Die and utilization
 # ===============================================================
 
-set aspect [expr {($die_x1 - $die_x0) / ($die_y1 - $die_y0)}]
-verdict aspect [expr {abs($aspect - $die_aspect) <= 0.01 * $die_aspect}] \
-    [format "die %.2f x %.2f um, %.3f wide over high (target %.1f)" \
-        [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] $aspect $die_aspect]
+lassign $die_size die_width die_height
+lassign $core_origin core_left core_bottom
+lassign $core_size core_width core_height
+set die_found  [list [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}]]
+set core_found [list $core_x0 $core_y0 [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
+set outline_held 1
+foreach found [concat $die_found $core_found] planned [list $die_width $die_height $core_left $core_bottom $core_width $core_height] {
+    if {abs($found - $planned) > $tolerance} {
+        set outline_held 0
+    }
+}
+verdict outline $outline_held \
+    [format "die %.2f x %.2f um, core %.2f x %.2f um at (%.2f, %.2f), against the fixed die %.2f x %.2f um" \
+        {*}$die_found [lindex $core_found 2] [lindex $core_found 3] $core_x0 $core_y0 $die_width $die_height]
 
 set cell_area  0.0
 set macro_area 0.0
@@ -60,8 +70,7 @@ foreach inst [$block getInsts] {
 set utilization [expr {($cell_area + $macro_area) / (($core_x1 - $core_x0) * ($core_y1 - $core_y0))}]
 lassign $placed_utilization low high
 verdict utilization [expr {$utilization >= $low && $utilization <= $high}] \
-    [format "%.1f %% placed, band %.0f to %.0f %% around the starting %.0f %%" \
-        [expr {100 * $utilization}] [expr {100 * $low}] [expr {100 * $high}] [expr {100 * $target_utilization}]]
+    [format "%.1f %% placed, band %.0f to %.0f %%" [expr {100 * $utilization}] [expr {100 * $low}] [expr {100 * $high}]]
 
 # ===============================================================
 # Macros

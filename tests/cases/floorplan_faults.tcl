@@ -110,4 +110,8 @@ foreach {inst net} [list $after $moved_in $moved $head_in $head $moved_out] {
     $pin connect $net
 }
 
+# The die drawn 10 um wider than the fixed outline
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + [dbu 10.0]}] [$die yMax]]
+
 save_stage 5_place_faulted
