@@ -19,8 +19,8 @@ SRAM_KIT_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MASTERS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 CELL_LIB     := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_LIBS    := $(foreach master,$(SRAM_MASTERS),$(firstword \
-                    $(wildcard $(PLATFORM_DIR)/lib/$(master)_slow_1p08V_125C.lib) \
-                    $(SRAM_KIT_DIR)/lib/$(master)_slow_1p08V_125C.lib))
+                    $(wildcard $(SRAM_KIT_DIR)/lib/$(master)_slow_1p08V_125C.lib) \
+                    $(PLATFORM_DIR)/lib/$(master)_slow_1p08V_125C.lib))
 EQ_LIBS      := $(CELL_LIB) $(SRAM_LIBS)
 
 ifeq ($(strip $(MODES)),)

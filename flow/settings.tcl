@@ -6,9 +6,10 @@
 # Libraries
 # ===============================================================
 
-# The views are those that sign-off reads: the flow platform's copies of
-# the kit's technology LEF, cells and Liberty, and the kit's own SRAM views
-# where the platform has none.
+# The platform's copies of the kit's technology LEF, cells and Liberty. The
+# SRAMs take the kit's own views, since the platform's copy of the 512x64
+# slow Liberty gives its outputs a capacitance limit in farads, which reads
+# as zero.
 set platform_dir    $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_kit_dir    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set tech_lef        $platform_dir/lef/sg13g2_tech.lef
@@ -35,19 +36,19 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 proc sram_view {master kind} {
     global platform_dir sram_kit_dir slow_corner
     set name [expr {$kind eq "lef" ? "$master.lef" : "${master}_$slow_corner.lib"}]
-    if {[file exists $platform_dir/$kind/$name]} {
-        return $platform_dir/$kind/$name
+    if {[file exists $sram_kit_dir/$kind/$name]} {
+        return $sram_kit_dir/$kind/$name
     }
-    return $sram_kit_dir/$kind/$name
+    return $platform_dir/$kind/$name
 }
 
 proc sram_corner_view {master corner} {
     global platform_dir sram_kit_dir
     set name ${master}_$corner.lib
-    if {[file exists $platform_dir/lib/$name]} {
-        return $platform_dir/lib/$name
+    if {[file exists $sram_kit_dir/lib/$name]} {
+        return $sram_kit_dir/lib/$name
     }
-    return $sram_kit_dir/lib/$name
+    return $platform_dir/lib/$name
 }
 
 # ===============================================================
