@@ -12,6 +12,20 @@ set_routing_layers -signal $signal_layers
 set_thread_count $thread_count
 
 # ===============================================================
+# Signals off the SRAMs
+# ===============================================================
+
+# Over an SRAM only Metal5 is open, and it carries the macro grid, so a
+# routing obstruction keeps signal wires off it. Special wires ignore it.
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        odb::dbObstruction_create [ord::get_db_block] $metal5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+}
+
+# ===============================================================
 # Global routing
 # ===============================================================
 

@@ -34,7 +34,7 @@ add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer $top_supply_layer -width $top_width \
     -pitch $top_pitch -offset $top_offset -spacing [expr {$top_pitch / 2.0 - $top_width}] -extend_to_boundary
 
-add_pdn_connect -grid core -layers [list Metal1 $top_supply_layer]
+add_pdn_connect -grid core -layers [list Metal1 $top_supply_layer] -max_columns $rail_via_columns
 
 # ===============================================================
 # SRAM grid

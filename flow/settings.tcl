@@ -160,6 +160,12 @@ set top_pitch           60.00
 set top_offset          20.00
 set top_supply_layer    TopMetal1
 
+# Cuts across a rail where a strap of its net crosses it. The full strap
+# width of cuts made every strap a wall of via stacks on Metal2 and Metal4,
+# which took 8 of 15 vertical tracks under each strap; one such strap at the
+# mouth of the calibration tier window overflowed global routing.
+set rail_via_columns    2
+
 # ===============================================================
 # Scan
 # ===============================================================
