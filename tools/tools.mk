@@ -40,6 +40,16 @@ endef
 
 ROUTE_CHECKS := tools/route_checks.tcl
 
+# The router accepts edges over their adjusted capacity, while tracks are
+# still free, with only a note. The global routing stage fails on that note.
+GROUTE_OVERFLOW  := \[INFO GRT-9010\]
+OVERFLOW_EXCERPT := tools/excerpts/groute_overflow.log
+
+# $(1) log of global routing
+define overflow_free
+	! grep -E "$(GROUTE_OVERFLOW)" $(1)
+endef
+
 # $(1) stage script, $(2) constraints, $(3) log, for the stages after
 # placement; they read both modes' constraints and both corners.
 define route_stage
