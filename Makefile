@@ -93,10 +93,11 @@ $(PLACE_DIR)/%.timing.rpt: $(PLACE_DIR)/5_place.odb flow/report.tcl scripts/stag
 # Clock trees, routing and fill
 # ===============================================================
 
-.PHONY: cts global-route detail-route finish gds route-report test-route-report final
+.PHONY: cts global-route detail-route eco finish gds route-report test-route-report final
 cts:          $(ROUTE_DIR)/6_cts.odb
 global-route: $(ROUTE_DIR)/7_groute.odb
 detail-route: $(ROUTE_DIR)/8_route.odb
+eco:          $(ROUTE_DIR)/8_eco.odb
 finish:       $(FINAL_DIR)/awg.def
 gds:          $(FINAL_DIR)/awg.gds
 final:        gds route-report
@@ -108,12 +109,19 @@ $(ROUTE_DIR)/6_cts.odb: $(PLACE_DIR)/5_place.odb flow/cts.tcl $(ROUTE_COMMON) $(
 
 $(ROUTE_DIR)/7_groute.odb: $(ROUTE_DIR)/6_cts.odb flow/global_route.tcl
 	$(call route_stage,flow/global_route.tcl,$(SDC_FUNC),$(LOG_DIR)/7_groute.log)
+	$(call overflow_free,$(LOG_DIR)/7_groute.log)
 
 $(ROUTE_DIR)/8_route.odb: $(ROUTE_DIR)/7_groute.odb flow/detail_route.tcl
 	$(call route_stage,flow/detail_route.tcl,$(SDC_FUNC),$(LOG_DIR)/8_route.log)
 
+# Repair on the extracted, routed block. Later fixes to the routed block
+# go through this stage.
+$(ROUTE_DIR)/8_eco.odb: $(ROUTE_DIR)/8_route.odb flow/eco.tcl
+	$(call route_stage,flow/eco.tcl,$(SDC_FUNC),$(LOG_DIR)/8_eco.log)
+	cat $(ROUTE_DIR)/8_eco.changes.rpt
+
 # The fill stage also saves 9_fill.odb, which the routed reports read.
-$(FINAL_DIR)/awg.def: $(ROUTE_DIR)/8_route.odb flow/finish.tcl
+$(FINAL_DIR)/awg.def: $(ROUTE_DIR)/8_eco.odb flow/finish.tcl
 	$(call route_stage,flow/finish.tcl,$(SDC_FUNC),$(LOG_DIR)/9_fill.log)
 
 # KLayout merges the final DEF with the kit's cell and SRAM layouts.
@@ -151,6 +159,13 @@ test-route-report: $(ROUTE_DIR)/7_groute.odb
 	    echo "route_report passed an unrouted layout"; exit 1; \
 	fi
 	grep -h "^FAIL" $(LOG_DIR)/route_report_unrouted.log
+
+# The log of a global route that ended one track over must be refused.
+.PHONY: test-groute-overflow
+test-groute-overflow:
+	if $(call overflow_free,$(OVERFLOW_EXCERPT)) > /dev/null; then \
+	    echo "the overflow check passed a route over capacity"; exit 1; \
+	fi
 
 # ===============================================================
 # Picture
@@ -265,7 +280,7 @@ latency-faults:
 # Continuous integration
 # ===============================================================
 
-CI_STEPS := signoff-function model-test vectors-check latency latency-faults ci-flow \
+CI_STEPS := signoff-function model-test vectors-check latency latency-faults ci-flow test-groute-overflow \
             scan-shift test-scan-shift reset-xcheck test-reset-xcheck
 
 .PHONY: ci

@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] corners.tcl]
 set route_dir $::env(FLOW_ROUTE)
 set final_def $::env(FLOW_FINAL_DEF)
 
-load_corner_stage $route_dir 8_route
+load_corner_stage $route_dir 8_eco
 
 # ===============================================================
 # Fill

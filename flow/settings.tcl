@@ -238,6 +238,11 @@ set hold_buffer_percent 10
 # data after it was repaired on global routes, so that repair keeps more.
 set route_hold_margin   0.15
 
+# The ECO stage reads one extraction model for both corners. Sign-off's
+# minimum RC at the fast corner took 0.03 ns more hold than that model
+# showed, so the ECO stage aims above it.
+set eco_hold_margin     0.10
+
 # ===============================================================
 # Routing
 # ===============================================================
