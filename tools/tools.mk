@@ -101,3 +101,10 @@ define scan_netlist
 	FLOW_BUILD=$(PLACE_DIR) FLOW_SDC=$(SDC_FUNC) FLOW_NETLIST=$(2) \
 	    $(LAYPNR) -threads $(SIM_THREADS) -exit $(1) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 endef
+
+# $(1) script, $(2) database, $(3) netlist written, $(4) log
+define scan_netlist_from
+	mkdir -p $(dir $(3))
+	FLOW_BUILD=$(dir $(2)) FLOW_DATABASE=$(2) FLOW_SDC=$(SDC_FUNC) FLOW_NETLIST=$(3) \
+	    $(LAYPNR) -threads $(SIM_THREADS) -exit $(1) > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+endef
