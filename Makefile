@@ -222,13 +222,6 @@ test-check-floorplan: $(PLACE_DIR)/5_place.odb
 	    grep -h "^FAIL $$fault:" $(LOG_DIR)/faulted/check_floorplan.log || { echo "fault $$fault not found"; exit 1; }; \
 	done
 
-equivalence: $(PLACE_DIR)/5_place.odb
-	$(call equivalence)
-
-early: $(PLACE_DIR)/5_place.odb
-	signoff run signoff/awg.toml --early $(PLACE_DIR)/5_place.def
-
-ci-flow: report check-floorplan test-check-floorplan test-floorplan-band equivalence early
 # The netlist at MODES = 6 is smaller than the frozen one, so on the fixed
 # core the floorplan must stop on its starting utilization.
 BAND_DIR := $(BUILD)/band
@@ -242,6 +235,13 @@ test-floorplan-band:
 	fi
 	grep -h "outside the band" $(BAND_DIR)/logs/2_floorplan.log
 
+equivalence: $(PLACE_DIR)/5_place.odb
+	$(call equivalence)
+
+early: $(PLACE_DIR)/5_place.odb
+	signoff run signoff/awg.toml --early $(PLACE_DIR)/5_place.def
+
+ci-flow: report check-floorplan test-check-floorplan test-floorplan-band equivalence early
 
 # ===============================================================
 # Function checks
@@ -326,6 +326,49 @@ test-scan-shift: $(SCAN_NETLIST)
 	fi
 	grep -h "^scan shift FAIL: chain 3: first known" $(SCAN_DIR)/swapped.out
 
+# The same shift on the netlist that ships, with its clock trees, hold
+# cells and repair buffers. SCAN_SOURCE names the last stage's database.
+.PHONY: scan-shift-final test-scan-shift-final
+
+SCAN_SOURCE        ?= $(ROUTE_DIR)/9_fill.odb
+SCAN_FINAL_DIR     := build/scan_final
+SCAN_FINAL_NETLIST := $(SCAN_FINAL_DIR)/awg_final.v
+SCAN_FINAL_REPORT  ?= $(SCAN_REPORT)
+
+# The file changes only with SCAN_SOURCE, so naming another database
+# writes the netlist again even where that database is older.
+$(SCAN_FINAL_DIR)/source.txt: FORCE
+	mkdir -p $(SCAN_FINAL_DIR)
+	echo $(SCAN_SOURCE) | cmp -s - $@ || echo $(SCAN_SOURCE) > $@
+
+$(SCAN_FINAL_NETLIST): $(SCAN_SOURCE) $(SCAN_FINAL_DIR)/source.txt scripts/scan_netlist.tcl
+	$(call scan_netlist_from,scripts/scan_netlist.tcl,$(SCAN_SOURCE),$@,$(SCAN_FINAL_DIR)/netlist.log)
+	grep -h "^NETLIST" $(SCAN_FINAL_DIR)/netlist.log
+
+scan-shift-final: $(SCAN_FINAL_NETLIST)
+	python3 scripts/scan_shift.py --netlist $< --report $(SCAN_FINAL_REPORT) \
+	    --simulator "$(SCAN_SIMULATOR)" --work $(SCAN_FINAL_DIR)/shift
+
+# Chain 3 of the final netlist with two scan inputs swapped, or with a
+# hold cell on one of its links tied low; each target must fail.
+SCAN_FINAL_FAULTS := swap cut
+
+.PHONY: $(addprefix scan-shift-final-,$(SCAN_FINAL_FAULTS))
+$(addprefix scan-shift-final-,$(SCAN_FINAL_FAULTS)): scan-shift-final-%: $(SCAN_FINAL_NETLIST)
+	python3 tests/cases/scan_chain_swap.py --fault $* $< $(SCAN_FINAL_DIR)/awg_final_$*.v
+	python3 scripts/scan_shift.py --netlist $(SCAN_FINAL_DIR)/awg_final_$*.v --report $(SCAN_FINAL_REPORT) \
+	    --simulator "$(SCAN_SIMULATOR)" --work $(SCAN_FINAL_DIR)/$*
+
+test-scan-shift-final: $(SCAN_FINAL_NETLIST)
+	for fault in $(SCAN_FINAL_FAULTS); do \
+	    if $(MAKE) --no-print-directory scan-shift-final-$$fault > $(SCAN_FINAL_DIR)/$$fault.out 2>&1; then \
+	        echo "scan shift passed a final netlist with chain 3 broken ($$fault)"; exit 1; \
+	    fi; \
+	    grep -h "^chain 3 of" $(SCAN_FINAL_DIR)/$$fault.out || exit 1; \
+	    grep -hE "^scan shift FAIL: chain 3: first known[^;]*(; chain 3: [^;]*)*$$" $(SCAN_FINAL_DIR)/$$fault.out \
+	        || { echo "fault $$fault not found on chain 3 alone"; exit 1; }; \
+	done
+
 .PHONY: reset-xcheck reset-xcheck-bvalid test-reset-xcheck
 
 XCHECK_DIR := $(SCAN_DIR)/xcheck
@@ -361,7 +404,7 @@ SIGNOFF_FULL := build/signoff/awg
 .PHONY: signoff latency-final
 signoff: final
 	signoff run signoff/awg.toml --out $(SIGNOFF_FULL) -j $(THREADS)
-	$(MAKE) --no-print-directory latency-final scan-shift test-scan-shift reset-xcheck test-reset-xcheck
+	$(MAKE) --no-print-directory latency-final scan-shift-final test-scan-shift-final reset-xcheck test-reset-xcheck
 
 # The latency on the final netlist that the sign-off command writes
 latency-final:

@@ -143,6 +143,11 @@ def main():
         lengths = read_report(arguments.report)
         flops = check_netlist(arguments.netlist, lengths)
         work = os.path.abspath(arguments.work)
+
+        # The cells run without delays, so a clock edge reaches a flop on a
+        # deeper branch of the tree some events after its neighbour. The
+        # model copy therefore gives every flop and latch output 0.1 ns, and
+        # every flop samples its scan input before any output moves.
         sources = cell_models(work) + [os.path.abspath(arguments.netlist), BENCH]
         plusargs = ["+pattern=%d" % arguments.pattern]
         plusargs += ["+length%d=%d" % (chain, lengths[chain]) for chain in range(CHAINS)]
