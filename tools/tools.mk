@@ -108,3 +108,18 @@ define scan_netlist_from
 	FLOW_BUILD=$(dir $(2)) FLOW_DATABASE=$(2) FLOW_SDC=$(SDC_FUNC) FLOW_NETLIST=$(3) \
 	    $(LAYPNR) -threads $(SIM_THREADS) -exit $(1) > $(4) 2>&1 || { tail -20 $(4); exit 1; }
 endef
+
+# ===============================================================
+# Hand-off views
+# ===============================================================
+
+# $(1) script, $(2) log, $(3) further settings of the session, such as
+# its corner. Each session loads one corner at most, so that no view
+# takes another corner's delays.
+define view_stage
+	mkdir -p $(dir $(2)) $(VIEW_WORK)
+	FLOW_BUILD=$(VIEW_WORK) FLOW_SDC=$(SDC_FUNC) FLOW_SDC_SHIFT=$(SDC_SHIFT) FLOW_MODEL_SDC=$(VIEW_MODEL_SDC) \
+	FLOW_VIEW_SOURCE=$(VIEW_SOURCE) FLOW_VIEW_DIR=$(VIEW_DIR) FLOW_VIEW_WORK=$(VIEW_WORK) $(3) \
+	    $(LAYPNR) -threads $(THREADS) -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+	! grep -E "$(UNMATCHED)" $(2)
+endef
