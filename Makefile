@@ -201,7 +201,7 @@ $(FINAL_DIR)/awg_routed.png: $(FINAL_DIR)/awg.def flow/picture.tcl flow/settings
 # Checks
 # ===============================================================
 
-.PHONY: check-floorplan test-check-floorplan equivalence early ci-flow
+.PHONY: check-floorplan test-check-floorplan equivalence early ci-flow ci-route
 
 check-floorplan: $(PLACE_DIR)/5_place.odb
 	$(call layout,scripts/check_floorplan.tcl,$(SDC_FUNC),$(LOG_DIR)/check_floorplan.log)
@@ -243,6 +243,10 @@ early: $(PLACE_DIR)/5_place.odb
 
 ci-flow: report check-floorplan test-check-floorplan test-floorplan-band equivalence early
 
+# The routed block, its own reports and the shift through its final netlist
+ci-route: final test-route-report scan-shift-final test-scan-shift-final check-views test-check-views \
+          model-compare test-model-compare
+
 # ===============================================================
 # Function checks
 # ===============================================================
@@ -280,7 +284,7 @@ latency-faults:
 # Continuous integration
 # ===============================================================
 
-CI_STEPS := signoff-function model-test vectors-check latency latency-faults ci-flow test-groute-overflow \
+CI_STEPS := signoff-function model-test vectors-check latency latency-faults ci-flow test-groute-overflow ci-route \
             scan-shift test-scan-shift reset-xcheck test-reset-xcheck
 
 .PHONY: ci
@@ -404,9 +408,139 @@ SIGNOFF_FULL := build/signoff/awg
 .PHONY: signoff latency-final
 signoff: final
 	signoff run signoff/awg.toml --out $(SIGNOFF_FULL) -j $(THREADS)
-	$(MAKE) --no-print-directory latency-final scan-shift-final test-scan-shift-final reset-xcheck test-reset-xcheck
+	$(MAKE) --no-print-directory latency-final scan-shift-final test-scan-shift-final reset-xcheck test-reset-xcheck \
+	    check-views model-compare
 
 # The latency on the final netlist that the sign-off command writes
 latency-final:
 	python3 scripts/check_latency.py $(SIGNOFF_FULL)/layout/final.v --simulator "$(SIMULATOR) verilate" \
 	    --jobs $(THREADS) --work build/latency/final
+
+# ===============================================================
+# Views
+# ===============================================================
+
+# The views are written from the last stage of the layout. A later stage,
+# such as an ECO after fill, names its own database and GDS here.
+VIEW_SOURCE    ?= $(ROUTE_DIR)/9_fill.odb
+VIEW_GDS       ?= $(FINAL_DIR)/awg.gds
+VIEW_DIR       ?= $(BUILD)/views
+VIEW_WORK      := $(VIEW_DIR)/work
+VIEW_LOGS      := $(VIEW_DIR)/logs
+VIEW_MODEL_SDC := $(VIEW_WORK)/awg_func.model.sdc
+VIEW_SLOW      := slow_1p08V_125C
+VIEW_FAST      := fast_1p32V_m40C
+VIEW_CORNERS   := $(VIEW_SLOW) $(VIEW_FAST)
+PYTHON_EXE     ?= python3
+
+VIEW_LAYOUT := $(VIEW_DIR)/awg.lef $(VIEW_DIR)/awg.v $(VIEW_DIR)/awg_physical.v \
+               $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/awg_$(corner).spef)
+VIEW_MODELS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/awg_$(corner).lib)
+VIEW_SDC    := $(VIEW_DIR)/awg_func.sdc $(VIEW_DIR)/awg_shift.sdc
+VIEW_FILES  := $(VIEW_DIR)/awg.gds $(VIEW_LAYOUT) $(VIEW_MODELS) $(VIEW_SDC)
+
+.PHONY: views check-views read-views test-check-views model-compare test-model-compare
+views: $(VIEW_FILES)
+	ls -l $(VIEW_FILES)
+
+# The file changes only with VIEW_SOURCE, so naming another database
+# writes the views again even where that database is older.
+$(VIEW_WORK)/source.txt: FORCE
+	mkdir -p $(VIEW_WORK)
+	echo $(VIEW_SOURCE) | cmp -s - $@ || echo $(VIEW_SOURCE) > $@
+
+# The fill stage writes 9_fill.odb together with the final DEF, so the
+# DEF is brought up to date first.
+$(VIEW_LAYOUT) &: $(VIEW_SOURCE) $(VIEW_WORK)/source.txt flow/views.tcl $(FLOW_COMMON) | $(FINAL_DIR)/awg.def
+	$(call view_stage,flow/views.tcl,$(VIEW_LOGS)/views.log)
+	grep -h "^VIEWS" $(VIEW_LOGS)/views.log
+
+$(VIEW_MODEL_SDC): $(SDC_FUNC)
+	mkdir -p $(VIEW_WORK)
+	sed '/^set_driving_cell/d' $< > $@
+	! grep -q "set_driving_cell" $@
+
+$(VIEW_DIR)/awg_%.lib: $(VIEW_DIR)/awg_%.spef $(VIEW_SOURCE) $(VIEW_MODEL_SDC) flow/timing_model.tcl $(FLOW_COMMON)
+	$(call view_stage,flow/timing_model.tcl,$(VIEW_LOGS)/model_$*.log,FLOW_VIEW_CORNER=$*)
+	grep -h "^VIEWS" $(VIEW_LOGS)/model_$*.log
+
+$(VIEW_DIR)/awg.gds: $(VIEW_GDS)
+	mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+$(VIEW_DIR)/%.sdc: constraints/%.sdc $(VIEW_SOURCE) flow/handoff_sdc.tcl
+	$(call view_stage,flow/handoff_sdc.tcl,$(VIEW_LOGS)/sdc_$*.log,FLOW_SDC=$< FLOW_HANDOFF_SDC=$@)
+	! grep -n "source " $@
+
+# Each view read back by the tool that takes it; the first that fails
+# stops the target.
+CHECK_VIEWS := scripts/check_views.tcl
+
+read-views:
+	$(call view_stage,$(CHECK_VIEWS),$(VIEW_LOGS)/check_lef.log,FLOW_CHECK_VIEW=lef)
+	$(call view_stage,$(CHECK_VIEWS),$(VIEW_LOGS)/check_netlist.log,FLOW_CHECK_VIEW=netlist)
+	$(call view_stage,$(CHECK_VIEWS),$(VIEW_LOGS)/check_liberty_slow.log,FLOW_CHECK_VIEW=liberty:$(VIEW_SLOW))
+	$(call view_stage,$(CHECK_VIEWS),$(VIEW_LOGS)/check_liberty_fast.log,FLOW_CHECK_VIEW=liberty:$(VIEW_FAST))
+	$(call view_stage,$(CHECK_VIEWS),$(VIEW_LOGS)/check_slow_func.log,FLOW_CHECK_VIEW=parasitics:$(VIEW_SLOW):awg_func)
+	$(call view_stage,$(CHECK_VIEWS),$(VIEW_LOGS)/check_slow_shift.log,FLOW_CHECK_VIEW=parasitics:$(VIEW_SLOW):awg_shift)
+	$(call view_stage,$(CHECK_VIEWS),$(VIEW_LOGS)/check_fast_func.log,FLOW_CHECK_VIEW=parasitics:$(VIEW_FAST):awg_func)
+	$(call view_stage,$(CHECK_VIEWS),$(VIEW_LOGS)/check_fast_shift.log,FLOW_CHECK_VIEW=parasitics:$(VIEW_FAST):awg_shift)
+	$(PYTHON_EXE) scripts/check_views_gds.py --views $(VIEW_DIR) --map $(PLATFORM_DIR)/sg13g2.map \
+	    > $(VIEW_LOGS)/check_gds.log 2>&1 || { cat $(VIEW_LOGS)/check_gds.log; exit 1; }
+	grep -h "^VIEWS" $(VIEW_LOGS)/check_*.log
+
+check-views: views
+	$(MAKE) --no-print-directory read-views
+
+# Each faulted copy of the views must fail the read-back, on its fault.
+VIEW_FAULTS := lef_truncated lef_top_metal2 lef_pin_layer liberty_truncated liberty_hold \
+               netlist_truncated spef_net gds_truncated
+
+test-check-views: views
+	for fault in $(VIEW_FAULTS); do \
+	    rm -rf $(VIEW_DIR)/faulted/$$fault; \
+	    python3 tests/cases/view_faults.py $$fault $(VIEW_DIR) $(VIEW_DIR)/faulted/$$fault || exit 1; \
+	    if $(MAKE) --no-print-directory read-views VIEW_DIR=$(VIEW_DIR)/faulted/$$fault \
+	            > $(VIEW_DIR)/faulted/$$fault.out 2>&1; then \
+	        echo "check_views passed the faulted view $$fault"; exit 1; \
+	    fi; \
+	    grep -h "^FAIL $$(cat $(VIEW_DIR)/faulted/$$fault/expected.txt)" $(VIEW_DIR)/faulted/$$fault/logs/check_*.log \
+	        || { echo "fault $$fault not found"; exit 1; }; \
+	done
+
+# The block through its models against its own flat timing, at each corner
+COMPARE_DIR := $(VIEW_DIR)/compare
+
+$(COMPARE_DIR)/flat_%.txt: $(VIEW_DIR)/awg_physical.v $(VIEW_DIR)/awg_%.spef $(SDC_FUNC) scripts/model_compare.tcl
+	$(call view_stage,scripts/model_compare.tcl,$(VIEW_LOGS)/compare_flat_$*.log,FLOW_VIEW_CORNER=$* FLOW_COMPARE=flat)
+
+$(COMPARE_DIR)/model_%.txt: $(COMPARE_DIR)/flat_%.txt $(VIEW_DIR)/awg_%.lib $(VIEW_DIR)/awg.v $(SDC_FUNC) \
+                            scripts/model_compare.tcl
+	$(call view_stage,scripts/model_compare.tcl,$(VIEW_LOGS)/compare_model_$*.log,FLOW_VIEW_CORNER=$* FLOW_COMPARE=model)
+
+COMPARE_FLAT  := $(foreach corner,$(VIEW_CORNERS),$(COMPARE_DIR)/flat_$(corner).txt)
+COMPARE_MODEL := $(foreach corner,$(VIEW_CORNERS),$(COMPARE_DIR)/model_$(corner).txt)
+
+model-compare: $(COMPARE_FLAT) $(COMPARE_MODEL)
+	cat $(COMPARE_MODEL) > $(COMPARE_DIR)/model_compare.rpt
+	cat $(COMPARE_DIR)/model_compare.rpt
+
+# One corner's model against the flat results already in COMPARE_DIR,
+# without remaking any view, for the test below
+compare-model-%:
+	$(call view_stage,scripts/model_compare.tcl,$(VIEW_LOGS)/compare_model_$*.log,FLOW_VIEW_CORNER=$* FLOW_COMPARE=model)
+
+# The fast model without the hold arcs of ts_strobe must fail the
+# comparison on that port.
+HOLD_FAULT := $(VIEW_DIR)/faulted/compare_hold
+
+test-model-compare: $(COMPARE_FLAT) $(VIEW_FILES)
+	rm -rf $(HOLD_FAULT) && mkdir -p $(dir $(HOLD_FAULT))
+	python3 tests/cases/view_faults.py liberty_hold $(VIEW_DIR) $(HOLD_FAULT)
+	mkdir -p $(HOLD_FAULT)/compare
+	cp $(COMPARE_DIR)/flat_$(VIEW_FAST).txt $(HOLD_FAULT)/compare/
+	if $(MAKE) --no-print-directory compare-model-$(VIEW_FAST) VIEW_DIR=$(HOLD_FAULT) > $(HOLD_FAULT).out 2>&1; then \
+	    echo "model_compare passed a model without the hold arcs of ts_strobe"; exit 1; \
+	fi
+	grep -h "^FAIL model_compare $(VIEW_FAST): timed in one run only: ts_strobe hold" \
+	    $(HOLD_FAULT)/logs/compare_model_$(VIEW_FAST).log
