@@ -402,14 +402,33 @@ test-reset-xcheck:
 # ===============================================================
 
 # The whole sign-off from the sources: every stage to GDS, the sign-off
-# command, and the project's own checks on the routed block.
+# command, and the project's own checks on the routed block. SIGNOFF_ARGS
+# takes --record or --release for the command.
 SIGNOFF_FULL := build/signoff/awg
 
 .PHONY: signoff latency-final
 signoff: final
-	signoff run signoff/awg.toml --out $(SIGNOFF_FULL) -j $(THREADS)
+	signoff run signoff/awg.toml --out $(SIGNOFF_FULL) -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory latency-final scan-shift-final test-scan-shift-final reset-xcheck test-reset-xcheck \
-	    check-views model-compare
+	    check-views model-compare endpoint-classes test-endpoint-classes
+
+# The five worst endpoints of each check in each mode, by class
+ENDPOINTS := build/signoff/endpoint_classes.txt
+
+.PHONY: endpoint-classes test-endpoint-classes
+endpoint-classes:
+	python3 scripts/endpoint_classes.py $(SIGNOFF_FULL)/timing > $(ENDPOINTS) || { cat $(ENDPOINTS); exit 1; }
+	cat $(ENDPOINTS)
+
+# A copy of the timing reports with the slack lines of one report taken
+# out must be refused.
+test-endpoint-classes:
+	rm -rf build/signoff/timing_unparsed && cp -r $(SIGNOFF_FULL)/timing build/signoff/timing_unparsed
+	sed -i '/slack (MET)/d' build/signoff/timing_unparsed/func/fast_1p32V_m40C/hold.rpt
+	if python3 scripts/endpoint_classes.py build/signoff/timing_unparsed > build/signoff/timing_unparsed.out; then \
+	    echo "endpoint classes passed a report without slack"; exit 1; \
+	fi
+	grep -h "^endpoint classes FAIL: .*hold.rpt: unparsed path" build/signoff/timing_unparsed.out
 
 # The latency on the final netlist that the sign-off command writes
 latency-final:
