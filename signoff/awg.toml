@@ -1,7 +1,7 @@
 # ---------------------------------------------------------------
 # awg.toml  sign-off configuration of the awg block
 # ---------------------------------------------------------------
-include = "signoff/awg.limits.toml"
+include = ["signoff/awg.limits.toml", "signoff/awg.supply.toml"]
 design  = "design.json"
 
 # clk_axi is divided from clk_core outside the block, with rising edges
