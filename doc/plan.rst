@@ -386,9 +386,13 @@ event bus on Metal3, with bit i at the same height on the west and east
 edges.
 
 Every SRAM has a keep-out of 15 um. Signals use Metal1 to Metal5 on tracks of
-0.48 um (x) and 0.42 um (y). The grid uses Metal1 rails and TopMetal1 straps
-(4 um wide, VDD and VSS pairs at a 60 um pitch), which are the block's supply
-pins. Metal5 straps cross the Metal4 supply pins (VDD!, VDDARRAY! and VSS!) of
+0.48 um (x) and 0.42 um (y). Over an SRAM only Metal5 is open, and it carries
+the macro grid, so a Metal5 routing obstruction over each macro keeps signal
+wires off the SRAMs. Signals pass the macros through the windows and the
+event bus band. The grid uses Metal1 rails and TopMetal1 straps (4 um wide,
+VDD and VSS pairs at a 60 um pitch), which are the block's supply pins. Each
+rail joins a strap of its net through a via stack two cuts wide, so that a
+strap blocks only a few vertical tracks on Metal2 and Metal4 below it. Metal5 straps cross the Metal4 supply pins (VDD!, VDDARRAY! and VSS!) of
 the SRAMs in R0 and MX. The turned u_desc has east-west Metal4 stripes, which
 are joined to the TopMetal1 straps by stacked vias. TopMetal2 is left to the
 chip.
@@ -445,6 +449,11 @@ The core margins are 12.0 um on the west and east and 11.34 um on the south
 and north, and the die is snapped to whole rows (3.78 um) and sites
 (0.48 um).
 
+From the RTL freeze on, the die and core are fixed figures of the floorplan
+settings and are no longer computed from the netlist. The floorplan stops
+when the starting utilization of a netlist on that core leaves the band of
+51 to 55 %.
+
 10.3 RTL freeze
 ---------------
 
@@ -453,3 +462,12 @@ that 53 % starting utilization gives at 1.6:1 for the frozen netlist is the
 die of section 10.2: 1,893.12 x 1,183.14 um, with a core of 1,869.12 x
 1,160.46 um at 52.97 %. From the freeze on, an RTL change needs a reason from
 a report, a review or a failing test.
+
+10.4 Planned size
+-----------------
+
+The requirements' figure of 30,000 standard cells was an estimate. At
+MODES = 7, the top of the accepted range, the block synthesizes to about
+23,000 cells and places to about 29,000, with the scan flops, clock trees,
+hold cells and repair buffers. Nothing is padded to reach the estimate and
+no function is cut.
