@@ -5,9 +5,38 @@ awg electrode waveform engine: integration
 1. Views
 ========
 
-The block is handed over as GDS, LEF, a netlist, the SDC of each mode and
-Liberty models at the slow and fast corners. Each chip has one awg, placed
-between the pulse sequencer (west) and the modulator drivers (east).
+Each chip has one awg, placed between the pulse sequencer (west) and the
+modulator drivers (east). ``make views`` writes the views below into
+``build/flow/views`` from the routed, filled database, and ``make signoff``
+builds them after the sign-off run. ``make check-views`` reads each back with
+the tool that uses it and stops on the first that fails. The sizes come from
+``make views`` on the layout of commit 2dc302a.
+
+==============================  ===========================  ===========  =============================================
+View                            File                         Size         Read back
+==============================  ===========================  ===========  =============================================
+Layout                          awg.gds                      40.3 MB      KLayout, top cell and box against the LEF
+Abstract                        awg.lef                      180 kB       layout tool, with the technology LEF
+Timing model, slow              awg_slow_1p08V_125C.lib      1.24 MB      timing tool, every port's arcs
+Timing model, fast              awg_fast_1p32V_m40C.lib      1.25 MB      timing tool, every port's arcs
+Netlist                         awg.v                        3.6 MB       linked against the cells and SRAMs
+Netlist with physical cells     awg_physical.v               8.7 MB       linked, with each SPEF
+Parasitics, maximum RC          awg_slow_1p08V_125C.spef     42.2 MB      timing tool, every loaded net annotated
+Parasitics, minimum RC          awg_fast_1p32V_m40C.spef     42.3 MB      timing tool, every loaded net annotated
+Constraints, modes func, shift  awg_func.sdc, awg_shift.sdc  183 kB each  timing tool, with the netlist and each SPEF
+==============================  ===========================  ===========  =============================================
+
+awg.v leaves out the fill cells and antenna diodes, and awg_physical.v keeps
+every cell with its supply connections, as layout versus schematic at the
+chip needs them. Both SPEF files come from one extraction with the flow's
+nominal rules, with every capacitance taken 12 % up (slow) or down (fast) and
+resistance as extracted, as the block's sign-off sets its corners apart. Each
+Liberty model was written in a session with its corner alone loaded, from the
+constraints of mode func without the driving cell, with the clock trees
+propagated and the SRAMs at their own corner (fast_1p32V_m55C, the kit's
+nearest). The constraints are the project's, written back after the tree is
+built, so each port budget stands as a plain delay against a register's
+clock pin and the files need nothing beyond the netlist.
 
 2. Clocks
 =========
@@ -30,43 +59,156 @@ branches to within 0.3 ns at the block's clock pins, at every corner. A larger
 skew can capture an acknowledge or read data early, which the block's Liberty
 model does not show, because these paths lie inside the block.
 
+The insertion delays below run from each clock port to the registers, as the
+model comparison (``make model-compare``) reads them on the same layout. The
+segment SRAMs' clock pins are taken about 0.5 ns ahead of the clk_core
+registers inside the block.
+
+===========  ======  ===========  ============  ==========
+Clock        Corner  Early (ns)   Late (ns)     Mean (ns)
+===========  ======  ===========  ============  ==========
+clk_core     slow    1.288        1.424         1.358
+clk_core     fast    0.527        0.583         0.554
+clk_axi      slow    0.855        0.945         0.901
+clk_axi      fast    0.345        0.382         0.363
+===========  ======  ===========  ============  ==========
+
+The Liberty models already carry these delays. Their setup, hold and
+clock-to-output arcs run from the clock pins through the trees, and each
+model also has the clock tree's minimum and maximum path as an arc, so the
+top times the model with propagated clocks and adds only its own branches.
 In mode shift both clocks run at 40 ns, and scan_en and test_mode are high.
 
-3. Resets
+3. Model against flat timing
+============================
+
+The block was timed through each Liberty model with the specification's port
+budgets and compared with flat timing of the routed netlist and SPEF at the
+same corner (``make model-compare``, layout of commit 2dc302a). The table
+gives the worst slack of each port group, with the difference as model minus
+flat.
+
+==========  ======  =====  =========  ==========  ==========
+Ports       Corner  Check  Flat (ns)  Model (ns)  Difference
+==========  ======  =====  =========  ==========  ==========
+timestamp   slow    setup  2.214      2.215       +0.001
+event in    slow    setup  2.314      2.315       +0.001
+event out   slow    setup  3.468      3.433       -0.036
+DAC         slow    setup  3.788      3.752       -0.036
+AXI in      slow    setup  6.698      6.698       0.000
+AXI out     slow    setup  7.953      7.918       -0.035
+scan in     slow    setup  2.761      2.762       +0.001
+scan out    slow    setup  2.720      2.685       -0.035
+resets      slow    setup  3.303      4.328       +1.025
+timestamp   fast    hold   0.175      0.175       -0.001
+event in    fast    hold   0.151      0.150       0.000
+event out   fast    hold   0.160      0.146       -0.013
+DAC         fast    hold   0.173      0.160       -0.013
+AXI in      fast    hold   0.136      0.131       -0.005
+AXI out     fast    hold   0.174      0.169       -0.005
+scan in     fast    hold   0.174      0.174       -0.001
+scan out    fast    hold   0.260      0.246       -0.013
+==========  ======  =====  =========  ==========  ==========
+
+Inputs agree within 1 ps for a group and 9 ps for any one port. Outputs read
+13 to 36 ps pessimistic, nearly the same for every port of a clock, because
+flat timing credits the clock path that the launching register shares with
+the reference register and a pin-based model cannot. The chip can trust both
+models for setup and hold at the ports to these figures. The resets are the
+exception: their bound is a maximum delay that ignores clock latency, and the
+model reads it 0.3 to 1.24 ns optimistic. That bound ends inside the block and
+is closed by the block's own sign-off, so the chip has only to deliver the
+resets as section 4 asks.
+
+4. Resets
 =========
 
-rst_core_n and rst_axi_n are asynchronous, active low, and synchronized inside
-the block in their own domains. They may be asserted and released at any
-time, with both clocks running. rst_core_n must stay low for at least 8
-clk_core cycles and rst_axi_n for at least 8 clk_axi cycles. The awg
-specification, section 2.2, gives what each reset clears and what the other
-domain sees.
+rst_core_n and rst_axi_n are asynchronous, active low, and synchronized on
+both edges inside the block, each in its own domain. They may be asserted and
+released at any time and in either order, with both clocks running.
+rst_core_n must stay low for at least 8 clk_core cycles and rst_axi_n for at
+least 8 clk_axi cycles. The awg specification, section 2.2, gives what each
+reset clears and what the other domain sees. In mode shift and in scan
+capture, test_mode bypasses both synchronizers and the reset ports reach the
+registers directly.
 
-4. Pins
+5. Pins
 =======
 
-Pins lie on the edges below. The event bus keeps the same bit order on the west
-and east edges, so bit i enters and leaves at the same height and the bus runs
-straight across the block.
+Pins lie on the edges below, 0.2 um wide and 0.8 um long. Positions are pin
+centres from the die's lower-left corner, and buses run from bit 0 upward in
+the order given.
 
-=======  ==========================================================
-Edge     Pins
-=======  ==========================================================
-west     ts_value, ts_strobe, evt_in_data, evt_in_valid, scan_in
-east     evt_out_data, evt_out_valid, scan_out
-south    dac_code, dac_channel, dac_valid
-north    AXI4-Lite, irq, clk_core, clk_axi, rst_core_n, rst_axi_n,
-         scan_en, test_mode
-=======  ==========================================================
+=====  =======  =====================================================  ===================  =======
+Edge   Layer    Pins, in order                                         Span (um)            Pitch
+=====  =======  =====================================================  ===================  =======
+west   Metal3   ts_value[47:0], ts_strobe                              y 443.10 to 503.58   1.26
+west   Metal3   scan_in[7:0]                                           y 506.10 to 514.92   1.26
+west   Metal3   evt_in_data[95:0], evt_in_valid                        y 522.48 to 925.68   4.20
+east   Metal3   scan_out[7:0]                                          y 31.50 to 60.90     4.20
+east   Metal3   evt_out_data[95:0], evt_out_valid                      y 522.48 to 925.68   4.20
+south  Metal2   dac_code[15:0], dac_channel[4:0], dac_valid            x 921.12 to 971.52   2.40
+north  Metal2   AXI write address, write data and strobe, response     x 886.56 to 943.20   0.96
+north  Metal2   scan_en, rst_core_n, clk_core, clk_axi, rst_axi_n,     x 944.16 to 948.96   0.96
+                test_mode
+north  Metal2   AXI read address, read data and response, irq          x 949.92 to 1001.76  0.96
+=====  =======  =====================================================  ===================  =======
 
-Signal pins are on Metal2 to Metal4. Signal routing inside the block uses
-Metal1 to Metal5, and the block leaves TopMetal2 free for the chip.
+On the north edge the write channel runs axi_awaddr[15:0], axi_awvalid,
+axi_awready, axi_wdata[31:0], axi_wstrb[3:0], axi_wvalid, axi_wready,
+axi_bresp[1:0], axi_bvalid and axi_bready, and the read channel
+axi_araddr[15:0], axi_arvalid, axi_arready, axi_rdata[31:0], axi_rresp[1:0],
+axi_rvalid, axi_rready and irq. Bit i of the event bus enters and leaves at
+the same height, so the bus runs straight across the block.
 
-5. Supplies
+Signal routing inside the block uses Metal1 to Metal5, and the LEF closes
+those layers and TopMetal1 over the whole die. TopMetal2 is free for the
+chip.
+
+6. Supplies
 ===========
 
-The supply pins VDD and VSS are TopMetal1 straps of the block's grid. The top
-joins them from TopMetal2. The static drop limit of 2 % per rail (of the
-1.2 V supply) is shared between the levels, since their drops add. The block
-takes 1 % from its TopMetal1 pins to the cells, and the chip must deliver the
-supply to those pins within the other 1 %.
+The supply pins VDD and VSS are the TopMetal1 straps of the block's grid,
+4 um wide and as high as the die. VSS straps are centred at x = 32 + 60k um
+and VDD straps at x = 62 + 60k um, for k = 0 to 30.
+
+The static drop limit of 2 % per rail (of the 1.2 V supply) is shared between
+the levels, since their drops add. The block takes 1 % from its TopMetal1 pins
+to the cells, and the chip must deliver the supply to those pins within the
+other 1 %. The block's figure of 0.11 % (1.33 mV on each rail, workload power
+28.3 mW) assumes that the chip runs TopMetal2 straps east-west over the
+block in VDD and VSS pairs at a pitch of 150 um, VDD centred at y = 60 + 150k
+um and VSS at y = 135 + 150k um, each joined to every TopMetal1 strap of its
+net that it crosses. Fed along the whole length of every strap the figure is
+the same, since the Metal1 rails between straps carry most of the drop.
+
+Where the chip lays wide TopMetal2 lines side by side over the block, the
+kit's rule keeps them at least 5 um apart. The block draws no TopMetal2, so
+the rule binds the chip's straps only.
+
+7. Scan
+=======
+
+The chains are stitched by location after placement. No chain mixes clocks,
+and none ends on a synchronizer's first stage.
+
+=====  ========  ======  ===========  ===========
+Chain  Clock     Flops   Input        Output
+=====  ========  ======  ===========  ===========
+0      clk_core  488     scan_in[0]   scan_out[0]
+1      clk_core  489     scan_in[1]   scan_out[1]
+2      clk_core  488     scan_in[2]   scan_out[2]
+3      clk_core  489     scan_in[3]   scan_out[3]
+4      clk_core  488     scan_in[4]   scan_out[4]
+5      clk_core  489     scan_in[5]   scan_out[5]
+6      clk_core  488     scan_in[6]   scan_out[6]
+7      clk_axi   269     scan_in[7]   scan_out[7]
+=====  ========  ======  ===========  ===========
+
+To shift, the tester sets test_mode and scan_en high, runs both clocks at
+40 ns with rising edges aligned, changes scan_in after each rising edge and
+samples scan_out before the next. A pattern enters scan_out after as many
+rising edges as the chain has flops. For capture, test_mode stays high and
+scan_en goes low for the capture edges. The reset ports act directly on the
+registers while test_mode is high, and the clock gates stay open while
+scan_en is high.
