@@ -66,7 +66,8 @@
       "+test=memories +seed=6",
       "+test=early +seed=7",
       "+test=resets +seed=8",
-      "+test=transfer +seed=9"
+      "+test=transfer +seed=9",
+      "+test=counters +seed=11"
     ]
   },
   "spec": "doc/plan.rst",

@@ -20,6 +20,7 @@ OP_SWEEP = 0x08
 OP_PAIR = 0x09
 OP_IRQ_CHECK = 0x0A
 OP_IRQ_SYNC = 0x0B
+OP_REPEAT = 0x0C
 
 FLAG_OKAY = 0x01
 FLAG_SLVERR = 0x02
@@ -32,6 +33,7 @@ FLAG_PROCEED = 0x40
 FRAME_STROBE = 1
 FRAME_RESET = 2
 FRAME_MODE = 3
+FRAME_REPEAT = 4
 
 FRAME_TOKEN = 0x01
 FRAME_ACCEPTED = 0x02
@@ -115,6 +117,9 @@ class Scenario:
         self.commands = []
         self.tokens = 0
         self.order_free = set()
+        self.command_loops = []
+        self.frame_loops = []
+        self.repeating = False
 
     # -----------------------------------------------------------
     # Frame thread
@@ -183,11 +188,39 @@ class Scenario:
         return self.write(m.REG_PUSH, data, **options)
 
     # -----------------------------------------------------------
+    # Repeated bodies
+    # -----------------------------------------------------------
+    def repeat(self, count, body):
+        """body() adds the same commands and frame entries at every call.
+        The model plays all count passes, and the files hold one pass that
+        the bench repeats."""
+        if count < 1:
+            raise ScenarioError("%s: repeat count %d" % (self.name, count))
+        if self.repeating:
+            raise ScenarioError("%s: repeated bodies do not nest" % self.name)
+        self.repeating = True
+        commands = len(self.commands)
+        frames = len(self.frames)
+        body()
+        command_length = len(self.commands) - commands
+        frame_length = len(self.frames) - frames
+        for number in range(1, count):
+            body()
+            if (len(self.commands) != commands + (number + 1) * command_length
+                    or len(self.frames) != frames + (number + 1) * frame_length):
+                raise ScenarioError("%s: repeated body changes its length" % self.name)
+        self.repeating = False
+        if command_length:
+            self.command_loops.append((commands, command_length, count))
+        if frame_length:
+            self.frame_loops.append((frames, frame_length, count))
+
+    # -----------------------------------------------------------
     # Timing of both threads
     # -----------------------------------------------------------
     def _resets(self, policy):
-        for entry in self.frames:
-            if entry.kind == FRAME_RESET and policy in entry.time:
+        for entry in self.reset_entries:
+            if policy in entry.time:
                 yield entry
 
     def _in_axi_reset(self, cycle, policy):
@@ -218,6 +251,7 @@ class Scenario:
         return None
 
     def timing(self, policy, engine):
+        self.reset_entries = [e for e in self.frames if e.kind == FRAME_RESET]
         frame_index = 0
         command_index = 0
         previous = 0
@@ -550,6 +584,7 @@ class Scenario:
                 raise ScenarioError("%s: frame entry %d differs between orders "
                                     "(%#x, %#x)" % (self.name, index, a, b))
         self.codes = []
+        self.code_entries = []
         for index, entry in enumerate(self.frames):
             if not entry.flags & FRAME_ACCEPTED:
                 continue
@@ -560,6 +595,7 @@ class Scenario:
                 raise ScenarioError("%s: frame entry %d depends on access order "
                                     "(electrode %d)" % (self.name, index, first))
             self.codes.append((codes_a, codes_b))
+            self.code_entries.append(index)
         for index, command in enumerate(self.commands):
             if command.opcode not in (OP_WRITE, OP_READ, OP_PAIR):
                 continue

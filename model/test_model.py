@@ -340,6 +340,62 @@ def test_counter_wrap():
     assert engine.early_count == 0
 
 
+def test_skips_of_full_zones():
+    engine = m.Engine(6)
+    for zone in range(4):
+        for start in (30, 10, 40, 20):
+            push(engine, zone, start, zone)
+    engine.write(m.REG_QUEUE_COMMIT, 0xF)
+    engine.descriptors[:4] = [0, 1, 2, 3]
+    engine.frame(100, edge=0)
+    assert engine.skip_count == 12
+    assert engine.queue_status() == 0
+
+
+# ---------------------------------------------------------------
+# Repeated bodies in the vector files
+# ---------------------------------------------------------------
+def repeated_scenario(differ=False, wait_inside=False):
+    import gen_cases
+    from scenario import Scenario
+    scenario = Scenario("fold", 6)
+    scenario.reset(core=8, axi=16)
+    scenario.read(m.REG_ID)
+    passes = []
+
+    def body():
+        passes.append(len(passes))
+        scenario.strobe(0, gap=1 if differ and len(passes) == 3 else 32)
+        scenario.read(m.REG_CONFIG)
+
+    scenario.repeat(4, body)
+    last = scenario.strobe(0, gap=32)
+    scenario.wait_frame(2 if wait_inside else last, 40, exact=False)
+    scenario.read(m.REG_EARLY_COUNT)
+    scenario.solve(lambda: gen_cases.make_engine(6))
+    return gen_cases.render(scenario)
+
+
+def test_repeat_written_once():
+    files = repeated_scenario()
+    prog = files["fold.prog"].splitlines()[1:]
+    frames = files["fold.frames"].splitlines()[1:]
+    codes = files["fold.codes_a"].splitlines()[1:]
+    assert len(prog) == 7 and int(prog[2], 16) >> 184 == 0x0C
+    assert len(frames) == 5 and int(frames[1], 16) >> 88 == 4
+    assert len(codes) == 2
+
+
+def test_repeat_refusals():
+    from scenario import ScenarioError
+    for options in ({"differ": True}, {"wait_inside": True}):
+        try:
+            repeated_scenario(**options)
+        except ScenarioError:
+            continue
+        raise AssertionError("accepted a bad repeat: %r" % options)
+
+
 def main():
     failures = 0
     tests = [(name, value) for name, value in sorted(globals().items())

@@ -19,6 +19,7 @@ module awg_tb;
     localparam int OP_PAIR       = 8'h09;
     localparam int OP_IRQ_CHECK  = 8'h0A;
     localparam int OP_IRQ_SYNC   = 8'h0B;
+    localparam int OP_REPEAT     = 8'h0C;
 
     localparam int FLAG_OKAY     = 1;
     localparam int FLAG_SLVERR   = 2;
@@ -31,6 +32,7 @@ module awg_tb;
     localparam int FRAME_STROBE  = 1;
     localparam int FRAME_RESET   = 2;
     localparam int FRAME_MODE    = 3;
+    localparam int FRAME_REPEAT  = 4;
     localparam int F_TOKEN       = 8'h01;
     localparam int F_ACCEPTED    = 8'h02;
     localparam int F_SUSTAINED   = 8'h04;
@@ -40,6 +42,7 @@ module awg_tb;
     localparam int PROG_DEPTH    = 4096;
     localparam int FRAME_DEPTH   = 1024;
     localparam int CODE_DEPTH    = 1024;
+    localparam int TOKEN_DEPTH   = 4096;
 
     localparam int FAST_BOUND    = 4;
     localparam int MEMORY_BOUND  = 8;
@@ -262,9 +265,14 @@ module awg_tb;
     int previous_time;
     int tokens_given;
     int tokens_used;
-    int token_time   [0:FRAME_DEPTH-1];
+    int token_time   [0:TOKEN_DEPTH-1];
     bit frames_done;
     int accepted_issued;
+    int accepted_total;
+    int frame_loop_first;
+    int frame_loop_last;
+    int frame_loop_left;
+    int frame_loop_codes;
 
     function automatic int entry_kind(input int index);
         return int'(frames[index][95:88]);
@@ -274,11 +282,25 @@ module awg_tb;
         return int'(frames[index][87:80]);
     endfunction
 
+    // A repeated body is played again with the same code lines, so the
+    // code index goes back to where the body started.
+    task automatic enter_frame_loop();
+        if (frame_loop_left > 0)
+            fail("frame entry repeats nest");
+        frame_loop_first = frame_index + 1;
+        frame_loop_last  = frame_index + int'(frames[frame_index][23:0]);
+        frame_loop_left  = int'(frames[frame_index][47:24]);
+        frame_loop_codes = accepted_issued;
+        frame_index++;
+    endtask
+
     // time of the current entry, once its token has come
     task automatic time_entry();
         int gap;
         if (frame_timed || frames_done)
             return;
+        if (entry_kind(frame_index) == FRAME_REPEAT)
+            enter_frame_loop();
         if (entry_kind(frame_index) == 0) begin
             frames_done = 1'b1;
             return;
@@ -303,6 +325,13 @@ module awg_tb;
     task automatic next_entry();
         previous_time = frame_time[frame_index];
         frame_index++;
+        if (frame_loop_left > 0 && frame_index > frame_loop_last) begin
+            frame_loop_left--;
+            if (frame_loop_left > 0) begin
+                frame_index     = frame_loop_first;
+                accepted_issued = frame_loop_codes;
+            end
+        end
         frame_timed = 1'b0;
         time_entry();
     endtask
@@ -396,6 +425,7 @@ module awg_tb;
         measure_edge[measure_tail % 8] = edge0;
         measure_tail++;
         accepted_issued++;
+        accepted_total++;
         if (flags & F_SUSTAINED) begin
             if (sustained_start < 0)
                 sustained_start = edge0 + latency;
@@ -651,6 +681,9 @@ module awg_tb;
     typedef enum int {M_IDLE, M_BUSY, M_DONE, M_SWEEP} master_state_t;
     master_state_t master;
     int   pc;
+    int   loop_first;
+    int   loop_last;
+    int   loop_left;
     int   wait_until;
     bit   waiting;
     int   op_code;
@@ -845,7 +878,7 @@ module awg_tb;
             if (sweep_done) begin
                 sweep_done = 1'b0;
                 master = M_IDLE;
-                pc++;
+                advance_pc();
             end else begin
                 return;
             end
@@ -855,7 +888,7 @@ module awg_tb;
             axi_bready = 1'b1;
             axi_rready = 1'b1;
             master = M_IDLE;
-            pc++;
+            advance_pc();
         end
         if (master != M_IDLE)
             return;
@@ -871,7 +904,7 @@ module awg_tb;
                     target = int'(line[151:120]);
                     if (!frame_known[target] || cycle < frame_time[target] + int'(line[23:0]))
                         return;
-                    pc++;
+                    advance_pc();
                 end
                 OP_WAIT_CYCLES: begin
                     if (!waiting) begin
@@ -881,7 +914,7 @@ module awg_tb;
                     if (cycle < wait_until)
                         return;
                     waiting = 1'b0;
-                    pc++;
+                    advance_pc();
                 end
                 OP_WAIT_RESET: begin
                     target = int'(line[151:120]);
@@ -890,21 +923,31 @@ module awg_tb;
                     if (cycle < frame_time[target] - 1
                                 + max2(int'(frames[target][63:56]), int'(frames[target][55:48])))
                         return;
-                    pc++;
+                    advance_pc();
                 end
                 OP_SIGNAL: begin
+                    if (tokens_given >= TOKEN_DEPTH)
+                        fail("more tokens than the bench holds");
                     token_time[tokens_given] = cycle;
                     tokens_given++;
-                    pc++;
+                    advance_pc();
                 end
                 OP_IRQ_CHECK: begin
                     irq_checking = line[0];
                     irq_settle   = IRQ_SETTLE;
-                    pc++;
+                    advance_pc();
                 end
                 OP_IRQ_SYNC: begin
                     irq_status = last_status_read[1:0];
                     irq_settle = IRQ_SETTLE;
+                    advance_pc();
+                end
+                OP_REPEAT: begin
+                    if (loop_left > 0)
+                        fail("command repeats nest");
+                    loop_first = pc + 1;
+                    loop_last  = pc + int'(line[151:120]);
+                    loop_left  = int'(line[23:0]);
                     pc++;
                 end
                 OP_SWEEP: begin
@@ -922,6 +965,17 @@ module awg_tb;
                     fail($sformatf("unknown opcode %0h at line %0d", opcode, pc));
                 end
             endcase
+        end
+    endtask
+
+    // A repeated body runs again from its first line until its count is
+    // used up.
+    task automatic advance_pc();
+        pc++;
+        if (loop_left > 0 && pc > loop_last) begin
+            loop_left--;
+            if (loop_left > 0)
+                pc = loop_first;
         end
     endtask
 
@@ -1224,7 +1278,10 @@ module awg_tb;
 
     task automatic finish_test();
         if (accepted_issued != code_count)
-            fail($sformatf("%0d accepted frames, %0d expected", accepted_issued, code_count));
+            fail($sformatf("accepted frames reached %0d code lines, %0d expected",
+                           accepted_issued, code_count));
+        if (loop_left > 0 || frame_loop_left > 0)
+            fail("a repeated body did not finish");
         if (measure_head != measure_tail)
             fail("a frame's first code never came");
         if (latency_count > 0) begin
@@ -1242,7 +1299,7 @@ module awg_tb;
         if (dac_misses > 0)
             fail($sformatf("%0d DAC codes differ from the model", dac_misses));
         $display("checked %0d frames, %0d codes, %0d accesses, %0d event bus cycles in %0d cycles",
-                 accepted_issued, codes_checked, accesses_checked, events_checked, cycle);
+                 accepted_total, codes_checked, accesses_checked, events_checked, cycle);
         $display("BENCH PASS");
         $finish;
     endtask
@@ -1279,6 +1336,9 @@ module awg_tb;
 
         cycle = 0;
         pc = 1;
+        loop_left = 0;
+        frame_loop_left = 0;
+        accepted_total = 0;
         master = M_IDLE;
         waiting = 1'b0;
         sweep_start = 1'b0;
