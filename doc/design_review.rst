@@ -96,8 +96,10 @@ F3    medium    Rows in the DAC window and beside u_desc  The grid check fails a
                 are cut by macros at both ends and are    strap reaches (specification section 9).  sign-off grid check.
                 fed only where straps cross them.
 F4    medium    No share of the 2 % drop limit was given  The block takes 1 % and the chip 1 %      Sign-off static drop, 0.029 % on
-                to the block, though the chip's drop      (integration notes, section 5).           each rail (runs/r03).
-                adds to it.
+                to the block, though the chip's drop      (integration notes, section 6), with      each rail fed over every strap
+                adds to it.                               the chip's TopMetal2 straps stated.       (runs/r03), 0.11 % fed at the
+                                                                                                    assumed TopMetal2 crossings
+                                                                                                    (runs/r04).
 F5    low       MODES = 7 costs a seventh macro, and      MODES is the plan's sizing parameter,     Specification, section 10.
                 nearest the cell estimate is no function  accepted from 4 to 7, and seven modes
                 requirement.                              give each zone more freedom of electrode
