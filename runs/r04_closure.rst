@@ -173,6 +173,18 @@ and the worst hold endpoints are AXI inputs with no external hold budget and
 scan links. In mode shift the worst setup paths run from the reset ports,
 which the tester drives directly there, to the clock gates' enables.
 
+2.6 Stricter antenna deck
+-------------------------
+
+The kit's antenna deck counts a gate as protected by any diode on its net,
+even one that only a higher metal joins. A copy of the deck without that
+credit, and with the ratio of each net set to zero only where a diode is
+present, was run once in KLayout on the GDS of this layout (the same file
+byte for byte as the clean checkout's). It ran 7 minutes 27 seconds on one
+core and reported no marker in any of its 31 rule categories. The run is
+not part of make, so a later layout is judged by sign-off's antenna check
+alone.
+
 3. Sign-off
 ===========
 
@@ -202,5 +214,26 @@ Placed cells, utilization           29,445, 56.18 %
 Die area                            2,239,826 um2 (goal at most 2,240,000)
 ==================================  =========================================
 
-The new figures are recorded by the run of ``make signoff`` from a clean
-checkout, in section 4.
+4. Record
+=========
+
+``make signoff SIGNOFF_ARGS=--record`` was run on a clean checkout of commit
+91aa70e, which holds the test of the second mutant draw. It rebuilt every
+stage (1 minute 18 seconds to the routed reports), with a DEF and a GDS equal
+byte for byte to those of section 3, and its sign-off run took 16 minutes
+29 seconds with the project's checks and the views.
+
+    PASS  bench        15 of 15 items passed, 11 s
+    PASS  gatesim      22 of 22 items passed, 170 s
+    PASS  drc          3 of 3 items passed, 942 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS awg: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The lock was not applicable there, since the clean checkout stood where no
+locked files lie beside it. The run of section 3, in the working copy,
+compared the lock and passed it (2 of 2 items).
+The latency check gave 20 cycles in each of 150 frames on the final netlist,
+the scan shift passed all eight chains of the final netlist and failed on
+both broken copies of chain 3, the four-state reset check passed on the RTL
+and the synthesized netlist and failed on its bad input, every view read
+back, and the endpoint classes equalled those of section 2.5.

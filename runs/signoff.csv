@@ -2,16 +2,16 @@ name,figure,value
 awg,bench_dac_codes_per_cycle,1
 awg,bench_strobe_to_dac_cycles,20
 awg,bench_strobe_to_dac_spread,0
-awg,cell_area_um2,479181
+awg,cell_area_um2,483752
 awg,core_area_um2,2.16904e+06
 awg,die_area_um2,2.23983e+06
 awg,excepted_endpoints,7570
 awg,exceptions,8
-awg,hold_slack_ns,0.062514
+awg,hold_slack_ns,0.13735
 awg,max_delays_ns,20
 awg,period_ns,8.68
-awg,power_mw,28.4659
-awg,setup_slack_ns,1.02538
+awg,power_mw,28.2996
+awg,setup_slack_ns,1.63989
 awg,synth_cells,22976
 awg,timed_endpoints,23938
-awg,wire_length_um,1.95579e+06
+awg,wire_length_um,1.95432e+06
