@@ -26,4 +26,5 @@ Run  MODES  Change                              Stage      WNS (ns)  TNS (ns)  H
 The routed area of run 8 is 479,181 um2 of cells and seven macros in a core
 of 1,869.12 x 1,160.46 um, at 55.97 % utilization. Run 9 is the first on the
 fixed outline, with the SRAMs free of signal wires and the kit's own SRAM
-views; its routed area is 483,752 um2 of cells at 56.18 %.
+views; its routed area is 483,752 um2 of cells at 56.18 %. Release 1.0
+(r05) is run 9 rebuilt from a clean checkout with the release bars.
