@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 # The port budgets count from the mean clock arrival at the registers,
-# which the project's constraints work out with a sign-off helper. Written
+# which the project's constraints work out with a sign-off procedure. Written
 # back after the tree is built, each budget stands as a plain delay with a
 # reference pin, and the file needs nothing but the block's netlist.
 read_views
