@@ -200,14 +200,21 @@ foreach counter $counters {
     }
 }
 
-set tie [$block findInst $shared_tie]
+# The shared tie cell is the driver of both response ports' net.
+set tie         NULL
+set shared_name none
+set port_net    [[$block findBTerm $kept_port] getNet]
+if {$port_net ne "NULL" && [net_driver $port_net] ne ""} {
+    set tie         [[net_driver $port_net] getInst]
+    set shared_name [$tie getName]
+}
 if {$tie eq "NULL" || [[$tie getMaster] getName] ne $tie_master} {
-    problem "expected cells" "tie cell $shared_tie ($tie_master) is missing"
+    problem "expected cells" "$kept_port is not driven by a $tie_master (driver $shared_name)"
 } else {
     set tie_net [[output_pin $tie] getNet]
     set ports   [lsort [lmap port [$tie_net getBTerms] { $port getName }]]
     if {$ports ne [lsort [list $kept_port $split_port]] || [llength [$tie_net getITerms]] != 1} {
-        problem "expected cells" "tie cell $shared_tie drives [join $ports { and }], not $kept_port and $split_port alone"
+        problem "expected cells" "tie cell $shared_name drives [join $ports { and }], not $kept_port and $split_port alone"
     }
     dict set touched [$tie_net getName] $tie_net
 }

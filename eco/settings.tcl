@@ -18,7 +18,6 @@ set wrap_fanout     8      ;# the cells' Liberty fanout limit
 # Response ties
 # ===============================================================
 
-set shared_tie      _38920_
 set tie_master      sg13g2_tielo
 set kept_port       {axi_bresp[0]}
 set split_port      {axi_rresp[0]}

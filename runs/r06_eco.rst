@@ -144,7 +144,7 @@ patched RTL, and the saturation and counters runs caught them.
 ===============================  =================================================================
 Check                            Result
 ===============================  =================================================================
-Equivalence (eqcheck)            equivalent to the patched RTL, 5 s; the 1.0 layout is not
+Equivalence checker              equivalent to the patched RTL, 5 s; the 1.0 layout is not
 Latency, final netlist           20 cycles in each of 150 frames
 Routed report, both modes        stage spread 0.997 ns, 0 router violations, 0 antennas
 Scan shift, final netlist        8 chains pass; chain 3 swapped and cut each fail
