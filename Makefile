@@ -816,3 +816,27 @@ $(ECO_FINAL)/awg_eco_counters.png: $(ECO_FINAL)/awg.def eco/picture.tcl flow/set
 	mkdir -p doc/images
 	magick $@ -colors 16 -set comment "awg release 1.1 cells (red) beside the counter flops (blue), drawn by make picture-eco from eco/picture.tcl" \
 	    PNG8:doc/images/awg_eco_counters.png
+
+# ===============================================================
+# Released layouts
+# ===============================================================
+
+# The DEF and GDS of releases 1.0 and 1.1, rebuilt from these sources,
+# must equal the released files byte for byte.
+RELEASED := runs/released.sha256
+
+.PHONY: check-released test-check-released
+check-released:
+	sha256sum --strict -c $(RELEASED)
+
+# The record with one digest changed must be refused.
+test-check-released:
+	mkdir -p build/released
+	awk '!done && /^[0-9a-f]/ { $$0 = ($$0 ~ /^0/ ? "1" : "0") substr($$0, 2); done = 1 } { print }' \
+	    $(RELEASED) > build/released/faulted.sha256
+	! cmp -s $(RELEASED) build/released/faulted.sha256
+	if sha256sum --strict -c build/released/faulted.sha256 > build/released/faulted.out 2>&1; then \
+	    echo "check-released passed a changed digest"; exit 1; \
+	fi
+	grep -h "build/flow/final/awg.def: FAILED" build/released/faulted.out
+
