@@ -840,3 +840,30 @@ test-check-released:
 	fi
 	grep -h "build/flow/final/awg.def: FAILED" build/released/faulted.out
 
+# ===============================================================
+# Speed grade of 144 MHz
+# ===============================================================
+
+G144_DIR := build/g144
+G144_SDC := constraints/awg144_func.sdc
+
+# The 1.1 layout timed class by class at the grade's clocks, from which
+# the grade's budgets are derived. Each corner is read in its own session.
+G144_BUDGET := $(G144_DIR)/budget
+BUDGET_SPEF  = $(ECO_VIEWS)/awg_$(if $(filter slow,$(1)),$(VIEW_SLOW),$(VIEW_FAST)).spef
+
+.PHONY: grade-budget
+grade-budget: $(G144_BUDGET)/awg_1p1_slow.txt $(G144_BUDGET)/awg_1p1_fast.txt
+	cat $^
+
+# The 1.1 views are made by their own targets, with 1.1's view settings.
+$(ECO_VIEWS)/awg_%.spef: $(ECO_ROUTED)
+	$(MAKE) --no-print-directory $(ECO_VIEW_VARS) $@
+
+$(G144_BUDGET)/awg_1p1_%.txt: $(ECO_FINAL)/awg.def $(call BUDGET_SPEF,slow) $(call BUDGET_SPEF,fast) $(G144_SDC) \
+                              scripts/grade_budget.tcl
+	mkdir -p $(G144_BUDGET)
+	FLOW_BUDGET_DEF=$< FLOW_BUDGET_SPEF=$(call BUDGET_SPEF,$*) FLOW_BUDGET_CORNER=$* FLOW_SDC=$(G144_SDC) \
+	FLOW_BUDGET_REPORT=$@ openroad -threads 4 -exit scripts/grade_budget.tcl > $(G144_BUDGET)/awg_1p1_$*.log 2>&1 \
+	    || { tail -20 $(G144_BUDGET)/awg_1p1_$*.log; exit 1; }
+	grep -h "^BUDGET" $(G144_BUDGET)/awg_1p1_$*.log

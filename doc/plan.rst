@@ -479,3 +479,161 @@ MODES = 7, the top of the accepted range, the block synthesizes to about
 23,000 cells and places to about 29,000, with the scan flops, clock trees,
 hold cells and repair buffers. Nothing is padded to reach the estimate and
 no function is cut.
+
+11. Speed grade of 144 MHz
+==========================
+
+The grade is release 1.1 at a faster clock. Function, cycle behaviour,
+memories, MODES, outline, pins and pin order are those of 1.1. Only the
+clocks change, and with them the layout, which is implemented again from
+synthesis of the 1.1 sources.
+
+==================================  ========================  ========================
+Item                                1.1                       Grade
+==================================  ========================  ========================
+clk_core                            115.2 MHz, 8.680 ns       144 MHz, 6.944 ns
+clk_axi (clk_core / 2, aligned)     57.6 MHz, 17.360 ns       72 MHz, 13.888 ns
+Updates per electrode               3.6 MS/s                  4.5 MS/s
+Scan shift                          25 MHz, 40 ns             25 MHz, 40 ns
+Port budgets, uncertainty, OCV      as section 2.1            unchanged in ns
+Latency, strobe to zone 0's code    20 cycles (173.6 ns)      20 cycles (138.9 ns)
+Routed stage spread                 within 1.3 ns             within 1.3 ns
+Static drop per rail                1 % block share           1 % block share
+==================================  ========================  ========================
+
+The grade's constraints differ from 1.1's only in the two func-mode periods.
+The shift constraints are shared.
+
+11.1 Starting point
+-------------------
+
+The budgets below come from the routed 1.1 layout timed at the grade's
+clocks, one corner per session, with its own extraction (make grade-budget,
+run r07). The table gives the worst setup path of each class at the slow
+corner, and the mean clock arrivals at the launching and capturing pins. A
+dash marks a port, whose budget is counted from the mean clk_core arrival
+at the registers (1.387 ns at the slow corner).
+
+================  ==========  ==========  ==========  ====================================
+Class             Slack (ns)  Launch      Capture     Worst endpoint
+================  ==========  ==========  ==========  ====================================
+Segment read      +0.002      0.847       1.224       u_seg0 read register
+Segment inputs    +0.075      1.467       0.766       u_seg0 A_MEN
+Descriptor read   +0.423      1.329       1.340       u_desc read register
+Descriptor input  +1.324      1.452       1.202       u_desc
+Calibration read  -0.077      1.399       1.283       u_cal3 B-port read register
+Calibration in    +0.534      1.406       1.245       u_cal1 B port
+Sequencer         -0.175      1.434       1.274       u_seq.due, 48-bit due compare
+Horner stage 2    +0.032      1.434       1.315       u_interp.stage2_acc
+Calib. stage 3    +0.072      1.428       1.305       u_calib.stage3_code
+================  ==========  ==========  ==========  ====================================
+
+The 1.1 netlist was synthesized for 8.680 ns, so its logic paths were never
+pushed below about 6.4 ns. Synthesis at the grade's clock is expected to
+recover the sequencer, the Horner and the calibration stages. The SRAM read
+paths are set by the macros and need the plan of section 11.2.
+
+11.2 SRAM paths
+---------------
+
+The kit's slow-corner Liberty gives the segment SRAMs a clock-to-output of
+6.49 ns at the load they drive here (6.42 ns at the table's smallest), and
+the calibration SRAMs 5.30 ns. A read register with a scan flop needs 0.32 to
+0.51 ns of setup, and 0.26 ns of uncertainty is taken. With the 5 % OCV
+derate on the SRAM clock (late) and on the capture clock (early), a read
+path meets setup only if the capture clock arrives after the SRAM clock by
+
+    D >= 1.05 x t(CK->Q) + t(setup) + 0.26 - CRPR - T
+
+At T = 6.944 ns this gives D >= 0.38 to 0.41 ns for the segment SRAMs, with
+t(CK->Q) = 6.49 ns. For the calibration SRAMs' B port, t(CK->Q) takes in the
+0.62 ns wire from u_cal3's B_DOUT to its register as well, and D >= -0.04 ns.
+On the 1.1 layout D is 0.38 ns and -0.12 ns, hence the slacks of section
+11.1.
+
+The remedy is a planned advance of the SRAM clock pins, built into the clock
+tree as in 1.1 (the tree stage takes each pin up its branch to the net whose
+arrival lands nearest the target, below the mean clk_core arrival at the
+registers). The grade's targets are the following.
+
+==========================  ===========  ===========  ===================================
+Pins                        1.1          Grade        Reason
+==========================  ===========  ===========  ===================================
+u_seg0, u_seg1 A_CLK        0.50 ns      0.75 ns      read needs 0.41 ns with OCV, +0.25
+u_cal0 to u_cal3 B_CLK      none         0.35 ns      read 0.08 ns short, +0.27
+u_desc A_CLK                none         none         read +0.42 ns, inputs +1.32 ns
+u_cal0 to u_cal3 A_CLK      none         none         clk_axi, 13.888 ns, over 6 ns free
+==========================  ===========  ===========  ===================================
+
+An earlier SRAM clock moves the same amount from the SRAM's input paths. The
+address, data and enable setup times of these macros range from -0.61 to
++0.85 ns at the slow corner, with the enable pins at the high end when their
+slew is large. The segment inputs (+0.075 ns on 1.1, a 25-level path from
+the sequencer's zone index to A_MEN) must therefore gain about 0.2 ns in
+synthesis, and the calibration B inputs keep +0.18 ns at the 0.35 ns
+advance. Write paths use the same input pins and are covered by the same
+class. The calibration A port, written from AXI on clk_axi, is not advanced.
+
+Hold moves the other way. At the fast corner the segment read paths have
+1.98 ns of hold slack and the input paths 0.15 ns, so the advance costs the
+reads about 0.1 ns of hold and gives the inputs as much.
+
+The kit's Liberty gives the macros a minimum clock pulse width (0.40 ns slow)
+but no minimum cycle time. The grade's SRAM cycle of 6.944 ns therefore rests
+on the Liberty tables alone, with no separate cycle check from the kit.
+
+11.3 Ports and clock crossings
+------------------------------
+
+The port budgets stay as given in ns, measured from the mean clock arrival,
+so their share of the cycle grows. On the 1.1 layout at the grade's clocks
+every port class meets them.
+
+===========================  ============  ==========  ============
+Ports                        Budget (ns)   Clock       Slack (ns)
+===========================  ============  ==========  ============
+ts_value, ts_strobe in       4.3           clk_core    +0.476
+evt_in_* in                  3.9           clk_core    +0.575
+evt_out_* out                3.9           clk_core    +1.836
+dac_* out                    3.5           clk_core    +2.156
+axi_* in                     7.8           clk_axi     +3.224
+axi_*, irq out               7.8           clk_axi     +4.545
+===========================  ============  ==========  ============
+
+Transfers between the clocks take the inter-clock uncertainty of 0.56 ns
+(setup) and 0.35 ns (hold) in both directions, and one clk_core cycle. They
+show +1.405 ns (clk_axi to clk_core) and +1.495 ns (clk_core to clk_axi).
+The request latch and its handshake are unchanged, so no exception is
+added.
+
+11.4 Pipeline stages
+--------------------
+
+Synthesis keeps 1.1's extra margin on the compound adds of Horner stages 2,
+4 and 6 and calibration stage 3, scaled with the period from 1.5 ns to
+1.2 ns, so that these stages end no further behind the carry-save stages
+than in 1.1. On the 1.1 layout at 6.944 ns the nine stages span +0.032 to
++1.028 ns, a spread of 1.0 ns against the limit of 1.3 ns. The grade is
+judged at placement on this spread and on the worst slack. Only if a stage
+cannot close by synthesis and layout is the RTL changed, by a patch that
+keeps the cycle behaviour at every port.
+
+11.5 Power and drop
+-------------------
+
+1.1 draws 28.26 mW on the workload at the typical corner, with 0.008 mW of
+leakage. The workload's activity per cycle does not change, so dynamic power
+scales with the clock to 35.3 mW, and the cells that faster synthesis adds
+are taken at about 1 mW more. The grade's budget is 37 mW. Static drop
+scales with the current, from 0.10 % to about 0.13 % of each rail, against
+the block's share of 1 %.
+
+11.6 Floorplan and flow
+-----------------------
+
+The outline, macro places, pins and power grid of 1.0 stay. The grade's
+netlist is expected about 5 to 10 % larger in cell area, which puts its
+starting utilization at 54 to 55 %, inside the floorplan's band of 51 to
+55 %. Something is moved only where a report of the grade shows the
+reason. The grade is built in its own folder from its own settings, which
+override 1.0's, so that 1.0 and 1.1 rebuild unchanged.
