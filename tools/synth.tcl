@@ -67,20 +67,16 @@ if {[llength $clock_gates]} {
 }
 puts "clock gates kept: [llength $clock_gates]"
 
-# The compound adds of the Horner steps and the calibration's final add
-# get 1.5 ns of extra margin here only. Without it synthesis spends their
-# slack on area, and their stages end 2 ns behind the carry-save stages,
-# beyond the specification's 1.3 ns between the tightest and the others.
-# At MODES = 7 a margin of 1 ns still left a placed spread of 1.3 to 2 ns.
+# Extra margin on the compound adds, from the layout settings
 foreach stage {u_interp.stage2_acc* u_interp.stage4_acc* u_interp.stage6_value* u_calib.stage3_code*} {
     set registers [get_cells $stage]
     if {![llength $registers]} {
         error "synth: no registers match $stage"
     }
-    set_path_margin 1.5 -to $registers
+    set_path_margin $synth_adder_margin -to $registers
 }
 
-synthesize -stages $out_dir/stages
+synthesize -effort $synth_effort -stages $out_dir/stages
 
 # ===============================================================
 # Results
