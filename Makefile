@@ -37,7 +37,17 @@ PLACE_DIR   := $(BUILD)/place
 ROUTE_DIR   := $(BUILD)/route
 FINAL_DIR   := $(BUILD)/final
 LOG_DIR     := $(BUILD)/logs
-FLOW_COMMON := flow/settings.tcl flow/common.tcl
+
+# A speed grade's settings, which override flow/settings.tcl. Releases 1.0
+# and 1.1 have none.
+GRADE_SETTINGS ?=
+export FLOW_GRADE_SETTINGS := $(GRADE_SETTINGS)
+
+FLOW_COMMON := flow/settings.tcl flow/common.tcl $(GRADE_SETTINGS)
+
+# Report names follow the constraint files of the two modes.
+REPORT_MODES := $(notdir $(basename $(SDC_FUNC) $(SDC_SHIFT)))
+SIGNOFF_CONFIG ?= signoff/awg.toml
 
 # ===============================================================
 # Synthesis
@@ -51,7 +61,7 @@ $(SYNTH_DIR)/modes.txt: FORCE
 	mkdir -p $(SYNTH_DIR)
 	echo $(MODES) | cmp -s - $@ || echo $(MODES) > $@
 
-$(SYNTH_DIR)/awg.v: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl flow/settings.tcl $(SYNTH_DIR)/modes.txt
+$(SYNTH_DIR)/awg.v: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl flow/settings.tcl $(GRADE_SETTINGS) $(SYNTH_DIR)/modes.txt
 	$(call synthesize,$(SYNTH_DIR),$(MODES))
 
 # Cell counts at the other accepted sizes, synthesis only
@@ -84,7 +94,7 @@ $(PLACE_DIR)/5_place.odb: $(PLACE_DIR)/4_grid.odb flow/place.tcl flow/scan_stitc
 	$(call layout,flow/place.tcl,$(SDC_FUNC),$(LOG_DIR)/5_place.log)
 
 # Placed timing and the flow's own checks, in each mode
-report: $(PLACE_DIR)/awg_func.timing.rpt $(PLACE_DIR)/awg_shift.timing.rpt
+report: $(foreach mode,$(REPORT_MODES),$(PLACE_DIR)/$(mode).timing.rpt)
 
 $(PLACE_DIR)/%.timing.rpt: $(PLACE_DIR)/5_place.odb flow/report.tcl scripts/stage_slack.tcl constraints/%.sdc
 	$(call layout,flow/report.tcl,constraints/$*.sdc,$(LOG_DIR)/report_$*.log)
@@ -146,7 +156,7 @@ $(FINAL_DIR)/awg.gds: $(FINAL_DIR)/awg.def flow/gds.py
 	$(call merge_gds,$<,$@,$(LOG_DIR)/gds.log)
 
 # Routed timing at both corners and the layout checks, in each mode
-route-report: $(ROUTE_DIR)/awg_func.routed.rpt $(ROUTE_DIR)/awg_shift.routed.rpt
+route-report: $(foreach mode,$(REPORT_MODES),$(ROUTE_DIR)/$(mode).routed.rpt)
 
 $(ROUTE_DIR)/%.routed.rpt: $(FINAL_DIR)/awg.def flow/route_report.tcl scripts/stage_slack.tcl $(ROUTE_CHECKS) \
                            constraints/%.sdc
@@ -244,7 +254,7 @@ equivalence: $(PLACE_DIR)/5_place.odb
 	$(call equivalence)
 
 early: $(PLACE_DIR)/5_place.odb
-	signoff run signoff/awg.toml --early $(PLACE_DIR)/5_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/5_place.def
 
 ci-flow: report check-floorplan test-check-floorplan test-floorplan-band equivalence early
 
@@ -443,9 +453,11 @@ test-endpoint-classes:
 	grep -h "^endpoint classes FAIL: .*hold.rpt: unparsed path" build/signoff/timing_unparsed.out
 
 # The latency on the final netlist that the sign-off command writes
+LATENCY_FINAL_WORK ?= build/latency/final
+
 latency-final:
 	python3 scripts/check_latency.py $(SIGNOFF_FULL)/layout/final.v --simulator "$(SIMULATOR) verilate" \
-	    --jobs $(THREADS) --work build/latency/final
+	    --jobs $(THREADS) --work $(LATENCY_FINAL_WORK)
 
 # ===============================================================
 # Views
@@ -499,8 +511,13 @@ $(VIEW_DIR)/awg.gds: $(VIEW_GDS)
 	mkdir -p $(VIEW_DIR)
 	cp $< $@
 
-$(VIEW_DIR)/%.sdc: constraints/%.sdc $(VIEW_SOURCE) flow/handoff_sdc.tcl
-	$(call view_stage,flow/handoff_sdc.tcl,$(VIEW_LOGS)/sdc_$*.log,FLOW_SDC=$< FLOW_HANDOFF_SDC=$@)
+# The views keep the names awg_func.sdc and awg_shift.sdc whatever the
+# constraint files of the build are called.
+$(VIEW_DIR)/awg_func.sdc: $(SDC_FUNC)
+$(VIEW_DIR)/awg_shift.sdc: $(SDC_SHIFT)
+$(VIEW_SDC): $(VIEW_SOURCE) flow/handoff_sdc.tcl
+	$(call view_stage,flow/handoff_sdc.tcl,$(VIEW_LOGS)/sdc_$(notdir $(basename $@)).log, \
+	    FLOW_SDC=$(if $(filter %/awg_func.sdc,$@),$(SDC_FUNC),$(SDC_SHIFT)) FLOW_HANDOFF_SDC=$@)
 	! grep -n "source " $@
 
 # Each view read back by the tool that takes it; the first that fails
@@ -867,3 +884,16 @@ $(G144_BUDGET)/awg_1p1_%.txt: $(ECO_FINAL)/awg.def $(call BUDGET_SPEF,slow) $(ca
 	FLOW_BUDGET_REPORT=$@ openroad -threads 4 -exit scripts/grade_budget.tcl > $(G144_BUDGET)/awg_1p1_$*.log 2>&1 \
 	    || { tail -20 $(G144_BUDGET)/awg_1p1_$*.log; exit 1; }
 	grep -h "^BUDGET" $(G144_BUDGET)/awg_1p1_$*.log
+
+# The grade is the 1.1 sources built again at its clocks, in its own folder
+# and with its own settings, by the stage rules above. g144-TARGET makes
+# TARGET for the grade, such as g144-synth, g144-place or g144-final.
+G144_SETTINGS := flow/grade144.tcl
+SIGNOFF_G144  := build/signoff/awg_144
+G144_VARS     := BUILD=$(G144_DIR) SDC_FUNC=$(G144_SDC) RTL_FILES="$(ECO_RTL)" GRADE_SETTINGS=$(G144_SETTINGS) \
+                 SIGNOFF_CONFIG=signoff/awg_144.toml SIGNOFF_FULL=$(SIGNOFF_G144) SCAN_DIR=$(G144_DIR)/scan \
+                 SCAN_FINAL_DIR=$(G144_DIR)/scan_final ENDPOINTS=$(G144_DIR)/endpoint_classes.txt \
+                 LATENCY_FINAL_WORK=build/latency/g144_final PIN_DIR=$(G144_DIR)/pins
+
+g144-%: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory $(G144_VARS) $*

@@ -108,8 +108,8 @@ proc pin_arrival {pin corner} {
 
 # Each net up the tree from the pin is tried, and the one that lands
 # nearest the target is kept.
-foreach {role pin_name clock} $advanced_sram_pins {
-    set target [expr {[mean_clock_arrival $clock slow] - $sram_clock_advance}]
+foreach {role pin_name clock advance} $advanced_sram_pins {
+    set target [expr {[mean_clock_arrival $clock slow] - $advance}]
     foreach macro [find_macros $role] {
         set iterm [$macro findITerm $pin_name]
         set pin   [$macro getName]/$pin_name

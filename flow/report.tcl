@@ -147,7 +147,7 @@ puts $out "setup [string trim $worst_text]"
 puts $out [string trim $wns_text]
 puts $out [string trim $tns_text]
 puts $out "hold [string trim $hold_text]"
-if {$mode eq "awg_func"} {
+if {[string match *_func $mode]} {
     set spread [stage_slack $stage_groups $prefix.stage_slack.rpt]
     puts $out [format "stage spread %.3f" $spread]
 }

@@ -117,7 +117,7 @@ foreach clock {clk_core clk_axi} {
     puts $out [format "clock %s mean arrival slow %.3f fast %.3f" $clock \
         [mean_clock_arrival $clock slow] [mean_clock_arrival $clock fast]]
 }
-if {$mode eq "awg_func"} {
+if {[string match *_func $mode]} {
     set spread [stage_slack $stage_groups $prefix.stage_slack.rpt]
     puts $out [format "stage spread %.3f" $spread]
     if {$spread > $stage_spread_limit} {

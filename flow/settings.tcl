@@ -52,6 +52,19 @@ proc sram_corner_view {master corner} {
 }
 
 # ===============================================================
+# Synthesis
+# ===============================================================
+
+# The compound adds of the Horner steps and the calibration's final add
+# get extra setup margin in synthesis only. Without it synthesis spends
+# their slack on area, and their stages end 2 ns behind the carry-save
+# stages, beyond the specification's 1.3 ns between the tightest and the
+# others. At MODES = 7 a margin of 1 ns still left a placed spread of 1.3
+# to 2 ns.
+set synth_adder_margin  1.5    ;# ns
+set synth_effort        medium
+
+# ===============================================================
 # Floorplan
 # ===============================================================
 
@@ -212,18 +225,17 @@ set cts_root_buffer     sg13g2_buf_16
 set cts_leaf_fanout     8      ;# the cells' Liberty fanout limit
 set cts_max_skew        0.15
 
-# SRAM clock pins taken ahead of their clock's register mean, by
-# sram_clock_advance. The segment SRAMs' reads were the block's tightest
-# paths after the tree (1.19 and 1.23 ns at placement, with 1.66 and 1.51 ns
-# on their inputs). The descriptor's and the calibration read port's paths
-# had 1.6 ns or more both ways, so those macros stay balanced with the
-# registers. The calibration SRAMs' AXI port is not advanced either,
-# because the clk_axi tree is only about 1 ns deep there and a tap 0.5 ns
-# earlier loads its root with wire across the die.
-set sram_clock_advance  0.50
+# SRAM clock pins taken ahead of their clock's register mean, by the
+# advance in ns given with each. The segment SRAMs' reads were the block's
+# tightest paths after the tree (1.19 and 1.23 ns at placement, with 1.66
+# and 1.51 ns on their inputs). The descriptor's and the calibration read
+# port's paths had 1.6 ns or more both ways, so those macros stay balanced
+# with the registers. The calibration SRAMs' AXI port is not advanced
+# either, because the clk_axi tree is only about 1 ns deep there and a tap
+# 0.5 ns earlier loads its root with wire across the die.
 set advanced_sram_pins {
-    seg0 A_CLK clk_core
-    seg1 A_CLK clk_core
+    seg0 A_CLK clk_core 0.50
+    seg1 A_CLK clk_core 0.50
 }
 
 # ===============================================================
@@ -268,3 +280,13 @@ set antenna_margin      30     ;# percent below the antenna ratio limits
 
 # Plain fill only, because the kit's decap cells break rule M1.b.
 set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ===============================================================
+# Speed grade
+# ===============================================================
+
+# A speed grade's own settings, named by FLOW_GRADE_SETTINGS, override the
+# ones above. Releases 1.0 and 1.1 name none.
+if {[info exists ::env(FLOW_GRADE_SETTINGS)] && $::env(FLOW_GRADE_SETTINGS) ne ""} {
+    source $::env(FLOW_GRADE_SETTINGS)
+}
