@@ -135,3 +135,68 @@ E4    low       The change is made on a database whose    Every new cell takes f
                 free site.                                the rest stays locked and the fill is     of the 1.1 layout.
                                                           restored.
 ====  ========  ========================================  ========================================  ====================================
+
+5. Review of the 144 MHz grade
+==============================
+
+Section 11 of the specification was read against the requirements, the
+kit's Liberty and the routed 1.1 layout timed at the grade's clocks, before
+any layout of the grade. The reading recomputed the SRAM, port, crossing,
+reset and stage budgets and the power, drop and utilization figures.
+
+====  ========  ========================================  ========================================  ====================================
+ID    Severity  Failing case                              Fix                                       Covered by
+====  ========  ========================================  ========================================  ====================================
+G1    medium    1.1's adder margin scaled to 1.2 ns puts  The margin is 0.5 ns, from the measured   The grade's stage spread at
+                the compound adds over 1 ns ahead of the  slacks (specification section 11.4).      placement, global route and sign-off
+                carry-save stages, which lose 1.736 ns,                                             (records r08 and r09).
+                for a spread of about 1.5 ns.
+G2    medium    The tree's levels lie 0.12 to 0.18 ns     The target is 0.65 ns, and the tree       The ADVANCE lines of the grade's
+                apart, so a 0.75 ns segment advance       stage stops where a pin lands more than   tree stage, and the SRAM paths at
+                lands at 0.62 or 0.82 ns and takes up to  0.10 ns from its target. Synthesis must   sign-off (record r09).
+                0.09 ns more than planned from the        give the inputs 0.25 to 0.3 ns.
+                inputs.
+G3    low       The tree stage gave every SRAM pin one    Each pin is listed with its own           The grade's tree stage log.
+                advance, and the grade needs two.         advance.
+G4    low       A read register's setup of 0.32 to 0.51   The derivation is corrected.              The SRAM paths at sign-off (record
+                ns needs 0.37 to 0.56 ns of segment                                                 r09).
+                advance, not 0.38 to 0.41 ns.
+G5    low       The mean clock arrival quoted (1.387 ns)  The 1.1 figure, 1.358 ns, is quoted.      Specification section 11.1.
+                is 1.0's, not 1.1's.
+G6    low       The worst clk_axi to clk_core path ends   The expected slack is stated.             Sign-off timing of the grade, class
+                on a calibration B-port address, which                                              axi_to_core (record r09).
+                the 0.35 ns advance leaves at about
+                +1.05 ns, not +1.405 ns.
+G7    low       The macros' input setup times range from  The range is corrected. Nothing else      Specification section 11.2.
+                -1.27 to +0.97 ns, not -0.61 to +0.85.    changes.
+G8    medium    No budget class ended on a clock gate's   A gate_enables class is timed. The        The gate_enables class on the grade's
+                enable. Two miss at 6.944 ns: a mode      reset net's repeaters are built by the    routed layout (record r09).
+                buffer's gate from the reset (-0.079 ns)  layout's repair at the grade's clock.
+                and a queue entry's gate (-0.019 ns).
+G9    medium    The integration guide gives 1.0's clocks  The grade's views are built in a folder   The grade's views read back, faulted
+                and tree, and the grade's views would     of their own, and the integration guide   and compared with flat timing, and
+                share 1.0's file names.                   gives the grade's figures in a section    pin access of its LEF (record r09).
+                                                          of its own.
+G10   medium    The window between u_cal2 and u_cal3 is   The grade's global route stops on any     The grade's global route (record
+                at 99 % of routing capacity in 1.0, and   overflow, and cells move only where a     r08).
+                the grade adds repair buffers there.      report shows the reason.
+G11   medium    The 5 to 10 % growth of cell area was     The figure comes from the grade's         The floorplan's starting band and the
+                not derived. 10.6 % more would leave the  synthesis (0.1 % over 1.0), and the       placed band of the floorplan check
+                floorplan's band of 51 to 55 %.           placed band is stated.                    (record r08).
+G12   low       The design file gives the bench 8.680 ns  The specification states that the bench   The sign-off bench, coverage and
+                clocks, and it is locked with the 1.1     keeps 1.1's clock and that static timing  mutants of the grade (record r09).
+                sources.                                  alone judges the grade's period.
+G13   low       The drop of 0.13 % came from a rounded    The figure is 0.14 %.                     Sign-off static drop of the grade
+                base. 1.32 mV at 28.30 mW scales to                                                 (record r09).
+                0.14 % at 37 mW.
+G14   low       Section 11 referred to section 2.1 for    The references are corrected.             Specification section 11.
+                port budgets that it does not hold, to a
+                dash that its table lacks, and to a run
+                number that the run list uses already.
+====  ========  ========================================  ========================================  ====================================
+
+The same reading found sound: the frame and latency figures in ns and
+MS/s, the cycle behaviour at every port, the port and crossing budgets, the
+calibration B-port and descriptor budgets, hold at the fast corner, the
+macros' pulse widths and the absence of any minimum period, the reset
+bounds, the power estimate and the grid's current densities.

@@ -495,24 +495,27 @@ clk_core                            115.2 MHz, 8.680 ns       144 MHz, 6.944 ns
 clk_axi (clk_core / 2, aligned)     57.6 MHz, 17.360 ns       72 MHz, 13.888 ns
 Updates per electrode               3.6 MS/s                  4.5 MS/s
 Scan shift                          25 MHz, 40 ns             25 MHz, 40 ns
-Port budgets, uncertainty, OCV      as section 2.1            unchanged in ns
+Port budgets, uncertainty, OCV      as 1.1                    unchanged in ns
 Latency, strobe to zone 0's code    20 cycles (173.6 ns)      20 cycles (138.9 ns)
 Routed stage spread                 within 1.3 ns             within 1.3 ns
 Static drop per rail                1 % block share           1 % block share
 ==================================  ========================  ========================
 
 The grade's constraints differ from 1.1's only in the two func-mode periods.
-The shift constraints are shared.
+The shift constraints are shared. The testbench and the design file are
+those of 1.1, so the bench still runs its clock at 8.680 ns. Its checks
+count cycles and its gate-level runs carry no delays, so the grade's period
+is judged by static timing alone.
 
 11.1 Starting point
 -------------------
 
 The budgets below come from the routed 1.1 layout timed at the grade's
 clocks, one corner per session, with its own extraction (make grade-budget,
-run r07). The table gives the worst setup path of each class at the slow
-corner, and the mean clock arrivals at the launching and capturing pins. A
-dash marks a port, whose budget is counted from the mean clk_core arrival
-at the registers (1.387 ns at the slow corner).
+record r07). The table gives the worst setup path of each class at the slow
+corner, and the mean clock arrivals at the launching and capturing pins. On
+that layout clk_core reaches its registers at 1.358 ns on average at the
+slow corner. The total negative slack is -3.12 ns.
 
 ================  ==========  ==========  ==========  ====================================
 Class             Slack (ns)  Launch      Capture     Worst endpoint
@@ -524,63 +527,76 @@ Descriptor input  +1.324      1.452       1.202       u_desc
 Calibration read  -0.077      1.399       1.283       u_cal3 B-port read register
 Calibration in    +0.534      1.406       1.245       u_cal1 B port
 Sequencer         -0.175      1.434       1.274       u_seq.due, 48-bit due compare
+Gate enables      -0.079      1.405       0.790       mode-buffer gate, from the reset
 Horner stage 2    +0.032      1.434       1.315       u_interp.stage2_acc
 Calib. stage 3    +0.072      1.428       1.305       u_calib.stage3_code
 ================  ==========  ==========  ==========  ====================================
 
 The 1.1 netlist was synthesized for 8.680 ns, so its logic paths were never
 pushed below about 6.4 ns. Synthesis at the grade's clock is expected to
-recover the sequencer, the Horner and the calibration stages. The SRAM read
-paths are set by the macros and need the plan of section 11.2.
+recover the sequencer, the Horner and the calibration stages, and a second
+clock gate's enable (-0.019 ns, from the request latch to a queue entry's
+gate). The worst gate enable runs from the core reset synchronizer through
+about 25 repeaters (5.3 ns) to a mode buffer's gate, whose clock pin sits
+0.6 ns ahead of the register mean. That net's repeaters are built by the
+layout's repair, which works at the grade's clock. The SRAM read paths are
+set by the macros and need the plan of section 11.2.
 
 11.2 SRAM paths
 ---------------
 
 The kit's slow-corner Liberty gives the segment SRAMs a clock-to-output of
-6.49 ns at the load they drive here (6.42 ns at the table's smallest), and
-the calibration SRAMs 5.30 ns. A read register with a scan flop needs 0.32 to
-0.51 ns of setup, and 0.26 ns of uncertainty is taken. With the 5 % OCV
-derate on the SRAM clock (late) and on the capture clock (early), a read
-path meets setup only if the capture clock arrives after the SRAM clock by
+6.42 to 6.59 ns across its table, 6.49 ns at the load and clock slew they
+have here, and the calibration SRAMs 5.30 ns. A read register with a scan
+flop needs 0.32 to 0.51 ns of setup, and 0.26 ns of uncertainty is taken.
+With the 5 % OCV derate on the SRAM clock (late) and on the capture clock
+(early), a read path meets setup only if the capture clock arrives after
+the SRAM clock by
 
     D >= 1.05 x t(CK->Q) + t(setup) + 0.26 - CRPR - T
 
-At T = 6.944 ns this gives D >= 0.38 to 0.41 ns for the segment SRAMs, with
+At T = 6.944 ns this gives D >= 0.37 to 0.56 ns for the segment SRAMs, with
 t(CK->Q) = 6.49 ns. For the calibration SRAMs' B port, t(CK->Q) takes in the
 0.62 ns wire from u_cal3's B_DOUT to its register as well, and D >= -0.04 ns.
 On the 1.1 layout D is 0.38 ns and -0.12 ns, hence the slacks of section
 11.1.
 
 The remedy is a planned advance of the SRAM clock pins, built into the clock
-tree as in 1.1 (the tree stage takes each pin up its branch to the net whose
+tree as in 1.1. The tree stage takes each pin up its branch to the net whose
 arrival lands nearest the target, below the mean clk_core arrival at the
-registers). The grade's targets are the following.
+registers. The tree's levels lie 0.12 to 0.18 ns apart, so the stage stops
+where a pin lands more than 0.10 ns from its target. 1.1 asked for 0.50 ns
+and got 0.55 and 0.66 ns at sign-off. The grade's targets are the following.
 
 ==========================  ===========  ===========  ===================================
 Pins                        1.1          Grade        Reason
 ==========================  ===========  ===========  ===================================
-u_seg0, u_seg1 A_CLK        0.50 ns      0.75 ns      read needs 0.41 ns with OCV, +0.25
+u_seg0, u_seg1 A_CLK        0.50 ns      0.65 ns      read needs 0.37 to 0.56 ns
 u_cal0 to u_cal3 B_CLK      none         0.35 ns      read 0.08 ns short, +0.27
 u_desc A_CLK                none         none         read +0.42 ns, inputs +1.32 ns
 u_cal0 to u_cal3 A_CLK      none         none         clk_axi, 13.888 ns, over 6 ns free
 ==========================  ===========  ===========  ===================================
 
-An earlier SRAM clock moves the same amount from the SRAM's input paths. The
-address, data and enable setup times of these macros range from -0.61 to
-+0.85 ns at the slow corner, with the enable pins at the high end when their
-slew is large. The segment inputs (+0.075 ns on 1.1, a 25-level path from
-the sequencer's zone index to A_MEN) must therefore gain about 0.2 ns in
-synthesis, and the calibration B inputs keep +0.18 ns at the 0.35 ns
+An earlier SRAM clock moves the same amount from the SRAM's input paths,
+less the change in reconvergence credit. The address, data and enable setup
+times of these macros range from -1.27 to +0.97 ns at the slow corner, with
+the enable pins at the high end when their slew is large. At 0.65 +- 0.10
+ns the segment reads keep about +0.1 to +0.3 ns, and the segment inputs
+(+0.075 ns on 1.1, a 25-level path from the sequencer's zone index to A_MEN)
+must gain 0.25 to 0.3 ns in synthesis. The calibration reads keep about
++0.2 to +0.4 ns and the calibration B inputs +0.2 to +0.6 ns at the 0.35 ns
 advance. Write paths use the same input pins and are covered by the same
-class. The calibration A port, written from AXI on clk_axi, is not advanced.
+class. The calibration A port, written from AXI on clk_axi, is not
+advanced.
 
 Hold moves the other way. At the fast corner the segment read paths have
 1.98 ns of hold slack and the input paths 0.15 ns, so the advance costs the
 reads about 0.1 ns of hold and gives the inputs as much.
 
 The kit's Liberty gives the macros a minimum clock pulse width (0.40 ns slow)
-but no minimum cycle time. The grade's SRAM cycle of 6.944 ns therefore rests
-on the Liberty tables alone, with no separate cycle check from the kit.
+but no minimum cycle time, and neither do the clock gates and flops. The
+grade's SRAM cycle of 6.944 ns therefore rests on the Liberty tables alone,
+with no separate cycle check from the kit.
 
 11.3 Ports and clock crossings
 ------------------------------
@@ -603,18 +619,21 @@ axi_*, irq out               7.8           clk_axi     +4.545
 Transfers between the clocks take the inter-clock uncertainty of 0.56 ns
 (setup) and 0.35 ns (hold) in both directions, and one clk_core cycle. They
 show +1.405 ns (clk_axi to clk_core) and +1.495 ns (clk_core to clk_axi).
-The request latch and its handshake are unchanged, so no exception is
-added.
+The worst of the first ends on a calibration B-port address, whose clock the
+grade advances by 0.35 ns, so about +1.05 ns is expected. The request latch
+and its handshake are unchanged, so no exception is added.
 
 11.4 Pipeline stages
 --------------------
 
-Synthesis keeps 1.1's extra margin on the compound adds of Horner stages 2,
-4 and 6 and calibration stage 3, scaled with the period from 1.5 ns to
-1.2 ns, so that these stages end no further behind the carry-save stages
-than in 1.1. On the 1.1 layout at 6.944 ns the nine stages span +0.032 to
-+1.028 ns, a spread of 1.0 ns against the limit of 1.3 ns. The grade is
-judged at placement on this spread and on the worst slack. Only if a stage
+On the 1.1 layout at 6.944 ns the nine stages span +0.032 to +1.028 ns, a
+spread of 1.0 ns against the limit of 1.3 ns. The compound adds of Horner
+stages 2, 4 and 6 and calibration stage 3 end 0.3 to 0.6 ns behind the
+carry-save stages there. In 1.1 they got 1.5 ns of extra margin in synthesis
+and ended 0.3 to 0.7 ns above it. The same margin at the grade's clock would
+put them more than 1 ns ahead of the carry-save stages, which lose the whole
+1.736 ns, and the spread would reach about 1.5 ns. The grade's margin is
+therefore 0.5 ns, and the spread is judged at placement. Only if a stage
 cannot close by synthesis and layout is the RTL changed, by a patch that
 keeps the cycle behaviour at every port.
 
@@ -623,17 +642,27 @@ keeps the cycle behaviour at every port.
 
 1.1 draws 28.26 mW on the workload at the typical corner, with 0.008 mW of
 leakage. The workload's activity per cycle does not change, so dynamic power
-scales with the clock to 35.3 mW, and the cells that faster synthesis adds
-are taken at about 1 mW more. The grade's budget is 37 mW. Static drop
-scales with the current, from 0.10 % to about 0.13 % of each rail, against
-the block's share of 1 %.
+scales with the clock to 35.3 mW, and the cells that faster synthesis and
+repair add are taken at about 1 mW more. The grade's budget is 37 mW. 1.0
+dropped 1.32 mV (0.11 %) at 28.30 mW, which scales to 0.14 % of each rail at
+37 mW, against the block's share of 1 %. The grid's current densities stay
+far inside the technology's limits.
 
 11.6 Floorplan and flow
 -----------------------
 
 The outline, macro places, pins and power grid of 1.0 stay. The grade's
-netlist is expected about 5 to 10 % larger in cell area, which puts its
-starting utilization at 54 to 55 %, inside the floorplan's band of 51 to
-55 %. Something is moved only where a report of the grade shows the
-reason. The grade is built in its own folder from its own settings, which
-override 1.0's, so that 1.0 and 1.1 rebuild unchanged.
+netlist at 6.944 ns has 22,994 cells and 370,772 um2 of standard cells, the
+same as 1.0's within 0.1 %, so its starting utilization stays near 53 %,
+inside the floorplan's band of 51 to 55 %. That band leaves room for 10 %
+more cell area. Repair at the faster clock adds buffers, and 1.0 placed at
+55.0 % and routed at 56.2 %, so the grade is expected near 57 % placed,
+inside the placed band of 51 to 60 %. The tightest routing area of 1.0 is
+at 99 % in the window between u_cal2 and u_cal3. The grade's global route
+stops on any overflow there as everywhere, and cells are moved only where a
+report of the grade shows the reason.
+
+The grade is built in its own folder from its own settings, which override
+1.0's, so that 1.0 and 1.1 rebuild unchanged. Its views keep the file names
+of 1.0's in a folder of their own, and the awg integration guide gives the
+grade's clocks, clock arrivals and SRAM advances in a section of its own.

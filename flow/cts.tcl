@@ -140,6 +140,9 @@ foreach {role pin_name clock advance} $advanced_sram_pins {
         estimate_parasitics -placement
         puts [format "ADVANCE %-36s from %.3f to %.3f ns, target %.3f (%s)" $pin \
             $before [pin_arrival $pin slow] $target [$best_net getName]]
+        if {$best_error > $sram_advance_tolerance} {
+            error [format "cts: %s lands %.3f ns from its target" $pin $best_error]
+        }
     }
 }
 

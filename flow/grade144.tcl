@@ -6,8 +6,9 @@
 # Synthesis
 # ===============================================================
 
-# The compound adds keep the share of the cycle that 1.5 ns was of 8.680.
-set synth_adder_margin  1.2    ;# ns
+# On 1.1 at the grade's clock the compound adds end 0.3 to 0.6 ns behind
+# the carry-save stages, and 1.1's margin would put them over 1 ns ahead.
+set synth_adder_margin  0.5    ;# ns
 
 # At medium effort synthesis missed the clock by 0.02 ns on its layout
 # estimate, on the segment read that the tree advance takes up, with
@@ -18,12 +19,13 @@ set synth_effort        high
 # Clock trees
 # ===============================================================
 
-# The segment reads need their clock 0.41 ns ahead of the capture flops
-# with OCV, and the calibration B-port reads miss by 0.08 ns with their
-# clock 0.12 ns behind (awg specification, section 11.2).
+# The segment reads need their clock 0.37 to 0.56 ns ahead of the capture
+# flops with OCV, and their inputs lose what the reads gain. The
+# calibration B-port reads miss by 0.08 ns with their clock 0.12 ns behind
+# (awg specification, section 11.2).
 set advanced_sram_pins {
-    seg0 A_CLK clk_core 0.75
-    seg1 A_CLK clk_core 0.75
+    seg0 A_CLK clk_core 0.65
+    seg1 A_CLK clk_core 0.65
     cal0 B_CLK clk_core 0.35
     cal1 B_CLK clk_core 0.35
     cal2 B_CLK clk_core 0.35

@@ -238,6 +238,10 @@ set advanced_sram_pins {
     seg1 A_CLK clk_core 0.50
 }
 
+# The tree's levels lie 0.12 to 0.18 ns apart, so an advance lands only
+# near its target. The stage stops where it lands further off than this.
+set sram_advance_tolerance 0.10
+
 # ===============================================================
 # Timing repair
 # ===============================================================

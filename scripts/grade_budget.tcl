@@ -95,6 +95,7 @@ set classes {
     {calib_stage3    -to pins:u_calib.stage3_*/D}
     {sequencer       -to pins:u_seq.*/D}
     {axi_unit        -to pins:u_axi.*/D}
+    {gate_enables    -to pins:*.u_cell/GATE}
     {recovery        -to pins:*/RESET_B}
     {all             }
 }
