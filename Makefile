@@ -305,7 +305,7 @@ latency-faults:
 
 CI_STEPS := signoff-function model-test vectors-check latency latency-faults ci-flow test-groute-overflow ci-route \
             scan-shift test-scan-shift reset-xcheck test-reset-xcheck pin-access test-pin-access \
-            eco-function eco-model-test ci-eco
+            eco-function eco-model-test ci-eco ci-g144
 
 .PHONY: ci
 ci:
@@ -423,8 +423,10 @@ test-reset-xcheck:
 
 # The whole sign-off from the sources: every stage of 1.0 to GDS, the
 # sign-off command, and the project's own checks on the routed block, then
-# the same for the release 1.1 change on it. SIGNOFF_ARGS takes --record or
-# --release for the command, and ECO_SIGNOFF_ARGS for the 1.1 run alone.
+# the same for the release 1.1 change on it and for the 144 MHz grade. The
+# rebuilt 1.0 and 1.1 files are compared with the released ones.
+# SIGNOFF_ARGS takes --record or --release for the command, and
+# ECO_SIGNOFF_ARGS and G144_SIGNOFF_ARGS for the 1.1 and grade runs alone.
 SIGNOFF_FULL := build/signoff/awg
 
 .PHONY: signoff latency-final
@@ -433,6 +435,8 @@ signoff: final
 	$(MAKE) --no-print-directory latency-final scan-shift-final test-scan-shift-final reset-xcheck test-reset-xcheck \
 	    check-views model-compare endpoint-classes test-endpoint-classes pin-access test-pin-access
 	$(MAKE) --no-print-directory eco-signoff test-eco-equivalence
+	$(MAKE) --no-print-directory check-released test-check-released
+	$(MAKE) --no-print-directory g144-signoff
 
 # The five worst endpoints of each check in each mode, by class
 ENDPOINTS := build/signoff/endpoint_classes.txt
@@ -897,3 +901,52 @@ G144_VARS     := BUILD=$(G144_DIR) SDC_FUNC=$(G144_SDC) RTL_FILES="$(ECO_RTL)" G
 
 g144-%: $(ECO_DESIGN)
 	$(MAKE) --no-print-directory $(G144_VARS) $*
+
+# ===============================================================
+# Speed grade sign-off and checks on its layout
+# ===============================================================
+
+G144_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+G144_XCHECK       := $(G144_DIR)/xcheck
+
+.PHONY: g144-signoff g144-checks g144-reset-xcheck g144-layout-budget ci-g144
+
+# The grade's frozen items are compared with the 1.1 layout, so that is
+# made first.
+g144-signoff: $(ECO_DESIGN) eco-layout
+	$(MAKE) --no-print-directory $(G144_VARS) final
+	signoff run signoff/awg_144.toml --out $(SIGNOFF_G144) -j $(THREADS) $(G144_SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory g144-checks
+
+g144-checks: g144-reset-xcheck g144-layout-budget
+	$(MAKE) --no-print-directory $(G144_VARS) latency-final endpoint-classes test-endpoint-classes \
+	    scan-shift-final test-scan-shift-final check-views test-check-views model-compare test-model-compare \
+	    pin-access test-pin-access
+
+# Four-state reset on the grade's final netlist. Its RTL is 1.1's, which
+# eco-reset-xcheck runs.
+g144-reset-xcheck: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory $(G144_VARS) $(G144_DIR)/scan_final/awg_final.v
+	python3 scripts/reset_xcheck.py --netlist $(G144_DIR)/scan_final/awg_final.v --simulator "$(XCHECK_SIMULATOR)" \
+	    --work $(G144_XCHECK)/netlist
+
+# The grade's routed layout timed class by class, as the 1.1 layout was
+# for the plan, from the grade's own views
+G144_ROUTED_BUDGET := $(G144_BUDGET)/awg_144_slow.txt $(G144_BUDGET)/awg_144_fast.txt
+
+g144-layout-budget: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory $(G144_VARS) $(G144_DIR)/views/awg_$(VIEW_SLOW).spef
+	$(MAKE) --no-print-directory $(G144_ROUTED_BUDGET)
+	cat $(G144_ROUTED_BUDGET)
+
+$(G144_BUDGET)/awg_144_%.txt: $(G144_DIR)/final/awg.def $(G144_SDC) scripts/grade_budget.tcl
+	mkdir -p $(G144_BUDGET)
+	FLOW_BUDGET_DEF=$< FLOW_BUDGET_SPEF=$(G144_DIR)/views/awg_$(if $(filter slow,$*),$(VIEW_SLOW),$(VIEW_FAST)).spef \
+	FLOW_BUDGET_CORNER=$* FLOW_SDC=$(G144_SDC) FLOW_BUDGET_REPORT=$@ \
+	    openroad -threads 4 -exit scripts/grade_budget.tcl > $(G144_BUDGET)/awg_144_$*.log 2>&1 \
+	    || { tail -20 $(G144_BUDGET)/awg_144_$*.log; exit 1; }
+	grep -h "^BUDGET" $(G144_BUDGET)/awg_144_$*.log
+
+# The grade through global placement, with its floorplan check, the
+# equivalence of its placed netlist and the early sign-off
+ci-g144: g144-report g144-check-floorplan g144-equivalence g144-early

@@ -16,6 +16,14 @@ set synth_adder_margin  0.5    ;# ns
 set synth_effort        high
 
 # ===============================================================
+# Pins
+# ===============================================================
+
+# As in release 1.1, the two response bits that are always 0 leave on
+# nets of their own, which the LEF and the chip's LVS can state.
+set own_tie_ports {axi_rresp[0]}
+
+# ===============================================================
 # Clock trees
 # ===============================================================
 

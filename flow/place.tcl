@@ -29,7 +29,6 @@ buffer_ports -inputs -outputs
 
 # The constraints hold scan_en and test_mode constant, so buffer_ports
 # passes them over. Each still gets a buffer at its pin.
-set block [ord::get_db_block]
 foreach port {scan_en test_mode} {
     insert_buffer -buffer_cell $port_buffer -net [[[$block findBTerm $port] getNet] getName] \
         -buffer_name ${port}_buffer -net_name ${port}_buffered
@@ -39,6 +38,37 @@ estimate_parasitics -placement
 repair_design
 global_connect
 detailed_placement
+
+# ===============================================================
+# Constant outputs
+# ===============================================================
+
+# Outputs that synthesis ties to one net get a tie cell each, so that no
+# two ports share a net. The tie goes to the free site nearest its pin
+# once the rest is legal, since any earlier step would move other cells.
+foreach port $own_tie_ports {
+    set bterm  [$block findBTerm $port]
+    set shared [$bterm getNet]
+    set driver [net_driver $shared]
+    if {$driver eq "" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+        error "place: $port is not driven by a tie cell"
+    }
+    if {[llength [$shared getBTerms]] < 2} {
+        continue
+    }
+    set tie [odb::dbInst_create $block [[$driver getInst] getMaster] tie_[string map {[ {} ] {}} $port]]
+    set net [odb::dbNet_create $block $port]
+    $bterm disconnect
+    $bterm connect $net
+    [$tie findITerm [[$driver getMTerm] getName]] connect $net
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    $tie setLocation [$pin xMin] [dbu [expr {[lindex $core_origin 1] + [lindex $core_size 1] - $row_height}]]
+    $tie setPlacementStatus PLACED
+    global_connect
+    detailed_placement
+    puts "TIE $port from [[$driver getInst] getName] to [$tie getName]"
+}
+
 check_placement -verbose
 
 save_stage 5_place

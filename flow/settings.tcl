@@ -143,6 +143,10 @@ set pin_pitch_west      1.26   ;# three Metal3 tracks
 set pin_pitch_scan      4.20
 set pin_depth           0.80   ;# pin length into the core
 
+# Constant outputs given a tie cell of their own. Releases 1.0 and 1.1
+# keep synthesis's shared tie here, and 1.1 splits it in its change.
+set own_tie_ports {}
+
 # Edge of each port pattern
 set pin_sides {
     ts_*         west
