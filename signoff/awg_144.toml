@@ -75,6 +75,15 @@ names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
 reason = "every register and memory word is 32 bits wide, so address bits 1:0 are ignored"
 
 # ---------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------
+# The design file gives the bench 1.1's clock, and the bench takes the
+# first period it is given, so the workload runs ahead of it at the
+# grade's clk_core. clk_axi follows at half that rate.
+[power]
+workload = "test=workload +period_ns=6.944"
+
+# ---------------------------------------------------------------
 # Frozen against release 1.1
 # ---------------------------------------------------------------
 # The grade is laid out anew, so its cells, placement and clock tree are
