@@ -190,6 +190,12 @@ test-groute-overflow:
 picture:        $(PLACE_DIR)/awg_placed.png
 picture-routed: $(FINAL_DIR)/awg_routed.png
 
+# The routed picture's copy and its caption, which a speed grade names
+# for itself
+PICTURE_ROUTED  ?= doc/images/awg_routed.png
+PICTURE_TITLE   ?= awg routed layout
+PICTURE_COMMAND ?= make picture-routed
+
 # OpenROAD draws the placed DEF. The copy in doc/images is cut to 32
 # colours so that it stays small in the repository.
 $(PLACE_DIR)/awg_placed.png: $(PLACE_DIR)/5_place.odb flow/picture.tcl flow/settings.tcl
@@ -209,8 +215,8 @@ $(FINAL_DIR)/awg_routed.png: $(FINAL_DIR)/awg.def flow/picture.tcl flow/settings
 	    || { tail -20 $(LOG_DIR)/picture_routed.log; exit 1; }
 	test -s $@ || { tail -20 $(LOG_DIR)/picture_routed.log; exit 1; }
 	mkdir -p doc/images
-	magick $@ -colors 32 -set comment "awg routed layout at MODES = $(MODES), drawn by make picture-routed from flow/picture.tcl" \
-	    PNG8:doc/images/awg_routed.png
+	magick $@ -colors 32 -set comment "$(PICTURE_TITLE) at MODES = $(MODES), drawn by $(PICTURE_COMMAND) from flow/picture.tcl" \
+	    PNG8:$(PICTURE_ROUTED)
 
 # ===============================================================
 # Checks
@@ -897,7 +903,9 @@ SIGNOFF_G144  := build/signoff/awg_144
 G144_VARS     := BUILD=$(G144_DIR) SDC_FUNC=$(G144_SDC) RTL_FILES="$(ECO_RTL)" GRADE_SETTINGS=$(G144_SETTINGS) \
                  SIGNOFF_CONFIG=signoff/awg_144.toml SIGNOFF_FULL=$(SIGNOFF_G144) SCAN_DIR=$(G144_DIR)/scan \
                  SCAN_FINAL_DIR=$(G144_DIR)/scan_final ENDPOINTS=$(G144_DIR)/endpoint_classes.txt \
-                 LATENCY_FINAL_WORK=build/latency/g144_final PIN_DIR=$(G144_DIR)/pins
+                 LATENCY_FINAL_WORK=build/latency/g144_final PIN_DIR=$(G144_DIR)/pins \
+                 PICTURE_ROUTED=doc/images/awg144_routed.png PICTURE_TITLE="awg 144 MHz grade routed layout" \
+                 PICTURE_COMMAND="make g144-picture-routed"
 
 g144-%: $(ECO_DESIGN)
 	$(MAKE) --no-print-directory $(G144_VARS) $*
