@@ -147,10 +147,10 @@ reset and stage budgets and the power, drop and utilization figures.
 ====  ========  ========================================  ========================================  ====================================
 ID    Severity  Failing case                              Fix                                       Covered by
 ====  ========  ========================================  ========================================  ====================================
-G1    medium    1.1's adder margin scaled to 1.2 ns puts  The margin is 0.5 ns, from the measured   The grade's stage spread at
-                the compound adds over 1 ns ahead of the  slacks (specification section 11.4).      placement, global route and sign-off
-                carry-save stages, which lose 1.736 ns,                                             (records r08 and r09).
-                for a spread of about 1.5 ns.
+G1    medium    1.1's adder margin scaled to 1.2 ns puts  The margin is 0.5 ns, from the measured   The grade's routed stage spread,
+                the compound adds over 1 ns ahead of the  slacks (specification section 11.4).      0.762 ns (record r09). Placed, before
+                carry-save stages, which lose 1.736 ns,                                             repair, it reads 2.754 ns (record
+                for a spread of about 1.5 ns.                                                       r08).
 G2    medium    The tree's levels lie 0.12 to 0.18 ns     The target is 0.65 ns, and the tree       The ADVANCE lines of the grade's
                 apart, so a 0.75 ns segment advance       stage stops where a pin lands more than   tree stage, and the SRAM paths at
                 lands at 0.62 or 0.82 ns and takes up to  0.10 ns from its target. Synthesis must   sign-off (record r09).

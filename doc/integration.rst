@@ -261,3 +261,48 @@ LEF, GDS outline, pins      unchanged
 
 The 1.1 views replace the 1.0 views as a set. The netlist, SPEF, Liberty
 models and GDS all change, so none of the 1.0 files may be mixed with them.
+
+10. The 144 MHz grade
+=====================
+
+The grade is release 1.1 laid out again at a faster clock. Its function,
+registers, cycle behaviour, pins, pin order, outline and supply straps are
+those of 1.1, as its sign-off's frozen check confirms against the 1.1 DEF,
+so the chip takes it in place of 1.1 without any change outside the
+block's clocks. Its views are a set of their own, with the same file names
+as 1.0's, built by ``make g144-views`` into the grade's build folder. None
+of them may be mixed with the 1.0 or 1.1 files.
+
+===========  ===========  ======================================================
+Clock        Period       Requirement at the block's ports
+===========  ===========  ======================================================
+clk_core     6.944 ns     144 MHz, the reference of every core-domain port
+clk_axi      13.888 ns    divided by two from clk_core, rising edges aligned with
+                          clk_core's within 0.3 ns either way
+===========  ===========  ======================================================
+
+The port budgets of section 2 stay in ns. The insertion delays of the
+grade's trees, as the grade's model comparison reads them, are these.
+
+===========  ======  ===========  ============  ==========
+Clock        Corner  Early (ns)   Late (ns)     Mean (ns)
+===========  ======  ===========  ============  ==========
+clk_core     slow    1.262        1.395         1.292
+clk_core     fast    0.522        0.577         0.531
+clk_axi      slow    0.952        1.052         1.009
+clk_axi      fast    0.401        0.444         0.423
+===========  ======  ===========  ============  ==========
+
+Inside the block the segment SRAMs' clock pins are taken about 0.6 ns, and
+the calibration SRAMs' read-port clock pins about 0.3 ns, ahead of the
+clk_core registers, so that the reads fit the shorter cycle. The kit's
+Liberty gives the SRAMs a minimum pulse width but no minimum cycle time, so
+their operation at 6.944 ns rests on the Liberty tables alone, with no
+cycle figure from the kit to check it against.
+
+Through its Liberty models the grade agrees with its own flat timing as 1.0
+does. Input groups agree within 1 ps. Output groups read 30 to 39 ps
+pessimistic at the slow corner and 13 to 16 ps at the fast corner, and the
+reset bound 0.92 to 1.26 ns optimistic, for the reasons of section 3. The
+trial top of section 8 reaches all 402 signal pins of the grade's LEF and
+joins its 31 VDD and 31 VSS straps.

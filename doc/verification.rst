@@ -451,3 +451,36 @@ The gaps below are known for release 1.1.
   near a rounding boundary, which random products rarely reach. One such
   mutant has a directed frame, and others of the same kind may survive other
   draws.
+
+6. The 144 MHz grade
+====================
+
+The grade is built from the 1.1 sources, so its testbench, vectors, model,
+faults and run list are 1.1's, locked with the RTL, and no RTL change was
+made. What changes is the netlist and the layout, and the checks below run
+on the grade's own netlists. The bench's clock stays at the design file's
+8.680 ns, since every check of the bench counts cycles. The power workload
+alone runs at 6.944 ns (the grade's sign-off configuration gives it
++period_ns=6.944 ahead of the design file's period).
+
+=================================  ===========================================  ===========================
+Check                              Result on the grade                          Run
+=================================  ===========================================  ===========================
+Bench, 12 runs                     pass                                         sign-off bench
+Gate level, synthesized and final  24 of 24 runs pass, four starts each         sign-off gatesim
+netlists
+Equivalence, placed netlist        equivalent to the 1.1 RTL                    make g144-equivalence
+Equivalence, sign-off              equiv and rtl pass against the 1.1 RTL       sign-off
+Coverage                           as 1.1, the sources being the same           sign-off coverage
+Mutants, default draw              30 of 30, and 19 of 20 control               sign-off mutants
+Latency, final netlist             20 cycles in each of 150 frames              make g144-latency-final
+Scan shift, final netlist          8 chains pass; chain 3 swapped and cut fail  make g144-scan-shift-final
+Four-state reset, final netlist    11 control outputs known from cycle 2        make g144-reset-xcheck
+=================================  ===========================================  ===========================
+
+The control survivor is u_interp.stage3_valid never reset, as in 1.0 and
+1.1, with the reason of section 5.5. The mutants and the coverage depend
+only on the sources, so they match 1.1's; the draws of seeds 2 to 4 were not
+repeated for the grade. The gate-level runs carry no delays, so they show
+the grade's function, not its timing, which sign-off's static timing judges
+at 6.944 ns.

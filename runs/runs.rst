@@ -22,6 +22,10 @@ Run  MODES  Change                              Stage      WNS (ns)  TNS (ns)  H
 8    7      shallow tree, 0.15 ns route margin  sign-off   +1.025    0.000     +0.063     1 edge    0    28,947        r03
 9    7      2-cut rail vias, ECO stage          sign-off   +1.640    0.000     +0.137     0         0    29,445        r04
 10   7      release 1.1 counter ECO on run 9    sign-off   +1.640    0.000     +0.137     n/a       0    29,480        r06
+11   7      144 MHz grade, 1.1 sources          routed     +0.119    0.000     +0.144     0         n/a                r08
+12   7      grade, own tie at the floorplan     global     +0.139                         2 edges   n/a                r08
+13   7      grade, own tie before legalization  global     +0.107                         1 edge    n/a                r08
+14   7      grade, own tie after legalization   sign-off   +0.128    0.000     +0.125     0         0    29,361        r09
 ===  =====  ==================================  =========  ========  ========  =========  ========  ===  ============  ======
 
 The routed area of run 8 is 479,181 um2 of cells and seven macros in a core
@@ -31,3 +35,8 @@ views; its routed area is 483,752 um2 of cells at 56.18 %. Release 1.0
 (r05) is run 9 rebuilt from a clean checkout with the release bars. Run 10
 is release 1.1, a change on the routed, filled database of run 9. It routes
 the touched nets incrementally, and that step reports no overflow figure.
+Runs 11 to 14 are the 144 MHz grade at clk_core 6.944 ns, laid out from
+synthesis of the 1.1 sources on the 1.0 floorplan; their slacks are at that
+period, and run 11's routed figures come from the flow's own extraction.
+Record r07 is the 1.1 layout timed at the grade's clocks, which is no
+layout run.
