@@ -926,7 +926,7 @@ g144-signoff: $(ECO_DESIGN) eco-layout
 	signoff run signoff/awg_144.toml --out $(SIGNOFF_G144) -j $(THREADS) $(G144_SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory g144-checks
 
-g144-checks: g144-reset-xcheck g144-layout-budget
+g144-checks: g144-reset-xcheck g144-layout-budget g144-routed-equivalence
 	$(MAKE) --no-print-directory $(G144_VARS) latency-final endpoint-classes test-endpoint-classes \
 	    scan-shift-final test-scan-shift-final check-views test-check-views model-compare test-model-compare \
 	    pin-access test-pin-access
@@ -954,6 +954,14 @@ $(G144_BUDGET)/awg_144_%.txt: $(G144_DIR)/final/awg.def $(G144_SDC) scripts/grad
 	    openroad -threads 4 -exit scripts/grade_budget.tcl > $(G144_BUDGET)/awg_144_$*.log 2>&1 \
 	    || { tail -20 $(G144_BUDGET)/awg_144_$*.log; exit 1; }
 	grep -h "^BUDGET" $(G144_BUDGET)/awg_144_$*.log
+
+# The grade's routed, filled database proved equal to the 1.1 RTL
+G144_EQ_DIR = $(realpath $(dir $(G144_DIR)))/$(notdir $(G144_DIR))/equivalence_routed
+
+.PHONY: g144-routed-equivalence
+g144-routed-equivalence: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory $(G144_VARS) $(G144_DIR)/final/awg.def
+	$(call routed_equivalence,$(ECO_RTL),$(G144_DIR)/route/9_fill.odb,$(G144_DIR)/synth,$(G144_EQ_DIR))
 
 # The grade through global placement, with its floorplan check, the
 # equivalence of its placed netlist and the early sign-off
