@@ -15,6 +15,22 @@ awg,setup_slack_ns,1.63989
 awg,synth_cells,22976
 awg,timed_endpoints,23938
 awg,wire_length_um,1.95432e+06
+awg_144,bench_dac_codes_per_cycle,1
+awg_144,bench_strobe_to_dac_cycles,20
+awg_144,bench_strobe_to_dac_spread,0
+awg_144,cell_area_um2,482817
+awg_144,core_area_um2,2.16904e+06
+awg_144,die_area_um2,2.23983e+06
+awg_144,excepted_endpoints,7570
+awg_144,exceptions,8
+awg_144,hold_slack_ns,0.125437
+awg_144,max_delays_ns,20
+awg_144,period_ns,6.944
+awg_144,power_mw,35.3228
+awg_144,setup_slack_ns,0.127688
+awg_144,synth_cells,22987
+awg_144,timed_endpoints,23938
+awg_144,wire_length_um,1.9327e+06
 awg_eco,bench_dac_codes_per_cycle,1
 awg_eco,bench_strobe_to_dac_cycles,20
 awg_eco,bench_strobe_to_dac_spread,0
