@@ -104,6 +104,8 @@ against 1.1, none of which is judged.
 Check                            Result
 ===============================  =============================================================
 Latency, final netlist           20 cycles in each of 150 frames
+Equivalence, routed database     equivalent to the 1.1 RTL in 10 s (make g144-routed-equivalence,
+                                 added after the record run and run on the same layout)
 Routed report, both modes        stage spread 0.762 ns, 0 router violations, 0 antennas
 Scan shift, final netlist        8 chains pass; chain 3 swapped and cut each fail
 Four-state reset                 final netlist passes
