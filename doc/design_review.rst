@@ -183,9 +183,10 @@ G10   medium    The window between u_cal2 and u_cal3 is   The grade's global rou
 G11   medium    The 5 to 10 % growth of cell area was     The figure comes from the grade's         The floorplan's starting band and the
                 not derived. 10.6 % more would leave the  synthesis (0.1 % over 1.0), and the       placed band of the floorplan check
                 floorplan's band of 51 to 55 %.           placed band is stated.                    (record r08).
-G12   low       The design file gives the bench 8.680 ns  The specification states that the bench   The sign-off bench, coverage and
-                clocks, and it is locked with the 1.1     keeps 1.1's clock and that static timing  mutants of the grade (record r09).
-                sources.                                  alone judges the grade's period.
+G12   low       The design file gives the bench 8.680 ns  The specification states that the bench   The grade's sign-off bench and gate-
+                clocks, and it is locked with the 1.1     keeps 1.1's clock and that static timing  level runs, and its power workload
+                sources.                                  alone judges the grade's period. The      at 6.944 ns (verification, section
+                                                          power workload runs at 6.944 ns.          6).
 G13   low       The drop of 0.13 % came from a rounded    The figure is 0.14 %.                     Sign-off static drop of the grade
                 base. 1.32 mV at 28.30 mW scales to                                                 (record r09).
                 0.14 % at 37 mW.

@@ -18,7 +18,8 @@ high effort it missed the estimate by 0.03 ns with 22,622 cells and 0.3 %
 less area, so high effort was kept. With the adder margin lowered from 1.2
 to 0.5 ns after the review (design review G1), it gave 22,994 cells and
 370,772 um2 of standard cells, 0.002 % above 1.0's. The floorplan then
-started at 53.05 % utilization (1.0: 52.97 %).
+started at 53.05 % utilization (1.0: 52.97 %), and placement ended at
+55.5 %, inside the floorplan check's placed band of 51 to 60 %.
 
 2. Runs
 =======
