@@ -34,6 +34,13 @@ foreach port {scan_en test_mode} {
         -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
 
+# A slew limit of the flow's own, tighter than Liberty's, buffers the long
+# nets before placed timing is read, so that it shows the paths that the
+# later stages will time.
+if {$place_max_transition ne ""} {
+    set_max_transition $place_max_transition [current_design]
+}
+
 estimate_parasitics -placement
 repair_design
 global_connect

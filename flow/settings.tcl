@@ -207,6 +207,7 @@ set scan_out_buffer     sg13g2_buf_4
 set place_density       0.60
 set port_buffer         sg13g2_buf_2
 set place_seed          1
+set place_max_transition {}    ;# ns, Liberty's limit alone where empty
 set thread_count        8
 
 # ===============================================================

@@ -1,0 +1,85 @@
+# ---------------------------------------------------------------
+# awg_lp.toml  sign-off configuration of the low-power product
+# ---------------------------------------------------------------
+include = ["signoff/awg_lp.limits.toml", "signoff/awg.supply.toml"]
+name    = "awg_lp"
+design  = "build/lowpower/src/design.json"
+
+# clk_axi is divided from clk_core outside the block, with rising edges
+# aligned, so paths between them are timed as synchronous.
+related_clocks = [["clk_core", "clk_axi"]]
+
+[files]
+synth = "build/lowpower/synth/awg.v"
+def   = "build/lowpower/final/awg.def"
+gds   = "build/lowpower/final/awg.gds"
+
+# ---------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/awg_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/awg_shift.sdc"]
+
+# ---------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# ---------------------------------------------------------------
+# Clocks and crossings
+# ---------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_axi_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each into the two-flop synchronizer of its domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_axi_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives the resets directly"
+
+# ---------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+# ---------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers only OKAY (0b00) or SLVERR (0b10), so bit 0 of each response is always 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "every register and memory word is 32 bits wide, so address bits 1:0 are ignored"
+
+# ---------------------------------------------------------------
+# Frozen against release 1.1
+# ---------------------------------------------------------------
+# The product is laid out anew, so its cells, placement and clock tree
+# are its own. What the chip sees of the block stays as in 1.1.
+[frozen]
+start  = "build/eco/final/awg.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "the low-power product is a drop-in for release 1.1 on the chip"
