@@ -95,6 +95,12 @@ SIM_THREADS      ?= 4
 SCAN_SIMULATOR   ?= $(SIMULATOR) sim -nospecify --top awg_scan_tb --threads $(SIM_THREADS)
 XCHECK_SIMULATOR ?= $(SIMULATOR) sim -nospecify --top awg_xcheck_tb --threads $(SIM_THREADS)
 
+# The bench with the release 1.1 shadow bound in. The second start sets
+# every register and memory word to 0, so that no compared value is
+# unknown on both sides.
+SHADOW_SIMULATOR  ?= $(SIMULATOR) sim -nospecify --top awg_tb --threads $(SIM_THREADS)
+SHADOW_ZERO_START ?= --x-initial 0
+
 # $(1) script, $(2) netlist written, $(3) log
 define scan_netlist
 	mkdir -p $(dir $(2))
@@ -183,4 +189,50 @@ define route_stage_in
 	FLOW_ROUTE_CHECKS=$(ROUTE_CHECKS) $(5) \
 	    $(LAYPNR) -threads $(THREADS) -exit $(1) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 	! grep -E "$(UNMATCHED)" $(3)
+endef
+
+# ===============================================================
+# Workload activity and stage power
+# ===============================================================
+
+POWER_THREADS   ?= 3
+ACTIVITY_FORMAT ?= saif
+
+# The bench built on a netlist, with a dump of the design under test,
+# and its run. The netlist's generated nets are named from an
+# underscore, which the simulator leaves out of a dump unless told.
+ACTIVITY_BUILD ?= $(SIMULATOR) verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+                  -Wno-UNOPTFLAT --x-initial unique --x-assign unique --trace-$(ACTIVITY_FORMAT) --trace-underscore \
+                  -j $(POWER_THREADS) --top-module {top} -Mdir {work}/obj -o {binary}
+ACTIVITY_RUN   ?= {binary} +verilator+rand+reset+2
+
+# $(1) netlist, $(2) design.json that names the bench, $(3) activity file,
+# $(4) work folder
+define workload_activity
+	python3 scripts/workload_activity.py $(1) --design $(2) --build "$(ACTIVITY_BUILD)" --run "$(ACTIVITY_RUN)" \
+	    --dump $(3) --work $(4)
+endef
+
+# $(1) database, $(2) activity file, $(3) its scope, $(4) parasitics
+# (placement, global_routing or a SPEF file), $(5) report, $(6) log
+stage_power_run = FLOW_POWER_DB=$(1) FLOW_POWER_ACTIVITY=$(2) FLOW_POWER_SCOPE=$(3) FLOW_POWER_PARASITICS=$(4) \
+    FLOW_POWER_REPORT=$(5) FLOW_POWER_MIN_ANNOTATED=$(POWER_MIN_ANNOTATED) FLOW_SDC=$(SDC_FUNC) \
+    $(LAYPNR) -threads $(POWER_THREADS) -exit scripts/stage_power.tcl > $(6) 2>&1
+
+define stage_power
+	mkdir -p $(dir $(5)) $(dir $(6))
+	rm -f $(5)
+	$(call stage_power_run,$(1),$(2),$(3),$(4),$(5),$(6)); status=$$?; \
+	    grep -h "^STAGE\|^ANNOTATED\|^CONSISTENT\|^POWER\|^CLOCKNET\|^FAIL" $(5) || tail -20 $(6); test $$status -eq 0
+endef
+
+# As stage_power on a faulted input, which the report must refuse with
+# a line that matches $(6). $(5) is the stem of its report and log.
+define stage_power_refuses
+	mkdir -p $(dir $(5))
+	rm -f $(5).rpt
+	if $(call stage_power_run,$(1),$(2),$(3),$(4),$(5).rpt,$(5).log); then \
+	    echo "stage power passed a faulted input (log $(5).log)"; exit 1; \
+	fi
+	grep -h "$(6)" $(5).rpt
 endef
