@@ -10,6 +10,14 @@ set_routing_layers -signal $signal_layers
 set_thread_count $thread_count
 
 # ===============================================================
+# Spare cells
+# ===============================================================
+
+if {$spare_pitch ne ""} {
+    source [file join [file dirname [info script]] spares.tcl]
+}
+
+# ===============================================================
 # Global placement
 # ===============================================================
 

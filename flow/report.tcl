@@ -64,6 +64,14 @@ dict for {kind objects} [setup_lists $setup_text] {
                 }
             }
         }
+        "unclocked register*" {
+            # Spare flops have their clock tied off until a change uses them.
+            foreach pin $objects {
+                if {$spare_pitch eq "" || ![string match ${spare_prefix}*/CLK $pin]} {
+                    lappend problems "unclocked register pin $pin"
+                }
+            }
+        }
         default {
             lappend problems "check_setup: [llength $objects] $kind"
         }

@@ -16,6 +16,10 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $scan_masters} {
         continue
     }
+    # Spare flops stay off the chains, with their clock and scan pins tied.
+    if {$spare_pitch ne "" && [string match ${spare_prefix}* [$inst getName]]} {
+        continue
+    }
     switch -- [clock_root [$inst findITerm CLK]] {
         clk_core { lappend core_flops $inst }
         clk_axi  { lappend axi_flops $inst }

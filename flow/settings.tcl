@@ -211,6 +211,15 @@ set place_max_transition {}    ;# ns, Liberty's limit alone where empty
 set thread_count        8
 
 # ===============================================================
+# Spare cells
+# ===============================================================
+
+# Groups of spare cells are laid on a lattice of this pitch (x y, in um)
+# before global placement. Releases 1.0 to 1.2 have none.
+set spare_pitch         {}
+set spare_prefix        spare_
+
+# ===============================================================
 # Reports
 # ===============================================================
 

@@ -441,6 +441,9 @@ set scan_flops  {}
 set gates       0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {$spare_pitch ne "" && [string match ${spare_prefix}* [$inst getName]]} {
+        continue
+    }
     if {[dict exists $scan_swap $master]} {
         incr plain_flops
     } elseif {$master in $scan_masters} {

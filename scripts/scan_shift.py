@@ -21,7 +21,8 @@ REPORT_ROW = re.compile(r"^(\d+)\s+(clk_core|clk_axi)\s+(\d+)\s+(\S+)\s+(\S+)$")
 CHAIN_LINE = re.compile(r"^SCAN chain (\d+) length (\d+) first_known (-?\d+) "
                         r"checked (\d+) mismatches (\d+)$")
 DONE_LINE = re.compile(r"^SCAN done cycles (\d+)$")
-SCAN_FLOP = re.compile(r"^\s*sg13g2_sdf\w+\s", re.M)
+# Spare flops of a layout stay off the chains.
+SCAN_FLOP = re.compile(r"^\s*sg13g2_sdf\w+\s+(?![\s\\]*spare_)", re.M)
 PLAIN_FLOP = re.compile(r"^\s*sg13g2_df\w+\s", re.M)
 
 
