@@ -90,7 +90,7 @@ $(PLACE_DIR)/3_scan.odb: $(PLACE_DIR)/2_floorplan.odb flow/scan_swap.tcl
 $(PLACE_DIR)/4_grid.odb: $(PLACE_DIR)/3_scan.odb flow/power_grid.tcl
 	$(call layout,flow/power_grid.tcl,$(SDC_FUNC),$(LOG_DIR)/4_grid.log)
 
-$(PLACE_DIR)/5_place.odb: $(PLACE_DIR)/4_grid.odb flow/place.tcl flow/scan_stitch.tcl
+$(PLACE_DIR)/5_place.odb: $(PLACE_DIR)/4_grid.odb flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl
 	$(call layout,flow/place.tcl,$(SDC_FUNC),$(LOG_DIR)/5_place.log)
 
 # Placed timing and the flow's own checks, in each mode
@@ -133,6 +133,8 @@ $(ROUTE_DIR)/8_eco.odb: $(ROUTE_DIR)/8_route.odb flow/eco.tcl
 # The fill stage also saves 9_fill.odb, which the routed reports read.
 $(FINAL_DIR)/awg.def: $(ROUTE_DIR)/8_eco.odb flow/finish.tcl
 	$(call route_stage,flow/finish.tcl,$(SDC_FUNC),$(LOG_DIR)/9_fill.log)
+
+$(ROUTE_DIR)/9_fill.odb: $(FINAL_DIR)/awg.def ;
 
 # KLayout merges the final DEF with the kit's cell and SRAM layouts.
 GDS_LEFS    := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
@@ -429,10 +431,11 @@ test-reset-xcheck:
 
 # The whole sign-off from the sources: every stage of 1.0 to GDS, the
 # sign-off command, and the project's own checks on the routed block, then
-# the same for the release 1.1 change on it and for the 144 MHz grade. The
-# rebuilt 1.0 and 1.1 files are compared with the released ones.
-# SIGNOFF_ARGS takes --record or --release for the command, and
-# ECO_SIGNOFF_ARGS and G144_SIGNOFF_ARGS for the 1.1 and grade runs alone.
+# the same for the release 1.1 change on it, for the 144 MHz grade and for
+# the low-power product. The rebuilt 1.0, 1.1 and 1.2 files are compared
+# with the released ones. SIGNOFF_ARGS takes --record or --release for the
+# command, and ECO_SIGNOFF_ARGS, G144_SIGNOFF_ARGS and LP_SIGNOFF_ARGS for
+# the 1.1, grade and low-power runs alone.
 SIGNOFF_FULL := build/signoff/awg
 
 .PHONY: signoff latency-final
@@ -441,8 +444,9 @@ signoff: final
 	$(MAKE) --no-print-directory latency-final scan-shift-final test-scan-shift-final reset-xcheck test-reset-xcheck \
 	    check-views model-compare endpoint-classes test-endpoint-classes pin-access test-pin-access
 	$(MAKE) --no-print-directory eco-signoff test-eco-equivalence
-	$(MAKE) --no-print-directory check-released test-check-released
 	$(MAKE) --no-print-directory g144-signoff
+	$(MAKE) --no-print-directory lp-signoff
+	$(MAKE) --no-print-directory check-released test-check-released
 
 # The five worst endpoints of each check in each mode, by class
 ENDPOINTS := build/signoff/endpoint_classes.txt
@@ -848,8 +852,8 @@ $(ECO_FINAL)/awg_eco_counters.png: $(ECO_FINAL)/awg.def eco/picture.tcl flow/set
 # Released layouts
 # ===============================================================
 
-# The DEF and GDS of releases 1.0 and 1.1, rebuilt from these sources,
-# must equal the released files byte for byte.
+# The DEF and GDS of releases 1.0, 1.1 and 1.2, rebuilt from these
+# sources, must equal the released files byte for byte.
 RELEASED := runs/released.sha256
 
 .PHONY: check-released test-check-released
@@ -966,3 +970,212 @@ g144-routed-equivalence: $(ECO_DESIGN)
 # The grade through global placement, with its floorplan check, the
 # equivalence of its placed netlist and the early sign-off
 ci-g144: g144-report g144-check-floorplan g144-equivalence g144-early
+
+# ===============================================================
+# Release 1.3: the low-power product at 115.2 MHz
+# ===============================================================
+
+# The 1.1 sources with the power patch applied after the 1.1 patches, in
+# a copy of their own
+LP_DIR     := build/lowpower
+LP_SRC     := $(LP_DIR)/src
+LP_PATCHES := lowpower/read_gates.patch lowpower/horner_gates.patch lowpower/calib_gates.patch
+LP_DESIGN  := $(LP_SRC)/design.json
+LP_RTL     := $(addprefix $(LP_SRC)/,$(RTL_FILES))
+
+.PHONY: lp-src
+lp-src: $(LP_DESIGN)
+
+$(LP_DESIGN): $(ECO_DESIGN) $(LP_PATCHES)
+	rm -rf $(LP_SRC) && mkdir -p $(LP_DIR)
+	cp -r $(ECO_SRC) $(LP_SRC)
+	for patch in $(LP_PATCHES); do \
+	    patch -s -p1 --no-backup-if-mismatch -d $(LP_SRC) < $$patch || exit 1; \
+	done
+	sed -i 's|$(ECO_SRC)/|$(LP_SRC)/|' $@
+	! grep -q '$(ECO_SRC)' $@
+
+# The patched bench, coverage and mutants, without a layout
+.PHONY: lp-function
+lp-function: $(LP_DESIGN)
+	signoff run signoff/awg_lp.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_lp -j $(THREADS)
+
+# The low-power product is the patched sources built in their own folder
+# with their own settings, by the stage rules above. lp-TARGET makes
+# TARGET for it, such as lp-synth, lp-place or lp-final.
+LP_SETTINGS := flow/lowpower.tcl
+SIGNOFF_LP  := build/signoff/awg_lp
+LP_VARS     := BUILD=$(LP_DIR) RTL_FILES="$(LP_RTL)" GRADE_SETTINGS=$(LP_SETTINGS) \
+               SIGNOFF_CONFIG=signoff/awg_lp.toml SIGNOFF_FULL=$(SIGNOFF_LP) SCAN_DIR=$(LP_DIR)/scan \
+               SCAN_FINAL_DIR=$(LP_DIR)/scan_final ENDPOINTS=$(LP_DIR)/endpoint_classes.txt \
+               LATENCY_FINAL_WORK=build/latency/lp_final PIN_DIR=$(LP_DIR)/pins \
+               PICTURE_ROUTED=doc/images/awg_lp_routed.png PICTURE_TITLE="awg low-power product routed layout" \
+               PICTURE_COMMAND="make lp-picture-routed"
+
+lp-%: $(LP_DESIGN)
+	$(MAKE) --no-print-directory $(LP_VARS) $*
+
+# ===============================================================
+# Low-power product sign-off and checks on its layout
+# ===============================================================
+
+LP_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+LP_XCHECK       := $(LP_DIR)/xcheck
+LP_EQ_DIR        = $(realpath $(dir $(LP_DIR)))/$(notdir $(LP_DIR))/equivalence_routed
+
+.PHONY: lp-signoff lp-checks lp-reset-xcheck lp-routed-equivalence ci-lp
+
+# The frozen items are compared with the 1.1 layout, so that is made first.
+lp-signoff: $(LP_DESIGN) eco-layout
+	$(MAKE) --no-print-directory $(LP_VARS) final
+	signoff run signoff/awg_lp.toml --out $(SIGNOFF_LP) -j $(THREADS) $(LP_SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory lp-checks
+
+lp-checks: lp-reset-xcheck lp-routed-equivalence lp-shadow test-lp-shadow
+	$(MAKE) --no-print-directory $(LP_VARS) latency-final endpoint-classes test-endpoint-classes \
+	    scan-shift-final test-scan-shift-final check-views test-check-views model-compare test-model-compare \
+	    pin-access test-pin-access check-spares test-check-spares
+
+# Four-state reset on the patched RTL and on the final netlist
+lp-reset-xcheck: $(LP_DESIGN)
+	python3 scripts/reset_xcheck.py --rtl-dir $(LP_SRC)/rtl --simulator "$(XCHECK_SIMULATOR)" --work $(LP_XCHECK)/rtl
+	$(MAKE) --no-print-directory $(LP_VARS) $(LP_DIR)/scan_final/awg_final.v
+	python3 scripts/reset_xcheck.py --netlist $(LP_DIR)/scan_final/awg_final.v --simulator "$(XCHECK_SIMULATOR)" \
+	    --work $(LP_XCHECK)/netlist
+
+# The routed, filled database proved equal to the patched RTL
+lp-routed-equivalence: $(LP_DESIGN)
+	$(MAKE) --no-print-directory $(LP_VARS) $(LP_DIR)/final/awg.def
+	$(call routed_equivalence,$(LP_RTL),$(LP_DIR)/route/9_fill.odb,$(LP_DIR)/synth,$(LP_EQ_DIR))
+
+# Every test of the bench on the 1.3 RTL, with the 1.1 RTL bound beside
+# it and compared at every edge, from an unknown and from a zero start
+SHADOW_DIR := $(LP_DIR)/shadow
+
+.PHONY: lp-shadow test-lp-shadow
+lp-shadow: $(LP_DESIGN)
+	python3 scripts/shadow_compare.py --source $(LP_SRC) --reference $(ECO_SRC) --simulator "$(SHADOW_SIMULATOR)" \
+	    --zero-start="$(SHADOW_ZERO_START)" --work $(SHADOW_DIR)/design
+
+# Each faulted gate, in the test named beside it, must show as a
+# mismatch of the register named beside it, from both starts.
+SHADOW_FAULTS := lp_products_value:splice:u_calib.stage1_sum lp_stage1_time:workload:u_interp.stage1_time
+
+test-lp-shadow: $(LP_DESIGN)
+	mkdir -p $(SHADOW_DIR)
+	for case in $(SHADOW_FAULTS); do \
+	    set -- $$(echo $$case | tr : ' '); \
+	    if python3 scripts/shadow_compare.py --source $(LP_SRC) --reference $(ECO_SRC) \
+	            --simulator "$(SHADOW_SIMULATOR)" --zero-start="$(SHADOW_ZERO_START)" \
+	            --fault tests/faults/$$1.patch --tests $$2 --work $(SHADOW_DIR)/$$1 > $(SHADOW_DIR)/$$1.out 2>&1; then \
+	        cat $(SHADOW_DIR)/$$1.out; echo "shadow compare passed the faulted RTL $$1"; exit 1; \
+	    fi; \
+	    cat $(SHADOW_DIR)/$$1.out; \
+	    test $$(grep -c "SHADOW MISMATCH test=$$2 .* register $$3 dut=" $(SHADOW_DIR)/$$1.out) -eq 2 \
+	        || { echo "fault $$1 not reported as a mismatch of $$3 from both starts"; exit 1; }; \
+	done
+
+# Through global placement, with the floorplan check, the equivalence of
+# the placed netlist and the early sign-off
+ci-lp: lp-report lp-check-floorplan lp-equivalence lp-early
+	$(MAKE) --no-print-directory $(LP_VARS) check-spares SPARE_DATABASE=$(LP_DIR)/place/5_place.odb
+
+# ===============================================================
+# Spare cells
+# ===============================================================
+
+.PHONY: check-spares test-check-spares
+
+# Every planned spare cell in the database, placed, fixed and tied
+SPARE_DATABASE  ?= $(ROUTE_DIR)/9_fill.odb
+SPARE_FAULT_DIR := $(BUILD)/spare_faults
+SPARE_FAULTED   := $(SPARE_FAULT_DIR)/spares_faulted.odb
+
+check-spares: export FLOW_DATABASE = $(SPARE_DATABASE)
+check-spares: $(SPARE_DATABASE)
+	$(call layout,scripts/check_spares.tcl,$(SDC_FUNC),$(LOG_DIR)/check_spares.log)
+	grep -h "^SPARES" $(LOG_DIR)/check_spares.log
+
+# A copy with faults planted in one group must fail, on each of them.
+test-check-spares: export FLOW_DATABASE = $(SPARE_DATABASE)
+test-check-spares: export FLOW_FAULTED_DATABASE = $(SPARE_FAULTED)
+test-check-spares: check-spares
+	mkdir -p $(SPARE_FAULT_DIR)
+	$(call layout,tests/cases/spare_faults.tcl,$(SDC_FUNC),$(SPARE_FAULT_DIR)/spare_faults.log)
+	sed -n 's/^FAULT //p' $(SPARE_FAULT_DIR)/spare_faults.log > $(SPARE_FAULT_DIR)/faults.txt
+	test -s $(SPARE_FAULT_DIR)/faults.txt
+	if $(MAKE) --no-print-directory check-spares SPARE_DATABASE=$(SPARE_FAULTED) \
+	        LOG_DIR=$(SPARE_FAULT_DIR) > /dev/null 2>&1; then \
+	    echo "check_spares passed a faulted layout"; exit 1; \
+	fi
+	while read -r fault; do \
+	    grep -hF "FAIL $$fault " $(SPARE_FAULT_DIR)/check_spares.log || { echo "fault $$fault not found"; exit 1; }; \
+	done < $(SPARE_FAULT_DIR)/faults.txt
+
+# ===============================================================
+# Power of a layout stage on the workload
+# ===============================================================
+
+# The workload run on the synthesized netlist that the layout was built
+# from, priced at the typical corner on one saved stage. STAGE names the
+# stage, such as 5_place or 7_groute. Stages before the global routes
+# take their wires from placement, later ones from the routes, unless
+# POWER_PARASITICS names a SPEF file.
+STAGE               ?= 7_groute
+POWER_NETLIST       ?= $(SYNTH_DIR)/awg.v
+POWER_DESIGN        ?= $(firstword $(wildcard $(BUILD)/src/design.json) design.json)
+POWER_DIR           ?= $(BUILD)/power
+POWER_ACTIVITY      := $(POWER_DIR)/workload.$(ACTIVITY_FORMAT)
+POWER_SCOPE         ?= awg_activity/bench/dut
+POWER_MIN_ANNOTATED ?= 80
+POWER_STAGE_DIR      = $(if $(filter 2_% 3_% 4_% 5_%,$(STAGE)),$(PLACE_DIR),$(ROUTE_DIR))
+POWER_DB            ?= $(POWER_STAGE_DIR)/$(STAGE).odb
+POWER_PARASITICS    ?= $(if $(filter 2_% 3_% 4_% 5_% 6_%,$(STAGE)),placement,global_routing)
+POWER_REPORT        ?= $(POWER_DIR)/$(STAGE).power.rpt
+POWER_LOG           ?= $(POWER_DIR)/logs/$(STAGE).power.log
+
+.PHONY: stage-power test-stage-power
+
+# The file changes only with the netlist's name, so naming another
+# netlist runs the workload again.
+$(POWER_DIR)/netlist.txt: FORCE
+	mkdir -p $(POWER_DIR)
+	echo $(POWER_NETLIST) | cmp -s - $@ || echo $(POWER_NETLIST) > $@
+
+# The design file is read, not made, since under the lp- and g144-
+# prefixes its rule would copy the sources again.
+$(POWER_ACTIVITY): $(POWER_NETLIST) $(POWER_DIR)/netlist.txt scripts/workload_activity.py
+	$(call workload_activity,$(POWER_NETLIST),$(POWER_DESIGN),$@,$(POWER_DIR)/workload)
+
+stage-power: $(POWER_ACTIVITY) $(POWER_DB) scripts/stage_power.tcl $(SDC_FUNC)
+	$(call stage_power,$(POWER_DB),$(POWER_ACTIVITY),$(POWER_SCOPE),$(POWER_PARASITICS),$(POWER_REPORT),$(POWER_LOG))
+
+# The report must refuse the activity read one level too high, at the
+# bench's own signals, and the activity of another synthesis, whose
+# cells share this netlist's names but not their functions. 1.1's
+# netlist is the other synthesis; it is named here and not made, since
+# its rule does not hold under the prefixes.
+POWER_FAULTS         := $(POWER_DIR)/faulted
+POWER_OTHER_NETLIST  ?= $(ECO_SYNTH)/awg.v
+POWER_OTHER_DESIGN   ?= $(ECO_DESIGN)
+POWER_OTHER_ACTIVITY := $(POWER_FAULTS)/other.$(ACTIVITY_FORMAT)
+POWER_SCOPE_REFUSAL  := ^FAIL stage_power: .* of the pins annotated
+POWER_OTHER_REFUSAL  := ^FAIL stage_power: .* buffers and inverters agree
+
+test-stage-power: $(POWER_ACTIVITY) $(POWER_DB) scripts/stage_power.tcl $(SDC_FUNC)
+	$(call stage_power_refuses,$(POWER_DB),$(POWER_ACTIVITY),awg_activity/bench,$(POWER_PARASITICS),$(POWER_FAULTS)/scope,$(POWER_SCOPE_REFUSAL))
+	$(call workload_activity,$(POWER_OTHER_NETLIST),$(POWER_OTHER_DESIGN),$(POWER_OTHER_ACTIVITY),$(POWER_FAULTS)/other)
+	$(call stage_power_refuses,$(POWER_DB),$(POWER_OTHER_ACTIVITY),$(POWER_SCOPE),$(POWER_PARASITICS),$(POWER_FAULTS)/other,$(POWER_OTHER_REFUSAL))
+
+# Each power measure judged at global route: the product's flow on the
+# 1.1 sources with none, the first and the first two of the power patches,
+# each in a folder of its own. The product's own build holds all three.
+LP_ALL_PATCHES := $(LP_PATCHES)
+
+.PHONY: lp-measures
+lp-measures: $(foreach count,0 1 2,lp-measure-$(count))
+	$(MAKE) --no-print-directory lp-global-route lp-stage-power STAGE=7_groute
+
+lp-measure-%:
+	$(MAKE) --no-print-directory LP_DIR=build/lowpower_m$* LP_PATCHES="$(wordlist 1,$*,$(LP_ALL_PATCHES))" \
+	    lp-global-route lp-stage-power STAGE=7_groute
