@@ -201,3 +201,56 @@ MS/s, the cycle behaviour at every port, the port and crossing budgets, the
 calibration B-port and descriptor budgets, hold at the fast corner, the
 macros' pulse widths and the absence of any minimum period, the reset
 bounds, the power estimate and the grid's current densities.
+
+6. Review of the low-power product
+==================================
+
+Sections 12.1 to 12.3 of the specification were read against the
+requirements, 1.1's sign-off power report with its per-instance table and
+pin activities, the kit's SRAM models and Liberty, and the 1.1 RTL, before
+the product's layout was judged. The reading recomputed the breakdown and
+each measure's saving from the duties that the gates would have on the
+workload, and worked the gate conditions through resets, frames, AXI
+accesses of both SRAM ports, set switches, unloaded zones and scan, with
+1.1 and the patched RTL simulated side by side.
+
+====  ========  ========================================  ========================================  ====================================
+ID    Severity  Failing case                              Fix                                       Covered by
+====  ========  ========================================  ========================================  ====================================
+L1    low       From the gates' duties on the workload    The savings are 1.25 and 1.21 mW          The stage power of each measure at
+                (35.9 % and 42.5 % open) the Horner and   (specification section 12.2).             global route, and sign-off's power
+                calibration stages save 1.25 and 1.21                                               of the product (record r10).
+                mW, not 1.05.
+L2    low       The tree's saving of 0.30 mW was not      The leaf buffers that feed the gated      Sign-off's clock group of the
+                derived. The leaf buffers that feed the   registers are counted, at 1.10 mW.        product against 1.1's (record r10).
+                gated registers draw 1.71 mW on 1.1 and
+                save about 1.1 mW with their gates.
+L3    low       The register table added up to 1,827      The totals take in both clocks, and the   Specification section 12.1.
+                registers and 10.40 mW, not 1,699 and     duties are split into reads and writes.
+                10.08. The workload has no port A read,
+                and the segment duties held 256 AXI
+                writes.
+L4    low       Port B reads of zones that are not yet    The reads are named with their power      Specification section 12.1.
+                loaded are unused: 160 on each macro,     and left as they are, since the margin
+                about 0.17 mW.                            does not need them.
+L5    low       The goal holds with 34 % of each          The figures are corrected.                Specification section 12.2.
+                estimate, not 57 %, and the free
+                registers, clock buffers and reads are
+                82 % of the total, not 85 %.
+L6    low       The saving comes nearly all from the      The specification states that the saving  Specification section 12.2.
+                workload's cycles without frames. While   depends on the workload and what it is
+                frames run the gates open at nearly       while frames run.
+                every edge, so continuous frames save
+                about 1 mW.
+L7    medium    As written, the flags that open the       The flags that hold the gates closed are  The shadow compare, which checks every
+                gates were cleared by reset. The gates    cleared by reset, so every gate is open   gated register against 1.1 at each
+                would then stay closed at the first edge  at the first edge after reset. The RTL    edge through every reset of the bench,
+                after reset, where 1.1 loads non-zero     was written so.                           from an unknown and a zero start
+                values (for example u_seg0's read                                                   (make lp-shadow, record r10).
+                register, and Horner stage 1 from its
+                constant rows).
+L8    low       In capture the gates follow their flags   The specification states that 1.1's       Shift only. The scan check runs shift
+                as scanned in, so a gated register        capture responses do not carry over.      through every chain (record r10).
+                keeps its scanned value where 1.1 would   The function is unaffected.               Capture is not simulated, as in 1.1.
+                capture.
+====  ========  ========================================  ========================================  ====================================

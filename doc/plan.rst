@@ -666,3 +666,166 @@ The grade is built in its own folder from its own settings, which override
 1.0's, so that 1.0 and 1.1 rebuild unchanged. Its views keep the file names
 of 1.0's in a folder of their own, and the awg integration guide gives the
 grade's clocks, clock arrivals and SRAM advances in a section of its own.
+
+12. Low-power product
+=====================
+
+The low-power product (release 1.3) is release 1.1 at the same clocks with
+less power and with spare cells in its base layers. Function, cycle
+behaviour, register map, memories, MODES, clocks, modes, port budgets,
+outline, pins and pin order are those of 1.1. The layout is implemented
+again from synthesis of the 1.1 sources, with a power patch applied after
+the 1.1 patches.
+
+==================================  ========================  ========================
+Item                                1.1                       1.3
+==================================  ========================  ========================
+Power on the workload, typical      28.26 mW                  26.8 mW or less
+clk_core, clk_axi, scan shift       8.680, 17.360, 40 ns      unchanged
+Port budgets, uncertainty, OCV      as specified              unchanged
+Latency, stage spread, drop         as specified              unchanged
+Spare cells                         none                      about 1 % of cell area
+==================================  ========================  ========================
+
+Power is measured as for 1.1, on the workload test of the testbench at
+8.680 ns, at the typical corner, with the sign-off command's default power
+settings.
+
+12.1 Starting point
+-------------------
+
+1.1's sign-off power report (awg_eco, --record run on the clean checkout of
+commit 3e788a6) gives the groups below. Leakage is 0.008 mW in all.
+
+==================  ==========  =====================================================
+Group               Power (mW)  Main parts
+==================  ==========  =====================================================
+Sequential          11.04       3,688 registers, 1,827 of them on a free clock
+Macro               8.57        SRAM reads whose data is used
+Clock               4.60        956 tree buffers (4.51 mW) and 50 clock gates
+Combinational       4.04        21,830 logic cells, repair and hold cells
+Total               28.26
+==================  ==========  =====================================================
+
+A register whose clock runs costs 4.6 uW at 115.2 MHz even when its data
+holds (the segment SRAM u_seg1's read register, read in 2.4 % of cycles,
+averages 4.56 uW a flop), and about 0.1 uW behind a closed gate. A fit of
+every flop's internal power against its pin toggle rates gives 19.95 fJ a
+clock toggle, or 4.60 uW on the free clk_core. The registers on a free
+clock take 10.40 mW, or 94 % of the sequential group. By unit, from the
+per-instance table:
+
+=================================  =========  ==========  =========================================
+Registers on the free clock        Count      Power (mW)  Activity on the workload
+=================================  =========  ==========  =========================================
+u_calib stage 1 and 2 data         469        2.84        about half the cycles
+u_interp Horner stage data         432        2.38        follows the segment reads
+u_event both stages                194        1.64        follows evt_in every cycle
+SRAM read registers, clk_core      272        1.60        reads: seg0 33.5 %, seg1 2.4 %, cal 42.4 %
+SRAM read registers, clk_axi       128        0.32        no port A read in the workload
+Control, counters, tags            332        1.62        mostly small registers
+=================================  =========  ==========  =========================================
+
+The macros' power follows from their reads. The workload writes the
+memories over AXI and then runs its 150 frames back to back, so frames
+occupy 4,800 of its 11,319 cycles (42.4 %, dac_valid's duty). The segment
+SRAMs are enabled in 35.6 % and 2.5 % of cycles (reads and AXI writes) and
+each calibration port B in 42.4 %, so at the
+typical Liberty's read energies (69.0 pJ for the 512x64, 26.0 pJ for the
+two-port 256x32) they draw 2.83, 0.20 and 4 x 1.27 mW, against 2.86, 0.28
+and 4 x 1.34 mW measured. The 19 mW that every slot of continuous frames
+would cost is therefore not drawn here. Port B is enabled only while the
+electrode stream runs, and a segment SRAM only in the slot of a mode read or
+an AXI access. The only reads whose data is unused are port B's for zones
+that are not loaded yet, whose electrodes sit at midscale: 160 reads on each
+macro in the workload, about 0.17 mW in all, which the plan does not take.
+The read enables
+(A_REN, B_REN) stay as in 1.1. The timer takes pin states as independent,
+so tying REN to MEN would square the read probability and cut the reported
+read energy by more than half with no change in the silicon.
+
+The grade's power scaled with its clock (35.32 mW = 1.25 x 28.26) although
+16,080 of its cells were resized, because registers on a free clock,
+clock buffers and reads make up 82 % of the total and resizing touches none
+of them. The saving must therefore come from clocks that stop.
+
+12.2 Measures
+-------------
+
+The table gives each measure, the power that it reaches on 1.1 and the
+saving expected from the duty of its registers' new clock. A gated flop
+saves 4.5 uW times the share of cycles in which its gate is closed. On the
+workload the read-register gates would open in 33.5 % (seg0), 2.4 % (seg1),
+42.4 % (port B), 0.5 % (descriptor) and 0 % (port A) of their cycles, each
+Horner stage gate in 35.9 % and each calibration stage gate in 42.5 %. The
+leaf buffers of the tree that feed these registers draw 1.71 mW on 1.1 and
+stop with their gates. Each of the 19 new gates costs about 2 uW and each
+of the 25 new flag registers 4.6 uW.
+
+=================================================  ============  ==============
+Measure                                            Reaches (mW)  Saving (mW)
+=================================================  ============  ==============
+M1 SRAM read registers clocked after reads only    1.92          1.22
+M2 Horner stage data clocked after input changes   2.38          1.25
+M3 Calibration stage 1 and 2 data likewise         2.84          1.21
+Tree leaves behind the new gates (M1 to M3)        1.71          1.10
+New gates and flag registers                                     -0.16
+Total                                                            4.62
+=================================================  ============  ==============
+
+The expected total takes 1.1's 28.26 mW to about 23.6 mW, 3.2 mW under the
+goal of 26.8 mW. The goal still holds if each measure saves only 34 % of its
+estimate. Nearly all of the saving comes from the workload's cycles without
+frames, where the gates stay closed. While frames run the calibration gates
+open at 4,798 of 4,800 edges and the Horner gates at 4,064, so a chip that
+runs frames without a break saves about 1 mW. The following were weighed
+and not taken.
+
+* The event bus stages must pass evt_in to evt_out in every cycle, so their
+  clock cannot stop.
+* A tree built for power has little room. The cells' Liberty limits every
+  net to 8 loads, and 1.1's leaves already average 4.7 sinks in clusters
+  bounded by distance. The tree is rebuilt by the same stage, and the gated
+  branches lower its power by the share above.
+* Hold cells and delay cells draw 0.18 mW in all, and sizing moved 1.2's
+  power by nothing that could be seen.
+
+12.3 Registers behind the new gates
+-----------------------------------
+
+Every new gate opens only in a cycle that follows an edge at which one of
+the inputs of its registers may have changed. In any other cycle those
+inputs equal their values of the cycle before, so the combinational logic
+in front of the registers gives the same D, which the registers loaded at
+the edge before and still hold. The ungated registers of 1.1 would load that
+same value again. The flags that hold the gates closed are cleared by
+reset, so every gate is open at the first edge after reset, and every gated
+register loads there, exactly as it does in 1.1. By induction over the cycles, each register of 1.3 holds in every
+cycle the value that the register of the same name holds in 1.1, and the
+ports and AXI reads see the same sequence. The new flag registers and gates
+are the only added state.
+
+=========================  =========================================  ==================================================
+Registers                  Gate opens after an edge at which          Why their inputs are otherwise unchanged
+=========================  =========================================  ==================================================
+SRAM read registers        the SRAM port read (MEN with REN)          the kit's macro changes DOUT only at a read
+Horner stage 1 data        a segment read register loaded, or         its only inputs are the two read registers,
+                           data_upper or data_time changed            data_upper and data_time
+Horner stage k data        stage k - 1's data was clocked             stage k - 1's data registers are its only inputs
+Calibration stage 1 data   a port B read register loaded, a mode      its inputs are the coefficient words, the mode
+                           buffer could load (mode_valid), the        buffers, data_electrode, and mode_value, which
+                           electrode changed, or Horner stage 6       enters only while electrode 0 of a zone is
+                           was clocked while data_electrode is 0      in stage 1
+                           of a zone
+Calibration stage 2 data   calibration stage 1's data was clocked     stage 1's data registers are its only inputs
+=========================  =========================================  ==================================================
+
+The macros' outputs change only at an edge that reads: the kit's model
+loads its output register when MEN and REN are both high, and the wrappers
+drive REN low during a write. The valid, zone, mode, loaded and channel tags
+that travel with the data stay on the free clock. Like every gate of the
+design, the new ones are sg13g2_slgcp_1 behind awg_clock_gate, with the
+test enable on scan_en, so every gate is open in shift. In capture a gate
+follows its flags as scanned in, so a gated register captures only where
+the pattern opens its gate, and 1.1's capture responses do not carry over
+to 1.3.
