@@ -14,3 +14,29 @@ proc routed_faults {report_file} {
     set wiring [check_wiring]
     return [dict create violations $violations wiring $wiring]
 }
+
+# Nets of the faults that the wiring check lists, one line a fault as
+# KIND NET LAYER (X, Y). Every fault that it counts must be read.
+proc wiring_fault_nets {} {
+    with_output_to_variable text {
+        set count [check_wiring -verbose]
+    }
+    set block [ord::get_db_block]
+    set nets  [dict create]
+    set read  0
+    foreach line [split $text \n] {
+        if {![regexp {^([A-Z][a-z]+(?: [a-z]+)*) (\S+) (\S+) \(-?[0-9.]+, -?[0-9.]+\)$} $line -> kind name layer]} {
+            continue
+        }
+        set net [$block findNet [string map {\\ {}} $name]]
+        if {$net eq "NULL"} {
+            error "wiring_fault_nets: no net $name in the fault line: $line"
+        }
+        dict set nets [$net getName] $net
+        incr read
+    }
+    if {$read != $count} {
+        error "wiring_fault_nets: the wiring check counts $count faults, $read were read:\n$text"
+    }
+    return [dict values $nets]
+}
