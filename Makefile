@@ -90,7 +90,7 @@ $(PLACE_DIR)/3_scan.odb: $(PLACE_DIR)/2_floorplan.odb flow/scan_swap.tcl
 $(PLACE_DIR)/4_grid.odb: $(PLACE_DIR)/3_scan.odb flow/power_grid.tcl
 	$(call layout,flow/power_grid.tcl,$(SDC_FUNC),$(LOG_DIR)/4_grid.log)
 
-$(PLACE_DIR)/5_place.odb: $(PLACE_DIR)/4_grid.odb flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl
+$(PLACE_DIR)/5_place.odb: $(PLACE_DIR)/4_grid.odb flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/blockages.tcl
 	$(call layout,flow/place.tcl,$(SDC_FUNC),$(LOG_DIR)/5_place.log)
 
 # Placed timing and the flow's own checks, in each mode
@@ -126,7 +126,7 @@ $(ROUTE_DIR)/8_route.odb: $(ROUTE_DIR)/7_groute.odb flow/detail_route.tcl
 
 # Repair on the extracted, routed block. Later fixes to the routed block
 # go through this stage.
-$(ROUTE_DIR)/8_eco.odb: $(ROUTE_DIR)/8_route.odb flow/eco.tcl
+$(ROUTE_DIR)/8_eco.odb: $(ROUTE_DIR)/8_route.odb flow/eco.tcl $(ROUTE_CHECKS)
 	$(call route_stage,flow/eco.tcl,$(SDC_FUNC),$(LOG_DIR)/8_eco.log)
 	cat $(ROUTE_DIR)/8_eco.changes.rpt
 
@@ -1179,3 +1179,28 @@ lp-measures: $(foreach count,0 1 2,lp-measure-$(count))
 lp-measure-%:
 	$(MAKE) --no-print-directory LP_DIR=build/lowpower_m$* LP_PATCHES="$(wordlist 1,$*,$(LP_ALL_PATCHES))" \
 	    lp-global-route lp-stage-power STAGE=7_groute
+
+# ===============================================================
+# Routing use at the corner of u_cal2
+# ===============================================================
+
+# FLOW_CORNER picks another corner, for example "cal3 sw", and
+# FLOW_CORNER_LIMIT a fraction of capacity other than 1.0.
+.PHONY: corner-usage test-corner-usage
+corner-usage: $(ROUTE_DIR)/7_groute.odb scripts/corner_usage.tcl
+	$(call route_stage,scripts/corner_usage.tcl,$(SDC_FUNC),$(LOG_DIR)/corner_usage.log)
+	cat $(ROUTE_DIR)/corner_usage.rpt
+
+# The report fails on a limit that the routed data exceeds and on a
+# database without global routes, each for its own reason.
+test-corner-usage: $(ROUTE_DIR)/7_groute.odb
+	rm -f $(ROUTE_DIR)/corner_usage_test.rpt
+	if FLOW_CORNER_LIMIT=0.5 FLOW_CORNER_REPORT=$(ROUTE_DIR)/corner_usage_test.rpt \
+	    $(MAKE) --no-print-directory corner-usage > /dev/null 2>&1; then \
+	    echo "corner-usage passed a limit of 0.5"; exit 1; \
+	fi
+	grep -qx FAIL $(ROUTE_DIR)/corner_usage_test.rpt
+	if FLOW_CORNER_DB=$(ROUTE_DIR)/6_cts.odb $(MAKE) --no-print-directory corner-usage > /dev/null 2>&1; then \
+	    echo "corner-usage passed a database without global routes"; exit 1; \
+	fi
+	grep -q "holds no global routing grid" $(LOG_DIR)/corner_usage.log

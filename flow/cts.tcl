@@ -21,11 +21,12 @@ timing_line placed
 # least that the tree builder takes, clk_core came out 22 levels deep with
 # 3.1 ns of latency, although a trunk wire of that length on Metal4 or
 # Metal5 costs only a few picoseconds.
-clock_tree_synthesis \
-    -root_buf             $cts_root_buffer \
-    -buf_list             $cts_buffers \
-    -sink_clustering_size $cts_leaf_fanout \
-    -max_skew             $cts_max_skew
+set cts_options [list -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_size $cts_leaf_fanout \
+    -max_skew $cts_max_skew]
+if {$cts_leaf_buffer ne ""} {
+    lappend cts_options -sink_clustering_buffer $cts_leaf_buffer
+}
+clock_tree_synthesis {*}$cts_options
 
 set block [ord::get_db_block]
 

@@ -124,6 +124,35 @@ if {$antenna_nets > 0} {
 }
 
 # ===============================================================
+# Wiring faults
+# ===============================================================
+
+# A net whose wires close a ring or leave a dead end loses them and is
+# routed again, in up to wiring_repair_rounds rounds.
+set wiring_repaired 0
+if {$wiring_repair_rounds > 0} {
+    source $::env(FLOW_ROUTE_CHECKS)
+}
+for {set round 0} {$round < $wiring_repair_rounds} {incr round} {
+    set faulted [wiring_fault_nets]
+    puts "WIRING round $round: [llength $faulted] nets with faults"
+    if {![llength $faulted]} {
+        break
+    }
+    global_route -start_incremental
+    foreach net $faulted {
+        odb::dbWire_destroy [$net getWire]
+        dict set touched [$net getName] $net
+    }
+    global_route -end_incremental
+    detailed_route -verbose 1 -output_drc $route_dir/8_eco.drc.rpt
+    incr wiring_repaired [llength $faulted]
+}
+if {$wiring_repair_rounds > 0 && [llength [wiring_fault_nets]]} {
+    error "eco: wiring faults remain after $wiring_repair_rounds rounds"
+}
+
+# ===============================================================
 # Report
 # ===============================================================
 

@@ -19,6 +19,20 @@ set own_tie_ports {axi_rresp[0]}
 # repaired.
 set place_max_transition 0.75
 
+# Nothing crosses the second tier's SRAMs, so every net between the channel
+# under it and the logic north of it passes the window between u_cal2 and
+# u_cal3 or the channel west of u_cal2. Placement filled the window with
+# calibration logic at the full density, and global routing ran out of
+# vertical tracks at its two mouths on 6 of 8 placement seeds. The window
+# and its mouths are kept at 30 % of cells.
+set corner_blockages {
+    cal2 se {-40.0 -40.0 40.0 15.0} 30
+    cal3 sw {-40.0 -40.0 40.0 15.0} 30
+}
+set window_blockages {
+    cal2 cal3 30
+}
+
 # ===============================================================
 # Clock trees
 # ===============================================================
@@ -28,6 +42,14 @@ set place_max_transition 0.75
 # branches take the pins up a tree with other levels, so a landing up to
 # 0.15 ns from the 0.50 ns target is taken.
 set sram_advance_tolerance 0.15
+
+# ===============================================================
+# Routing
+# ===============================================================
+
+# The first routed layout left five rings of Metal1 on signal nets, which
+# the routed report's wiring check faults.
+set wiring_repair_rounds 3
 
 # ===============================================================
 # Spare cells
@@ -56,8 +78,9 @@ set spare_tie_high      sg13g2_tiehi
 set spare_tie_low       sg13g2_tielo
 set spare_tie_fanout    8      ;# the cells' Liberty fanout limit
 
-# Of the 45 points of a 200 um lattice, 31 fall on rows and the rest on
-# the SRAMs and their halos. 31 groups of 161.5 um2 come to 1.03 % of
-# release 1.1's 483,995 um2 of standard cells.
+# Of the 45 points of a 200 um lattice, 29 fall on rows outside the
+# blockages, and the rest on the SRAMs, their halos and the tier window.
+# 29 groups of 161.5 um2 come to 0.97 % of release 1.1's 483,995 um2 of
+# standard cells.
 set spare_pitch         {200.0 200.0}
-set spare_group_count   31
+set spare_group_count   29

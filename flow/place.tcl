@@ -10,6 +10,14 @@ set_routing_layers -signal $signal_layers
 set_thread_count $thread_count
 
 # ===============================================================
+# Macro corners
+# ===============================================================
+
+if {[llength $corner_blockages] || [llength $window_blockages]} {
+    source [file join [file dirname [info script]] blockages.tcl]
+}
+
+# ===============================================================
 # Spare cells
 # ===============================================================
 

@@ -208,6 +208,11 @@ set place_density       0.60
 set port_buffer         sg13g2_buf_2
 set place_seed          1
 set place_max_transition {}    ;# ns, Liberty's limit alone where empty
+
+# Partial placement blockages at macro corners and in the windows between
+# macros, made before global placement. Releases 1.0 to 1.2 have none.
+set corner_blockages    {}     ;# role, corner, {west south east north} um from it, density %
+set window_blockages    {}     ;# west role, east role, density %
 set thread_count        8
 
 # ===============================================================
@@ -238,6 +243,7 @@ set cts_buffers         {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer     sg13g2_buf_16
 set cts_leaf_fanout     8      ;# the cells' Liberty fanout limit
 set cts_max_skew        0.15
+set cts_leaf_buffer     {}     ;# cell of the leaves, the tree builder's choice where empty
 
 # SRAM clock pins taken ahead of their clock's register mean, by the
 # advance in ns given with each. The segment SRAMs' reads were the block's
@@ -272,6 +278,10 @@ set route_hold_margin   0.15
 # minimum RC at the fast corner took 0.03 ns more hold than that model
 # showed, so the ECO stage aims above it.
 set eco_hold_margin     0.10
+
+# Rounds in which the ECO stage routes again the nets whose wiring the
+# router's check faults. Releases 1.0 to 1.2 have none.
+set wiring_repair_rounds 0
 
 # ===============================================================
 # Routing

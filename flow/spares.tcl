@@ -62,7 +62,8 @@ foreach member $spare_members {
 # Keep-outs
 # ===============================================================
 
-# Every macro with its halo, and any cell placed before this step
+# Every macro with its halo, any cell placed before this step, and the
+# placement blockages, which keep their area for the wires that pass
 set keepouts {}
 set halo [dbu $macro_halo]
 foreach inst [$block getInsts] {
@@ -73,6 +74,10 @@ foreach inst [$block getInsts] {
     set grow [expr {[[$inst getMaster] isBlock] ? $halo : 0}]
     lappend keepouts [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
                            [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
+}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
 # ===============================================================
@@ -131,7 +136,7 @@ for {set line 0} {$line < $lines} {incr line} {
             }
         }
         if {$blocked} {
-            puts "SPARES point $point_x $point_y skipped: a macro, its halo or a placed cell is in the way"
+            puts "SPARES point $point_x $point_y skipped: a macro, its halo, a blockage or a placed cell is in the way"
             continue
         }
 
