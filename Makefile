@@ -313,7 +313,7 @@ latency-faults:
 
 CI_STEPS := signoff-function model-test vectors-check latency latency-faults ci-flow test-groute-overflow ci-route \
             scan-shift test-scan-shift reset-xcheck test-reset-xcheck pin-access test-pin-access \
-            eco-function eco-model-test ci-eco ci-g144
+            eco-function eco-model-test ci-eco ci-g144 lp-function ci-lp test-lp-shadow
 
 .PHONY: ci
 ci:
@@ -1034,7 +1034,7 @@ lp-signoff: $(LP_DESIGN) eco-layout
 lp-checks: lp-reset-xcheck lp-routed-equivalence lp-shadow test-lp-shadow
 	$(MAKE) --no-print-directory $(LP_VARS) latency-final endpoint-classes test-endpoint-classes \
 	    scan-shift-final test-scan-shift-final check-views test-check-views model-compare test-model-compare \
-	    pin-access test-pin-access check-spares test-check-spares
+	    pin-access test-pin-access check-spares test-check-spares corner-usage test-corner-usage
 
 # Four-state reset on the patched RTL and on the final netlist
 lp-reset-xcheck: $(LP_DESIGN)

@@ -306,3 +306,45 @@ pessimistic at the slow corner and 13 to 16 ps at the fast corner, and the
 reset bound 0.92 to 1.26 ns optimistic, for the reasons of section 3. The
 trial top of section 8 reaches all 402 signal pins of the grade's LEF and
 joins its 31 VDD and 31 VSS straps.
+
+11. The low-power product
+=========================
+
+The low-power product (release 1.3) is release 1.1 laid out again with
+clock gates in front of its SRAM read registers and pipeline data, at 1.1's
+clocks. Its function, registers, cycle behaviour, pins, pin order, outline
+and supply straps are those of 1.1, as its sign-off's frozen check confirms
+against the 1.1 DEF, so the chip takes it in place of 1.1 with no change.
+Its views are a set of their own, with the same file names as 1.0's, built
+by ``make lp-views`` into the product's build folder. None of them may be
+mixed with the 1.0, 1.1 or 1.2 files.
+
+11.1 Spare cells
+----------------
+
+The base layers carry 29 groups of spare cells for later changes in metal
+only, fixed on a 200 um lattice over the standard-cell rows and clear of
+the SRAMs, their halos and the tier window. Each group is one row of 12
+abutted cells, 42.72 um wide. The cells of group N are named
+spare_N_ROLE_INDEX, and its tie nets spare_N_high_0, spare_N_low_0 and
+spare_N_low_1.
+
+=======  ================  =====  ===============================================
+Role     Cell              Count  Pins as placed
+=======  ================  =====  ===============================================
+tiehi    sg13g2_tiehi      1      drives the NAND2, AND-OR-invert and reset pins
+tielo    sg13g2_tielo      2      drive every other input
+inv      sg13g2_inv_2      2      input low, output open
+nand2    sg13g2_nand2_1    2      inputs high, output open
+nor2     sg13g2_nor2_1     2      inputs low, output open
+a21oi    sg13g2_a21oi_1    1      inputs high, output open
+mux2     sg13g2_mux2_1     1      inputs and select low, output open
+flop     sg13g2_sdfrbp_1   1      CLK, D, SCD and SCE low, RESET_B high, outputs open
+=======  ================  =====  ===============================================
+
+The spare flops are on no scan chain and no clock tree, and the spare
+cells and their tie nets are marked do-not-touch, which a change that uses
+one must clear for the cells and nets that it rewires. A group's west edge
+and row are listed in the flow's spares report (place/spares.rpt). The
+lattice's lines lie at about 189, 389, 590, 790 and 990 um from the die's
+south edge, and its columns 200 um apart from 146.56 um.
