@@ -1031,7 +1031,7 @@ lp-signoff: $(LP_DESIGN) eco-layout
 	signoff run signoff/awg_lp.toml --out $(SIGNOFF_LP) -j $(THREADS) $(LP_SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory lp-checks
 
-lp-checks: lp-reset-xcheck lp-routed-equivalence lp-shadow test-lp-shadow
+lp-checks: lp-reset-xcheck lp-routed-equivalence lp-shadow test-lp-shadow lp-layout-budget
 	$(MAKE) --no-print-directory $(LP_VARS) latency-final endpoint-classes test-endpoint-classes \
 	    scan-shift-final test-scan-shift-final check-views test-check-views model-compare test-model-compare \
 	    pin-access test-pin-access check-spares test-check-spares corner-usage test-corner-usage
@@ -1204,3 +1204,36 @@ test-corner-usage: $(ROUTE_DIR)/7_groute.odb
 	    echo "corner-usage passed a database without global routes"; exit 1; \
 	fi
 	grep -q "holds no global routing grid" $(LOG_DIR)/corner_usage.log
+
+# ===============================================================
+# Low-power product timed class by class
+# ===============================================================
+
+# The routed 1.1 and 1.3 layouts timed class by class at 1.1's clocks,
+# from their own views, one corner a session
+LP_BUDGET        := $(LP_DIR)/budget
+LP_BUDGET_FILES  := $(foreach corner,slow fast,$(LP_BUDGET)/awg_1p1_$(corner).txt $(LP_BUDGET)/awg_lp_$(corner).txt)
+LP_BUDGET_SPEF    = $(1)/awg_$(if $(filter slow,$(2)),$(VIEW_SLOW),$(VIEW_FAST)).spef
+
+.PHONY: lp-layout-budget
+lp-layout-budget: $(LP_DESIGN)
+	$(MAKE) --no-print-directory $(ECO_VIEW_VARS) $(call LP_BUDGET_SPEF,$(ECO_VIEWS),slow) $(call LP_BUDGET_SPEF,$(ECO_VIEWS),fast)
+	$(MAKE) --no-print-directory $(LP_VARS) $(call LP_BUDGET_SPEF,$(LP_DIR)/views,slow) \
+	    $(call LP_BUDGET_SPEF,$(LP_DIR)/views,fast)
+	$(MAKE) --no-print-directory $(LP_BUDGET_FILES)
+	cat $(LP_BUDGET_FILES)
+
+# $(1) DEF, $(2) views folder, $(3) corner, $(4) report
+define lp_budget
+	mkdir -p $(LP_BUDGET)
+	FLOW_BUDGET_DEF=$(1) FLOW_BUDGET_SPEF=$(call LP_BUDGET_SPEF,$(2),$(3)) FLOW_BUDGET_CORNER=$(3) FLOW_SDC=$(SDC_FUNC) \
+	FLOW_BUDGET_REPORT=$(4) openroad -threads 4 -exit scripts/grade_budget.tcl > $(basename $(4)).log 2>&1 \
+	    || { tail -20 $(basename $(4)).log; exit 1; }
+	grep -h "^BUDGET" $(basename $(4)).log
+endef
+
+$(LP_BUDGET)/awg_1p1_%.txt: $(ECO_FINAL)/awg.def $(SDC_FUNC) scripts/grade_budget.tcl
+	$(call lp_budget,$<,$(ECO_VIEWS),$*,$@)
+
+$(LP_BUDGET)/awg_lp_%.txt: $(LP_DIR)/final/awg.def $(SDC_FUNC) scripts/grade_budget.tcl
+	$(call lp_budget,$<,$(LP_DIR)/views,$*,$@)

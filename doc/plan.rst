@@ -760,7 +760,7 @@ workload the read-register gates would open in 33.5 % (seg0), 2.4 % (seg1),
 Horner stage gate in 35.9 % and each calibration stage gate in 42.5 %. The
 leaf buffers of the tree that feed these registers draw 1.71 mW on 1.1 and
 stop with their gates. Each of the 19 new gates costs about 2 uW and each
-of the 25 new flag registers 4.6 uW.
+of the 24 new flag registers 4.6 uW.
 
 =================================================  ============  ==============
 Measure                                            Reaches (mW)  Saving (mW)
@@ -829,3 +829,64 @@ test enable on scan_en, so every gate is open in shift. In capture a gate
 follows its flags as scanned in, so a gated register captures only where
 the pattern opens its gate, and 1.1's capture responses do not carry over
 to 1.3.
+
+12.4 Spare cells
+----------------
+
+A later fix in metal only needs gates of the kinds that small logic
+changes use, and a flop like the design's own. One group holds two
+inverters (sg13g2_inv_2, which together also make a buffer), two NAND2, two
+NOR2, an AND-OR-invert (sg13g2_a21oi_1), a MUX2 and a scan flop with reset
+(sg13g2_sdfrbp_1). Its 21 inputs are tied through one tie-high and two
+tie-low cells, since the cells' Liberty allows 8 loads on a net. The group
+is one row of 12 abutted cells, 42.72 um wide and 161.5 um2 in area, of
+which 139.7 um2 is logic.
+
+1 % of 1.1's 483,995 um2 of standard cells is 4,840 um2, or 30 groups. A
+lattice of 200 um over the core has 45 points. Those on an SRAM, its halo
+or a placement blockage take no group, which leaves 29 on the rows, so the
+groups follow the rows' own density. 29 groups are 4,683 um2, 0.97 % of
+1.1's cell area, with no cell more than about 310 um from a group. The
+groups are made and fixed before global placement, found by query from the
+rows and macros, and named spare_N_ROLE_INDEX. Their inputs sit on their
+tie nets, their outputs stay open, and the flop's clock, data, scan input
+and scan enable are tied low and its reset high, so the flops stay off the
+scan chains and the clock trees. The tree and repairs must leave them as
+they are, so the cells and tie nets are marked do-not-touch.
+
+12.5 Floorplan and the tier window
+----------------------------------
+
+The outline, macro places, pins and power grid of 1.0 stay. Nothing
+crosses the SRAMs of the second tier, so every net between the calibration
+channel and the logic north of the tier passes either the window between
+u_cal2 and u_cal3 or the channel west of u_cal2. About 190 nets cross the
+window's mouth at u_cal2's south-east corner in every release: AXI writes
+and reads of the calibration port A, the mode values, clock, scan and reset
+nets, and u_cal2's own read data. Placement filled the window with
+calibration logic at the full density, and global routing of 1.2 and of the
+first 1.3 layouts ran out of vertical tracks at the mouths, by one or two
+tracks, on 6 of 8 placement seeds of 1.3.
+
+The window and both of its mouths therefore take partial placement
+blockages that keep cells to 30 % of the rows there, so that the nets that
+pass keep the tracks that local pins and short nets would take. On 8
+placement seeds this took the runs that stop on an overflow from 6 to none
+and the gcells with no track left at the corner from a median of 85 to 50.
+Metal2 and Metal4, the only layers that run north to south there, stay full
+at the mouth. The corner report of the flow gives the use against capacity
+per layer at u_cal2's south-east corner after global routing.
+
+12.6 Flow
+---------
+
+The product is built in its own folder from its own settings, which
+override 1.0's, so that 1.0 to 1.2 rebuild unchanged. Placement buffers
+nets to a slew of 0.75 ns before its timing is read, where Liberty alone
+allows 2.5 ns, so that the placed report shows the paths that later stages
+time. The segment SRAMs keep 1.1's clock advance of 0.50 ns, landed within
+0.15 ns, since the reads keep over 1 ns of setup at 8.680 ns. The ECO stage
+routes again any net whose wiring the router's check faults. Each measure is
+judged at global route with the flow's power report on the workload's
+activity, in builds of the product with none, one, two and all three of the
+power patches.

@@ -484,3 +484,65 @@ only on the sources, so they match 1.1's; the draws of seeds 2 to 4 were not
 repeated for the grade. The gate-level runs carry no delays, so they show
 the grade's function, not its timing, which sign-off's static timing judges
 at 6.944 ns.
+
+7. The low-power product
+========================
+
+The product's RTL is the 1.1 RTL with the three power patches, applied by
+make lp-src to a copy in build/lowpower/src. Its testbench, vectors, model,
+faults and run list are 1.1's, so the locked bench runs unchanged on the
+patched RTL and on the product's netlists. Because every gated register is
+meant to hold in every cycle the value that 1.1's register holds, a shadow
+compare checks that directly. It binds a renamed copy of the 1.1 RTL into
+the patched design, drives both from the bench, and compares all 15
+outputs and the 37 gated registers (1,317 bits) at every clk_core and
+clk_axi edge after reset. Each test runs from the simulator's unknown start
+and again with every register and memory word at 0.
+
+=================================  ===========================================  ===========================
+Check                              Result on the product                        Run
+=================================  ===========================================  ===========================
+Bench, 12 runs                     pass on the patched RTL                      sign-off bench
+Gate level, synthesized and final  24 of 24 runs pass, four starts each         sign-off gatesim
+netlists
+Shadow compare with 1.1            24 of 24 runs equal at every edge            make lp-shadow
+Faulted gates in the shadow        both fail as register mismatches, which      make test-lp-shadow
+                                   the bench passes
+Equivalence, placed netlist        equivalent to the patched RTL                make lp-equivalence
+Equivalence, routed database       equivalent to the patched RTL                make lp-routed-equivalence
+Equivalence, sign-off              equiv and rtl pass against the patched RTL   sign-off
+Coverage                           100 % of lines and branches                  sign-off coverage
+Mutants, default draw              30 of 30, and 19 of 20 control               sign-off mutants
+Latency, final netlist             20 cycles in each of 150 frames              make lp-latency-final
+Scan shift, final netlist          8 chains pass, spare flops off the chains;   make lp-scan-shift-final
+                                   chain 3 swapped and cut fail
+Four-state reset, RTL and final    11 control outputs known from cycle 2        make lp-reset-xcheck
+netlist
+Spare cells                        29 groups placed, fixed and tied; three      make lp-check-spares
+                                   planted faults each found
+=================================  ===========================================  ===========================
+
+The default draw put three mutants on the new gating. Inverting the
+electrode term of the calibration stage gate was proved equivalent by the
+sign-off command, because the electrode changes only in cycles in which the
+port B read registers load as well, so that term opens the gate in no cycle
+that the others leave closed. Holding port A's read flag of u_cal1 at 0,
+which clocks its read register in every cycle, was set aside by the
+command's rule as a change to unused reads. Holding calibration stage 1's
+flag at 1 was caught. A mutant that opens a gate more often than needed
+cannot be caught by the bench or by the shadow, since the register then
+loads the value that it holds. The control survivor is u_interp.stage3_valid
+never reset, as in 1.0 to 1.2, with the reason of section 5.5.
+
+The shadow sees only what the bench drives. The fault that drops the mode
+stream's term from the calibration stage gate shows in 7 of the 12 tests,
+and the fault that drops data_time's term from Horner stage 1's gate in 3.
+From the unknown start, values that are unknown on both sides count as
+equal, and the datapath registers hold unknown values for much of each run.
+The zero start closes that gap but never exercises an unknown value. Both
+designs use the kit's behavioural SRAM model, so the rule that a macro's
+output changes only at a read is the model's, not checked against the
+macro itself. No sequential equivalence proof of the patched RTL against
+1.1's was run. Capture is not simulated, and 1.1's capture responses do not
+carry over to the product (design review L8). Horner stage 6's flag is
+written and never read; synthesis removes it.

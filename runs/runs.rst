@@ -26,6 +26,10 @@ Run  MODES  Change                              Stage      WNS (ns)  TNS (ns)  H
 12   7      grade, own tie at the floorplan     global     +0.139                         2 edges   n/a                r08
 13   7      grade, own tie before legalization  global     +0.107                         1 edge    n/a                r08
 14   7      grade, own tie after legalization   sign-off   +0.128    0.000     +0.125     0         0    29,361        r09
+15   7      low-power patches                   routed     +1.366    0.000     +0.145     1 edge    n/a                r10
+16   7      low-power, 31 spare groups          global     +1.038                         1 edge    n/a                r10
+17   7      tier window blockages, 29 groups    routed     +1.416    0.000     +0.105     0         n/a                r10
+18   7      wiring faults routed by the ECO     sign-off   +1.374    0.000     +0.127     0         0    29,921        r11
 ===  =====  ==================================  =========  ========  ========  =========  ========  ===  ============  ======
 
 The routed area of run 8 is 479,181 um2 of cells and seven macros in a core
@@ -39,4 +43,7 @@ Runs 11 to 14 are the 144 MHz grade at clk_core 6.944 ns, laid out from
 synthesis of the 1.1 sources on the 1.0 floorplan; their slacks are at that
 period, and run 11's routed figures come from the flow's own extraction.
 Record r07 is the 1.1 layout timed at the grade's clocks, which is no
-layout run.
+layout run. Runs 15 to 18 are the low-power product at 1.1's clocks, laid
+out from synthesis of the 1.1 sources with its power patches; run 15 was
+routed past its overflow in a scratch copy to read its power, and run 17's
+routed figures are from before its ECO stage.
