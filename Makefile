@@ -1034,7 +1034,7 @@ lp-signoff: $(LP_DESIGN) eco-layout
 lp-checks: lp-reset-xcheck lp-routed-equivalence lp-shadow test-lp-shadow lp-layout-budget
 	$(MAKE) --no-print-directory $(LP_VARS) latency-final endpoint-classes test-endpoint-classes \
 	    scan-shift-final test-scan-shift-final check-views test-check-views model-compare test-model-compare \
-	    pin-access test-pin-access check-spares test-check-spares corner-usage test-corner-usage
+	    pin-access test-pin-access check-spares test-check-spares corner-usage test-corner-usage window-usage
 
 # Four-state reset on the patched RTL and on the final netlist
 lp-reset-xcheck: $(LP_DESIGN)
@@ -1189,7 +1189,18 @@ lp-measure-%:
 .PHONY: corner-usage test-corner-usage
 corner-usage: $(ROUTE_DIR)/7_groute.odb scripts/corner_usage.tcl
 	$(call route_stage,scripts/corner_usage.tcl,$(SDC_FUNC),$(LOG_DIR)/corner_usage.log)
-	cat $(ROUTE_DIR)/corner_usage.rpt
+	cat $${FLOW_CORNER_REPORT:-$(ROUTE_DIR)/corner_usage.rpt}
+
+# The same report at each corner of the tier window, the north mouth among
+# them
+WINDOW_CORNERS := cal2_se cal3_sw cal2_ne cal3_nw
+
+.PHONY: window-usage
+window-usage: $(ROUTE_DIR)/7_groute.odb scripts/corner_usage.tcl
+	for corner in $(WINDOW_CORNERS); do \
+	    FLOW_CORNER="$$(echo $$corner | tr _ ' ')" FLOW_CORNER_REPORT=$(ROUTE_DIR)/corner_usage_$$corner.rpt \
+	        $(MAKE) --no-print-directory corner-usage || exit 1; \
+	done
 
 # The report fails on a limit that the routed data exceeds and on a
 # database without global routes, each for its own reason.

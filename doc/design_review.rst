@@ -254,3 +254,42 @@ L8    low       In capture the gates follow their flags   The specification stat
                 keeps its scanned value where 1.1 would   The function is unaffected.               Capture is not simulated, as in 1.1.
                 capture.
 ====  ========  ========================================  ========================================  ====================================
+
+Sections 12.4 to 12.6 were read in a second pass against the kit's LEF and
+Liberty, the floorplan and the product's placed and routed database, whose
+cell density was measured by region.
+
+====  ========  ========================================  ========================================  ====================================
+ID    Severity  Failing case                              Fix                                       Covered by
+====  ========  ========================================  ========================================  ====================================
+L9    medium    The 30 % blockages leave the window and   The specification states what the         The corner report at all four corners
+                its mouths empty, and the rows south of   blockages do. The report is run at all    of the window (record r10). No change
+                the mouth between the two corner          four corners of the window, the north     to the layout.
+                blockages fill to 99 % (1.1: 62 %). The   mouth among them.
+                tightest area moves to the north mouth,
+                which the corner report did not cover.
+L10   medium    All 32 of u_cal2's port B read registers  The specification states that the rule    The calibration read class at sign-off,
+                sit north of the tier, a median of 337    of section 8 is kept in the logic, not    +1.717 ns (record r11). The placement
+                um from their pins through repair         in the placement. A fence at the pins     stands as an open item.
+                buffers (1.1: 14 of 32, 173 um), against  had made routing worse.
+                section 8's registers at the pins.
+L11   low       The net and gcell figures of section      The figures are those of the record,      Specification section 12.5.
+                12.5 did not match the record, and its    counted in gcell layers.
+                counts were gcell layers, not gcells.
+L12   low       Metal3 and Metal5 are also full at the    The specification says so, and that a     The corner report (record r10).
+                corner, and Metal2 and Metal4 leave no    later fix in metal finds no vertical
+                vertical track for a later fix in metal.  track there.
+L13   low       The congestion report of the global       The record names the corner report as     The corner report (record r10).
+                route stage names the overflow of the     the figure, since it reads the markers
+                router's first pass, which its repair     of the final routes.
+                then cleared.
+L14   low       The advance tolerance was justified by    The setting's reason gives the setup      The tree stage's ADVANCE lines (record
+                1.1's landing of 0.66 ns, which it would  kept at any landing that it takes.        r10).
+                refuse, and the range was misstated.
+L15   low       The placed stage spread (1.531 ns) says   The specification judges the spread on    The routed stage spread, 1.058 ns
+                nothing of the routed one: calibration    the routed layout.                        (record r11).
+                stage 2 lost 0.745 ns after placement.
+L16   low       The spare group has no XOR, XNOR, OAI or  The specification gives how a group       Specification section 12.4. No change
+                stronger cell, though the design uses     builds them. The group is kept.           to the group.
+                2,085 XNOR2 and 1,428 OAI21 cells.
+====  ========  ========================================  ========================================  ====================================

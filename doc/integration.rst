@@ -348,3 +348,27 @@ one must clear for the cells and nets that it rewires. A group's west edge
 and row are listed in the flow's spares report (place/spares.rpt). The
 lattice's lines lie at about 189, 389, 590, 790 and 990 um from the die's
 south edge, and its columns 200 um apart from 146.56 um.
+
+11.2 Clocks
+-----------
+
+The product runs at 1.1's clocks, and the port budgets of section 2 hold
+unchanged. The new gates sit inside the block behind the trees, so the
+insertion delays move a little from 1.1's. The product's model comparison
+reads them as follows.
+
+===========  ======  ===========  ============  ==========
+Clock        Corner  Early (ns)   Late (ns)     Mean (ns)
+===========  ======  ===========  ============  ==========
+clk_core     slow    1.438        1.589         1.510
+clk_core     fast    0.588        0.650         0.614
+clk_axi      slow    1.076        1.189         1.127
+clk_axi      fast    0.457        0.505         0.475
+===========  ======  ===========  ============  ==========
+
+Through its Liberty models the product agrees with its own flat timing as
+1.0 does. Input groups agree within 9 ps. Output groups read 14 to 49 ps
+pessimistic, and the reset bound 1.0 to 1.4 ns optimistic at the slow
+corner, for the reasons of section 3. The trial top of section 8 reaches
+all 402 signal pins of the product's LEF and joins its 31 VDD and 31 VSS
+straps.

@@ -840,7 +840,9 @@ NOR2, an AND-OR-invert (sg13g2_a21oi_1), a MUX2 and a scan flop with reset
 (sg13g2_sdfrbp_1). Its 21 inputs are tied through one tie-high and two
 tie-low cells, since the cells' Liberty allows 8 loads on a net. The group
 is one row of 12 abutted cells, 42.72 um wide and 161.5 um2 in area, of
-which 139.7 um2 is logic.
+which 139.7 um2 is logic. An XOR, which the design uses 2,085 times as
+sg13g2_xnor2_1, takes the MUX2 and an inverter of a group, and an
+OR-AND-invert takes three of its gates.
 
 1 % of 1.1's 483,995 um2 of standard cells is 4,840 um2, or 30 groups. A
 lattice of 200 um over the core has 45 points. Those on an SRAM, its halo
@@ -860,22 +862,32 @@ they are, so the cells and tie nets are marked do-not-touch.
 The outline, macro places, pins and power grid of 1.0 stay. Nothing
 crosses the SRAMs of the second tier, so every net between the calibration
 channel and the logic north of the tier passes either the window between
-u_cal2 and u_cal3 or the channel west of u_cal2. About 190 nets cross the
-window's mouth at u_cal2's south-east corner in every release: AXI writes
-and reads of the calibration port A, the mode values, clock, scan and reset
-nets, and u_cal2's own read data. Placement filled the window with
-calibration logic at the full density, and global routing of 1.2 and of the
-first 1.3 layouts ran out of vertical tracks at the mouths, by one or two
-tracks, on 6 of 8 placement seeds of 1.3.
+u_cal2 and u_cal3 or the channel west of u_cal2. In the product's first
+layout with spares 197 nets had a route within 22 um of u_cal2's south-east
+corner, and 124 of them only passed: AXI writes and reads of the
+calibration port A, the mode values, clock, scan and reset nets among them.
+Placement filled the window with calibration logic at 1.1's density of
+60 %, and global routing of 1.2 and of the first 1.3 layouts ran out of
+vertical tracks at the mouths, by one or two tracks, on 6 of 8 placement
+seeds of 1.3.
 
-The window and both of its mouths therefore take partial placement
-blockages that keep cells to 30 % of the rows there, so that the nets that
-pass keep the tracks that local pins and short nets would take. On 8
-placement seeds this took the runs that stop on an overflow from 6 to none
-and the gcells with no track left at the corner from a median of 85 to 50.
-Metal2 and Metal4, the only layers that run north to south there, stay full
-at the mouth. The corner report of the flow gives the use against capacity
-per layer at u_cal2's south-east corner after global routing.
+The window and the mouths at u_cal2's south-east and u_cal3's south-west
+corners therefore take partial placement blockages, set at 30 %, so that
+the nets that pass keep the tracks that local pins and short nets would
+take. On 8 placement seeds this took the runs that stop on an overflow from
+6 to none, and the gcell layers with no track left at u_cal2's corner from
+a median of 84 to 50 of 200. The placer keeps such a blockage empty rather
+than at 30 %, and the rows just south of the mouth, between the two corner
+blockages, fill to 99 % where 1.1 had 62 %. All 32 of u_cal2's port B read
+registers then sit north of the tier, a median of 337 um from their pins
+through repair buffers (1.1: 14 of 32, 173 um), which costs their paths
+nothing at 8.680 ns. The rule of section 8 that read data is registered at
+the pins with no logic between is thereby kept in the logic, not in the
+placement. Metal2 and Metal4, the only layers that run north to south at
+the mouths, stay full in most of their gcells, and Metal3 and Metal5 in a
+few, so a later fix in metal finds no free vertical track there. The
+corner report of the flow gives the use against capacity per layer at each
+corner of the window after global routing.
 
 12.6 Flow
 ---------
@@ -883,9 +895,11 @@ per layer at u_cal2's south-east corner after global routing.
 The product is built in its own folder from its own settings, which
 override 1.0's, so that 1.0 to 1.2 rebuild unchanged. Placement buffers
 nets to a slew of 0.75 ns before its timing is read, where Liberty alone
-allows 2.5 ns, so that the placed report shows the paths that later stages
-time. The segment SRAMs keep 1.1's clock advance of 0.50 ns, landed within
-0.15 ns, since the reads keep over 1 ns of setup at 8.680 ns. The ECO stage
+allows 2.5 ns, so that the placed report shows no path on a slow slew. The
+placed stage spread still differs from the routed one, which the
+specification limits, so the spread is judged after routing. The segment
+SRAMs keep 1.1's clock advance of 0.50 ns, landed within 0.15 ns, since the
+reads keep over 1.4 ns of setup at 8.680 ns anywhere from 0.35 to 0.65 ns. The ECO stage
 routes again any net whose wiring the router's check faults. Each measure is
 judged at global route with the flow's power report on the workload's
 activity, in builds of the product with none, one, two and all three of the

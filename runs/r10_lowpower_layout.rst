@@ -74,12 +74,36 @@ Metal4   1.000  15     15        17    0     0.802
 Metal5   1.000  17     17        5     0     0.651
 =======  =====  =====  ========  ====  ====  =====
 
-No edge of the window is over its adjusted capacity, against 1.2's 81 full
-gcells there with two of its runs stopped. Metal2 and Metal4, the only
-layers that run north to south at the mouth, stay full in most of its
-gcells, so the margin lies in the other layers. The seed study ran the
-flow's own scripts from run 16's grid database with the seed and the
-blockages set per run, in a scratch folder, and is not rebuilt by make.
+No edge of the window is over its adjusted capacity. Metal2 and Metal4,
+the only layers that run north to south at the mouth, stay full in most of
+its gcells, so the margin lies in the other layers. The same report at each
+corner of the window (FLOW_CORNER) gives the gcell layers with no track
+left, of 200, against 1.0's global route, which 1.1 keeps.
+
+===================  ==========  ==========  =========================
+Corner               1.0         1.3         Mean use, 1.0 and 1.3
+===================  ==========  ==========  =========================
+u_cal2 south-east    88          51          0.818, 0.721
+u_cal3 south-west    75          57          0.782, 0.753
+u_cal2 north-east    50          45          0.718, 0.698
+u_cal3 north-west    44          53          0.656, 0.731
+===================  ==========  ==========  =========================
+
+The placer keeps the blockages empty rather than at 30 %: the window's rows
+hold no cell, and the rows just south of the mouth, between the two corner
+blockages, are 99 % full (1.1: 62 %). u_cal3's north-west corner is the
+one corner that gets fuller, and the router's tightest area of run 18
+(95 %) lies in the north mouth, 20 um east of u_cal2's north-east corner,
+which has no blockage. All 32 of u_cal2's port B read
+registers moved north of the tier, a median of 337 um from their pins
+(1.1: 14 of 32, 173 um), which the calibration read class still meets by
++1.717 ns at sign-off. The global-route stage's congestion file names the
+overflow of the router's first pass, which the stage's own repair then
+cleared; the corner report reads the markers of the final routes.
+
+The seed study ran the flow's own scripts from run 16's grid database with
+the seed and the blockages set per run, in a scratch folder, and is not
+rebuilt by make.
 
 4. Wiring faults
 ================
