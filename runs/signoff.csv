@@ -47,3 +47,19 @@ awg_eco,setup_slack_ns,1.63984
 awg_eco,synth_cells,22975
 awg_eco,timed_endpoints,23938
 awg_eco,wire_length_um,1.9553e+06
+awg_lp,bench_dac_codes_per_cycle,1
+awg_lp,bench_strobe_to_dac_cycles,20
+awg_lp,bench_strobe_to_dac_spread,0
+awg_lp,cell_area_um2,492564
+awg_lp,core_area_um2,2.16904e+06
+awg_lp,die_area_um2,2.23983e+06
+awg_lp,excepted_endpoints,7656
+awg_lp,exceptions,8
+awg_lp,hold_slack_ns,0.127323
+awg_lp,max_delays_ns,20
+awg_lp,period_ns,8.68
+awg_lp,power_mw,24.0119
+awg_lp,setup_slack_ns,1.37372
+awg_lp,synth_cells,23081
+awg_lp,timed_endpoints,24120
+awg_lp,wire_length_um,2.01145e+06
