@@ -132,3 +132,26 @@ Spare cells                         29 groups, 348 cells, placed, fixed and tied
 Corner use                          no edge over capacity at the window's four corners    lp-corner-usage,
                                                                                           lp-window-usage
 ==================================  ====================================================  ==========================
+
+5. Release run and antennas
+===========================
+
+signoff run signoff/awg_lp.toml --release on a clean checkout of commit
+ade967e, which holds this record's row of runs/signoff.csv, with the layout
+of the record run, gave the following in 8 minutes 17 seconds::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS awg_lp: 31 passed; not applicable: rebuilt, levels, faults
+
+The kit's antenna deck with the stricter reading of diodes (the one used by
+hand on 1.0 to 1.2) was run by hand on the product's GDS, outside make, in
+7 minutes 21 seconds, and reported no marker. Sign-off's own antenna check
+passed as well.
+
+6. Not checked
+==============
+
+Capture is not simulated, and no fault coverage is computed, as in 1.1. The
+gated registers are shown equal to 1.1's by the shadow compare of the
+bench's runs, not by a sequential proof. The product's mutants were drawn
+with the default seed only.
