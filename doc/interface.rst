@@ -74,8 +74,8 @@ Offset   Name             Access  Domain    Contents
 =======  ===============  ======  ========  ==========================================================
 0x0000   ID               RO      clk_axi   0x41574701
 0x0004   CONFIG           RO      clk_axi   [3:0] MODES, [7:4] calibration macros, [15:8] 32, [23:16] 4
-0x0008   IRQ_STATUS       W1C     clk_axi   [0] EARLY, [1] SKIP
-0x000C   IRQ_ENABLE       RW      clk_axi   [1:0] enables of IRQ_STATUS bits
+0x0008   IRQ_STATUS       W1C     clk_axi   [0] EARLY, [1] SKIP, [2] ENDED (from release 1.4)
+0x000C   IRQ_ENABLE       RW      clk_axi   [2:0] enables of IRQ_STATUS bits ([2] from release 1.4)
 0x0010   EARLY_COUNT      RO      clk_core  [15:0] strobes dropped since core reset, saturating
 0x0014   SKIP_COUNT       RO      clk_core  [15:0] entries skipped since core reset, saturating
 0x0018   CAL_SELECT       RW      both      write [2:0] set to switch to; read [2:0] active set,
@@ -96,6 +96,24 @@ irq is high while any bit of IRQ_STATUS and IRQ_ENABLE is set in both, one
 clk_axi cycle after the bits change. IRQ_STATUS bits are set by the core's
 events (section 4.1 and 4.3 of the specification) and stay set until cleared.
 An event and a clear of the same bit in the same cycle leave the bit set.
+
+ENDED (IRQ_STATUS [2]) and its enable (IRQ_ENABLE [2]) exist from release
+1.4. ENDED is set when the ended flag of any zone (ZONE_STATUS [7:4]) goes
+from 0 to 1, and stays set until a write of 1 to bit 2 of IRQ_STATUS clears
+it. The ended flag of zone z is written at edge 4 + z of a frame (section 4.5
+of the specification). ENDED is set by the first clk_axi rising edge after
+that clk_core edge, which is one clk_core cycle later when the edge falls
+between clk_axi rising edges and two when it falls on one. A read of
+IRQ_STATUS whose data is loaded at a later clk_axi edge returns the bit set,
+and irq rises one clk_axi cycle after ENDED if IRQ_ENABLE [2] is set. Several
+zones that end in one frame set ENDED once, and an end while ENDED is set
+leaves it set.
+
+A core reset clears the ended flags and does not set ENDED, and an end whose
+clk_axi edge comes after a core reset has started is lost. An AXI reset clears
+ENDED and IRQ_ENABLE [2]. In releases 1.0 to 1.3 bit 2 of both registers reads
+0 and ignores writes, so software tells release 1.4 apart by writing 1 to
+IRQ_ENABLE [2] and reading it back.
 
 The memories follow the registers.
 
