@@ -1248,3 +1248,89 @@ $(LP_BUDGET)/awg_1p1_%.txt: $(ECO_FINAL)/awg.def $(SDC_FUNC) scripts/grade_budge
 
 $(LP_BUDGET)/awg_lp_%.txt: $(LP_DIR)/final/awg.def $(SDC_FUNC) scripts/grade_budget.tcl
 	$(call lp_budget,$<,$(LP_DIR)/views,$*,$@)
+
+# ===============================================================
+# Release 1.4: the ENDED interrupt, in metal only on the 1.3 layout
+# ===============================================================
+
+# The product's sources with the interrupt patches applied after the 1.1
+# and power patches, in a copy of their own. The bench reads the vectors
+# that the patched model writes into the copy.
+END_DIR     := build/ended
+END_SRC     := $(END_DIR)/src
+END_PATCHES := $(wildcard ended/rtl.patch ended/tb.patch ended/model.patch ended/design.patch)
+END_DESIGN  := $(END_SRC)/design.json
+END_RTL     := $(addprefix $(END_SRC)/,$(RTL_FILES))
+
+.PHONY: ended-src
+ended-src: $(END_DESIGN)
+
+$(END_DESIGN): $(LP_DESIGN) $(END_PATCHES)
+	rm -rf $(END_SRC) && mkdir -p $(END_DIR)
+	cp -r $(LP_SRC) $(END_SRC)
+	for patch in $(END_PATCHES); do \
+	    patch -s -p1 --no-backup-if-mismatch -d $(END_SRC) < $$patch || exit 1; \
+	done
+	sed -i 's|$(LP_SRC)/|$(END_SRC)/|' $@
+	! grep -q '$(LP_SRC)' $@
+	python3 $(END_SRC)/model/gen_cases.py --out $(END_SRC)/tests/cases > $(END_SRC)/gen_cases.log \
+	    || { cat $(END_SRC)/gen_cases.log; exit 1; }
+	tail -1 $(END_SRC)/gen_cases.log
+
+# The patched RTL synthesized as the product was. The layout keeps the
+# product's cells; this netlist is what sign-off proves the ECO equal to.
+END_VARS := BUILD=$(END_DIR) RTL_FILES="$(END_RTL)" GRADE_SETTINGS=$(LP_SETTINGS)
+
+.PHONY: ended-synth
+ended-synth: $(END_DESIGN)
+	$(MAKE) --no-print-directory $(END_VARS) $(END_DIR)/synth/awg.v
+
+# ===============================================================
+# Release 1.4 layout
+# ===============================================================
+
+# The difference between the product's routed netlist and the patched
+# RTL's synthesis, mapped onto the spare cells' functions
+END_PATCH_DIR := $(END_DIR)/patch
+END_PATCH     := $(END_PATCH_DIR)/patch.json
+END_BASE      := $(LP_DIR)/scan_final/awg_final.v
+TYPICAL_LIB   := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SRAM_TYPICAL  := $(foreach master,$(SRAM_MASTERS),$(firstword \
+                     $(wildcard $(SRAM_KIT_DIR)/lib/$(master)_typ_1p20V_25C.lib) \
+                     $(PLATFORM_DIR)/lib/$(master)_typ_1p20V_25C.lib))
+
+.PHONY: ended-patch
+ended-patch: $(END_DESIGN)
+	$(MAKE) --no-print-directory $(END_VARS) $(END_DIR)/synth/awg.v
+	$(MAKE) --no-print-directory $(LP_VARS) $(END_BASE)
+	$(MAKE) --no-print-directory $(END_PATCH)
+
+$(END_PATCH): $(END_DIR)/synth/awg.v $(END_BASE) scripts/eco_patch.py
+	mkdir -p $(END_PATCH_DIR)
+	python3 scripts/eco_patch.py --base $(END_BASE) --new $(END_DIR)/synth/awg.v \
+	    $(foreach lib,$(TYPICAL_LIB) $(SRAM_TYPICAL),--liberty $(lib)) --clock clk_core --clock clk_axi \
+	    --inserted 'scan_out*' --out $@ --work $(END_PATCH_DIR) > $(END_PATCH_DIR)/patch.log 2>&1 \
+	    || { grep -v reuses $(END_PATCH_DIR)/patch.log; exit 1; }
+	grep -v reuses $(END_PATCH_DIR)/patch.log
+
+# The patch on the product's routed, filled database, in its spare cells
+END_ROUTE  := $(END_DIR)/route
+END_FINAL  := $(END_DIR)/final
+END_LOGS   := $(END_DIR)/logs
+END_START  := $(LP_DIR)/route/9_fill.odb
+END_INPUTS := ended/layout.tcl ended/settings.tcl $(LP_SETTINGS) $(ROUTE_COMMON) $(SDC_FUNC) $(SDC_SHIFT) $(ROUTE_CHECKS)
+
+.PHONY: ended-layout
+ended-layout: ended-patch
+	$(MAKE) --no-print-directory $(END_FINAL)/awg.gds
+
+# Under END_VARS the flow's own final rules name the same files.
+ifneq ($(BUILD),$(END_DIR))
+$(END_ROUTE)/10_eco.odb $(END_FINAL)/awg.def &: $(END_PATCH) $(wildcard $(END_START)) $(END_INPUTS)
+	$(call eco_stage,ended/layout.tcl,$(END_START),$(END_ROUTE),$(END_FINAL)/awg.def,$(END_LOGS)/10_eco.log, \
+	    FLOW_ECO_PATCH=$(END_PATCH_DIR)/patch.tcl FLOW_GRADE_SETTINGS=$(LP_SETTINGS))
+	cat $(END_ROUTE)/10_eco.changes.rpt
+
+$(END_FINAL)/awg.gds: $(END_FINAL)/awg.def flow/gds.py
+	$(call merge_gds,$<,$@,$(END_LOGS)/gds.log)
+endif
