@@ -130,6 +130,14 @@ define view_stage
 	! grep -E "$(UNMATCHED)" $(2)
 endef
 
+# $(1) script, $(2) log, $(3) settings of the session. A drawing that walks
+# wires is written by the layout tool, whose database commands include the
+# wire shape iterator that openroad's Tcl lacks.
+define drawing_stage
+	mkdir -p $(dir $(2))
+	$(3) $(LAYPNR) -threads $(THREADS) -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+endef
+
 # ===============================================================
 # Equivalence of a routed database
 # ===============================================================
