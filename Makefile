@@ -431,11 +431,12 @@ test-reset-xcheck:
 
 # The whole sign-off from the sources: every stage of 1.0 to GDS, the
 # sign-off command, and the project's own checks on the routed block, then
-# the same for the release 1.1 change on it, for the 144 MHz grade and for
-# the low-power product. The rebuilt 1.0, 1.1 and 1.2 files are compared
-# with the released ones. SIGNOFF_ARGS takes --record or --release for the
-# command, and ECO_SIGNOFF_ARGS, G144_SIGNOFF_ARGS and LP_SIGNOFF_ARGS for
-# the 1.1, grade and low-power runs alone.
+# the same for the release 1.1 change on it, for the 144 MHz grade, for
+# the low-power product and for the release 1.4 change on that. The
+# rebuilt 1.0 to 1.3 files are compared with the released ones.
+# SIGNOFF_ARGS takes --record or --release for the command, and
+# ECO_SIGNOFF_ARGS, G144_SIGNOFF_ARGS, LP_SIGNOFF_ARGS and END_SIGNOFF_ARGS
+# for the 1.1, grade, low-power and 1.4 runs alone.
 SIGNOFF_FULL := build/signoff/awg
 
 .PHONY: signoff latency-final
@@ -446,6 +447,7 @@ signoff: final
 	$(MAKE) --no-print-directory eco-signoff test-eco-equivalence
 	$(MAKE) --no-print-directory g144-signoff
 	$(MAKE) --no-print-directory lp-signoff
+	$(MAKE) --no-print-directory ended-signoff
 	$(MAKE) --no-print-directory check-released test-check-released
 
 # The five worst endpoints of each check in each mode, by class
@@ -1334,3 +1336,212 @@ $(END_ROUTE)/10_eco.odb $(END_FINAL)/awg.def &: $(END_PATCH) $(wildcard $(END_ST
 $(END_FINAL)/awg.gds: $(END_FINAL)/awg.def flow/gds.py
 	$(call merge_gds,$<,$@,$(END_LOGS)/gds.log)
 endif
+
+# The change's spares and their new wires over the whole die, drawn from
+# the final DEF of release 1.4 and kept in doc/images
+.PHONY: ended-picture
+ended-picture: $(END_FINAL)/awg_spares.png
+
+$(END_FINAL)/awg_spares.png: $(END_FINAL)/awg.def ended/picture.tcl ended/settings.tcl flow/settings.tcl
+	rm -f $@ $(END_FINAL)/awg_spares.mvg
+	$(call drawing_stage,ended/picture.tcl,$(END_LOGS)/picture.log, \
+	    FLOW_DEF=$< FLOW_IMAGE_MVG=$(END_FINAL)/awg_spares.mvg FLOW_GRADE_SETTINGS=$(LP_SETTINGS))
+	grep -h "^PICTURE" $(END_LOGS)/picture.log
+	magick mvg:$(END_FINAL)/awg_spares.mvg $@
+	mkdir -p doc/images
+	magick $@ -colors 16 -set comment "awg release 1.4 spares used (red), left (blue) and their new wires (orange), drawn by make ended-picture from ended/picture.tcl" \
+	    PNG8:doc/images/awg_lp_eco_spares.png
+
+# ===============================================================
+# Release 1.4 sign-off and checks on the changed layout
+# ===============================================================
+
+SIGNOFF_END      := build/signoff/awg_lp_eco
+END_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+END_ROUTED       := $(END_ROUTE)/10_eco.odb
+END_VIEWS        := $(END_DIR)/views
+END_SCAN         := $(END_DIR)/scan_final
+END_XCHECK       := $(END_DIR)/xcheck
+END_EQ_DIR        = $(realpath $(dir $(END_DIR)))/$(notdir $(END_DIR))/equivalence_routed
+END_VIEW_VARS    := $(LP_VARS) VIEW_SOURCE=$(END_ROUTED) VIEW_GDS=$(END_FINAL)/awg.gds VIEW_DIR=$(END_VIEWS)
+
+.PHONY: ended-signoff ended-checks ended-function ended-routed-equivalence ended-scan-shift ended-reset-xcheck \
+        ended-views ended-endpoint-classes ended-latency
+
+# The frozen items are compared with the 1.3 layout, so that is made first.
+ended-signoff: $(END_DESIGN)
+	$(MAKE) --no-print-directory $(LP_VARS) final
+	$(MAKE) --no-print-directory ended-layout ended-picture
+	signoff run signoff/awg_lp_eco.toml --out $(SIGNOFF_END) -j $(THREADS) $(END_SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory ended-checks
+
+ended-checks: ended-routed-equivalence ended-scan-shift ended-reset-xcheck ended-views ended-endpoint-classes \
+              ended-latency ended-masks test-gds-layers ended-compare test-ended-compare
+
+# The patched bench, coverage and mutants, without a layout
+ended-function: $(END_DESIGN)
+	signoff run signoff/awg_lp_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_ended \
+	    -j $(THREADS)
+
+# The changed database proved equal to the patched RTL
+ended-routed-equivalence: $(END_DESIGN)
+	$(MAKE) --no-print-directory ended-layout
+	$(call routed_equivalence,$(END_RTL),$(END_ROUTED),$(END_DIR)/synth,$(END_EQ_DIR))
+
+# Shift through all chains of the changed netlist, whose new flops are on
+# none of them
+ended-scan-shift: $(END_DESIGN)
+	$(MAKE) --no-print-directory ended-layout
+	$(MAKE) --no-print-directory $(LP_VARS) scan-shift-final test-scan-shift-final SCAN_SOURCE=$(END_ROUTED) \
+	    SCAN_FINAL_DIR=$(END_SCAN)
+
+# Four-state reset on the patched RTL and on the changed netlist
+ended-reset-xcheck: $(END_DESIGN)
+	python3 scripts/reset_xcheck.py --rtl-dir $(END_SRC)/rtl --simulator "$(XCHECK_SIMULATOR)" --work $(END_XCHECK)/rtl
+	$(MAKE) --no-print-directory ended-scan-shift
+	python3 scripts/reset_xcheck.py --netlist $(END_SCAN)/awg_final.v --simulator "$(XCHECK_SIMULATOR)" \
+	    --work $(END_XCHECK)/netlist
+
+# Hand-off views of the changed layout, each read back
+ended-views: $(END_DESIGN)
+	$(MAKE) --no-print-directory ended-layout
+	$(MAKE) --no-print-directory $(END_VIEW_VARS) views check-views test-check-views model-compare test-model-compare
+
+ended-endpoint-classes:
+	python3 scripts/endpoint_classes.py $(SIGNOFF_END)/timing > $(END_DIR)/endpoint_classes.txt \
+	    || { cat $(END_DIR)/endpoint_classes.txt; exit 1; }
+	cat $(END_DIR)/endpoint_classes.txt
+
+ended-latency:
+	$(MAKE) --no-print-directory latency-final SIGNOFF_FULL=$(SIGNOFF_END) LATENCY_FINAL_WORK=build/latency/ended_final
+
+# ===============================================================
+# Power on continuous frames
+# ===============================================================
+
+# The sign-off power check of releases 1.1, 1.3 and 1.4 on the 1.4
+# bench's frames run: each release's design file with the 1.4 bench and
+# vectors in place of its own, whose frames run drives no bit that 1.4
+# adds. These figures stand beside the power goal, which the workload run
+# judges.
+FRAMES_RELEASES := eco lowpower ended
+FRAMES_DIR      := build/frames
+
+.PHONY: frames-power
+frames-power: $(END_DESIGN)
+	for release in $(FRAMES_RELEASES); do \
+	    mkdir -p $(FRAMES_DIR)/$$release && \
+	    python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	        design["bench"] = json.load(open(sys.argv[2]))["bench"]; \
+	        json.dump(design, open(sys.argv[3], "w"), indent=2)' \
+	        build/$$release/src/design.json $(END_DESIGN) $(FRAMES_DIR)/$$release/design.json || exit 1; \
+	    signoff run signoff/awg_frames.toml -D release=$$release --only power --out build/signoff/frames_$$release \
+	        -j $(THREADS) > $(FRAMES_DIR)/$$release/power.log 2>&1; \
+	    grep -h "power\|SIGNOFF" $(FRAMES_DIR)/$$release/power.log; \
+	    grep -q "^PASS  power" $(FRAMES_DIR)/$$release/power.log || exit 1; \
+	done
+
+# ===============================================================
+# Release 1.4 against release 1.3
+# ===============================================================
+
+# Every test of the 1.4 bench on the 1.4 RTL, with the 1.3 RTL bound
+# beside it and compared at every edge, from an unknown and a zero start.
+# irq is free, and so is bit 2 of the read data of IRQ_STATUS and
+# IRQ_ENABLE. The runs go four at once on one simulator thread each,
+# because a single run is no faster on more threads.
+RELEASE_COMPARE_DIR  := $(END_DIR)/release_compare
+RELEASE_COMPARE_JOBS ?= 4
+RELEASE_COMPARE       = python3 scripts/release_compare.py --source $(END_SRC) --reference $(LP_SRC) \
+                        --simulator "$(SHADOW_SIMULATOR)" --zero-start="$(SHADOW_ZERO_START)" \
+                        --jobs $(RELEASE_COMPARE_JOBS)
+
+.PHONY: ended-compare test-ended-compare
+ended-compare test-ended-compare: SIM_THREADS = 1
+
+ended-compare: $(END_DESIGN)
+	$(RELEASE_COMPARE) --work $(RELEASE_COMPARE_DIR)/design
+
+# Each fault, in the test named beside it, must show as a mismatch of
+# axi_rdata from both starts. The bit 3 fault must also fail in the test
+# in which ENDED moves irq, beside that free difference. A late irq alone
+# must pass. An irq that ignores its enables passes the comparison, so
+# the bench's own verdict must fail it.
+RELEASE_FAULTS := ended_cmp_status_bit3:workload ended_cmp_early_clear:early ended_cmp_register_bit2:workload \
+                  ended_cmp_status_bit3:early
+
+test-ended-compare: $(END_DESIGN)
+	mkdir -p $(RELEASE_COMPARE_DIR)
+	for case in $(RELEASE_FAULTS); do \
+	    set -- $$(echo $$case | tr : ' '); \
+	    out=$(RELEASE_COMPARE_DIR)/$$1_$$2.out; \
+	    if $(RELEASE_COMPARE) --fault tests/faults/$$1.patch --tests $$2 --work $(RELEASE_COMPARE_DIR)/$$1_$$2 \
+	            > $$out 2>&1; then \
+	        cat $$out; echo "release compare passed the faulted RTL $$1"; exit 1; \
+	    fi; \
+	    cat $$out; \
+	    for start in unknown zero; do \
+	        grep -q "MISMATCH run=$$2/$$start .* signal=axi_rdata " $$out \
+	            || { echo "fault $$1 not reported as a mismatch of axi_rdata from the $$start start"; exit 1; }; \
+	    done; \
+	done
+	test $$(grep -c "^FAIL early/.* irq_differ=[1-9]" $(RELEASE_COMPARE_DIR)/ended_cmp_status_bit3_early.out) -eq 2 \
+	    || { echo "the bit 3 fault was not reported beside a free irq from both starts"; exit 1; }
+	$(RELEASE_COMPARE) --fault tests/faults/ended_cmp_irq_late.patch --tests resets \
+	    --work $(RELEASE_COMPARE_DIR)/irq_late > $(RELEASE_COMPARE_DIR)/irq_late.out 2>&1 \
+	    || { cat $(RELEASE_COMPARE_DIR)/irq_late.out; echo "release compare refused a change of irq alone"; exit 1; }
+	cat $(RELEASE_COMPARE_DIR)/irq_late.out
+	test $$(grep -c "^PASS resets/.* irq differs at [1-9]" $(RELEASE_COMPARE_DIR)/irq_late.out) -eq 2 \
+	    || { echo "the late irq was not seen from both starts"; exit 1; }
+	if $(RELEASE_COMPARE) --fault tests/faults/ended_cmp_irq_unmasked.patch --tests workload \
+	        --work $(RELEASE_COMPARE_DIR)/irq_unmasked > $(RELEASE_COMPARE_DIR)/irq_unmasked.out 2>&1; then \
+	    cat $(RELEASE_COMPARE_DIR)/irq_unmasked.out; echo "release compare passed a failing bench"; exit 1; \
+	fi
+	cat $(RELEASE_COMPARE_DIR)/irq_unmasked.out
+	test $$(grep -c "^FAIL workload/.* the bench itself failed" $(RELEASE_COMPARE_DIR)/irq_unmasked.out) -eq 2 \
+	    || { echo "the bench's failure was not reported from both starts"; exit 1; }
+
+# ===============================================================
+# Mask layers of release 1.4
+# ===============================================================
+
+# The layers of the 1.4 GDS that differ from those of 1.3, compared cell
+# by cell from the top. The base names must not differ: every mask that
+# the kit's layer properties list ahead of Metal1, where the map's routing
+# stack starts, and the markers that the cells below the top hold outside
+# that stack, as gds_layers.py --derive-base gives them for the 1.3 GDS.
+GDS_LAYER_DIR    := $(END_DIR)/gds_layers
+GDS_BASE_FRONT   := Substrate,Activ,GatPoly,PolyRes,NWell,nBuLay,PWell,pSD,nSD,SalBlock,ThickGateOx,Cont
+GDS_BASE_MARKERS := TEXT,SRAM,DigiBnd,prBoundary
+GDS_BASE_LAYERS  := $(GDS_BASE_FRONT),$(GDS_BASE_MARKERS)
+GDS_LAYERS        = $(PYTHON_EXE) scripts/gds_layers.py --map $(PLATFORM_DIR)/sg13g2.map
+LP_GDS           := $(LP_DIR)/final/awg.gds
+END_GDS          := $(END_DIR)/final/awg.gds
+
+.PHONY: ended-masks test-gds-layers
+ended-masks: $(LP_GDS) $(END_GDS)
+	$(GDS_LAYERS) --base $(GDS_BASE_LAYERS) $(LP_GDS) $(END_GDS)
+
+# The 1.3 GDS against itself must show no change, a copy with one square
+# added on Metal3 in the top cell must show Metal3 alone, and a copy with
+# one on Activ must fail on that base layer.
+test-gds-layers: $(LP_GDS)
+	mkdir -p $(GDS_LAYER_DIR)
+	test "$$($(GDS_LAYERS) --derive-base $(LP_GDS) $(LP_GDS))" = "$(GDS_BASE_LAYERS)" \
+	    || { echo "the base layers differ from those that the kit and the 1.3 GDS give"; exit 1; }
+	$(GDS_LAYERS) --base $(GDS_BASE_LAYERS) $(LP_GDS) $(LP_GDS) > $(GDS_LAYER_DIR)/same.out \
+	    || { cat $(GDS_LAYER_DIR)/same.out; exit 1; }
+	cat $(GDS_LAYER_DIR)/same.out
+	grep -qx "MASKS CHANGED: 0 ()" $(GDS_LAYER_DIR)/same.out
+	$(PYTHON_EXE) tests/cases/gds_added_shape.py $(LP_GDS) $(GDS_LAYER_DIR)/awg_metal3.gds 30/0
+	$(GDS_LAYERS) --base $(GDS_BASE_LAYERS) $(LP_GDS) $(GDS_LAYER_DIR)/awg_metal3.gds > $(GDS_LAYER_DIR)/metal3.out \
+	    || { cat $(GDS_LAYER_DIR)/metal3.out; exit 1; }
+	cat $(GDS_LAYER_DIR)/metal3.out
+	grep -qx "MASKS CHANGED: 1 (Metal3)" $(GDS_LAYER_DIR)/metal3.out
+	$(PYTHON_EXE) tests/cases/gds_added_shape.py $(LP_GDS) $(GDS_LAYER_DIR)/awg_activ.gds 1/0
+	if $(GDS_LAYERS) --base $(GDS_BASE_LAYERS) $(LP_GDS) $(GDS_LAYER_DIR)/awg_activ.gds \
+	        > $(GDS_LAYER_DIR)/activ.out; then \
+	    cat $(GDS_LAYER_DIR)/activ.out; echo "gds layers passed a changed base layer"; exit 1; \
+	fi
+	cat $(GDS_LAYER_DIR)/activ.out
+	grep -qx "FAIL base layer changed: Activ" $(GDS_LAYER_DIR)/activ.out

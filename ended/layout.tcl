@@ -752,6 +752,68 @@ dict for {key slack} $timing_after {
     }
 }
 
+# Worst slack of the paths that end in the patch: its flops' data and
+# reset pins and the rewired pins
+proc patch_slacks {} {
+    global sdc_func sdc_shift chosen rewired_pins register_role cells
+    set pins {}
+    dict for {key inst} $chosen {
+        if {[dict exists $cells $key] && [dict get $cells $key role] eq $register_role} {
+            lappend pins [$inst getName]/D [$inst getName]/RESET_B
+        }
+    }
+    set pins [get_pins [lmap name [concat $pins $rewired_pins] { string map {[ \\[ ] \\]} $name }]]
+    set slacks [dict create]
+    foreach mode {func shift} sdc [list $sdc_func $sdc_shift] {
+        read_sdc $sdc
+        foreach delay {max min} {
+            foreach corner {slow fast} {
+                set worst ""
+                foreach path [find_timing_paths -to $pins -path_delay $delay -scenes $corner -group_path_count 100 \
+                                  -endpoint_path_count 1] {
+                    set slack [get_property $path slack]
+                    if {$worst eq "" || $slack < $worst} {
+                        set worst $slack
+                    }
+                }
+                dict set slacks "$mode $delay $corner" $worst
+            }
+        }
+    }
+    read_sdc $sdc_func
+    return $slacks
+}
+
+set new_paths [patch_slacks]
+
+# Wires of the nets whose pins changed that pass within reach of a corner
+# of the tier window
+proc corner_nets {role corner} {
+    global corner_span touched
+    set box [[lindex [find_macros $role] 0] getBBox]
+    set x [expr {[string index $corner 1] eq "e" ? [$box xMax] : [$box xMin]}]
+    set y [expr {[string index $corner 0] eq "n" ? [$box yMax] : [$box yMin]}]
+    set reach [dbu $corner_span]
+    set walker [odb::dbWireShapeItr]
+    set shape  [odb::dbShape]
+    set found  {}
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        $walker begin $wire
+        while {[$walker next $shape]} {
+            if {[$shape xMax] > $x - $reach && [$shape xMin] < $x + $reach
+                    && [$shape yMax] > $y - $reach && [$shape yMin] < $y + $reach} {
+                lappend found $name
+                break
+            }
+        }
+    }
+    return $found
+}
+
 # ===============================================================
 # Change report
 # ===============================================================
@@ -785,9 +847,16 @@ puts $report [format "%-34s %10d" "nets rerouted" $rerouted]
 puts $report [format "%-34s %10d" "wiring faults mended" $wiring_repaired]
 puts $report [format "%-34s %10d" "delay pairs for hold" $delay_pairs]
 puts $report [format "%-34s %10d" "antenna violations" $antenna_nets]
+foreach {role corner} $window_corners {
+    set nets [corner_nets $role $corner]
+    puts $report [format "%-34s %10d %s" "changed nets at $role $corner" [llength $nets] [join $nets " "]]
+}
+puts $report ""
+puts $report [format "%-34s %10s %10s %10s" "slack (ns)" start eco "new paths"]
 foreach key [lsort [dict keys $timing_after]] {
     if {[llength $key] == 3} {
-        puts $report [format "%-34s %10.3f %10.3f" $key [dict get $timing_before $key] [dict get $timing_after $key]]
+        puts $report [format "%-34s %10.3f %10.3f %10.3f" $key [dict get $timing_before $key] \
+            [dict get $timing_after $key] [dict get $new_paths $key]]
     }
 }
 close $report

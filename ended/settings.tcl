@@ -31,3 +31,12 @@ set refine_rounds   4      ;# rounds of moving each cell to its best spare
 # round putting one pair ahead of every endpoint still short.
 set hold_target     0.02
 set hold_rounds     3
+
+# ===============================================================
+# Report
+# ===============================================================
+
+# The tier window's corners, where 1.3 left Metal2 and Metal4 full, and the
+# reach round each, as the flow's corner report takes them
+set window_corners  {cal2 se cal3 sw cal2 ne cal3 nw}
+set corner_span     21.6
