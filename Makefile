@@ -313,7 +313,8 @@ latency-faults:
 
 CI_STEPS := signoff-function model-test vectors-check latency latency-faults ci-flow test-groute-overflow ci-route \
             scan-shift test-scan-shift reset-xcheck test-reset-xcheck pin-access test-pin-access \
-            eco-function eco-model-test ci-eco ci-g144 lp-function ci-lp test-lp-shadow
+            eco-function eco-model-test ci-eco ci-g144 lp-function ci-lp test-lp-shadow ended-function \
+            ended-compare test-ended-compare
 
 .PHONY: ci
 ci:
@@ -1315,6 +1316,18 @@ $(END_PATCH): $(END_DIR)/synth/awg.v $(END_BASE) scripts/eco_patch.py
 	    || { grep -v reuses $(END_PATCH_DIR)/patch.log; exit 1; }
 	grep -v reuses $(END_PATCH_DIR)/patch.log
 
+# The script's two proofs of reuse, each on a pair of nets that it reuses
+# and on pairs that differ: a 14-variable decode of another register's
+# address, which random vectors cannot tell apart, and a 29-variable cone.
+# Every pair must also differ from its complement.
+END_PROOF_PAIRS := _01855_:_01613_:1 _02232_:_01906_:1 _02050_:_01906_:0 _01855_:_01612_:0
+
+.PHONY: test-ended-patch
+test-ended-patch: ended-patch
+	python3 tests/cases/eco_patch_proofs.py --base $(END_BASE) --new $(END_DIR)/synth/awg.v \
+	    $(foreach lib,$(TYPICAL_LIB) $(SRAM_TYPICAL),--liberty $(lib)) --work $(END_PATCH_DIR)/proofs \
+	    $(foreach pair,$(END_PROOF_PAIRS),--pair $(pair))
+
 # The patch on the product's routed, filled database, in its spare cells
 END_ROUTE  := $(END_DIR)/route
 END_FINAL  := $(END_DIR)/final
@@ -1376,7 +1389,7 @@ ended-signoff: $(END_DESIGN)
 	$(MAKE) --no-print-directory ended-checks
 
 ended-checks: ended-routed-equivalence ended-scan-shift ended-reset-xcheck ended-views ended-endpoint-classes \
-              ended-latency ended-masks test-gds-layers ended-compare test-ended-compare
+              ended-latency ended-masks test-gds-layers ended-compare test-ended-compare test-ended-patch
 
 # The patched bench, coverage and mutants, without a layout
 ended-function: $(END_DESIGN)
@@ -1514,17 +1527,19 @@ GDS_LAYER_DIR    := $(END_DIR)/gds_layers
 GDS_BASE_FRONT   := Substrate,Activ,GatPoly,PolyRes,NWell,nBuLay,PWell,pSD,nSD,SalBlock,ThickGateOx,Cont
 GDS_BASE_MARKERS := TEXT,SRAM,DigiBnd,prBoundary
 GDS_BASE_LAYERS  := $(GDS_BASE_FRONT),$(GDS_BASE_MARKERS)
+GDS_METAL_LAYERS := Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4,Via4,Metal5
 GDS_LAYERS        = $(PYTHON_EXE) scripts/gds_layers.py --map $(PLATFORM_DIR)/sg13g2.map
 LP_GDS           := $(LP_DIR)/final/awg.gds
 END_GDS          := $(END_DIR)/final/awg.gds
 
 .PHONY: ended-masks test-gds-layers
 ended-masks: $(LP_GDS) $(END_GDS)
-	$(GDS_LAYERS) --base $(GDS_BASE_LAYERS) $(LP_GDS) $(END_GDS)
+	$(GDS_LAYERS) --base $(GDS_BASE_LAYERS) --allow $(GDS_METAL_LAYERS) $(LP_GDS) $(END_GDS)
 
 # The 1.3 GDS against itself must show no change, a copy with one square
-# added on Metal3 in the top cell must show Metal3 alone, and a copy with
-# one on Activ must fail on that base layer.
+# added on Metal3 in the top cell must show Metal3 alone, a copy with one
+# on Activ must fail on that base layer, and one on TopMetal1 must fail as
+# a mask outside Metal1 to Metal5 and their vias.
 test-gds-layers: $(LP_GDS)
 	mkdir -p $(GDS_LAYER_DIR)
 	test "$$($(GDS_LAYERS) --derive-base $(LP_GDS) $(LP_GDS))" = "$(GDS_BASE_LAYERS)" \
@@ -1545,3 +1560,10 @@ test-gds-layers: $(LP_GDS)
 	fi
 	cat $(GDS_LAYER_DIR)/activ.out
 	grep -qx "FAIL base layer changed: Activ" $(GDS_LAYER_DIR)/activ.out
+	$(PYTHON_EXE) tests/cases/gds_added_shape.py $(LP_GDS) $(GDS_LAYER_DIR)/awg_topmetal1.gds 126/0
+	if $(GDS_LAYERS) --base $(GDS_BASE_LAYERS) --allow $(GDS_METAL_LAYERS) $(LP_GDS) \
+	        $(GDS_LAYER_DIR)/awg_topmetal1.gds > $(GDS_LAYER_DIR)/topmetal1.out; then \
+	    cat $(GDS_LAYER_DIR)/topmetal1.out; echo "gds layers passed a change outside Metal1 to Metal5"; exit 1; \
+	fi
+	cat $(GDS_LAYER_DIR)/topmetal1.out
+	grep -qx "FAIL mask changed outside the allowed list: TopMetal1" $(GDS_LAYER_DIR)/topmetal1.out

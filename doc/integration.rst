@@ -372,3 +372,47 @@ pessimistic, and the reset bound 1.0 to 1.4 ns optimistic at the slow
 corner, for the reasons of section 3. The trial top of section 8 reaches
 all 402 signal pins of the product's LEF and joins its 31 VDD and 31 VSS
 straps.
+
+12. Changes in release 1.4
+==========================
+
+Release 1.4 adds the ENDED interrupt (interface specification, section 3)
+as a change in metal only on the routed 1.3 layout. Its base layers are
+those of 1.3, cell for cell and fill included, so a chip built on 1.3's
+base masks takes 1.4 by new masks of Metal1 to Metal5 and Via1 to Via4
+alone. Ports, pins, pin order, outline, supply straps and every other
+function and cycle are those of 1.3, as the 1.4 sign-off's frozen check and
+the comparison of the two RTL releases at every edge confirm. Its views
+carry the same file names as 1.0's, built by ``make ended-views`` into
+build/ended/views, and none of them may be mixed with those of earlier
+releases.
+
+==============================  =====================================================================
+What the chip sees              Change from 1.3
+==============================  =====================================================================
+IRQ_STATUS [2], IRQ_ENABLE [2]  ENDED and its enable, both 0 after AXI reset
+irq                             may also rise for ENDED, under IRQ_ENABLE [2]
+Base layers and masks           unchanged below Metal1; Metal1 to Metal5 and Via1 to Via4 new
+Timing views                    new, from the changed layout
+Spare cells                     52 of 348 used by the change, the rest tied as before
+==============================  =====================================================================
+
+Software tells 1.4 from 1.3 by writing 1 to IRQ_ENABLE [2] and reading it
+back: 1.3 returns 0 and 1.4 returns 1. The change is invisible to software
+that never sets IRQ_ENABLE [2], since ENDED alone never moves irq, but a
+read of IRQ_STATUS returns bit 2 set after a zone has ended, where 1.3 read
+0, so software that compares the whole word with a constant must mask it.
+Firmware that writes all ones to IRQ_STATUS to clear it clears ENDED too.
+
+The clock trees are those of 1.3 with four new sinks on existing leaves,
+and the model comparison of the 1.4 views reads the insertion delays below,
+within 3 ps of 1.3's (section 11.2).
+
+===========  ======  ===========  ============  ==========
+Clock        Corner  Early (ns)   Late (ns)     Mean (ns)
+===========  ======  ===========  ============  ==========
+clk_core     slow    1.440        1.592         1.513
+clk_core     fast    0.589        0.651         0.615
+clk_axi      slow    1.076        1.189         1.129
+clk_axi      fast    0.457        0.505         0.476
+===========  ======  ===========  ============  ==========

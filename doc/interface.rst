@@ -99,21 +99,36 @@ An event and a clear of the same bit in the same cycle leave the bit set.
 
 ENDED (IRQ_STATUS [2]) and its enable (IRQ_ENABLE [2]) exist from release
 1.4. ENDED is set when the ended flag of any zone (ZONE_STATUS [7:4]) goes
-from 0 to 1, and stays set until a write of 1 to bit 2 of IRQ_STATUS clears
-it. The ended flag of zone z is written at edge 4 + z of a frame (section 4.5
-of the specification). ENDED is set by the first clk_axi rising edge after
-that clk_core edge, which is one clk_core cycle later when the edge falls
-between clk_axi rising edges and two when it falls on one. A read of
-IRQ_STATUS whose data is loaded at a later clk_axi edge returns the bit set,
-and irq rises one clk_axi cycle after ENDED if IRQ_ENABLE [2] is set. Several
-zones that end in one frame set ENDED once, and an end while ENDED is set
-leaves it set.
+from 0 to 1, and stays set until a write of 1 to bit 2 of IRQ_STATUS with
+axi_wstrb[0] high clears it. The ended flag of zone z is written at edge 4 +
+z of a frame (section 4.5 of the specification). ENDED is set by the first
+clk_axi rising edge after that clk_core edge, which is one clk_core cycle
+later when the edge falls between clk_axi rising edges and two when it
+falls on one. A read of IRQ_STATUS whose axi_rvalid rises at a later
+clk_axi edge returns the bit set, unless a clear took effect in between,
+and irq rises one clk_axi cycle after ENDED if IRQ_ENABLE [2] is set. Each
+zone's end sets ENDED at its own clk_axi edge, so the ends of several zones
+in one frame may set it at more than one edge (zones 0 and 3 are four
+clk_core cycles apart), and a clear that takes effect between two of them
+is followed by a new set. An end while ENDED is set leaves it set.
 
-A core reset clears the ended flags and does not set ENDED, and an end whose
-clk_axi edge comes after a core reset has started is lost. An AXI reset clears
-ENDED and IRQ_ENABLE [2]. In releases 1.0 to 1.3 bit 2 of both registers reads
-0 and ignores writes, so software tells release 1.4 apart by writing 1 to
-IRQ_ENABLE [2] and reading it back.
+The resets act through their two-flop synchronizers (section 2.2 of the
+specification). Let F be the first clk_core edge that samples rst_core_n
+low. The core domain enters reset just after edge F + 1, which clears the
+ended flags and does not set ENDED. An end written at edge E sets ENDED if F is E + 1 or later, or if F
+is E and E + 1 is a clk_axi edge, and is lost otherwise. An AXI reset
+clears ENDED and IRQ_ENABLE [2] with the other bits. Let G be the first
+clk_axi edge that samples rst_axi_n high, counted in clk_axi edges. An end
+sets ENDED only where its clk_axi edge is G + 2 or later. A reset pin that changes within the
+setup window of an edge may be sampled at that edge or the next, and the
+outcome of either is allowed.
+
+In releases 1.0 to 1.3 bit 2 of both registers reads 0 and ignores writes,
+so software tells release 1.4 apart by writing 1 to IRQ_ENABLE [2] and
+reading it back. ENDED is set by an end whether or not it is enabled, so
+the probe first writes 1 to bit 2 of IRQ_STATUS, then sets IRQ_ENABLE [2],
+reads it back and restores the enable, which keeps irq from rising for an
+end that came before the probe.
 
 The memories follow the registers.
 

@@ -460,8 +460,10 @@ proc source_net {source point} {
     return [patch_net [source_key $source]]
 }
 
-# Leaf nets of a clock's tree: driven by a buffer, clocking registers,
-# and reached from the port through buffers alone
+# Leaf nets of a clock's tree: driven by a buffer, with loads that are
+# all clock pins of registers or clock gates, and reached from the port
+# through buffers alone. A branch that feeds buffers or an SRAM's advanced
+# clock is no leaf, so its timing stays as built.
 proc clock_leaves {port} {
     set leaves {}
     foreach net [[ord::get_db_block] getNets] {
@@ -469,13 +471,18 @@ proc clock_leaves {port} {
         if {$driver eq "" || ![is_buffer [$driver getInst]]} {
             continue
         }
-        set clocks 0
+        set leaf 1
         foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
-                incr clocks
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock] || [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+                set leaf 0
+                break
             }
         }
-        if {!$clocks} {
+        if {!$leaf || [llength [$net getBTerms]]} {
             continue
         }
         set upper [[[$driver getInst] findITerm A] getNet]

@@ -28,8 +28,10 @@ set refine_rounds   4      ;# rounds of moving each cell to its best spare
 # ===============================================================
 
 # Hold misses on new paths are mended by spare inverter pairs only, each
-# round putting one pair ahead of every endpoint still short.
-set hold_target     0.02
+# round putting one pair ahead of every endpoint still short. The target
+# keeps room for sign-off's extraction, which read 1.3's fast hold 13 ps
+# below the flow's.
+set hold_target     0.06
 set hold_rounds     3
 
 # ===============================================================

@@ -333,6 +333,65 @@ def tcl_value(value):
     return "{" + text + "}"
 
 
+def cone_module(netlist, cells, simulator, net, name):
+    """Verilog of one net's cone, with the cone's free variables as inputs."""
+    inputs = {}
+    lines = []
+    done = set()
+    stack = [netlist.resolve(net)]
+
+    def wire(source):
+        return "w_" + re.sub(r"\W", "_", source)
+
+    while stack:
+        current = stack.pop()
+        if current in done:
+            continue
+        done.add(current)
+        if current in ("1'b0", "1'h0", "1'b1", "1'h1"):
+            continue
+        if current in simulator.free:
+            key, inverted = simulator.free[current]
+            port = "v_" + re.sub(r"\W", "_", key)
+            inputs[port] = key
+            lines.append(f"  assign {wire(current)} = {'~' if inverted else ''}{port};")
+            continue
+        instance, pin = netlist.driver[current]
+        master, pins = netlist.instances[instance]
+        expression = liberty_expression(cells[master]["functions"][pin])
+        for input_pin in sorted(set(re.findall(r"[A-Za-z_]\w*", expression)), key=len, reverse=True):
+            source = netlist.resolve(pins.get(input_pin, "1'b0"))
+            value = source if source in ("1'b0", "1'h0", "1'b1", "1'h1") else wire(source)
+            expression = re.sub(rf"\b{input_pin}\b", value, expression)
+            stack.append(source)
+        lines.append(f"  assign {wire(current)} = {expression};")
+    ports = sorted(inputs)
+    text = [f"module {name} ({', '.join(ports + ['y'])});"]
+    text += [f"  input {port};" for port in ports]
+    text += ["  output y;"]
+    text += [f"  wire {wire(current)};" for current in sorted(done) if not current.startswith("1'")]
+    text += lines
+    text += [f"  assign y = {wire(netlist.resolve(net))};", "endmodule"]
+    return "\n".join(text) + "\n", ports
+
+
+def proved_equal(base, new, cells, base_sim, new_sim, base_net, new_net, complement, work):
+    """A SAT proof that two cones of different netlists are equal."""
+    left, left_ports = cone_module(base, cells, base_sim, base_net, "left")
+    right, right_ports = cone_module(new, cells, new_sim, new_net, "right")
+    if left_ports != right_ports:
+        return False
+    if complement:
+        right = right.replace("  assign y = ", "  assign y = ~")
+    source = os.path.join(work, "cut.v")
+    with open(source, "w") as handle:
+        handle.write(left + right)
+    script = (f"read_verilog {source}; proc; miter -equiv -flatten -make_outputs left right cut; "
+              "hierarchy -top cut; sat -verify -prove trigger 0 -show-inputs cut")
+    status = subprocess.run(["yosys", "-q", "-p", script], stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
+    return status.returncode == 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="netlist difference mapped onto spare cell types")
     parser.add_argument("--base", required=True, help="netlist of the routed layout")
@@ -429,8 +488,10 @@ def main():
                 nets = [base_net for base_net in by_signature.get(signature, [])
                         if base_sim.support(base_net) == support
                         and load_count(base_net) + uses.get(base_net, 0) < arguments.load_limit
-                        and (len(support) > EXACT_SUPPORT
-                             or exact_equal(base_sim, new_sim, base_net, net, support, complement))]
+                        and (exact_equal(base_sim, new_sim, base_net, net, support, complement)
+                             if len(support) <= EXACT_SUPPORT
+                             else proved_equal(base, new, cells, base_sim, new_sim, base_net, net, complement,
+                                               arguments.work))]
                 if nets:
                     found = (complement, nets)
                     break
@@ -438,7 +499,7 @@ def main():
             complement, nets = found
             if len(nets) == 1:
                 uses[nets[0]] = uses.get(nets[0], 0) + 1
-            cut[net] = {"base": nets, "inverted": complement, "exact": len(support) <= EXACT_SUPPORT}
+            cut[net] = {"base": nets, "inverted": complement, "exact": True}
             reused.append((net, nets[0], complement, len(support)))
             continue
         if net in new_sim.free:
@@ -453,7 +514,7 @@ def main():
         stack.extend(inputs.values())
 
     for net, base_net, complement, size in reused:
-        proof = "enumerated" if size <= EXACT_SUPPORT else "random vectors only"
+        proof = "enumerated" if size <= EXACT_SUPPORT else "proved by SAT"
         print(f"PATCH reuses {base_net}{' inverted' if complement else ''} for {net} "
               f"(support {size}, {proof})")
     print(f"PATCH logic to map: {len(logic)} gates of the new netlist")

@@ -235,6 +235,7 @@ def main():
     parser.add_argument("after", help="GDS of the later release")
     parser.add_argument("--top", default="awg", help="top cell")
     parser.add_argument("--base", help="comma-separated mask names that must not differ")
+    parser.add_argument("--allow", help="comma-separated mask names that alone may differ")
     parser.add_argument("--causes", action="store_true", help="name the cells that make each layer differ")
     parser.add_argument("--derive-base", action="store_true",
                         help="print the base mask names derived from the kit and the earlier GDS, and stop")
@@ -258,6 +259,12 @@ def main():
         if arguments.base:
             base = [name for name in arguments.base.split(",") if name]
             unknown = [name for name in base if name not in order and not re.match(r"^\d+/\d+$", name)]
+            if unknown:
+                raise CheckError("not layer names of the kit: %s" % ", ".join(unknown))
+        allowed = None
+        if arguments.allow:
+            allowed = [name for name in arguments.allow.split(",") if name]
+            unknown = [name for name in allowed if name not in order]
             if unknown:
                 raise CheckError("not layer names of the kit: %s" % ", ".join(unknown))
         keys, causes, counts_a, counts_b, _ = compare(arguments.before, arguments.after, arguments.top)
@@ -289,6 +296,11 @@ def main():
                 break
     for name in failed:
         print("FAIL base layer changed: %s" % name)
+    if allowed is not None:
+        for mask in masks:
+            if mask not in allowed and mask not in failed:
+                failed.append(mask)
+                print("FAIL mask changed outside the allowed list: %s" % mask)
     print("gds layers %s: %d of %d layers differ, %d base names checked (%.0f s)"
           % ("FAIL" if failed else "PASS", len(causes), len(keys), len(base), time.time() - began))
     return 1 if failed else 0
