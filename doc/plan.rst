@@ -904,3 +904,157 @@ routes again any net whose wiring the router's check faults. Each measure is
 judged at global route with the flow's power report on the workload's
 activity, in builds of the product with none, one, two and all three of the
 power patches.
+
+13. ENDED interrupt in metal
+============================
+
+Release 1.4 adds an interrupt source for the end of a zone's sequence, so
+that a host need not poll ZONE_STATUS. It is a change in metal only on the
+routed 1.3 database: the logic is made of 1.3's spare cells and of new
+connections to existing pins on Metal1 to Metal5 and their vias, so that
+the base masks of 1.3 are used again. Every cell of 1.3, fill included,
+stays as and where it is. The function is given in the interface
+specification, section 3.
+
+==================================  ==========================  ==============================
+Item                                1.3                         1.4
+==================================  ==========================  ==============================
+IRQ_STATUS [2], IRQ_ENABLE [2]      read 0, writes ignored      ENDED and its enable
+Cells, places, fill, base layers    as built                    unchanged
+Power on the workload, typical      24.01 mW                    26.8 mW or less
+Clocks, modes, port budgets         as specified                unchanged
+Everything else at the ports        as specified                cycle for cycle as 1.3
+==================================  ==========================  ==============================
+
+13.1 Logic
+----------
+
+The rise of an ended flag is seen where it is written. The ended flag of
+zone z is loaded at edge 4 + z behind the zone's position clock gate, so it
+goes from 0 to 1 at an edge where that gate's enable is high, the shared D
+(zone_ended) is high and the flag's output is low. The OR of this over the
+four zones starts a two-cycle event in the clk_core domain, like the early
+and skip events, so that one clk_axi edge always samples it.
+
+=======================  ========  ==========================================================
+Register                 Clock     Next state
+=======================  ========  ==========================================================
+u_seq.ended_hold         clk_core  ended_rise
+u_seq.ended_event        clk_core  ended_rise or ended_hold
+u_axi.irq_status[2]      clk_axi   ended_event, or irq_status[2] and not a write of 1 to bit 2
+u_axi.irq_enable[2]      clk_axi   write_data[2] at a write of IRQ_ENABLE with strobe 0,
+                                   else irq_enable[2]
+=======================  ========  ==========================================================
+
+Two registers change. irq takes the OR of bit 2 of status and enable with
+its old terms, and bit 2 of axi_rdata takes the two new bits at reads of
+IRQ_STATUS and IRQ_ENABLE. The same change is an RTL patch applied after the
+1.1 and power patches, and the final netlist must prove equal to that
+patched RTL. The four new registers stay off the scan chains, as the
+release's plan asks, although the spare flops could be stitched in metal.
+Scan thereby loses 4 of 3,716 flops. Their outputs are unknown in capture,
+so the new gates are observed only where they reach irq and axi_rdata[2]
+with those outputs at 0, and irq's old term is observed only while the new
+term is 0.
+
+13.2 From netlist difference to spares
+--------------------------------------
+
+The patched RTL is synthesized as 1.3 was. A script compares that netlist
+with 1.3's routed netlist register by register: registers that only the new
+netlist has are added, and registers that read one of them, or whose next
+state differs on random vectors, are changed. The cone of each added or
+changed register is walked back from its D pin and cut at every net that
+the routed netlist already carries with the same function over the same
+support. Equality is proved by enumerating all values of that support
+where it has 20 variables or fewer, and by a SAT proof of the two cones
+beyond that. A net with 8 loads, the cells' Liberty limit, is not reused.
+Registers that change without reading a new one are found on random
+vectors only, so a change confined to one rare state could be missed there,
+which the equivalence checks of the result would then show. The logic above the cut is mapped
+onto the spare cells' own functions (inverter, NAND2, NOR2, AND-OR-invert
+and MUX2), and the registers onto the spare flops.
+
+The ECO stage then draws each cell of the patch to the pins that it joins
+and to its neighbours in the patch, gives it the nearest free spare of its
+kind, and moves each cell to a better spare over a few rounds. A new flop's
+clock pin goes on the nearest leaf net of its domain's tree, one whose
+loads are all clock pins of registers or clock gates and number fewer than
+8, so that no branch that feeds buffers or an SRAM's advanced clock
+changes. Its reset goes on the nearest net of its domain's synchronized
+reset. The unused spares stay on their ties. The nets whose
+pins change lose their wires and are routed again from an incremental
+global route. A new path with less than 0.06 ns of hold at either corner in the
+flow's extraction gets a pair of spare inverters ahead of its endpoint, in
+up to three rounds, which keeps room for sign-off's extraction. No hand-written instance list or
+coordinate enters.
+
+The terms that the change reuses, found in 1.3's netlist by the script, are
+given below. The net names are those of 1.3's routed netlist (record r12).
+
+=========================================  ==============================================
+Term of the change                         Net of 1.3 that carries it
+=========================================  ==============================================
+zone_ended, the ended flags' shared D      _16232_ (and2, D of the four ended flags)
+position gate enables of zones 0 and 1     _01874_, _01876_ (nand3, inverted)
+ended flags, zone_update, zone_index       the registers' outputs
+IRQ_ENABLE write strobe and its inverse    _03162_, _03161_ (19-variable decode)
+IRQ_STATUS clear strobe                    _03167_ (19-variable decode)
+write_data[2]                              net10122 (a hold buffer on the register's net)
+irq's old next state                       net7631 (a22oi over bits 1 and 0)
+register decodes of the read data          _02049_ to _02299_ (2 to 16 variables)
+read data of the other registers, bit 2    _01855_ (or4, 35 variables, proved by SAT)
+=========================================  ==============================================
+
+The irq term is the old next state ORed with bit 2, as planned. Bit 2 of the
+read data is rebuilt from the register decodes of 1.3 and the register
+outputs, since the new synthesis shares no net with the old OR tree of that
+bit: the script finds no net of 1.3 equal to a net of that cone above the
+decodes.
+
+13.3 Set path and timing
+------------------------
+
+The rise is computed from the zone pipeline registers and the ended flags,
+and ended_hold and ended_event load it at the edge that writes the flag.
+ended_event crosses to the clk_axi domain as the early and skip events do:
+the clocks are related and timed together, so the path from ended_event to
+irq_status[2] has one clk_core period (8.680 ns) for setup and none for
+hold, with the inter-clock uncertainty of the constraints. With the rising
+edges aligned, a flag written at a clk_core edge that falls between clk_axi
+edges is sampled 8.680 ns later, and one written at a common edge 17.360 ns
+later, when ended_event, held for two cycles, is still high. irq follows
+one clk_axi cycle after ENDED. The spare groups lie 200 um apart, so the
+patch's nets run up to about 820 um, which costs nothing at setup. Hold is
+short where a new flop feeds another through one or two gates in
+neighbouring groups: ended_hold to ended_event takes a pair of spare
+inverters, and in a layout that put ended_event 400 um from irq_status[2]
+the crossing took two. Record r12 gives each path's slack.
+
+13.4 Resets
+-----------
+
+The interface specification gives each case at the ports (section 3).
+
+=======================================  =========================================================
+Case                                     Outcome
+=======================================  =========================================================
+Core reset in mid-sequence               the ended flags, ended_hold and ended_event clear just
+                                         after the second clk_core edge that samples rst_core_n
+                                         low; ENDED is not set, and keeps its value
+End close to a core reset                set if the clk_axi edge that samples it comes before the
+                                         core domain enters reset, lost otherwise
+AXI reset in mid-traffic                 ENDED and IRQ_ENABLE [2] clear with the other bits, and
+                                         irq falls
+End close to an AXI release              set only by a clk_axi edge at which the AXI domain's
+                                         registers load again
+First access after either reset          as for 1.3's registers
+=======================================  =========================================================
+
+13.5 Masks
+----------
+
+Only Metal1 to Metal5 and Via1 to Via4 may differ from 1.3, nine masks,
+which is the mask count of the revision. A script compares the 1.3 and 1.4
+GDS layer by layer and cell by cell, and fails where a base layer or any
+mask outside those nine differs.

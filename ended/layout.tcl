@@ -465,7 +465,8 @@ proc source_net {source point} {
 # through buffers alone. A branch that feeds buffers or an SRAM's advanced
 # clock is no leaf, so its timing stays as built.
 proc clock_leaves {port} {
-    set leaves {}
+    set leaves   [dict create]
+    set sinks_at [dict create]
     foreach net [[ord::get_db_block] getNets] {
         set driver [net_driver $net]
         if {$driver eq "" || ![is_buffer [$driver getInst]]} {
@@ -498,10 +499,23 @@ proc clock_leaves {port} {
             set upper [[[$up_driver getInst] findITerm A] getNet]
         }
         if {$upper ne "NULL" && [[lindex [$upper getBTerms] 0] getName] eq $port} {
-            lappend leaves $net
+            dict set leaves $net $depth
+            dict incr sinks_at $depth [expr {[llength [$net getITerms]] - 1}]
         }
     }
-    return $leaves
+
+    # Only leaves at the depth that clocks most of the domain's registers,
+    # so that a new flop's clock arrives with theirs and not on a shallow
+    # branch that the tree built for an SRAM or a lone register.
+    set common [lindex [lsort -stride 2 -index 1 -integer -decreasing $sinks_at] 0]
+    set chosen {}
+    dict for {net depth} $leaves {
+        if {$depth == $common} {
+            lappend chosen $net
+        }
+    }
+    puts "CLOCK $port: [dict size $leaves] leaf nets, [llength $chosen] at depth $common"
+    return $chosen
 }
 
 set leaf_nets [dict create]
@@ -535,7 +549,6 @@ dict for {key inst} $chosen {
     set port [dict get $register clock]
     if {![dict exists $leaf_nets $port]} {
         dict set leaf_nets $port [clock_leaves $port]
-        puts "CLOCK $port: [llength [dict get $leaf_nets $port]] leaf nets"
     }
     set best ""
     foreach leaf [dict get $leaf_nets $port] {
