@@ -293,3 +293,52 @@ L16   low       The spare group has no XOR, XNOR, OAI or  The specification give
                 stronger cell, though the design uses     builds them. The group is kept.           to the group.
                 2,085 XNOR2 and 1,428 OAI21 cells.
 ====  ========  ========================================  ========================================  ====================================
+
+7. Review of the release 1.4 change
+===================================
+
+Section 13 of the specification and the ENDED paragraphs of the interface
+specification were read against the requirements, the patched RTL, the
+constraints and the first ECO run's change report, before the layout was
+signed off. The reading simulated the patched RTL for zones ending at edge
+4 + z in both clk_axi phases, with resets asserted and released at each
+edge around an end, clears at the set's edge and splices, and timed the
+routed change on its own extraction at both corners.
+
+====  ========  ========================================  ========================================  ====================================
+ID    Severity  Failing case                              Fix                                       Covered by
+====  ========  ========================================  ========================================  ====================================
+E1    medium    An end near a reset had no outcome that   The interface specification gives the     Open: the vectors avoid ends within
+                a test can check at the ports: with       outcome in terms of the first edge that   4 clk_core cycles of a core reset and
+                rst_core_n falling after edge 3 and the   samples each reset pin, through the       -4 to +8 of an AXI release, so the
+                end at edge 4, ENDED is set although the  synchronizers.                            rule is not tested in every cycle.
+                end's clk_axi edge comes after the pin
+                fell.
+E2    medium    The four new flops are off the scan       Kept off the chains, as the release's     Scan shift of 8 chains on the final
+                chains, against full scan, and irq's old  plan asks. Specification section 13.1     netlist (ended-scan-shift). The loss
+                term is then observed in capture only     lists the loss.                           stands as an open item.
+                while the new term is 0.
+E3    low       Zones 0 and 3 ending in one frame leave   The interface specification says that     Open: the model sets ENDED at the
+                ended_event low between their sets, so a  each end sets ENDED at its own clk_axi    first end of a frame, and no vector
+                clear at that edge is followed by a new   edge.                                     clears between two ends of a frame.
+                set and irq rises twice.
+E4    low       A new flop's clock went on an upper       Leaves only, whose loads are all clock    Runs 23 and 24 (record r12); skew
+                branch that also drives six leaf buffers  pins, at the common depth of the tree.    0.178 ns at sign-off (record r13).
+                and u_seg0's advanced clock, 0.27 ns
+                early.
+E5    low       The flop distances, the crossing's hold   Section 13.3 gives the measured           Record r12.
+                and the wire lengths of section 13.3 did  figures.
+                not match the routed change.
+E6    low       The mask check failed only on base        It fails on any mask outside Metal1 to    test-gds-layers, with a square added
+                layers, so a change on TopMetal1 or a     Metal5 and Via1 to Via4.                  on TopMetal1.
+                top via would pass.
+E7    low       One reused net rested on random vectors   Reuse above 20 variables is proved by a   test-ended-patch, which shows both
+                alone (35 variables), and changed         SAT miter. Changed registers stay found   proofs refuse unequal pairs. The
+                registers are found on random vectors.    on random vectors, with the result's      equivalence checks of the result.
+                                                          equivalence checks behind them.
+E8    low       The read timing named an internal edge,   The interface specification gives         Interface specification, section 3.
+                the clear's byte lane was not stated,     axi_rvalid's edge, axi_wstrb[0] and a
+                and the release probe could raise irq     probe that clears ENDED first. The
+                for an earlier end. The plan cited a log  plan cites the run record.
+                file.
+====  ========  ========================================  ========================================  ====================================

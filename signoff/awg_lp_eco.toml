@@ -85,6 +85,19 @@ keep   = ["base_layers", "ports", "pins", "pin_order", "outline"]
 reason = "release 1.4 reuses the base masks of release 1.3"
 
 # ---------------------------------------------------------------
+# Faults
+# ---------------------------------------------------------------
+# ENDED set on the ended level rather than its rise, and IRQ_ENABLE [2]
+# kept through an AXI reset, must each fail the bench.
+[[fault]]
+patch = "tests/faults/ended_level.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ended_enable_reset.patch"
+fails = "bench"
+
+# ---------------------------------------------------------------
 # Goals of the change
 # ---------------------------------------------------------------
 [[goal]]
