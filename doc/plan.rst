@@ -1025,11 +1025,14 @@ edges aligned, a flag written at a clk_core edge that falls between clk_axi
 edges is sampled 8.680 ns later, and one written at a common edge 17.360 ns
 later, when ended_event, held for two cycles, is still high. irq follows
 one clk_axi cycle after ENDED. The spare groups lie 200 um apart, so the
-patch's nets run up to about 820 um, which costs nothing at setup. Hold is
-short where a new flop feeds another through one or two gates in
-neighbouring groups: ended_hold to ended_event takes a pair of spare
-inverters, and in a layout that put ended_event 400 um from irq_status[2]
-the crossing took two. Record r12 gives each path's slack.
+patch's nets run up to about 820 um. The worst new path, from
+u_seq.queue_held[2] through the rebuilt read data to axi_rdata[2], keeps
+more than 1.2 ns of setup at the slow corner. Hold is short where a new
+flop feeds another through one or two gates in neighbouring groups, and
+depends on where each new flop's clock is taken from the tree. On a leaf of
+the common depth no new path needs a delay pair, while a shallow leaf had
+put ended_hold 0.27 ns ahead of ended_event and taken one. Record r12 gives
+the runs, and record r13 each path's slack at sign-off.
 
 13.4 Resets
 -----------

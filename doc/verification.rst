@@ -546,3 +546,397 @@ macro itself. No sequential equivalence proof of the patched RTL against
 1.1's was run. Capture is not simulated, and 1.1's capture responses do not
 carry over to the product (design review L8). Horner stage 6's flag is
 written and never read; synthesis removes it.
+
+8. Release 1.4
+==============
+
+Release 1.4 adds ENDED, bit 2 of IRQ_STATUS, and its enable, bit 2 of
+IRQ_ENABLE (awg interface, section 3). The sources of release 1.3 are kept
+as they are. The changes to the model, the vector generator, the testbench
+and the design file are patches (ended/model.patch, ended/tb.patch and
+ended/design.patch), which make ended-src applies after the RTL patch
+before it writes the copy's vectors from the patched model into
+build/ended/src/tests/cases. The testbench reads its vectors from there.
+Writing the 52 vector files takes about 25 s.
+
+8.1 Model
+---------
+
+The model sets ENDED at every zone update that turns an ended flag from 0
+to 1, and a splice, which clears the flag, sets nothing. Reads and writes
+of IRQ_STATUS and IRQ_ENABLE cover bits 2:0. For every frame that sets
+ENDED, the vector generator writes the zones that end into the frame entry
+and marks the set as exact where IRQ_ENABLE [2] is certain around it. It
+also marks an exact set as one from irq low where irq is low and settled
+before it, with no interrupt write, event or irq command in the bench's
+settling time. It refuses a set within 4 cycles of a core reset, or from 4
+cycles before an AXI reset to 8 cycles after it. It also refuses an
+IRQ_STATUS access that allows one outcome only within 8 cycles of any
+zone's set, and a strobe next to the end of a core reset unless the strobe
+is marked to be judged at the exact edge at which the core leaves reset.
+
+The unit tests of release 1.4 are listed in the next table. All 36 unit
+tests pass on the patched copy (python3 build/ended/src/model/test_model.py).
+On the model of release 1.3, with only the two new constants added, the
+eleven below fail and the other 25 pass.
+
+==============================  =====================================================
+Test                            Case
+==============================  =====================================================
+test_ended_on_rise              zone 2 ends at its third frame and sets ENDED, which
+                                a clear takes back and two frames more do not set
+test_ended_zones_in_one_frame   all four zones end in one frame
+test_ended_set_by_each_zone     zones 0 and 3 end in one frame, and a clear between
+                                their edges is followed by a new set
+test_ended_while_set            zone 1 ends while ENDED is set, and one clear
+                                leaves it clear
+test_ended_clear_rules          writes without bit 2, with lane 0 off, and of all
+                                ones but bit 2 keep ENDED, all ones clear it
+test_ended_enable               masking by IRQ_ENABLE [2], its lane 0, and a read of
+                                all ones written
+test_ended_core_reset           a reset before the end leaves ENDED clear, and one
+                                after it clears the flags and keeps ENDED
+test_ended_axi_reset            both bits clear, the flag stays, a splice sets
+                                nothing and the next end sets ENDED
+test_ended_in_vectors           the frame entry's flags, zones and irq-low mark,
+                                with and without the enable
+test_ended_refusals             a read next to a set and a set next to a core reset
+                                are refused by the generator
+test_strobe_at_core_release     a strobe at the last edge in a core reset is
+                                ignored and one at the first edge out of it starts
+                                a frame, and the same strobes unmarked are refused
+==============================  =====================================================
+
+8.2 Testbench
+-------------
+
+The testbench tracks bit 2 of IRQ_STATUS and IRQ_ENABLE with its other
+bits, through writes, reads, the status taken over from a read and AXI
+resets, so its own irq check and every register read follow the new bits.
+Its other checks are those of release 1.3. The splice run starts with an
+AXI reset and then a core reset, and now clears all three status bits
+after them, because the core runs from its start state between the two
+and can set ENDED there. A comparison of 1.4 against 1.3 from an unknown
+start showed bit 2 unknown at the first read of that run.
+
+The 16-cycle tolerance of the irq check is too loose to time ENDED, so the
+testbench judges each exact set to the cycle. The first ended flag of the
+frame is written at edge 4 + z, and ENDED is set at the first clk_axi edge
+after it, S, which is edge 5 + z or 6 + z. irq must then be 1 at S + 2.
+Where the vectors mark the set as one from irq low, irq must also be 0 at S
+and S + 1, and the testbench fails if its own state disagrees with that
+mark.
+
+A clear of ENDED that may meet the end of a zone is judged from irq and
+the read back. With ENDED already set and only its enable on, irq low at S
+shows that the clear came first, and ENDED still set after irq stayed high
+at S shows that both came in the same cycle. The run fails unless each of
+the three orders occurred at least once.
+
+Each new check was seen to fail on a bad input. Vectors that marked a set
+with irq high as one from irq low, marked the masked set as exact, named no
+zone in an ENDED entry, or stopped the clears short of the end each failed
+with their own message. The RTL faults below, planted in scratch copies,
+each failed the early run, and the one that ignores IRQ_ENABLE [2] in irq
+also failed the workload, wrap and horner runs.
+
+=====================================  ============================================
+Fault                                  First failure in the early run
+=====================================  ============================================
+ENDED on the flag's level              irq high after a clear while a zone stays
+                                       ended
+IRQ_ENABLE [2] kept through AXI reset  IRQ_ENABLE reads 0x4 after the reset
+clear wins against a set               irq low at S + 2 in a clear of the same
+                                       cycle
+two-cycle event cut to one             irq low at S + 2 for a flag written on a
+                                       clk_axi edge
+event one cycle late                   irq low at S + 2 for a flag written
+                                       between clk_axi edges
+irq without IRQ_ENABLE [2]             irq high with ENDED masked
+IRQ_ENABLE [2] not read back           IRQ_ENABLE reads 0x0, expected 0x4
+=====================================  ============================================
+
+8.3 Cases
+---------
+
+The sign-off command accepts at most twelve runs, and the product has
+twelve. The new cases are therefore appended to the early run, the run of
+the interrupt, which keeps its name and seed. Its first part, and every
+other run, keeps the steps of release 1.3. The cases are listed in the next
+table.
+
+============================  =====================================================
+Case                          What it reaches
+============================  =====================================================
+each zone's end               zones 0 to 3 one at a time, each with its flag
+                              written between clk_axi edges and on one, so 8 sets
+                              from irq low
+several zones in one frame    all four zones, and zones 1 and 3 with zone 2 one
+                              frame later while ENDED is set
+flags that stay high          frames after a clear with ended zones, which must
+                              leave ENDED clear
+the clear                     writes without bit 2, with lane 0 off, of all ones
+                              but bit 2, and of bit 2 on a clear bit
+enable masking                an end with IRQ_ENABLE [2] off, enables of all
+                              ones, of bit 2 alone and with lane 0 off
+clear against end             18 clears, one clk_axi cycle apart over the end of
+                              zone 1, in both phases, with ENDED set by zone 0
+core reset alone              one frame before a zone's end with two zones ended,
+                              and with ENDED set, which it keeps, and the first
+                              access after each reset
+strobe at the core's release  a strobe held from the last edge in reset to the
+                              first edge out of it, accepted once at the second
+core reset stalls             a commit and a descriptor write issued in a core
+                              reset wait for its end
+AXI reset alone               with frames running, ENDED set, all enables on and
+                              a core read in flight. The first access after it
+                              reads IRQ_ENABLE 0, ENDED stays clear over frames
+                              with the flag high, and a later end sets it
+ten segments                  a primitive that advances within segments 8 and 9
+                              and then ends
+============================  =====================================================
+
+The early run now has 180 frames, of which 53 set ENDED. The testbench
+checked 52 exact sets, 33 of them from irq low (15 with the flag written
+between clk_axi edges, 18 on one). Of the 18 clears against an end, 10 came
+first, 2 in the same cycle and 6 after. The workload, splice, horner and
+wrap runs have 5, 2, 2 and 1 frames that set ENDED, with IRQ_ENABLE [2]
+off, and their IRQ_STATUS reads expect bit 2 where the awg interface now
+sets it.
+
+The run's length is given in the next table, with the simulated time at
+8.68 ns and the wall time in the bench check and alone.
+
+==========  =========  ==========  ==============  ============
+Run         Cycles     Simulated   Bench check     Alone
+==========  =========  ==========  ==============  ============
+early 1.3   4,981      43.2 us     0.026 s
+early 1.4   14,209     123.3 us    0.06 to 0.11 s  0.06 s
+==========  =========  ==========  ==============  ============
+
+8.4 Frames workload
+-------------------
+
+The frames case is written with the other vectors but is not a run of the
+bench. It is meant for power alone (+test=frames). After the set-up, 255
+strobes 32 cycles apart keep all four zones loaded on primitives of two
+segments whose steps end no zone within the run, so the DAC bus is valid in
+every cycle from 3,055 to 11,214. The run takes 11,303 cycles (98.1 us),
+against 11,319 for the workload, and 0.05 s. It writes no bit 2 of the
+interrupt registers and reads IRQ_STATUS only while no zone has ended, so
+its results are the same for releases 1.1 to 1.4. It passes with the 1.4
+testbench on the RTL of releases 1.4, 1.3 and 1.1, and with the 1.1
+testbench, given the 1.4 vector folder, on the RTL of 1.1 and 1.3.
+
+8.5 Checks
+----------
+
+The function checks of the release 1.4 configuration gave the results
+below.
+
+    make ended-src
+    signoff run signoff/awg_lp_eco.toml --only lock,design,bench,coverage -j 4
+
+=========================  ==================================
+Check                      Result
+=========================  ==================================
+lock                       pass
+design                     pass, 12 runs
+bench, twelve runs         all pass, 20 to 28 s
+coverage, lines            790 of 790
+coverage, branches         310 of 310
+simulation of all runs     10.2 to 14.5 s
+throughput                 1.0000 codes per cycle
+latency                    20 cycles in every frame, spread 0
+=========================  ==================================
+
+The ten short runs were also compared with release 1.3 at every edge, from
+an unknown and a zero start (scripts/release_compare.py). All 20 pass, and
+outside irq and bit 2 of the interrupt registers' read data the outputs of
+both releases are equal.
+
+8.6 Mutants
+-----------
+
+No mutant of the default draw lies on the new lines, so further draws were
+run with the seed option until seeds 10 and 11 put mutants there.
+
+    signoff run signoff/awg_lp_eco.toml --only mutants -j 4
+    signoff run signoff/awg_lp_eco.toml --only mutants -j 4 --seed N
+
+The results are in the next table. The bars are 85 % of all modules and
+70 % of control logic, so every draw passes. Mutants proved equivalent or
+set aside by rule are replaced by others and are not counted.
+
+=======  ===========================  ===========================  =====
+Draw     All modules caught           Control logic caught         Time
+=======  ===========================  ===========================  =====
+default  30 of 30, 2 proved           19 of 20, 3 set aside        225 s
+seed 2   26 of 30, 5 proved, 1 set    20 of 20, 2 proved           251 s
+         aside
+seed 3   26 of 30, 7 proved, 2 set    17 of 20, 1 proved           320 s
+         aside
+seed 4   30 of 30, 1 proved           19 of 20, 2 proved           135 s
+seed 5   29 of 30, 2 proved           18 of 20, 2 proved           202 s
+seed 6   27 of 30, 2 proved, 2 set    17 of 20                     234 s
+         aside
+seed 7   28 of 30, 3 proved           19 of 20, 2 proved           175 s
+seed 8   28 of 30, 3 proved           17 of 20, 1 proved           191 s
+seed 9   28 of 30, 3 proved, 2 set    17 of 20                     214 s
+         aside
+seed 10  27 of 30, 3 proved           17 of 20                     201 s
+seed 11  28 of 30, 4 proved, 1 set    18 of 20, 1 proved           304 s
+         aside
+=======  ===========================  ===========================  =====
+
+The new lines drew three mutants, all caught. Seed 10 inverted bit 2 of the
+clear mask in the IRQ_STATUS update, which the splice run catches, and
+inverted the write condition of IRQ_ENABLE, which the wrap run catches.
+Seed 11 inverted the term that takes the flag's old value out of the rise,
+which the early run catches.
+
+A first pass of seeds 5, 6, 9 and 10 left five more survivors, each a real
+change at the ports that no run reached. The strobe register without its
+reset, and the core's reset synchronizer bypassed, accept a strobe at the
+last edge of a core reset. A commit or a descriptor write decoded as not
+waiting for the core is answered with SLVERR in a core reset. Bit 3 of the
+segment number stuck at 0 within a segment moves a zone from segment 8
+back to segment 0. The cases of section 8.3 for the strobe at the core's
+release, the core reset stalls and the ten segments were added for them,
+and all five are now caught. The table above is from the second pass.
+
+8.7 Survivors
+-------------
+
+The next table gives every mutant that no run catches in the draws above,
+and the reason. For each reason that ends with "Traces equal", a copy of
+the RTL with the mutant written in was traced at the ports in the ten
+short runs and the frames case, from two random starts, against the same
+build without it.
+
+====================  ========================================  ==================================================
+Seeds                 Mutant                                    Reason
+====================  ========================================  ==================================================
+default, 6, 8, 9, 11  u_interp.stage3_valid and stage6_valid,   As stage3_valid in section 3.2. Each loads, at the
+                      u_calib.data_valid and sample_valid,      first clock edge of a reset, a value that the
+                      u_interp.data_time, and zone 1's ended    reset holds, through a gate held open in reset.
+                      flag, each never reset (six mutants)      Traces equal.
+2                     u_seq.u_request_gate held open            As in section 3.2.
+2                     u_seq.push_valid base moved by 16         As in section 3.2.
+2                     u_seq.zone_update never reset             As in section 3.2.
+3                     u_axi.u_read_gate open in every execute   As in section 5.5.
+                      cycle of a read
+3                     u_seq.read_stage never reset              As in section 5.5.
+3                     u_calib buffer 1, mode 6 also loaded by   As in section 5.5.
+                      zones 0 and 2
+3                     u_interp.slot_running never reset         As in section 5.5.
+3, 8, 10              u_interp.sram_enable stuck at 1, and      As sram_enable in section 5.5. The segment SRAMs
+                      slot_loaded stuck at 1 (twice)            are also enabled in the slots of unloaded zones.
+                                                                Traces equal.
+6                     u_seq.u_desc.read_data never reset        As in section 5.5.
+3, 10                 u_seg0.read_data never reset (twice)      As u_desc.read_data in section 5.5. Traces equal.
+11                    u_seg1.read_idle never reset              The flag takes 1 in reset, so the read register
+                                                                keeps 0 at the first edge after it, where it would
+                                                                take the macro's last output. It is used only
+                                                                after a read. Traces equal.
+4, 5, 11              A_REN of u_seg0 or u_seg1 held high       A write also drives the written word on the
+                      (three mutants)                           macro's outputs. The read register is clocked only
+                                                                after an edge that reads, so it never takes that
+                                                                word. Traces equal.
+2, 6                  read register gate of u_seg0 open in      The macro's outputs change only at an edge that
+                      every cycle, or of u_seg1 in every cycle  reads, so the register loads the value that it
+                      without a write                           holds. Traces equal.
+3                     products_update without its coefficient   In a frame the electrode number changes in every
+                      and buffer terms                          cycle, and electrode 0 of each zone takes the
+                                                                zone's last mode from the mode stream, which opens
+                                                                the gate by the last term. Traces equal.
+6                     products_update held open (twice)         The products load the values that they hold.
+5, 8, 9, 10           Horner stage 1 gate without its upper     Every slot whose value is used follows a read of a
+                      term, with that term stuck, or with the   segment SRAM, which clears word_held and opens the
+                      time term inverted (six mutants)          gate. The other terms open it alone only in idle
+                                                                slots, slots of unloaded zones and AXI accesses,
+                                                                whose values no output uses. Traces equal.
+7, 9, 10              Horner stage 1 gate held open (three      The stage loads the values that it holds.
+                      mutants)
+5, 6                  u_interp.slot_running never falls         The slots run on between frames and read every
+                      (twice)                                   loaded zone at its unchanged state, and each
+                                                                frame's own slots refill the mode buffers before
+                                                                its electrodes read them. AXI segment accesses
+                                                                then wait for the free slot of each zone. Only
+                                                                their answer times differ, within the 16 clk_axi
+                                                                cycles of the awg interface, section 2, and every
+                                                                code matched the model.
+7                     clock of queue entry 11's gate inverted   Zone 2's slot 3 loads half a cycle early. Its own
+                                                                push compares only slots 0 to 2, and the new entry
+                                                                is uncommitted, so nothing reads it before the
+                                                                next rising edge. Traces equal.
+7, 8                  u_seq.request_open without the read       A descriptor read is repeated in the two edges
+                      stages (twice)                            after it, on the same word, while its answer is
+                                                                already on its way. Traces equal.
+9                     u_axi.execute_wait without its state and  It differs only for a refused write that meets the
+                      refusal terms                             acknowledge of the last core request still high,
+                                                                which the handshake has lowered by then. Traces
+                                                                equal.
+8                     u_axi.execute_wait without its            A CAL_SELECT write in the few cycles in which the
+                      CAL_SELECT term                           AXI side still sees the last switch's acknowledge
+                                                                is answered OKAY and dropped. The bench keeps
+                                                                CAL_SELECT writes 8 cycles clear of a switch, so
+                                                                no run reaches that window. No test was added.
+10                    u_calib.u_sum tie bit 10 stuck at 1, and  Carries into the low columns of the carry-save
+                      carry bit 3 of product 6's tree stuck at  trees, as in section 5.7, change a code only for
+                      0                                         rare patterns next to a rounding boundary. No
+                                                                directed frame was searched for them.
+====================  ========================================  ==================================================
+
+8.8 Faults
+----------
+
+Two deliberate faults patch the RTL of the generated copy, so they apply
+with patch -p1 on a copy of the project after make ended-src.
+tests/faults/ended_level.patch sets ENDED at every update of an ended zone
+instead of at the flag's rise, and tests/faults/ended_enable_reset.patch
+keeps IRQ_ENABLE [2] through an AXI reset. Each fails the early run, and
+the other eleven runs pass.
+
+===================  ==========  =====================================================
+Fault                Run         First failure
+===================  ==========  =====================================================
+ended_level          early       cycle 5,971, irq high after ENDED was cleared, while
+                                 zone 0 stays ended
+ended_enable_reset   early       cycle 13,138, IRQ_ENABLE reads 0x4 in the first cycle
+                                 after the AXI reset, expected 0x0
+===================  ==========  =====================================================
+
+As [[fault]] entries, both with fails = "bench:run/test=early,seed=7", the
+faults check of the sign-off command catches both in 55 s.
+
+8.9 Weaknesses
+--------------
+
+The gaps below are known for release 1.4.
+
+* The new cases share the early run, since the sign-off command takes no
+  thirteenth run.
+* Each zone's end sets ENDED at its own clk_axi edge. The testbench times
+  only the first set of a frame, and no run puts a clear between two ends
+  of one frame, which only the model's unit test covers.
+* No run sweeps the reset boundaries of the awg interface, section 3 (the
+  edges F, F + 1 and G + 2). The vectors keep every set 4 cycles clear of a
+  core reset and 8 cycles after an AXI reset, and an end in an AXI reset is
+  not run.
+* The cycle in which a clear takes effect is not measured. A clear in the
+  same cycle as a set is shown by irq and the read back, and 2 of the 18
+  clears reach it.
+* The software probe of the awg interface, section 3, is not run as one
+  sequence, only its steps.
+* The irq tolerance of 16 cycles stays for EARLY, SKIP and every clear.
+* The trace comparisons of section 8.7 leave out the counters and
+  saturation runs.
+* The CAL_SELECT survivor of seed 8 and the carry-save survivors of seed 10
+  have no test.
+* The strobe at a reset edge is judged only at the core's release, not at
+  its assertion.
+* The frames workload spends 3,035 of its 11,303 cycles in set-up. The 1.1
+  testbench reads build/eco/src/tests/cases, where the frames case is not
+  written, so a power run of 1.1 or 1.3 with that testbench needs the 1.4
+  vector folder.

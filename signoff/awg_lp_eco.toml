@@ -91,11 +91,11 @@ reason = "release 1.4 reuses the base masks of release 1.3"
 # kept through an AXI reset, must each fail the bench.
 [[fault]]
 patch = "tests/faults/ended_level.patch"
-fails = "bench"
+fails = "bench:run/test=early,seed=7"
 
 [[fault]]
 patch = "tests/faults/ended_enable_reset.patch"
-fails = "bench"
+fails = "bench:run/test=early,seed=7"
 
 # ---------------------------------------------------------------
 # Goals of the change
