@@ -106,3 +106,62 @@ decodes. An OR of the new term into the old D net would take about six
 gates, and the script does not find that form. The worst setup path of
 1.4 is therefore a new one, from u_seq.queue_held[2] to u_axi.axi_rdata[2],
 at +1.218 ns at sign-off (record r13).
+
+5. New nets of run 24
+=====================
+
+The table gives each net that a used spare drives, longest first, from the
+change report of run 24. The register outputs carry their registers' names.
+
+======================  ==========  ======================
+Net                     Length um   Layers
+======================  ==========  ======================
+eco_n72                 816.8       M1, M2, M3, M4, M5
+eco_n57                 631.3       M1, M2, M3, M4, M5
+eco_n62                 607.6       M1, M2, M3, M4, M5
+eco_n66                 605.7       M1, M2, M3, M4, M5
+eco_n56                 603.3       M1, M2, M3, M4, M5
+eco_n60                 601.0       M1, M2, M3, M4, M5
+u_axi.irq_status[2]     418.3       M1, M2, M3, M4, M5
+eco_n49                 410.0       M1, M2, M3, M4, M5
+eco_n61                 406.9       M1, M2, M3, M4, M5
+eco_n59                 405.8       M1, M2, M3, M4, M5
+eco_n48                 405.2       M1, M2, M3, M4, M5
+eco_n81                 403.0       M1, M2, M3, M4
+eco_n75                 393.4       M1, M2, M3, M4, M5
+eco_n78                 391.4       M1, M2, M3, M4, M5
+eco_n43                 386.2       M1, M2, M3, M4, M5
+eco_n42                 329.0       M1, M2, M3, M4, M5
+eco_n41                 297.8       M1, M2, M3, M4
+u_seq.ended_event       226.3       M1, M2, M3, M4
+eco_n53                 216.6       M1, M2, M3, M4, M5
+eco_n71                 214.5       M1, M2, M3, M4, M5
+eco_n79                 213.1       M1, M2, M3, M4, M5
+eco_n73                 211.8       M1, M2, M3, M4, M5
+eco_n69                 210.5       M1, M2, M3, M4, M5
+eco_n50                 210.0       M1, M2, M3, M4, M5
+eco_n70                 208.3       M1, M2, M3, M4, M5
+eco_n80                 208.0       M1, M2, M3, M4
+eco_n55                 207.9       M1, M2, M3, M4, M5
+u_axi.irq_enable[2]     206.6       M1, M2, M3, M4, M5
+eco_n64                 205.6       M1, M2, M3, M4, M5
+eco_n58                 204.5       M1, M2, M3, M4, M5
+eco_n63                 204.5       M1, M2, M3, M4, M5
+eco_n82                 204.3       M1, M2, M3, M4
+eco_n74                 204.2       M1, M2, M3, M4
+eco_n67                 203.8       M1, M2, M3, M4, M5
+eco_n51                 202.4       M1, M2, M3, M4, M5
+eco_n54                 201.3       M1, M2, M3, M4, M5
+eco_n44                 183.0       M1, M2, M3, M4, M5
+eco_n45                 182.6       M1, M2, M3, M4, M5
+u_seq.ended_hold        33.4        M1, M2, M3
+eco_n46                 14.0        M1, M2, M3
+eco_n76                 12.8        M1, M2, M3
+eco_n52                 10.8        M1, M2, M3
+eco_n47                 10.3        M1, M2, M3
+eco_n84                 10.2        M1, M2, M3
+eco_n68                 8.3         M1, M2, M3
+eco_n77                 7.0         M1, M2, M3
+eco_n65                 4.0         M1, M2, M3
+eco_n83                 3.2         M1, M2, M3
+======================  ==========  ======================

@@ -30,6 +30,12 @@ Run  MODES  Change                              Stage      WNS (ns)  TNS (ns)  H
 16   7      low-power, 31 spare groups          global     +1.038                         1 edge    n/a                r10
 17   7      tier window blockages, 29 groups    routed     +1.416    0.000     +0.105     0         n/a                r10
 18   7      wiring faults routed by the ECO     sign-off   +1.374    0.000     +0.127     0         0    29,921        r11
+19   7      1.4 change, equal signatures        routed     +1.418    0.000     +0.056     n/a       n/a  29,921        r12
+20   7      1.4 change, proved nets only        stopped                                   n/a       n/a                r12
+21   7      1.4 change, no net at 8 loads       routed     +1.430    0.000     -0.067     n/a       n/a  29,921        r12
+22   7      1.4 change, hold inverter pairs     sign-off   +1.299    0.000     +0.126     n/a       0    29,921        r12
+23   7      1.4 change, clock on leaves only    sign-off   +1.240    0.000     +0.055     n/a       0    29,921        r12
+24   7      1.4 change, leaves at common depth  sign-off   +1.218    0.000     +0.113     n/a       0    29,921        r13
 ===  =====  ==================================  =========  ========  ========  =========  ========  ===  ============  ======
 
 The routed area of run 8 is 479,181 um2 of cells and seven macros in a core
@@ -46,4 +52,8 @@ Record r07 is the 1.1 layout timed at the grade's clocks, which is no
 layout run. Runs 15 to 18 are the low-power product at 1.1's clocks, laid
 out from synthesis of the 1.1 sources with its power patches; run 15 was
 routed past its overflow in a scratch copy to read its power, and run 17's
-routed figures are from before its ECO stage.
+routed figures are from before its ECO stage. Runs 19 to 24 are the
+release 1.4 change on run 18's routed, filled database, in its spare cells
+and in metal only. The change routes its nets incrementally and reports no
+overflow figure; runs 19 and 21 are the flow's own timing, and runs 22 to
+24 sign-off's.
