@@ -63,3 +63,19 @@ awg_lp,setup_slack_ns,1.37372
 awg_lp,synth_cells,23081
 awg_lp,timed_endpoints,24120
 awg_lp,wire_length_um,2.01145e+06
+awg_lp_eco,bench_dac_codes_per_cycle,1
+awg_lp_eco,bench_strobe_to_dac_cycles,20
+awg_lp_eco,bench_strobe_to_dac_spread,0
+awg_lp_eco,cell_area_um2,492564
+awg_lp_eco,core_area_um2,2.16904e+06
+awg_lp_eco,die_area_um2,2.23983e+06
+awg_lp_eco,excepted_endpoints,7666
+awg_lp_eco,exceptions,8
+awg_lp_eco,hold_slack_ns,0.112862
+awg_lp_eco,max_delays_ns,20
+awg_lp_eco,period_ns,8.68
+awg_lp_eco,power_mw,24.0495
+awg_lp_eco,setup_slack_ns,1.21819
+awg_lp_eco,synth_cells,23094
+awg_lp_eco,timed_endpoints,24137
+awg_lp_eco,wire_length_um,2.03247e+06
