@@ -394,7 +394,7 @@ IRQ_STATUS [2], IRQ_ENABLE [2]  ENDED and its enable, both 0 after AXI reset
 irq                             may also rise for ENDED, under IRQ_ENABLE [2]
 Base layers and masks           unchanged below Metal1; Metal1 to Metal5 and Via1 to Via4 new
 Timing views                    new, from the changed layout
-Spare cells                     52 of 348 used by the change, the rest tied as before
+Spare cells                     48 of 348 used by the change, the rest tied as before
 ==============================  =====================================================================
 
 Software tells 1.4 from 1.3 by writing 1 to IRQ_ENABLE [2] and reading it
@@ -405,14 +405,15 @@ read of IRQ_STATUS returns bit 2 set after a zone has ended, where 1.3 read
 Firmware that writes all ones to IRQ_STATUS to clear it clears ENDED too.
 
 The clock trees are those of 1.3 with four new sinks on existing leaves,
-and the model comparison of the 1.4 views reads the insertion delays below,
-within 3 ps of 1.3's (section 11.2).
+and the model comparison of the 1.4 views in the record run of commit
+9f031c6 reads the insertion delays below, within 2 ps of 1.3's (section
+11.2). The Liberty models of 1.4 replace 1.3's for the chip's timing.
 
 ===========  ======  ===========  ============  ==========
 Clock        Corner  Early (ns)   Late (ns)     Mean (ns)
 ===========  ======  ===========  ============  ==========
-clk_core     slow    1.440        1.592         1.513
-clk_core     fast    0.589        0.651         0.615
+clk_core     slow    1.439        1.590         1.512
+clk_core     fast    0.589        0.651         0.614
 clk_axi      slow    1.076        1.189         1.129
 clk_axi      fast    0.457        0.505         0.476
 ===========  ======  ===========  ============  ==========
