@@ -939,4 +939,5 @@ The gaps below are known for release 1.4.
 * The frames workload spends 3,035 of its 11,303 cycles in set-up. The 1.1
   testbench reads build/eco/src/tests/cases, where the frames case is not
   written, so a power run of 1.1 or 1.3 with that testbench needs the 1.4
-  vector folder.
+  vector folder. make frames-power gives each release's design file the 1.4
+  testbench and vectors for that reason.
