@@ -11,7 +11,10 @@ release 1.4, which gave SIGNOFF PASS with 31 checks, and found 1.0 to 1.3
 equal to their released digests. The 1.4 DEF and GDS from that checkout
 equal those of the working build byte for byte. Timing and power are
 sign-off's, from its extraction at each corner, beside release 1.3's from
-its record run (record r11).
+its record run (record r11). signoff run signoff/awg_lp_eco.toml --release
+on a clean checkout of commit 9f66830, with the record run's layout, gave
+SIGNOFF PASS with 32 checks, record 18 of 18, lock 2 of 2 and nothing
+pending, in 10 minutes 11 seconds.
 
 1. Frozen items and masks
 =========================
