@@ -81,8 +81,11 @@ scan:      $(PLACE_DIR)/3_scan.odb
 grid:      $(PLACE_DIR)/4_grid.odb
 place:     $(PLACE_DIR)/5_place.odb
 
-$(PLACE_DIR)/2_floorplan.odb: $(SYNTH_DIR)/awg.v flow/floorplan.tcl $(FLOW_COMMON) $(SDC_FUNC)
-	$(call layout,flow/floorplan.tcl,$(SDC_FUNC),$(LOG_DIR)/2_floorplan.log)
+# A derivative with other macros names a floorplan script of its own.
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+
+$(PLACE_DIR)/2_floorplan.odb: $(SYNTH_DIR)/awg.v $(FLOORPLAN_SCRIPT) flow/floorplan_common.tcl $(FLOW_COMMON) $(SDC_FUNC)
+	$(call layout,$(FLOORPLAN_SCRIPT),$(SDC_FUNC),$(LOG_DIR)/2_floorplan.log)
 
 $(PLACE_DIR)/3_scan.odb: $(PLACE_DIR)/2_floorplan.odb flow/scan_swap.tcl
 	$(call layout,flow/scan_swap.tcl,$(SDC_FUNC),$(LOG_DIR)/3_scan.log)
@@ -232,7 +235,7 @@ check-floorplan: $(PLACE_DIR)/5_place.odb
 
 # The faulted copy of the placed design must fail the floorplan check, on
 # each of the faults that it holds.
-FLOORPLAN_FAULTS := orientation/cal0 orientation/desc pins_face/desc rows/desc rows/tier \
+FLOORPLAN_FAULTS ?= orientation/cal0 orientation/desc pins_face/desc rows/desc rows/tier \
                     supply/seg1 pin_sides pin_timestamp keepout/seg0 chain/3 outline
 
 test-check-floorplan: $(PLACE_DIR)/5_place.odb
@@ -245,8 +248,9 @@ test-check-floorplan: $(PLACE_DIR)/5_place.odb
 	    grep -h "^FAIL $$fault:" $(LOG_DIR)/faulted/check_floorplan.log || { echo "fault $$fault not found"; exit 1; }; \
 	done
 
-# The netlist at MODES = 6 is smaller than the frozen one, so on the fixed
-# core the floorplan must stop on its starting utilization.
+# The netlist at MODES = 6 is smaller than the frozen one at 7 and larger
+# than the derivative's at 4, so on either fixed core the floorplan must
+# stop on its starting utilization.
 BAND_DIR := $(BUILD)/band
 
 .PHONY: test-floorplan-band
@@ -1567,3 +1571,49 @@ test-gds-layers: $(LP_GDS)
 	fi
 	cat $(GDS_LAYER_DIR)/topmetal1.out
 	grep -qx "FAIL mask changed outside the allowed list: TopMetal1" $(GDS_LAYER_DIR)/topmetal1.out
+
+# ===============================================================
+# Release 1.5: the four-mode derivative
+# ===============================================================
+
+# The 1.4 sources with the derivative's patches applied after the 1.1,
+# power and interrupt patches, in a copy of their own. The copy's model
+# writes its vectors again at MODES = 4, so the 1.4 vectors stay as they
+# are.
+M4_DIR     := build/m4
+M4_SRC     := $(M4_DIR)/src
+M4_MODES   := 4
+M4_PATCHES := $(wildcard m4/modes.patch m4/stage_cut.patch m4/model.patch)
+M4_DESIGN  := $(M4_SRC)/design.json
+M4_RTL     := $(addprefix $(M4_SRC)/,$(RTL_FILES))
+
+.PHONY: m4-src
+m4-src: $(M4_DESIGN)
+
+$(M4_DESIGN): $(END_DESIGN) $(M4_PATCHES)
+	rm -rf $(M4_SRC) && mkdir -p $(M4_DIR)
+	cp -r $(END_SRC) $(M4_SRC)
+	rm -rf $(M4_SRC)/tests/cases $(M4_SRC)/gen_cases.log
+	for patch in $(M4_PATCHES); do \
+	    patch -s -p1 --no-backup-if-mismatch -d $(M4_SRC) < $$patch || exit 1; \
+	done
+	sed -i 's|$(END_SRC)/|$(M4_SRC)/|' $@
+	! grep -q '$(END_SRC)' $@
+	python3 $(M4_SRC)/model/gen_cases.py --modes $(M4_MODES) --out $(M4_SRC)/tests/cases > $(M4_SRC)/gen_cases.log \
+	    || { cat $(M4_SRC)/gen_cases.log; exit 1; }
+	tail -1 $(M4_SRC)/gen_cases.log
+
+# The derivative is its sources built in their own folder with the
+# product's settings and its own, by the stage rules above. m4-TARGET
+# makes TARGET for it, such as m4-synth, m4-place or m4-final.
+M4_SETTINGS := $(LP_SETTINGS) m4/settings.tcl
+SIGNOFF_M4  := build/signoff/awg_m4
+M4_VARS     := BUILD=$(M4_DIR) MODES=$(M4_MODES) RTL_FILES="$(M4_RTL)" GRADE_SETTINGS="$(M4_SETTINGS)" \
+               FLOORPLAN_SCRIPT=m4/floorplan.tcl SIGNOFF_CONFIG=signoff/awg_m4.toml SIGNOFF_FULL=$(SIGNOFF_M4) \
+               SCAN_DIR=$(M4_DIR)/scan SCAN_FINAL_DIR=$(M4_DIR)/scan_final ENDPOINTS=$(M4_DIR)/endpoint_classes.txt \
+               LATENCY_FINAL_WORK=build/latency/m4_final PIN_DIR=$(M4_DIR)/pins \
+               PICTURE_ROUTED=doc/images/awg_m4_routed.png PICTURE_TITLE="awg four-mode derivative routed layout" \
+               PICTURE_COMMAND="make m4-picture-routed"
+
+m4-%: $(M4_DESIGN)
+	$(MAKE) --no-print-directory $(M4_VARS) $*

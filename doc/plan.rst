@@ -1061,3 +1061,120 @@ Only Metal1 to Metal5 and Via1 to Via4 may differ from 1.3, nine masks,
 which is the mask count of the revision. A script compares the 1.3 and 1.4
 GDS layer by layer and cell by cell, and fails where a base layer or any
 mask outside those nine differs.
+
+14. Four-mode derivative
+========================
+
+The derivative (release 1.5) is the block at MODES = 4, for traps with four
+modes per zone. Its function is release 1.4's, with the 1.1 counters, the 1.3
+clock gates and the ENDED interrupt, built anew from synthesis of the same
+sources at MODES = 4. It has four multipliers in the calibration stage, two
+calibration SRAMs (u_cal0 and u_cal1, modes 2i and 2i + 1) and five SRAMs in
+all, on a smaller die. The table compares it with release 1.4.
+
+=====================================  ========================  ===========================
+Item                                   1.4                       Derivative
+=====================================  ========================  ===========================
+MODES, calibration SRAMs, SRAMs        7, 4, 7                   4, 2, 5
+Latency, strobe to zone 0's code       20 cycles                 17 cycles (13 + MODES)
+Segment and calibration reads a frame  28, 128                   16, 64
+Macro area                             734,760 um2               542,227 um2
+Die                                    1,893.12 x 1,183.14 um    1,675.20 x 1,047.06 um
+Power on the workload, typical         24.05 mW                  26.8 mW or less
+Clocks, modes, budgets, port names     as 1.0                    unchanged
+Pin sides and order on each edge       as 1.0                    unchanged
+Scan                                   ENDED flops off chains    every flop on a chain
+Spare cells                            29 groups                 22 groups, 1 % of cells
+=====================================  ========================  ===========================
+
+What software sees differently is CONFIG (MODES = 4, two macros), the
+segment layout (base + segment x 4 + mode), the calibration words of modes
+0 to 3 only, and the latency. The awg interface gives the details.
+
+14.1 Size
+---------
+
+The derivative's netlist, synthesized at the slow corner from the patched
+sources at MODES = 4 (make m4-synth), has 18,728 cells, 17,733 of them
+logic, against 18,567 and 17,606 at MODES = 4 in run r02. The difference is
+the 1.1 counters, the 1.3 clock gates and the ENDED logic. The die follows
+from 53 % starting utilization at 1.6:1 on the derivative's own netlist.
+
+=====================================  ==================
+Item                                   Value
+=====================================  ==================
+Standard cells after synthesis         304,797 um2
+Scan flops swapped in (3,321)          +48,205 um2
+Macros (2 x 512x64, 256x32, 2 x 2P)    542,227 um2
+Core at 53 %                           1,689,100 um2
+Core (3,440 sites x 271 rows)          1,651.20 x 1,024.38 um
+Die                                    1,675.20 x 1,047.06 um
+Die area                               1,754,035 um2
+Starting utilization                   52.93 %
+=====================================  ==================
+
+The core margins are release 1.0's, and the die is 78.3 % of 1.0's
+2,239,826 um2. From the derivative's RTL freeze the die and core are fixed
+figures of its settings, and its floorplan stops when a netlist leaves the
+band of 51 to 55 %.
+
+14.2 Floorplan
+--------------
+
+The rows of release 1.0 do not fit the smaller core. Two segment SRAMs
+(784.48 x 191.34 um) side by side on the north edge leave 82 um between
+them, where the 121 north pins at 0.96 um and two 15 um keep-outs need 146
+um, and the south row of a turned u_desc, both calibration SRAMs (702.83 x
+136.97 um) and the DAC window needs 1,654 um of a core 1,651 um wide.
+
+The derivative's floorplan follows the data flow instead. u_seg0 (R0) sits
+on the north edge at the north-west corner, with u_seg1 mirrored (MX) below
+it, so that both pin edges face a channel of 101 um between them, where the
+segment read registers and the first Horner stages sit. u_desc (R0, pins
+facing south) takes the north-east corner. The AXI pins use the north
+window of 420 um between the halos of u_seg0 and u_desc, with the clock
+pins within 5 % of the die's width from its centre. u_cal0 and u_cal1 form
+the south row (MX, pins facing north) on either side of the 60 um DAC window
+at the centre. The band from the south row to u_seg1 (148 to 552 um) is free
+of macros from edge to edge. It holds the timestamp and scan inputs at its
+foot on the west edge and the event bus above them, bit i at the same
+height on both edges, at a pitch of 2.94 um. The calibration logic sits
+between the band and the calibration SRAMs' pin edges, the sequencer near
+the timestamp pins, and the AXI slave under its pins.
+
+The wires that cross each channel set its size. The segment channel carries
+the 128 read data bits of both SRAMs into their registers at the pins, the
+two address and control groups, and the mode values that leave for the
+south. The north window carries the 121 AXI, clock, reset and test pins and
+the AXI paths to the segment SRAMs (about 80 wires) and to u_desc. The band
+carries the event bus (97 wires each way), the timestamp, the zone state
+from the sequencer to the interpolator (about 36 wires), and the mode values
+to the calibration (24 wires).
+
+The descriptor path is the long one in this arrangement. u_desc stands in
+the north-east corner and the sequencer near the timestamp pins on the west
+edge, about 1.4 mm apart, and the descriptor read is registered at the
+SRAM's pins, so the wire lies in the next cycle's path to the zone state.
+Its slack is read in the placed and routed reports. The alternative with
+the segment SRAMs in the north-east corner and u_desc in the north-west
+was also placed, as a trial.
+
+Over the SRAMs only Metal5 is open, and it carries the macro grid, as in
+1.0. The grid, rails, straps, supply pins and the 15 um keep-outs are 1.0's.
+
+14.3 Spare cells
+----------------
+
+The 200 um lattice of release 1.3 puts 22 groups of 161.5 um2 on rows
+outside the SRAMs and their halos, 3,553 um2 or 1.0 % of the derivative's
+352,900 um2 of cells after scan. The groups are placed by query and fixed
+before global placement, as in 1.3.
+
+14.4 Stage cut
+--------------
+
+With four products the calibration sum reduces 9 rows instead of 15, two
+carry-save levels fewer. At the first placement of the derivative at
+MODES = 4 (run r15), u_calib stage 2 had 3.974 ns of setup slack against
+1.802 ns for the tightest stage (u_interp stage 2), a spread of 2.172 ns
+against the limit of 1.3 ns.

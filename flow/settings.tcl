@@ -98,6 +98,7 @@ set second_tier_gap     220.0  ;# from the top of the south row to the second ti
 set second_tier_gap_min 200.0
 set desc_channel_min    40.0   ;# rows between the halos of u_desc and u_cal0
 set event_band_min      100.0  ;# height of the band free of macros
+set row_check_script    {}     ;# the floorplan check's own rows where empty
 
 # Master and instance patterns by which the SRAMs are found
 set macro_roles {
@@ -314,7 +315,9 @@ set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # ===============================================================
 
 # A speed grade's own settings, named by FLOW_GRADE_SETTINGS, override the
-# ones above. Releases 1.0 and 1.1 name none.
-if {[info exists ::env(FLOW_GRADE_SETTINGS)] && $::env(FLOW_GRADE_SETTINGS) ne ""} {
-    source $::env(FLOW_GRADE_SETTINGS)
+# ones above, each file in turn. Releases 1.0 and 1.1 name none.
+if {[info exists ::env(FLOW_GRADE_SETTINGS)]} {
+    foreach grade_file $::env(FLOW_GRADE_SETTINGS) {
+        source $grade_file
+    }
 }

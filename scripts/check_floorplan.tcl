@@ -124,7 +124,7 @@ foreach role [dict keys $macro_roles] {
 }
 
 set all_macros [expr {[dict size $boxes] == [dict size $macro_roles]}]
-if {$all_macros} {
+if {$all_macros && $row_check_script eq ""} {
     lassign [dict get $boxes seg0] s0x0 s0y0 s0x1 s0y1
     lassign [dict get $boxes seg1] s1x0 s1y0 s1x1 s1y1
     lassign [dict get $boxes cal0] c0x0 c0y0 c0x1 c0y1
@@ -247,7 +247,7 @@ for {set bit 0} {$bit <= 96} {incr bit} {
 }
 verdict event_bus [expr {[llength $uneven] == 0}] "[llength $uneven] bits enter and leave at different heights [lrange $uneven 0 2]"
 
-if {$all_macros} {
+if {$all_macros && $row_check_script eq ""} {
     set outside {}
     foreach bterm [$block getBTerms] {
         if {[$bterm getSigType] in {POWER GROUND}} {
@@ -286,6 +286,12 @@ if {$all_macros} {
         }
     }
     verdict clock_pins [expr {[llength $far] == 0}] "[llength $far] clock pins more than 5 % of the width from the north centre $far"
+}
+
+# A derivative with other macros checks its rows and pin windows in a
+# script of its own.
+if {$all_macros && $row_check_script ne ""} {
+    source $row_check_script
 }
 
 # ===============================================================

@@ -33,13 +33,23 @@ $desc setPlacementStatus PLACED
 $desc setLocation [expr {$x + [dbu 20.0]}] $y
 $desc setPlacementStatus FIRM
 
-# u_cal3 moved back over u_cal1, which narrows the window in the tier
-set cal1 [lindex [find_macros cal1] 0]
-set cal3 [lindex [find_macros cal3] 0]
-lassign [$cal3 getLocation] x y
-$cal3 setPlacementStatus PLACED
-$cal3 setLocation [[$cal1 getBBox] xMin] $y
-$cal3 setPlacementStatus FIRM
+# u_cal3 moved back over u_cal1, which narrows the window in the tier.
+# The four-mode derivative has no u_cal3, so there u_seg1 is moved 40 um
+# north, which narrows the channel under u_seg0.
+if {[dict exists $macro_roles cal3]} {
+    set cal1 [lindex [find_macros cal1] 0]
+    set cal3 [lindex [find_macros cal3] 0]
+    lassign [$cal3 getLocation] x y
+    $cal3 setPlacementStatus PLACED
+    $cal3 setLocation [[$cal1 getBBox] xMin] $y
+    $cal3 setPlacementStatus FIRM
+} else {
+    set seg1 [lindex [find_macros seg1] 0]
+    lassign [$seg1 getLocation] x y
+    $seg1 setPlacementStatus PLACED
+    $seg1 setLocation $x [expr {$y + [dbu 40.0]}]
+    $seg1 setPlacementStatus FIRM
+}
 
 # The grid's Metal4 vias over u_seg1 taken off its VDD! and VDDARRAY! stripes
 set seg1_box [[lindex [find_macros seg1] 0] getBBox]

@@ -1,0 +1,66 @@
+# ---------------------------------------------------------------
+# settings.tcl  layout settings of the four-mode derivative
+# ---------------------------------------------------------------
+
+# ===============================================================
+# Floorplan
+# ===============================================================
+
+# The die is 1.6:1 and sized for 53 % starting utilization of the
+# derivative's own netlist at MODES = 4: 304,797 um2 of cells, 48,205 um2
+# more once the flops take their scan twins, and 542,227 um2 of SRAMs
+# give a core of 1,689,100 um2. The core is rounded to whole rows and
+# sites inside the margins of release 1.0.
+set die_size            {1675.20 1047.06}
+set core_origin         {12.0 11.34}
+set core_size           {1651.20 1024.38}
+
+# ===============================================================
+# Macros
+# ===============================================================
+
+set macro_roles {
+    seg0 {RM_IHPSG13_1P_512x64_c2_bm_bist *u_interp*u_seg0*}
+    seg1 {RM_IHPSG13_1P_512x64_c2_bm_bist *u_interp*u_seg1*}
+    desc {RM_IHPSG13_1P_256x32_c2_bm_bist *u_seq*u_desc*}
+    cal0 {RM_IHPSG13_2P_256x32_c2_bm_bist *u_calib*u_cal0*}
+    cal1 {RM_IHPSG13_2P_256x32_c2_bm_bist *u_calib*u_cal1*}
+}
+
+# The segment SRAMs stand one over the other in a north corner, u_seg1
+# mirrored so that both pin edges face the channel between them. u_desc
+# takes the other north corner and the calibration SRAMs the south row.
+set macro_orient {
+    seg0 R0
+    seg1 MX
+    desc R0
+    cal0 MX
+    cal1 MX
+}
+set macro_facing {
+    seg0 south
+    seg1 north
+    desc south
+    cal0 north
+    cal1 north
+}
+set segment_corner      west   ;# north corner of the segment SRAMs
+set segment_channel     100.0  ;# between the pin edges of u_seg0 and u_seg1
+set segment_channel_min 80.0
+set north_window_min    130.0  ;# between the halos of u_seg0 and u_desc
+
+# The 1.3 blockages name u_cal2 and u_cal3, which the derivative lacks.
+set corner_blockages    {}
+set window_blockages    {}
+
+# The floorplan check reads the derivative's arrangement from its own script.
+set row_check_script    [file join [file dirname [info script]] check_rows.tcl]
+
+# ===============================================================
+# Spare cells
+# ===============================================================
+
+# The 200 um lattice of 1.3 puts 22 groups on rows outside the SRAMs and
+# their halos, 1.0 % of the derivative's 352,900 um2 of cells after scan.
+set spare_group_count   22
+

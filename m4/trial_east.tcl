@@ -1,0 +1,5 @@
+# ---------------------------------------------------------------
+# trial_east.tcl  floorplan trial with the segment SRAMs east
+# ---------------------------------------------------------------
+
+set segment_corner      east
