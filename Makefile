@@ -1578,8 +1578,8 @@ test-gds-layers: $(LP_GDS)
 
 # The 1.4 sources with the derivative's patches applied after the 1.1,
 # power and interrupt patches, in a copy of their own. The copy's model
-# writes its vectors again at MODES = 4, so the 1.4 vectors stay as they
-# are.
+# writes its vectors again at MODES = 4 into the copy, and its bench reads
+# them there, so the 1.4 vectors stay as they are.
 M4_DIR     := build/m4
 M4_SRC     := $(M4_DIR)/src
 M4_MODES   := 4
@@ -1597,8 +1597,8 @@ $(M4_DESIGN): $(END_DESIGN) $(M4_PATCHES)
 	for patch in $(M4_PATCHES); do \
 	    patch -s -p1 --no-backup-if-mismatch -d $(M4_SRC) < $$patch || exit 1; \
 	done
-	sed -i 's|$(END_SRC)/|$(M4_SRC)/|' $@
-	! grep -q '$(END_SRC)' $@
+	sed -i 's|$(END_SRC)/|$(M4_SRC)/|' $@ $(M4_SRC)/tb/awg_tb.sv
+	! grep -rq '$(END_SRC)' $@ $(M4_SRC)/tb $(M4_SRC)/rtl
 	python3 $(M4_SRC)/model/gen_cases.py --modes $(M4_MODES) --out $(M4_SRC)/tests/cases > $(M4_SRC)/gen_cases.log \
 	    || { cat $(M4_SRC)/gen_cases.log; exit 1; }
 	tail -1 $(M4_SRC)/gen_cases.log

@@ -159,6 +159,14 @@ if {[string match *_func $mode]} {
     set spread [stage_slack $stage_groups $prefix.stage_slack.rpt]
     puts $out [format "stage spread %.3f" $spread]
 }
+foreach {name direction pattern} $report_path_classes {
+    set paths [find_timing_paths -path_delay max -$direction [get_pins $pattern] -group_path_count 1]
+    if {![llength $paths]} {
+        lappend problems "no path $direction $pattern"
+        continue
+    }
+    puts $out [format "path %s %.3f" $name [get_property [lindex $paths 0] slack]]
+}
 foreach problem $problems {
     puts $out "problem $problem"
 }

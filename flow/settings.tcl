@@ -236,6 +236,10 @@ set stage_groups {
 }
 set stage_spread_limit  1.3    ;# ns, on the routed database
 
+# Paths whose worst setup slack the placed report gives by name, as
+# {name from|through|to pins}
+set report_path_classes {}
+
 # ===============================================================
 # Clock trees
 # ===============================================================

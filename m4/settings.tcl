@@ -27,9 +27,12 @@ set macro_roles {
     cal1 {RM_IHPSG13_2P_256x32_c2_bm_bist *u_calib*u_cal1*}
 }
 
-# The segment SRAMs stand one over the other in a north corner, u_seg1
-# mirrored so that both pin edges face the channel between them. u_desc
-# takes the other north corner and the calibration SRAMs the south row.
+# The segment SRAMs stand one over the other in the north-east corner,
+# u_seg1 mirrored so that both pin edges face the channel between them.
+# u_desc takes the north-west corner, beside the sequencer and the
+# timestamp pins, and the calibration SRAMs the south row. With the
+# segment SRAMs in the north-west corner instead, global routing left one
+# edge over capacity at the sequencer's queue compares (run r15).
 set macro_orient {
     seg0 R0
     seg1 MX
@@ -44,7 +47,7 @@ set macro_facing {
     cal0 north
     cal1 north
 }
-set segment_corner      west   ;# north corner of the segment SRAMs
+set segment_corner      east   ;# north corner of the segment SRAMs
 set segment_channel     100.0  ;# between the pin edges of u_seg0 and u_seg1
 set segment_channel_min 80.0
 set north_window_min    130.0  ;# between the halos of u_seg0 and u_desc
@@ -64,3 +67,17 @@ set row_check_script    [file join [file dirname [info script]] check_rows.tcl]
 # their halos, 1.0 % of the derivative's 352,900 um2 of cells after scan.
 set spare_group_count   22
 
+
+# ===============================================================
+# Reports
+# ===============================================================
+
+# The descriptor SRAM and the sequencer may stand far apart, so the placed
+# report gives the worst setup slack into u_desc and out of its read
+# registers.
+set report_path_classes {
+    descriptor_inputs  to      u_seq.u_desc.u_macro/A_*
+    descriptor_read    from    u_seq.u_desc.read_data*/CLK
+    segment_inputs     to      u_interp.u_seg*.u_macro/A_*
+    segment_read       from    u_interp.u_seg*.read_data*/CLK
+}

@@ -44,9 +44,9 @@ class CheckError(Exception):
 # ---------------------------------------------------------------
 # Reading a run's output
 # ---------------------------------------------------------------
-def design_modes():
+def design_modes(source):
     """MODES as the block's top sets it by default."""
-    path = os.path.join(ROOT, "rtl", "awg.v")
+    path = os.path.join(source, "rtl", "awg.v")
     try:
         with open(path) as handle:
             text = handle.read()
@@ -156,11 +156,14 @@ def cell_models(work):
     return [cells] + models
 
 
-def simulate(netlist, work, simulator, jobs, timeout):
+def simulate(netlist, source, work, simulator, jobs, timeout):
     work = os.path.abspath(work)
     os.makedirs(work, exist_ok=True)
-    with open(os.path.join(ROOT, "design.json")) as handle:
-        design = json.load(handle)
+    try:
+        with open(os.path.join(source, "design.json")) as handle:
+            design = json.load(handle)
+    except (OSError, ValueError) as error:
+        raise CheckError("cannot read the design file of %s: %s" % (source, error))
     bench = design["bench"]
     if netlist:
         if not os.path.exists(netlist):
@@ -179,7 +182,7 @@ def simulate(netlist, work, simulator, jobs, timeout):
                "--x-initial", "unique", "--x-assign", "unique",
                "-j", str(jobs), "--top-module", bench["top"],
                "-Mdir", os.path.join(work, "obj"), "-o", binary,
-               "-I" + os.path.join(ROOT, "rtl")] + sources
+               "-I" + os.path.join(source, "rtl")] + sources
     if run(command, build_log, timeout) != 0 or not os.path.exists(binary):
         raise CheckError("the bench does not build (log %s)" % build_log)
     run_log = os.path.join(work, "workload.log")
@@ -195,7 +198,9 @@ def main():
     parser.add_argument("--log", help="judge a recorded bench output, without a run")
     parser.add_argument("--must-fail", action="store_true",
                         help="with --log: pass only when the check rejects the output")
-    parser.add_argument("--modes", type=int, help="MODES of the design (default: rtl/awg.v)")
+    parser.add_argument("--modes", type=int, help="MODES of the design (default: rtl/awg.v of the source)")
+    parser.add_argument("--source", default=ROOT,
+                        help="folder with the design file and rtl/ (default: the project)")
     parser.add_argument("--limit", type=int, default=LIMIT)
     parser.add_argument("--simulator", default="verilator",
                         help="command that builds the bench, with Verilator's options")
@@ -209,13 +214,14 @@ def main():
     # A fault in the setup means the check cannot run, which fails even
     # with --must-fail.
     try:
-        modes = arguments.modes or design_modes()
+        source = os.path.abspath(arguments.source)
+        modes = arguments.modes or design_modes(source)
         if arguments.log:
             log = arguments.log
         else:
             kind = "netlist" if arguments.netlist else "rtl"
             work = arguments.work or os.path.join(ROOT, "build", "verif", "latency", kind)
-            log = simulate(arguments.netlist, work, arguments.simulator, arguments.jobs,
+            log = simulate(arguments.netlist, source, work, arguments.simulator, arguments.jobs,
                            arguments.timeout)
         try:
             with open(log) as handle:

@@ -1,7 +1,7 @@
 # ---------------------------------------------------------------
 # awg_m4.toml  sign-off configuration of the four-mode derivative
 # ---------------------------------------------------------------
-include = ["signoff/awg_m4.limits.toml", "signoff/awg.supply.toml"]
+include = ["signoff/awg_m4.limits.toml", "signoff/awg_m4.supply.toml"]
 name    = "awg_m4"
 design  = "build/m4/src/design.json"
 

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------
-# trial_east.tcl  floorplan trial with the segment SRAMs east
+# trial_west.tcl  floorplan trial with the segment SRAMs west
 # ---------------------------------------------------------------
 
-set segment_corner      east
+set segment_corner      west
