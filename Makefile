@@ -315,23 +315,39 @@ latency-faults:
 # Continuous integration
 # ===============================================================
 
-CI_STEPS := signoff-function model-test vectors-check latency latency-faults ci-flow test-groute-overflow ci-route \
-            scan-shift test-scan-shift reset-xcheck test-reset-xcheck pin-access test-pin-access \
-            eco-function eco-model-test ci-eco ci-g144 lp-function ci-lp test-lp-shadow ended-function \
-            ended-compare test-ended-compare
+# The generated sources come first, since both lanes read them. The layout
+# lane and the function lane then run side by side, each on its own share
+# of the cores and with its own log, and each step of a lane runs alone.
+CI_SOURCES  := eco-src lp-src ended-src m4-src
+CI_LANES    := layout function
+CI_layout   := ci-flow test-groute-overflow ci-route scan-shift test-scan-shift reset-xcheck test-reset-xcheck \
+               pin-access test-pin-access ci-eco ci-g144 ci-lp ci-m4
+CI_function := signoff-function model-test vectors-check latency latency-faults eco-function eco-model-test \
+               lp-function test-lp-shadow ended-function ended-compare test-ended-compare m4-function m4-model-test
+CI_THREADS  := 7
+CI_DIR      := build/ci
 
-.PHONY: ci
+.PHONY: ci $(addprefix ci-lane-,$(CI_LANES))
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+	$(MAKE) --no-print-directory -j1 $(CI_SOURCES)
+	mkdir -p $(CI_DIR)
+	status=0; \
+	$(MAKE) --no-print-directory -j $(words $(CI_LANES)) $(addprefix ci-lane-,$(CI_LANES)) || status=1; \
+	for lane in $(CI_LANES); do cat $(CI_DIR)/$$lane.log; done; \
+	grep -h "^ci lane" $(addprefix $(CI_DIR)/,$(addsuffix .log,$(CI_LANES))); \
+	exit $$status
+
+$(addprefix ci-lane-,$(CI_LANES)): ci-lane-%:
+	@passed=0; failed=0; start=$$(date +%s); \
+	for step in $(CI_$*); do \
 	    echo "=== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then \
+	    if $(MAKE) --no-print-directory -j1 THREADS=$(CI_THREADS) $$step; then \
 	        passed=$$((passed + 1)); \
 	    else \
 	        failed=$$((failed + 1)); echo "=== $$step FAILED"; \
 	    fi; \
-	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
+	done > $(CI_DIR)/$*.log 2>&1; \
+	echo "ci lane $*: $$passed passed, $$failed failed, $$(( $$(date +%s) - start )) s" >> $(CI_DIR)/$*.log; \
 	test $$failed -eq 0
 
 # ===============================================================
@@ -437,11 +453,12 @@ test-reset-xcheck:
 # The whole sign-off from the sources: every stage of 1.0 to GDS, the
 # sign-off command, and the project's own checks on the routed block, then
 # the same for the release 1.1 change on it, for the 144 MHz grade, for
-# the low-power product and for the release 1.4 change on that. The
-# rebuilt 1.0 to 1.3 files are compared with the released ones.
-# SIGNOFF_ARGS takes --record or --release for the command, and
-# ECO_SIGNOFF_ARGS, G144_SIGNOFF_ARGS, LP_SIGNOFF_ARGS and END_SIGNOFF_ARGS
-# for the 1.1, grade, low-power and 1.4 runs alone.
+# the low-power product, for the release 1.4 change on that and for the
+# four-mode derivative. The rebuilt 1.0 to 1.4 files are compared with the
+# released ones. SIGNOFF_ARGS takes --record or --release for the command,
+# and ECO_SIGNOFF_ARGS, G144_SIGNOFF_ARGS, LP_SIGNOFF_ARGS,
+# END_SIGNOFF_ARGS and M4_SIGNOFF_ARGS for the 1.1, grade, low-power, 1.4
+# and derivative runs alone.
 SIGNOFF_FULL := build/signoff/awg
 
 .PHONY: signoff latency-final
@@ -453,6 +470,7 @@ signoff: final
 	$(MAKE) --no-print-directory g144-signoff
 	$(MAKE) --no-print-directory lp-signoff
 	$(MAKE) --no-print-directory ended-signoff
+	$(MAKE) --no-print-directory m4-signoff
 	$(MAKE) --no-print-directory check-released test-check-released
 
 # The five worst endpoints of each check in each mode, by class
@@ -475,10 +493,11 @@ test-endpoint-classes:
 
 # The latency on the final netlist that the sign-off command writes
 LATENCY_FINAL_WORK ?= build/latency/final
+LATENCY_SOURCE     ?= .
 
 latency-final:
-	python3 scripts/check_latency.py $(SIGNOFF_FULL)/layout/final.v --simulator "$(SIMULATOR) verilate" \
-	    --jobs $(THREADS) --work $(LATENCY_FINAL_WORK)
+	python3 scripts/check_latency.py $(SIGNOFF_FULL)/layout/final.v --source $(LATENCY_SOURCE) \
+	    --simulator "$(SIMULATOR) verilate" --jobs $(THREADS) --work $(LATENCY_FINAL_WORK)
 
 # ===============================================================
 # Views
@@ -859,8 +878,8 @@ $(ECO_FINAL)/awg_eco_counters.png: $(ECO_FINAL)/awg.def eco/picture.tcl flow/set
 # Released layouts
 # ===============================================================
 
-# The DEF and GDS of releases 1.0, 1.1 and 1.2, rebuilt from these
-# sources, must equal the released files byte for byte.
+# The DEF and GDS of releases 1.0 to 1.4, rebuilt from these sources,
+# must equal the released files byte for byte.
 RELEASED := runs/released.sha256
 
 .PHONY: check-released test-check-released
@@ -1603,6 +1622,10 @@ $(M4_DESIGN): $(END_DESIGN) $(M4_PATCHES)
 	    || { cat $(M4_SRC)/gen_cases.log; exit 1; }
 	tail -1 $(M4_SRC)/gen_cases.log
 
+# The floorplan check's faults in the derivative's arrangement
+M4_FLOORPLAN_FAULTS := orientation/cal0 orientation/desc pins_face/desc rows/desc rows/segments supply/seg1 \
+                       pin_sides pin_timestamp keepout/seg0 chain/3 outline
+
 # The derivative is its sources built in their own folder with the
 # product's settings and its own, by the stage rules above. m4-TARGET
 # makes TARGET for it, such as m4-synth, m4-place or m4-final.
@@ -1611,9 +1634,78 @@ SIGNOFF_M4  := build/signoff/awg_m4
 M4_VARS     := BUILD=$(M4_DIR) MODES=$(M4_MODES) RTL_FILES="$(M4_RTL)" GRADE_SETTINGS="$(M4_SETTINGS)" \
                FLOORPLAN_SCRIPT=m4/floorplan.tcl SIGNOFF_CONFIG=signoff/awg_m4.toml SIGNOFF_FULL=$(SIGNOFF_M4) \
                SCAN_DIR=$(M4_DIR)/scan SCAN_FINAL_DIR=$(M4_DIR)/scan_final ENDPOINTS=$(M4_DIR)/endpoint_classes.txt \
-               LATENCY_FINAL_WORK=build/latency/m4_final PIN_DIR=$(M4_DIR)/pins \
+               LATENCY_FINAL_WORK=build/latency/m4_final LATENCY_SOURCE=$(M4_SRC) PIN_DIR=$(M4_DIR)/pins \
+               FLOORPLAN_FAULTS="$(M4_FLOORPLAN_FAULTS)" \
                PICTURE_ROUTED=doc/images/awg_m4_routed.png PICTURE_TITLE="awg four-mode derivative routed layout" \
                PICTURE_COMMAND="make m4-picture-routed"
 
 m4-%: $(M4_DESIGN)
 	$(MAKE) --no-print-directory $(M4_VARS) $*
+
+# ===============================================================
+# Derivative sign-off and checks on its layout
+# ===============================================================
+
+M4_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+M4_XCHECK       := $(M4_DIR)/xcheck
+M4_EQ_DIR        = $(realpath $(dir $(M4_DIR)))/$(notdir $(M4_DIR))/equivalence_routed
+
+.PHONY: m4-signoff m4-checks m4-function m4-model-test m4-latency m4-reset-xcheck m4-routed-equivalence \
+        m4-frames-power ci-m4
+
+# The frozen items are compared with the 1.4 layout, so that is made first.
+m4-signoff: $(M4_DESIGN)
+	$(MAKE) --no-print-directory ended-layout
+	$(MAKE) --no-print-directory $(M4_VARS) final picture-routed
+	signoff run signoff/awg_m4.toml --out $(SIGNOFF_M4) -j $(THREADS) $(M4_SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory m4-checks
+
+m4-checks: m4-model-test m4-latency m4-reset-xcheck m4-routed-equivalence m4-frames-power
+	$(MAKE) --no-print-directory $(M4_VARS) latency-final endpoint-classes test-endpoint-classes \
+	    scan-shift-final test-scan-shift-final check-views test-check-views model-compare test-model-compare \
+	    pin-access test-pin-access check-spares test-check-spares route-report test-check-floorplan \
+	    test-floorplan-band
+
+# The derivative's bench, coverage and mutants, without a layout
+m4-function: $(M4_DESIGN)
+	signoff run signoff/awg_m4.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_m4 -j $(THREADS)
+
+m4-model-test: $(M4_DESIGN)
+	python3 $(M4_SRC)/model/test_model.py
+
+# Latency on the derivative's RTL and on its synthesized netlist, at
+# 13 + MODES cycles
+m4-latency: $(M4_DESIGN)
+	python3 scripts/check_latency.py --source $(M4_SRC) --simulator "$(SIMULATOR) verilate" --jobs $(THREADS) \
+	    --work build/latency/m4_rtl
+	$(MAKE) --no-print-directory $(M4_VARS) $(M4_DIR)/synth/awg.v
+	python3 scripts/check_latency.py $(M4_DIR)/synth/awg.v --source $(M4_SRC) --simulator "$(SIMULATOR) verilate" \
+	    --jobs $(THREADS) --work build/latency/m4_netlist
+
+# Four-state reset on the derivative's RTL and on its final netlist
+m4-reset-xcheck: $(M4_DESIGN)
+	python3 scripts/reset_xcheck.py --rtl-dir $(M4_SRC)/rtl --simulator "$(XCHECK_SIMULATOR)" --work $(M4_XCHECK)/rtl
+	$(MAKE) --no-print-directory $(M4_VARS) $(M4_DIR)/scan_final/awg_final.v
+	python3 scripts/reset_xcheck.py --netlist $(M4_DIR)/scan_final/awg_final.v --simulator "$(XCHECK_SIMULATOR)" \
+	    --work $(M4_XCHECK)/netlist
+
+# The routed, filled database proved equal to the derivative's RTL
+m4-routed-equivalence: MODES = $(M4_MODES)
+m4-routed-equivalence: $(M4_DESIGN)
+	$(MAKE) --no-print-directory $(M4_VARS) $(M4_DIR)/final/awg.def
+	$(call routed_equivalence,$(M4_RTL),$(M4_DIR)/route/9_fill.odb,$(M4_DIR)/synth,$(M4_EQ_DIR))
+
+# The sign-off power check on the derivative's own frames run, a figure
+# beside 1.4's without a goal
+m4-frames-power: $(M4_DESIGN)
+	mkdir -p $(FRAMES_DIR)/m4
+	cp $(M4_DESIGN) $(FRAMES_DIR)/m4/design.json
+	signoff run signoff/awg_frames.toml -D release=m4 --only power --out build/signoff/frames_m4 -j $(THREADS) \
+	    > $(FRAMES_DIR)/m4/power.log 2>&1; \
+	grep -h "power\|SIGNOFF" $(FRAMES_DIR)/m4/power.log; \
+	grep -q "^PASS  power" $(FRAMES_DIR)/m4/power.log
+
+# Through global placement, with the floorplan check and its faults, the
+# equivalence of the placed netlist and the early sign-off
+ci-m4: m4-report m4-check-floorplan m4-test-check-floorplan m4-equivalence m4-early
+	$(MAKE) --no-print-directory $(M4_VARS) check-spares SPARE_DATABASE=$(M4_DIR)/place/5_place.odb

@@ -1080,12 +1080,18 @@ Latency, strobe to zone 0's code       20 cycles                 17 cycles (13 +
 Segment and calibration reads a frame  28, 128                   16, 64
 Macro area                             734,760 um2               542,227 um2
 Die                                    1,893.12 x 1,183.14 um    1,675.20 x 1,047.06 um
-Power on the workload, typical         24.05 mW                  26.8 mW or less
+Power on the workload, typical         24.05 mW                  26.8 mW or less (16.8 est.)
 Clocks, modes, budgets, port names     as 1.0                    unchanged
 Pin sides and order on each edge       as 1.0                    unchanged
 Scan                                   ENDED flops off chains    every flop on a chain
 Spare cells                            29 groups                 22 groups, 1 % of cells
 =====================================  ========================  ===========================
+
+The power goal is the block's budget on the chip, on the derivative's own
+workload over the whole run. The estimate, 16.8 mW at the typical corner,
+comes from the workload's activity on the synthesized netlist with the
+wires of global routing (make m4-stage-power, run r15). The segment and
+calibration SRAMs read 80 words a frame instead of 156.
 
 What software sees differently is CONFIG (MODES = 4, two macros), the
 segment layout (base + segment x 4 + mode), the calibration words of modes
@@ -1124,50 +1130,77 @@ band of 51 to 55 %.
 The rows of release 1.0 do not fit the smaller core. Two segment SRAMs
 (784.48 x 191.34 um) side by side on the north edge leave 82 um between
 them, where the 121 north pins at 0.96 um and two 15 um keep-outs need 146
-um, and the south row of a turned u_desc, both calibration SRAMs (702.83 x
-136.97 um) and the DAC window needs 1,654 um of a core 1,651 um wide.
+um. The south row of 1.0 (a turned u_desc, 40 um of rows between the
+keep-outs of u_desc and u_cal0, both calibration SRAMs of 702.83 x 136.97
+um and the 60 um DAC window between the macros) needs 1,654 um of a core
+1,651 um wide.
 
 The derivative's floorplan follows the data flow instead. u_seg0 (R0) sits
-on the north edge at the north-west corner, with u_seg1 mirrored (MX) below
+on the north edge in the north-east corner, with u_seg1 mirrored (MX) below
 it, so that both pin edges face a channel of 101 um between them, where the
-segment read registers and the first Horner stages sit. u_desc (R0, pins
-facing south) takes the north-east corner. The AXI pins use the north
-window of 420 um between the halos of u_seg0 and u_desc, with the clock
-pins within 5 % of the die's width from its centre. u_cal0 and u_cal1 form
-the south row (MX, pins facing north) on either side of the 60 um DAC window
-at the centre. The band from the south row to u_seg1 (148 to 552 um) is free
-of macros from edge to edge. It holds the timestamp and scan inputs at its
-foot on the west edge and the event bus above them, bit i at the same
-height on both edges, at a pitch of 2.94 um. The calibration logic sits
-between the band and the calibration SRAMs' pin edges, the sequencer near
-the timestamp pins, and the AXI slave under its pins.
+segment read registers and the Horner stages sit. u_desc (R0, pins facing
+south) takes the north-west corner, above the sequencer and the timestamp
+pins. The AXI pins use the north window of 420 um between the keep-outs of
+u_desc and u_seg0, placed so that the clock pins lie within 5 % of the
+die's width from its centre. u_cal0 and u_cal1 form the south row (MX, pins
+facing north) on either side of the 60 um DAC window at the centre. The band
+from the south row to u_seg1 (148 to 552 um) is free of macros from edge to
+edge. On the west edge it holds the timestamp and scan inputs at a pitch of
+1.26 um (three Metal3 tracks) from 163 to 235 um, and the event bus above
+them from 238 to 520 um at 2.94 um, bit i at the same height on both edges.
+The calibration logic sits in the lower part of the band along the pin
+edges of u_cal0 and u_cal1, and the mode values come down to it from the
+Horner stages.
 
 The wires that cross each channel set its size. The segment channel carries
 the 128 read data bits of both SRAMs into their registers at the pins, the
 two address and control groups, and the mode values that leave for the
 south. The north window carries the 121 AXI, clock, reset and test pins and
 the AXI paths to the segment SRAMs (about 80 wires) and to u_desc. The band
-carries the event bus (97 wires each way), the timestamp, the zone state
-from the sequencer to the interpolator (about 36 wires), and the mode values
-to the calibration (24 wires).
+carries the event bus (97 wires), the timestamp (49), the zone state from
+the sequencer to the interpolator (about 36 wires), and the mode values to
+the calibration (24 wires).
 
-The descriptor path is the long one in this arrangement. u_desc stands in
-the north-east corner and the sequencer near the timestamp pins on the west
-edge, about 1.4 mm apart, and the descriptor read is registered at the
-SRAM's pins, so the wire lies in the next cycle's path to the zone state.
-Its slack is read in the placed and routed reports. The alternative with
-the segment SRAMs in the north-east corner and u_desc in the north-west
-was also placed, as a trial.
+Two arrangements were placed and routed globally (run r15). With the
+segment SRAMs in the north-west corner and u_desc in the north-east, the
+descriptor read crossed about 2 mm to the sequencer, and global routing
+left one gcell edge over capacity in the sequencer's queue compares, where
+the band also carries the event bus west to east. With the segment SRAMs in
+the north-east corner, the layout routes with no overflow and the descriptor
+path is short, while the zone state and the segment requests cross the
+block instead. The table gives the worst setup slack of each SRAM's paths at
+placement.
+
+====================================  ===========  ===========
+Path, placed setup slack (ns)         SRAMs west   SRAMs east
+====================================  ===========  ===========
+Into u_desc                           3.282        4.018
+Out of u_desc's read registers        2.928        3.065
+Into the segment SRAMs                2.037        2.080
+Out of the segment read registers     3.514        2.422
+Global route overflow (edges)         1            0
+====================================  ===========  ===========
+
+The descriptor's address and enables come from registers in the sequencer,
+and its read data is registered at the SRAM's pins, so each wire lies in a
+cycle of its own.
 
 Over the SRAMs only Metal5 is open, and it carries the macro grid, as in
-1.0. The grid, rails, straps, supply pins and the 15 um keep-outs are 1.0's.
+1.0. The grid is 1.0's and is drawn by query on the new die: Metal1 rails,
+Metal5 straps over the SRAMs, and TopMetal1 straps 4 um wide in VDD and VSS
+pairs at a 60 um pitch (27 VDD and 28 VSS straps), which are the block's
+supply pins. The chip's feed points on them are in the derivative's own
+supply file. The static drop is judged by sign-off against the limit of 2
+% per rail, and by the project against its own share of 1 %.
 
 14.3 Spare cells
 ----------------
 
 The 200 um lattice of release 1.3 puts 22 groups of 161.5 um2 on rows
-outside the SRAMs and their halos, 3,553 um2 or 1.0 % of the derivative's
-352,900 um2 of cells after scan. The groups are placed by query and fixed
+outside the SRAMs and their halos, 3,553 um2 or 1.0 % of the area of the
+derivative's 353,002 um2 of cells after scan. The spares are placed after
+the floorplan and are not counted in its starting utilization. With them it
+would be 53.14 %. The groups are placed by query and fixed
 before global placement, as in 1.3.
 
 14.4 Stage cut
