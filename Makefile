@@ -1412,7 +1412,8 @@ ended-signoff: $(END_DESIGN)
 	$(MAKE) --no-print-directory ended-checks
 
 ended-checks: ended-routed-equivalence ended-scan-shift ended-reset-xcheck ended-views ended-endpoint-classes \
-              ended-latency ended-masks test-gds-layers ended-compare test-ended-compare test-ended-patch
+              ended-latency ended-masks test-gds-layers ended-compare test-ended-compare test-ended-patch \
+              ended-pin-access ended-antenna
 
 # The patched bench, coverage and mutants, without a layout
 ended-function: $(END_DESIGN)
@@ -1450,6 +1451,15 @@ ended-endpoint-classes:
 
 ended-latency:
 	$(MAKE) --no-print-directory latency-final SIGNOFF_FULL=$(SIGNOFF_END) LATENCY_FINAL_WORK=build/latency/ended_final
+
+# The hand-off LEF's pins and straps reached from a trial top, and the
+# stricter antenna deck on the GDS, with its own faulted layouts
+.PHONY: ended-pin-access ended-antenna
+ended-pin-access: ended-views
+	$(MAKE) --no-print-directory pin-access VIEW_DIR=$(END_VIEWS) PIN_DIR=$(END_DIR)/pins
+
+ended-antenna: ended-layout
+	$(MAKE) --no-print-directory antenna-strict test-antenna-strict ANTENNA_GDS=$(END_FINAL)/awg.gds
 
 # ===============================================================
 # Power on continuous frames
@@ -1592,6 +1602,89 @@ test-gds-layers: $(LP_GDS)
 	grep -qx "FAIL mask changed outside the allowed list: TopMetal1" $(GDS_LAYER_DIR)/topmetal1.out
 
 # ===============================================================
+# Stricter antenna deck
+# ===============================================================
+
+# The kit's antenna deck takes any diode on a net as protection, even one
+# that only a higher metal joins. A copy made at run time takes that
+# credit away: a layer's ratio is cleared only where a diode joins the net
+# at or below that layer, and every net is held to the limits without a
+# diode. Every marker fails. The GDS is read as it stands and never
+# remade here, so ANTENNA_GDS=build/ended/final/awg.gds takes release 1.4.
+# The deck takes every processor unless told, so it is given one thread.
+# KLayout resolves a relative report path from the GDS's folder, and exits
+# 0 where it then cannot write the report, so the paths are absolute and
+# its log is searched for errors too.
+ANTENNA_GDS ?= $(FINAL_DIR)/awg.gds
+ANTENNA_DIR ?= build/antenna/$(subst /,_,$(patsubst build/%,%,$(basename $(ANTENNA_GDS))))
+ANTENNA_KIT  = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_TOP  = awg
+
+.PHONY: antenna-strict test-antenna-strict
+antenna-strict:
+	test -s $(ANTENNA_GDS) || { echo "FAIL antenna: no GDS at $(ANTENNA_GDS)"; exit 1; }
+	test -s $(ANTENNA_KIT)/antenna.drc || { echo "FAIL antenna: no deck at $(ANTENNA_KIT)"; exit 1; }
+	rm -rf $(ANTENNA_DIR) && mkdir -p $(ANTENNA_DIR)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	    -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_KIT)'|" $(ANTENNA_KIT)/antenna.drc > $(ANTENNA_DIR)/strict.drc
+	test "$$(diff $(ANTENNA_KIT)/antenna.drc $(ANTENNA_DIR)/strict.drc | grep -c '^>')" = 4 \
+	    && grep -qF "put('has_diode', 0)" $(ANTENNA_DIR)/strict.drc \
+	    && grep -qF '{ "d" => diode, var =>' $(ANTENNA_DIR)/strict.drc \
+	    && grep -qF "area(d) > 0.16 ? 0 : area(#{var}) / area" $(ANTENNA_DIR)/strict.drc \
+	    || { echo "FAIL antenna: the kit's deck no longer takes the four edits"; exit 1; }
+	start=$$(date +%s); \
+	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=$(ANTENNA_TOP) \
+	    -rd report=$(abspath $(ANTENNA_DIR))/antenna.lyrdb -rd threads=1 > $(ANTENNA_DIR)/antenna.log 2>&1 \
+	    && ! grep -q "^ERROR" $(ANTENNA_DIR)/antenna.log \
+	    || { tail -20 $(ANTENNA_DIR)/antenna.log; echo "FAIL antenna: klayout stopped on $(ANTENNA_GDS)"; exit 1; }; \
+	echo "ANTENNA $(ANTENNA_GDS): strict deck ran $$(( $$(date +%s) - start )) s on one thread"
+	python3 scripts/antenna_report.py --top $(ANTENNA_TOP) $(ANTENNA_DIR)/antenna.lyrdb
+
+# Small layouts of one kit inverter whose input carries a 400 um Metal2
+# wire. Alone, and with a diode cell that only a Metal3 jumper joins, each
+# must fail on Ant.b_Metal2, and the kit's own deck must pass the second,
+# so that it tells the two decks apart. With the diode joined on Metal1
+# the layout must pass. A report that is missing or cut short, and a GDS
+# that KLayout cannot read, must fail too.
+ANTENNA_TEST  := build/antenna/test
+ANTENNA_CELLS  = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+ANTENNA_CASES := gate_only:Ant.b_Metal2 late_diode:Ant.b_Metal2 diode_metal1:
+
+test-antenna-strict:
+	rm -rf $(ANTENNA_TEST) && mkdir -p $(ANTENNA_TEST)
+	for case in $(ANTENNA_CASES); do \
+	    set -- $$(echo $$case | tr : ' '); \
+	    $(PYTHON_EXE) tests/cases/antenna_layout.py $$1 $(ANTENNA_CELLS) $(ANTENNA_TEST)/$$1.gds || exit 1; \
+	    if $(MAKE) --no-print-directory antenna-strict ANTENNA_GDS=$(ANTENNA_TEST)/$$1.gds \
+	            ANTENNA_DIR=$(ANTENNA_TEST)/$$1 > $(ANTENNA_TEST)/$$1.out 2>&1; then \
+	        result=pass; \
+	    else \
+	        result=fail; \
+	    fi; \
+	    cat $(ANTENNA_TEST)/$$1.out; \
+	    if [ -n "$$2" ]; then \
+	        [ $$result = fail ] || { echo "the strict deck passed the layout $$1"; exit 1; }; \
+	        grep -q "^FAIL antenna $$2: " $(ANTENNA_TEST)/$$1.out || { echo "no $$2 marker on the layout $$1"; exit 1; }; \
+	    else \
+	        [ $$result = pass ] || { echo "the strict deck refused the protected layout $$1"; exit 1; }; \
+	    fi; \
+	done
+	klayout -b -r $(ANTENNA_KIT)/antenna.drc -rd input=$(abspath $(ANTENNA_TEST))/late_diode.gds -rd topcell=$(ANTENNA_TOP) \
+	    -rd report=$(abspath $(ANTENNA_TEST))/late_diode_kit.lyrdb -rd threads=1 > $(ANTENNA_TEST)/late_diode_kit.log 2>&1 \
+	    || { tail -20 $(ANTENNA_TEST)/late_diode_kit.log; exit 1; }
+	python3 scripts/antenna_report.py --top $(ANTENNA_TOP) $(ANTENNA_TEST)/late_diode_kit.lyrdb \
+	    || { echo "the kit's deck refused the late diode too"; exit 1; }
+	! python3 scripts/antenna_report.py $(ANTENNA_TEST)/missing.lyrdb > $(ANTENNA_TEST)/missing.out
+	grep "^FAIL antenna: no report" $(ANTENNA_TEST)/missing.out
+	head -c 3000 $(ANTENNA_TEST)/gate_only/antenna.lyrdb > $(ANTENNA_TEST)/cut.lyrdb
+	! python3 scripts/antenna_report.py $(ANTENNA_TEST)/cut.lyrdb > $(ANTENNA_TEST)/cut.out
+	grep "^FAIL antenna: cannot parse" $(ANTENNA_TEST)/cut.out
+	echo "not a layout" > $(ANTENNA_TEST)/unreadable.gds
+	! $(MAKE) --no-print-directory antenna-strict ANTENNA_GDS=$(ANTENNA_TEST)/unreadable.gds \
+	    ANTENNA_DIR=$(ANTENNA_TEST)/unreadable > $(ANTENNA_TEST)/unreadable.out 2>&1
+	grep "^FAIL antenna: klayout stopped" $(ANTENNA_TEST)/unreadable.out
+
+# ===============================================================
 # Release 1.5: the four-mode derivative
 # ===============================================================
 
@@ -1664,7 +1757,7 @@ m4-checks: m4-model-test m4-latency m4-reset-xcheck m4-routed-equivalence m4-fra
 	$(MAKE) --no-print-directory $(M4_VARS) latency-final endpoint-classes test-endpoint-classes \
 	    scan-shift-final test-scan-shift-final check-views test-check-views model-compare test-model-compare \
 	    pin-access test-pin-access check-spares test-check-spares route-report test-check-floorplan \
-	    test-floorplan-band
+	    test-floorplan-band antenna-strict
 
 # The derivative's bench, coverage and mutants, without a layout
 m4-function: $(M4_DESIGN)
