@@ -161,7 +161,7 @@ foreach bterm [$block getBTerms] {
 }
 
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $tree_setup_margin
 timing_line setup
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 timing_line hold

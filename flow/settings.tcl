@@ -272,6 +272,7 @@ set sram_advance_tolerance 0.10
 # ===============================================================
 
 set setup_margin        0.05
+set tree_setup_margin   0.05   ;# of the repair after the clock tree
 set hold_margin         0.10   ;# hold into the SRAM pins needs it
 set hold_buffer_percent 10
 

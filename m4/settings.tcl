@@ -81,3 +81,35 @@ set report_path_classes {
     segment_inputs     to      u_interp.u_seg*.u_macro/A_*
     segment_read       from    u_interp.u_seg*.read_data*/CLK
 }
+
+# ===============================================================
+# Timing repair
+# ===============================================================
+
+# The first routed derivative with the stage cut had every calibration
+# stage within 0.1 ns, but u_interp stage 1 at 1.604 ns against stage 5 at
+# 3.036 ns. Stage 1's worst path ran through weak cells driving long wires
+# (0.78 ns on one buffer with 0.11 pF), which repair to a margin of 0.05 ns
+# leaves as placed. Repair after the tree aims higher, so that the
+# tightest stages are sped up and the spread stays under 1.3 ns.
+set tree_setup_margin   1.9
+
+# ===============================================================
+# Synthesis
+# ===============================================================
+
+# With the repair above, u_interp stage 2 became the tightest stage
+# (1.841 ns against stage 5 at 3.138 ns): its worst path is the compound
+# add alone, some forty cells deep, which repair does not restructure.
+# Synthesis gives the compound adds more margin than in 1.0 to 1.4.
+set synth_adder_margin  2.0    ;# ns
+
+# ===============================================================
+# Placement
+# ===============================================================
+
+# The derivative's cells fill 36 % of the free area, but the placer packs
+# them to its target density where their nets meet. With the target of 0.60
+# the compound adds of the margin above left two gcell edges one track over
+# capacity in the band, where the event bus and timestamp cross the block.
+set place_density       0.50

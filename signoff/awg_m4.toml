@@ -84,3 +84,11 @@ reason = "every register and memory word is 32 bits wide, so address bits 1:0 ar
 start  = "build/ended/final/awg.def"
 keep   = ["ports", "pin_order"]
 reason = "the derivative takes the place of release 1.4 on a chip with the same port names and edge order"
+
+# ---------------------------------------------------------------
+# Faults
+# ---------------------------------------------------------------
+# Ties of the derivative's cut rounded toward zero must fail the bench.
+[[fault]]
+patch = "tests/faults/m4_cut_rounding.patch"
+fails = "bench:run/test=horner,seed=4"
