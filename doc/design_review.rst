@@ -342,3 +342,62 @@ E8    low       The read timing named an internal edge,   The interface specific
                 for an earlier end. The plan cited a log  plan cites the run record.
                 file.
 ====  ========  ========================================  ========================================  ====================================
+
+8. Review of the four-mode derivative
+=====================================
+
+Two readings broke the derivative's plan before its floorplan was fixed.
+The first was made on the plan's own section on the derivative and its
+limits, before they were fixed (D1 to D5). The second read only the
+requirements, section 14 of the specification and the derivative's limits,
+with the kit's SRAM and cell views, and recomputed the sizes, channels and
+paths (R1 to R10). Section 14 gives the fixes.
+
+====  ========  ========================================  ========================================  ====================================
+ID    Severity  Failing case                              Fix                                       Covered by
+====  ========  ========================================  ========================================  ====================================
+D1    high      A power goal scaled from 1.3 on the 1.1   The goal is the block's budget on the     Sign-off power on the derivative's
+                workload (20.5 mW) was a guess either     chip, 26.8 mW, on the derivative's own    workload (m4-signoff), and its frames
+                side, since frames take about 56 % of     workload over the whole run, with no      run beside 1.4's as a figure
+                the derivative's workload against 42 %,   time window.                              (m4-frames-power).
+                and a window over the set-up alone would
+                read about 8 mW.
+D2    high      Four products reduce 9 rows instead of    The derivative's RTL patch moves the low  Stage slack at the first placement
+                15, two carry-save levels fewer, so       six bits of the upper add into stage 2,   and on every routed layout (route
+                calibration stage 2 keeps 1.4 to 2.1 ns   with the same three stages and 17         report), bench and equivalence of the
+                more slack and the 1.3 ns spread fails.   cycles.                                   patched RTL.
+D3    medium    The 1.0 rows do not fit the smaller       The segment SRAMs are stacked in one      Floorplan check and its faults
+                core, with 82 um between the segment      north corner, u_desc takes the other,     (m4-check-floorplan,
+                SRAMs for 146 um of pins and keep-outs,   the calibration SRAMs flank the DAC       m4-test-check-floorplan), trials of
+                and 1,654 um of south row in 1,651 um.    window. Placed trials chose the corner.   run r15.
+D4    medium    The cell ceiling of 52,000 had no         Twice the planned size, as at every       Sign-off size check; 18,634 cells
+                derivation.                               level; 26,000 is 30,000 scaled by the     synthesized beside r02's 18,567.
+                                                          counts at four and six modes.
+D5    low       The limits carry 2 % drop per rail where  The limits keep the requirements' 2 %;    Sign-off drop check and the
+                the project gives the block 1 %.          the project holds its own 1 % share.      project's figure against 1 %.
+R1    high      Calibration stage 2 at 3.974 ns against   As D2. The routed stages of u_calib lie   Route report of the derivative
+                1.802 ns for the tightest stage, a        within 0.37 ns, and the spread with       (record r16).
+                spread of 2.172 ns, and no cut stated.    u_interp is 0.738 ns.
+R2    medium    With u_desc in the north-east corner its  The trial with u_desc in the north-west   Named path classes in the placed
+                read data crosses 1.9 to 2.3 mm to the    corner was chosen, beside the sequencer.  report, both trials (run r15).
+                sequencer, not 1.4 mm, with no budget.
+R3    low       The descriptor's address side (about 2.1  Address and enables leave registers of    As R2 (descriptor_inputs).
+                mm) was not covered.                      the sequencer, so each wire has a cycle.
+R4    low       The 1,654 um south row could not be       Section 14.2 gives the terms: 40 um of    Specification, section 14.2.
+                reproduced.                               rows between the keep-outs of u_desc and
+                                                          u_cal0.
+R5    low       Cells after scan are 353,002 um2, and     Corrected; the spares are stated as       Floorplan report.
+                the spares raise the start to 53.14 %.    outside the starting utilization.
+R6    low       The power row gave the limit, not an      16.8 mW estimated at global route.        make m4-stage-power (run r15).
+                estimate.
+R7    low       No pitch was given for the timestamp and  1.26 um, from 163 to 235 um on the west   Floorplan check, pin_timestamp.
+                scan inputs, which do not fit at the      edge, under the event bus.
+                event bus's 2.94 um.
+R8    low       The calibration logic's stated place had  It sits in the lower part of the band     Specification, section 14.2.
+                no height.                                along the calibration SRAMs' pins.
+R9    low       The other trial had no figures.           Both trials' slacks and overflow are      Run r15.
+                                                          given.
+R10   low       No drop estimate or grid for the new      The grid is drawn by query: 27 VDD and    Sign-off drop check; supply file of
+                die.                                      28 VSS straps, with their own feed        the derivative.
+                                                          points.
+====  ========  ========================================  ========================================  ====================================

@@ -36,6 +36,12 @@ Run  MODES  Change                              Stage      WNS (ns)  TNS (ns)  H
 22   7      1.4 change, hold inverter pairs     sign-off   +1.299    0.000     +0.126     n/a       0    29,921        r12
 23   7      1.4 change, clock on leaves only    sign-off   +1.240    0.000     +0.055     n/a       0    29,921        r12
 24   7      1.4 change, leaves at common depth  sign-off   +1.218    0.000     +0.113     n/a       0    29,921        r13
+25   4      derivative, segment SRAMs west      global     +1.631    0.000     +0.149     1         n/a                r15
+26   4      segment SRAMs east                  routed     +1.593    0.000     +0.143     0         n/a  24,846        r15
+27   4      stage cut in calibration stage 2    routed     +1.256    0.000     +0.140     0         n/a                r16
+28   4      repair after the tree to 1.9 ns     routed     +1.586    0.000     +0.140     0         n/a                r16
+29   4      2.0 ns margin on compound adds      global     +1.826    0.000     +0.150     2         n/a                r16
+30   4      placement density 0.50              routed     +1.864    0.000     +0.142     0         n/a  25,434        r16
 ===  =====  ==================================  =========  ========  ========  =========  ========  ===  ============  ======
 
 The routed area of run 8 is 479,181 um2 of cells and seven macros in a core
@@ -56,4 +62,7 @@ routed figures are from before its ECO stage. Runs 19 to 24 are the
 release 1.4 change on run 18's routed, filled database, in its spare cells
 and in metal only. The change routes its nets incrementally and reports no
 overflow figure; runs 19 and 21 are the flow's own timing, and runs 22 to
-24 sign-off's.
+24 sign-off's. Runs 25 to 30 are the four-mode derivative
+(release 1.5), laid out from synthesis of the 1.4 sources at MODES = 4 on
+its own floorplan and smaller die; run 25 placed the plan's arrangement as
+a trial, and runs 27 to 30 carry the stage cut.
