@@ -417,3 +417,57 @@ clk_core     fast    0.589        0.651         0.614
 clk_axi      slow    1.076        1.189         1.129
 clk_axi      fast    0.457        0.505         0.476
 ===========  ======  ===========  ============  ==========
+
+13. The four-mode derivative
+============================
+
+Release 1.5 is a new layout of the block at MODES = 4 (specification,
+section 14) on a smaller die. Its port names, pin sides, the order of pins
+along each edge, clocks, modes, port budgets, supply layers and function
+are those of release 1.4, and software sees only the differences that the
+interface specification gives at the end of its section 3. Its pin
+positions and outline are its own, so a chip takes it as a new macro, not
+as a drop-in for 1.0 to 1.4. Its views carry the same file names as 1.0's,
+built by ``make m4-views`` into build/m4/views, and none of them may be
+mixed with those of earlier releases.
+
+The next table gives the outline and the pins by edge, from the final DEF
+of the derivative, in um from the die's lower-left corner.
+
+================================  =========  ======================================
+Item                              Edge       Place
+================================  =========  ======================================
+Die                                          1,675.20 x 1,047.06 um (1,754,035 um2)
+Core                                         1,651.20 x 1,024.38 um at (12.00, 11.34)
+ts_value, ts_strobe               west       y 163.38 to 223.86, 1.26 um apart
+scan_in                           west       y 226.38 to 235.20
+evt_in_data, evt_in_valid         west       y 237.72 to 519.96, 2.94 um apart
+evt_out_data, evt_out_valid       east       the heights of evt_in, bit for bit
+scan_out                          east       y 31.50 to 60.90
+dac_code, dac_channel, dac_valid  south      x 812.64 to 862.56
+AXI, irq, clocks, resets, test    north      x 748.32 to 863.52, 0.96 um apart
+clk_core, clk_axi                 north      x 807.84 and 808.80
+TopMetal1 straps                  all        27 VDD and 28 VSS, 4 um at a 60 um pitch
+================================  =========  ======================================
+
+The latency from the cycle that samples ts_strobe to the cycle that drives
+zone 0's first code is 17 clk_core cycles (13 + MODES), fixed and the same
+every frame, where releases 1.0 to 1.4 have 20. The chip's pulse sequencer
+must be set for it.
+
+The model comparison of the derivative's views (make m4-model-compare)
+reads the register arrivals below, from the layout built for its sign-off.
+
+===========  ======  ===========  ============  ==========
+Clock        Corner  Early (ns)   Late (ns)     Mean (ns)
+===========  ======  ===========  ============  ==========
+clk_core     slow    1.193        1.319         1.278
+clk_core     fast    0.485        0.537         0.521
+clk_axi      slow    0.894        0.989         0.933
+clk_axi      fast    0.383        0.423         0.394
+===========  ======  ===========  ============  ==========
+
+The chip's feed points on the derivative's straps are those of its own
+supply file (signoff/awg_m4.supply.toml), on the TopMetal2 lines of 1.0
+(VDD from 60 um and VSS from 135 um, 150 um apart). Its 22 spare groups are
+tied and fixed as in 1.3.

@@ -145,6 +145,25 @@ Offset           Memory                       Word
 Calibration macro i exists for i below ceil(MODES / 2). Other calibration
 offsets are outside the map.
 
+The four-mode derivative (release 1.5) differs from release 1.4 only where
+MODES enters, as the next table gives. Its registers, interrupt bits,
+request rules and port timing are 1.4's.
+
+======================================  ==========================  ==========================
+Item                                    Releases 1.0 to 1.4         Release 1.5
+======================================  ==========================  ==========================
+CONFIG                                  0x00042047                  0x00042024
+Segment of zone mode m, segment k       base + 7k + m               base + 4k + m
+Calibration macros                      0x8000 to 0x8FFC (4)        0x8000 to 0x87FC (2)
+Calibration words of each electrode     modes 0 to 6                modes 0 to 3
+Strobe to zone 0's first code           20 clk_core cycles          17 clk_core cycles
+======================================  ==========================  ==========================
+
+In release 1.5 the offsets 0x8800 to 0x8FFC of calibration macros 2 and 3
+are outside the map. A read of them gives SLVERR and returns 0, and a write
+gives SLVERR and changes nothing, as at any other offset outside the map.
+Software tells the releases apart by CONFIG.
+
 4. Requests that meet
 =====================
 
