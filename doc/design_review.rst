@@ -370,7 +370,7 @@ D3    medium    The 1.0 rows do not fit the smaller       The segment SRAMs are 
                 core, with 82 um between the segment      north corner, u_desc takes the other,     (m4-check-floorplan,
                 SRAMs for 146 um of pins and keep-outs,   the calibration SRAMs flank the DAC       m4-test-check-floorplan), trials of
                 and 1,654 um of south row in 1,651 um.    window. Placed trials chose the corner.   run r15.
-D4    medium    The cell ceiling of 52,000 had no         Twice the planned size, as at every       Sign-off size check; 18,634 cells
+D4    medium    The cell ceiling of 52,000 had no         Twice the planned size, as at every       Sign-off size check; 18,686 cells
                 derivation.                               level; 26,000 is 30,000 scaled by the     synthesized beside r02's 18,567.
                                                           counts at four and six modes.
 D5    low       The limits carry 2 % drop per rail where  The limits keep the requirements' 2 %;    Sign-off drop check and the

@@ -1101,10 +1101,13 @@ segment layout (base + segment x 4 + mode), the calibration words of modes
 ---------
 
 The derivative's netlist, synthesized at the slow corner from the patched
-sources at MODES = 4 (make m4-synth), has 18,728 cells, 17,733 of them
-logic, against 18,567 and 17,606 at MODES = 4 in run r02. The difference is
-the 1.1 counters, the 1.3 clock gates and the ENDED logic. The die follows
-from 53 % starting utilization at 1.6:1 on the derivative's own netlist.
+sources at MODES = 4 (make m4-synth), first had 18,728 cells, 17,733 of
+them logic, against 18,567 and 17,606 at MODES = 4 in run r02. The
+difference is the 1.1 counters, the 1.3 clock gates and the ENDED logic.
+The die follows from 53 % starting utilization at 1.6:1 on that netlist.
+With the stage cut and the synthesis margin of section 14.5 the netlist
+has 18,686 cells, 17,732 of them logic, and starts at 52.89 % on the same
+core.
 
 =====================================  ==================
 Item                                   Value
@@ -1207,7 +1210,42 @@ before global placement, as in 1.3.
 --------------
 
 With four products the calibration sum reduces 9 rows instead of 15, two
-carry-save levels fewer. At the first placement of the derivative at
-MODES = 4 (run r15), u_calib stage 2 had 3.974 ns of setup slack against
-1.802 ns for the tightest stage (u_interp stage 2), a spread of 2.172 ns
-against the limit of 1.3 ns.
+carry-save levels fewer. At the first placement of the derivative (run
+r15) calibration stage 2 had 3.974 ns of setup slack against 1.802 ns for
+the tightest stage, u_interp stage 2, a spread of 2.172 ns against the
+limit of 1.3 ns.
+
+The derivative's RTL patch moves work from stage 3 into stage 2. Stage 2
+now adds the 14 fraction bits and the low six bits of the upper sum, a
+21-bit add whose carry out is registered, beside the tie flag and the
+upper 14 bits in carry-save. Stage 3 adds those 14 bits with the carry,
+takes the tie away from zero (the increment reaches the upper bits only
+when the low six are all ones), saturates and inverts the MSB. The three
+stages, their register names and the 17-cycle latency stay, and the
+function is bit for bit that of 1.4. Splits of 1 to 15 bits were tried,
+and six gave the closest calibration stages at synthesis, placement and
+route. The table gives each calibration stage's routed setup slack before
+and after the cut (runs r15 and r16).
+
+=========  ==========  ==========
+Stage      Before      After
+=========  ==========  ==========
+calib 1    2.588 ns    2.649 ns
+calib 2    3.771 ns    2.367 ns
+calib 3    2.182 ns    2.732 ns
+=========  ==========  ==========
+
+14.5 Layout settings
+--------------------
+
+The derivative takes the product's settings (flow/lowpower.tcl) and its
+own, in m4/settings.tcl. Besides the floorplan, three of them follow from
+the stage spread, since with the cut the interpolator's own stages set it
+(record r16). Repair after the clock tree aims at 1.9 ns of setup instead
+of 0.05 ns, which speeds the weak cells on long wires of u_interp stage 1.
+Synthesis gives the compound adds 2.0 ns of margin instead of 1.5, for the
+forty-cell compound add of u_interp stage 2, which repair does not
+restructure. Global placement packs to a density of 0.50 instead of 0.60,
+since the cells fill only 36 % of the free area and the denser packing
+overflowed two gcell edges in the band. The routed derivative's stages lie
+from 2.367 to 3.105 ns, a spread of 0.738 ns.
