@@ -160,6 +160,9 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+if {$route_max_transition ne ""} {
+    set_max_transition $route_max_transition [current_design]
+}
 repair_design
 repair_timing -setup -setup_margin $tree_setup_margin
 timing_line setup

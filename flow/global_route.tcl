@@ -45,6 +45,9 @@ timing_line routed
 # ===============================================================
 
 global_route -start_incremental
+if {$route_max_transition ne ""} {
+    set_max_transition $route_max_transition [current_design]
+}
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent

@@ -209,6 +209,7 @@ set place_density       0.60
 set port_buffer         sg13g2_buf_2
 set place_seed          1
 set place_max_transition {}    ;# ns, Liberty's limit alone where empty
+set route_max_transition {}    ;# ns, of the repairs after the tree and at global route
 
 # Partial placement blockages at macro corners and in the windows between
 # macros, made before global placement. Releases 1.0 to 1.2 have none.

@@ -43,9 +43,24 @@ put_macro seg1 $seg_x $seg1_y
 set desc_y [expr {$core_y1 - $desc_height}]
 put_macro desc $desc_x $desc_y
 
-# South row, mirrored so the pins face north, DAC window at the centre
-set cal0_x [on_sites [expr {$core_xc - $dac_window / 2.0 - $cal_width}]]
-set cal1_x [on_sites [expr {$core_xc + $dac_window / 2.0}]]
+# South row, mirrored so the pins face north. The rows in the DAC window
+# are cut short by the calibration SRAMs, so their rails are fed only where
+# TopMetal1 straps cross them; at the core's centre no VSS strap did, and
+# the grid generator drew a short strap of its own there, which the chip's
+# feed points miss. The window is therefore placed nearest the centre
+# where its rows begin half a micron west of a strap pair's first strap
+# and end on the second, as the centred window of release 1.0 does.
+proc on_sites_above {x} {
+    global core_x0 site_width
+    return [expr {$core_x0 + ceil(($x - $core_x0) / $site_width - 1e-9) * $site_width}]
+}
+
+set pair_start [expr {$core_x0 + $top_offset}]
+set rows_start [expr {$pair_start - 0.5 + $top_pitch
+                      * round(($core_xc - $dac_window / 2.0 + $macro_halo - $pair_start) / $top_pitch)}]
+set cal0_x     [on_sites [expr {$rows_start - $macro_halo - $cal_width}]]
+set cal1_x     [on_sites_above [expr {$cal0_x + $cal_width + $dac_window}]]
+set dac_centre [expr {($cal0_x + $cal_width + $cal1_x) / 2.0}]
 put_macro cal0 $cal0_x $core_y0
 put_macro cal1 $cal1_x $core_y0
 
@@ -97,7 +112,7 @@ edge_pins [bus scan_out 8] east [expr {$core_y0 + 20.0}] $pin_pitch_scan
 # South: the DAC bus inside the window between u_cal0 and u_cal1
 set dac_ports [concat [bus dac_code 16] [bus dac_channel 5] dac_valid]
 set dac_pitch [expr {min($pin_pitch_south, floor($dac_window / ([llength $dac_ports] + 1) / $track_x_pitch) * $track_x_pitch)}]
-edge_pins $dac_ports south [expr {$core_xc - ([llength $dac_ports] - 1) * $dac_pitch / 2.0}] $dac_pitch
+edge_pins $dac_ports south [expr {$dac_centre - ([llength $dac_ports] - 1) * $dac_pitch / 2.0}] $dac_pitch
 
 # North: the order of release 1.0, with the clocks as near the centre as
 # the window between the segment SRAMs and u_desc allows
@@ -135,6 +150,7 @@ puts $report [format "%-28s %12.2f" "segment channel (um)"    $channel]
 puts $report [format "%-28s %12.2f" "north window (um)"       [expr {$window_x1 - $window_x0}]]
 puts $report [format "%-28s %12.2f" "north pins from (um)"    $north_start]
 puts $report [format "%-28s %12.2f" "DAC window (um)"         [expr {$cal1_x - $cal0_x - $cal_width}]]
+puts $report [format "%-28s %12.2f" "DAC window centre (um)"  $dac_centre]
 puts $report [format "%-28s %12.2f" "band low (um)"           $band_low]
 puts $report [format "%-28s %12.2f" "band high (um)"          $band_high]
 puts $report [format "%-28s %12.2f" "event bus from (um)"     $evt_start]

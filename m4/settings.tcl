@@ -94,6 +94,13 @@ set report_path_classes {
 # tightest stages are sped up and the spread stays under 1.3 ns.
 set tree_setup_margin   1.9
 
+# With the DAC window moved onto a strap pair, stage 1's worst path ran
+# through an inv_1 driving 0.243 pF at a slew of 1.52 ns, a net that the
+# wires of global routing had made long after the tree's repair. The
+# repairs after the tree and at global route hold the placement's slew
+# limit too.
+set route_max_transition 0.75
+
 # ===============================================================
 # Synthesis
 # ===============================================================
