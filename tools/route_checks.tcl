@@ -18,25 +18,33 @@ proc routed_faults {report_file} {
 # Nets of the faults that the wiring check lists, one line a fault as
 # KIND NET LAYER (X, Y). Every fault that it counts must be read.
 proc wiring_fault_nets {} {
+    set nets [dict create]
+    foreach fault [wiring_faults] {
+        lassign $fault net x y
+        dict set nets [$net getName] $net
+    }
+    return [dict values $nets]
+}
+
+# The same faults as {net x y}, with the place in um
+proc wiring_faults {} {
     with_output_to_variable text {
         set count [check_wiring -verbose]
     }
-    set block [ord::get_db_block]
-    set nets  [dict create]
-    set read  0
+    set block  [ord::get_db_block]
+    set faults {}
     foreach line [split $text \n] {
-        if {![regexp {^([A-Z][a-z]+(?: [a-z]+)*) (\S+) (\S+) \(-?[0-9.]+, -?[0-9.]+\)$} $line -> kind name layer]} {
+        if {![regexp {^([A-Z][a-z]+(?: [a-z]+)*) (\S+) (\S+) \((-?[0-9.]+), (-?[0-9.]+)\)$} $line -> kind name layer x y]} {
             continue
         }
         set net [$block findNet [string map {\\ {}} $name]]
         if {$net eq "NULL"} {
-            error "wiring_fault_nets: no net $name in the fault line: $line"
+            error "wiring_faults: no net $name in the fault line: $line"
         }
-        dict set nets [$net getName] $net
-        incr read
+        lappend faults [list $net $x $y]
     }
-    if {$read != $count} {
-        error "wiring_fault_nets: the wiring check counts $count faults, $read were read:\n$text"
+    if {[llength $faults] != $count} {
+        error "wiring_faults: the wiring check counts $count faults, [llength $faults] were read:\n$text"
     }
-    return [dict values $nets]
+    return $faults
 }
