@@ -1413,7 +1413,7 @@ ended-signoff: $(END_DESIGN)
 
 ended-checks: ended-routed-equivalence ended-scan-shift ended-reset-xcheck ended-views ended-endpoint-classes \
               ended-latency ended-masks test-gds-layers ended-compare test-ended-compare test-ended-patch \
-              ended-pin-access ended-antenna
+              ended-pin-access ended-antenna ended-cases test-ended-cases
 
 # The patched bench, coverage and mutants, without a layout
 ended-function: $(END_DESIGN)
@@ -1736,6 +1736,69 @@ m4-%: $(M4_DESIGN)
 	$(MAKE) --no-print-directory $(M4_VARS) $*
 
 # ===============================================================
+# Open ENDED cases of release 1.4, on 1.4 and the derivative
+# ===============================================================
+
+# Ends at each edge of the resets' synchronizers, a clear between two
+# ends of one frame, and the three survivors of the 1.4 mutant draws, on
+# the patched bench with vector sets of their own. Outside the sign-off
+# command, which takes no thirteenth run.
+ENDED_CASES_DIR  := build/ended_open
+ENDED_CASES_JOBS ?= 4
+ENDED_CASES       = python3 tests/cases/ended_cases.py --simulator "$(SIMULATOR) verilate" --jobs $(ENDED_CASES_JOBS)
+
+.PHONY: ended-cases test-ended-cases m4-ended-cases test-m4-ended-cases
+
+ended-cases: $(END_DESIGN)
+	$(ENDED_CASES) --source $(END_SRC) --work $(ENDED_CASES_DIR)/ended
+
+m4-ended-cases: $(M4_DESIGN)
+	$(ENDED_CASES) --source $(M4_SRC) --work $(ENDED_CASES_DIR)/m4
+
+# Each fault or survivor, as option:name:case, must fail that case from
+# both starts while the unmodified RTL passes it. The select survivor must
+# pass every case with outputs equal to the RTL's, and the RTL must fail
+# when its trace is judged by the model's order of events at the resets.
+ENDED_CASE_FAULTS := fault:tests/faults/ended_level.patch:ended_axi \
+                     fault:tests/faults/ended_enable_reset.patch:ended_axi \
+                     fault:event_kept_in_core_reset:ended_core fault:ended_kept_in_axi_reset:ended_axi \
+                     fault:clear_wins:ended_clears fault:select_dropped:ended_select \
+                     mutant:tie_bit10:ended_carry
+
+# $(1) source copy, $(2) work folder, $(3) further option:name:case entries
+define ended_case_tests
+	mkdir -p $(2)
+	for entry in $(ENDED_CASE_FAULTS) $(3); do \
+	    set -- $$(echo $$entry | tr : ' '); \
+	    name=$$(basename $$2 .patch); \
+	    if $(ENDED_CASES) --source $(1) --work $(2)/$$name --$$1 $$2 --tests $$3 > $(2)/$$name.out 2>&1; then \
+	        cat $(2)/$$name.out; echo "ended cases passed $$name"; exit 1; \
+	    fi; \
+	    cat $(2)/$$name.out; \
+	    test $$(grep -c "^FAIL variant  $$3 " $(2)/$$name.out) -eq 2 \
+	        || { echo "$$name was not failed by $$3 from both starts"; exit 1; }; \
+	    ! grep -q "^FAIL design\|^ended cases FAIL: [^0-9]" $(2)/$$name.out \
+	        || { echo "the run of $$name failed for another reason"; exit 1; }; \
+	done
+	$(ENDED_CASES) --source $(1) --work $(2)/select_term --mutant select_term --expect-equal \
+	    > $(2)/select_term.out 2>&1 || { cat $(2)/select_term.out; exit 1; }
+	cat $(2)/select_term.out
+	if $(ENDED_CASES) --source $(1) --work $(2)/model_rule --judge-rule model --tests ended_core,ended_axi \
+	        > $(2)/model_rule.out 2>&1; then \
+	    cat $(2)/model_rule.out; echo "ended cases passed the RTL judged by the model's order of events"; exit 1; \
+	fi
+	cat $(2)/model_rule.out
+	test $$(grep -c "^FAIL design   ended_\(core\|axi\) " $(2)/model_rule.out) -eq 4 \
+	    || { echo "the model's order of events was not refused in both cases from both starts"; exit 1; }
+endef
+
+test-ended-cases: $(END_DESIGN)
+	$(call ended_case_tests,$(END_SRC),$(ENDED_CASES_DIR)/test_ended,mutant:product6_carry3:ended_carry)
+
+test-m4-ended-cases: $(M4_DESIGN)
+	$(call ended_case_tests,$(M4_SRC),$(ENDED_CASES_DIR)/test_m4,)
+
+# ===============================================================
 # Derivative sign-off and checks on its layout
 # ===============================================================
 
@@ -1753,11 +1816,12 @@ m4-signoff: $(M4_DESIGN)
 	signoff run signoff/awg_m4.toml --out $(SIGNOFF_M4) -j $(THREADS) $(M4_SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory m4-checks
 
-m4-checks: m4-model-test m4-latency m4-reset-xcheck m4-routed-equivalence m4-frames-power
+m4-checks: m4-model-test m4-latency m4-reset-xcheck m4-routed-equivalence m4-frames-power m4-ended-cases \
+           test-m4-ended-cases
 	$(MAKE) --no-print-directory $(M4_VARS) latency-final endpoint-classes test-endpoint-classes \
 	    scan-shift-final test-scan-shift-final check-views test-check-views model-compare test-model-compare \
-	    pin-access test-pin-access check-spares test-check-spares route-report test-check-floorplan \
-	    test-floorplan-band antenna-strict
+	    pin-access test-pin-access check-spares test-check-spares route-report check-floorplan \
+	    test-check-floorplan test-floorplan-band antenna-strict
 
 # The derivative's bench, coverage and mutants, without a layout
 m4-function: $(M4_DESIGN)

@@ -139,9 +139,60 @@ for {set round 0} {$round < $wiring_repair_rounds} {incr round} {
     if {![llength $faulted]} {
         break
     }
-    global_route -start_incremental
+    set reroute [dict create]
     foreach net $faulted {
-        odb::dbWire_destroy [$net getWire]
+        dict set reroute [$net getName] $net
+    }
+
+    # A ring that closes through a cell's own pin comes back each time its
+    # net is routed again, since the router reaches that pin the same way.
+    # From the second round the cell under such a fault takes the next
+    # drive of its function, whose pin has another shape, and the nets of
+    # every cell that this resizes or moves are routed again.
+    if {$round > 0} {
+        set before_resize [cell_states]
+        foreach fault [wiring_faults] {
+            lassign $fault net fault_x fault_y
+            set x [dbu $fault_x]
+            set y [dbu $fault_y]
+            foreach inst [$block getInsts] {
+                set box [$inst getBBox]
+                if {[$inst isFixed] || $x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} {
+                    continue
+                }
+                if {[regexp {^(.*_)([0-9]+)$} [[$inst getMaster] getName] -> stem drive]} {
+                    set stronger [[ord::get_db] findMaster $stem[expr {2 * $drive}]]
+                    if {$stronger ne "NULL"} {
+                        puts "WIRING round $round: [$inst getName] from [[$inst getMaster] getName] to [$stronger getName]"
+                        $inst swapMaster $stronger
+                    }
+                }
+            }
+        }
+        detailed_placement
+        check_placement -verbose
+        dict for {name state} [cell_states] {
+            set old [dict get $before_resize $name]
+            if {[lindex $state 0] ne [lindex $old 0]} {
+                lappend resized $name
+            } elseif {$state ne $old} {
+                lappend moved $name
+            } else {
+                continue
+            }
+            foreach pin [[$block findInst $name] getITerms] {
+                set net [$pin getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set reroute [$net getName] $net
+                }
+            }
+        }
+    }
+    global_route -start_incremental
+    foreach net [dict values $reroute] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
         dict set touched [$net getName] $net
     }
     global_route -end_incremental

@@ -13,16 +13,18 @@ lassign [dict get $boxes cal1] c1x0 c1y0 c1x1 c1y1
 # ===============================================================
 
 if {$segment_corner eq "west"} {
-    set segment_edge [expr {abs($s0x0 - $core_x0) < $tolerance && abs($s1x0 - $core_x0) < $tolerance}]
+    set edge_x       [expr {$core_x0 + $segment_edge_gap}]
+    set segment_edge [expr {abs($s0x0 - $edge_x) < $site_width && abs($s1x0 - $edge_x) < $site_width}]
     set desc_edge    [expr {abs($dx1 - $core_x1) < $site_width}]
 } else {
-    set segment_edge [expr {abs($s0x1 - $core_x1) < $site_width && abs($s1x1 - $core_x1) < $site_width}]
+    set edge_x       [expr {$core_x1 - $segment_edge_gap}]
+    set segment_edge [expr {abs($s0x1 - $edge_x) < $site_width && abs($s1x1 - $edge_x) < $site_width}]
     set desc_edge    [expr {abs($dx0 - $core_x0) < $tolerance}]
 }
 set channel [expr {$s0y0 - $s1y1}]
 verdict rows/segments [expr {$segment_edge && abs($s0y1 - $core_y1) < $tolerance && $channel >= $segment_channel_min}] \
-    [format "u_seg0 over u_seg1 %s the core's north-%s corner, channel %.1f um (at least %.0f)" \
-        [expr {$segment_edge ? "in" : "away from"}] $segment_corner $channel $segment_channel_min]
+    [format "u_seg0 over u_seg1 %s the core's north-%s corner, %.0f um from its edge, channel %.1f um (at least %.0f)" \
+        [expr {$segment_edge ? "in" : "away from"}] $segment_corner $segment_edge_gap $channel $segment_channel_min]
 
 verdict rows/desc [expr {$desc_edge && abs($dy1 - $core_y1) < $tolerance}] \
     [format "u_desc %s the other north corner" [expr {$desc_edge ? "in" : "away from"}]]

@@ -22,12 +22,13 @@ proc on_rows_below {y} {
     return [expr {$core_y0 + floor(($y - $core_y0) / $row_height + 1e-9) * $row_height}]
 }
 
-# Segment SRAMs in one north corner, u_desc in the other
+# Segment SRAMs in one north corner, with a channel to the core's edge at
+# the far end of their pin channel, and u_desc in the other corner
 if {$segment_corner eq "west"} {
-    set seg_x  $core_x0
+    set seg_x  [on_sites [expr {$core_x0 + $segment_edge_gap}]]
     set desc_x [on_sites_below [expr {$core_x1 - $desc_width}]]
 } elseif {$segment_corner eq "east"} {
-    set seg_x  [on_sites_below [expr {$core_x1 - $seg_width}]]
+    set seg_x  [on_sites_below [expr {$core_x1 - $seg_width - $segment_edge_gap}]]
     set desc_x $core_x0
 } else {
     error "floorplan: segment corner '$segment_corner' is neither west nor east"
@@ -124,7 +125,11 @@ set north_east [concat [bus axi_araddr 16] axi_arvalid axi_arready [bus axi_rdat
 set north_ports  [concat $north_west $north_mid $north_east]
 set north_length [expr {([llength $north_ports] - 1) * $pin_pitch_north}]
 set north_start  [expr {$core_xc - ([llength $north_west] + 2.5) * $pin_pitch_north}]
-set north_start  [expr {min(max($north_start, $window_x0), $window_x1 - $north_length)}]
+
+# The pins are put on tracks, so the row starts on a track inside the window.
+set north_low    [expr {ceil($window_x0 / $track_x_pitch - 1e-9) * $track_x_pitch}]
+set north_high   [expr {floor(($window_x1 - $north_length) / $track_x_pitch + 1e-9) * $track_x_pitch}]
+set north_start  [expr {min(max(round($north_start / $track_x_pitch) * $track_x_pitch, $north_low), $north_high)}]
 edge_pins $north_ports north $north_start $pin_pitch_north
 
 # ===============================================================

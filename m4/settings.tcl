@@ -50,6 +50,13 @@ set macro_facing {
 set segment_corner      east   ;# north corner of the segment SRAMs
 set segment_channel     100.0  ;# between the pin edges of u_seg0 and u_seg1
 set segment_channel_min 80.0
+
+# The pin channel between the segment SRAMs opened only toward the north
+# window, beside the AXI pins, while the SRAMs stood flush with the core's
+# east edge. On one placement global routing sent 88 nets round their east
+# ends through the die's 12 um margin, 54 tracks over capacity. A channel
+# to the core's edge gives the pin channel a second mouth.
+set segment_edge_gap    40.0
 set north_window_min    130.0  ;# between the halos of u_seg0 and u_desc
 
 # The 1.3 blockages name u_cal2 and u_cal3, which the derivative lacks.
