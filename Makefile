@@ -315,16 +315,18 @@ latency-faults:
 # Continuous integration
 # ===============================================================
 
-# The generated sources come first, since both lanes read them. The layout
-# lane and the function lane then run side by side, each on its own share
-# of the cores and with its own log, and each step of a lane runs alone.
+# The generated sources come first, since every lane reads them. The
+# layout lane and two lanes of function checks then run side by side, each
+# on its own share of the cores and with its own log, and each step of a
+# lane runs alone.
 CI_SOURCES  := eco-src lp-src ended-src m4-src
-CI_LANES    := layout function
+CI_LANES    := layout function release
 CI_layout   := ci-flow test-groute-overflow ci-route scan-shift test-scan-shift reset-xcheck test-reset-xcheck \
                pin-access test-pin-access ci-eco ci-g144 ci-lp ci-m4
 CI_function := signoff-function model-test vectors-check latency latency-faults eco-function eco-model-test \
-               lp-function test-lp-shadow ended-function ended-compare test-ended-compare m4-function m4-model-test
-CI_THREADS  := 7
+               lp-function m4-model-test
+CI_release  := test-lp-shadow ended-function ended-compare test-ended-compare m4-function
+CI_THREADS  := 5
 CI_DIR      := build/ci
 
 .PHONY: ci $(addprefix ci-lane-,$(CI_LANES))
@@ -341,8 +343,9 @@ $(addprefix ci-lane-,$(CI_LANES)): ci-lane-%:
 	@passed=0; failed=0; start=$$(date +%s); \
 	for step in $(CI_$*); do \
 	    echo "=== $$step"; \
+	    begun=$$(date +%s); \
 	    if $(MAKE) --no-print-directory -j1 THREADS=$(CI_THREADS) $$step; then \
-	        passed=$$((passed + 1)); \
+	        passed=$$((passed + 1)); echo "=== $$step passed, $$(( $$(date +%s) - begun )) s"; \
 	    else \
 	        failed=$$((failed + 1)); echo "=== $$step FAILED"; \
 	    fi; \

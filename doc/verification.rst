@@ -877,15 +877,21 @@ default, 6, 8, 9, 11  u_interp.stage3_valid and stage6_valid,   As stage3_valid 
                       refusal terms                             acknowledge of the last core request still high,
                                                                 which the handshake has lowered by then. Traces
                                                                 equal.
-8                     u_axi.execute_wait without its            A CAL_SELECT write in the few cycles in which the
-                      CAL_SELECT term                           AXI side still sees the last switch's acknowledge
-                                                                is answered OKAY and dropped. The bench keeps
-                                                                CAL_SELECT writes 8 cycles clear of a switch, so
-                                                                no run reaches that window. No test was added.
+8                     u_axi.execute_wait without its            Equivalent on the block's clocks. The term holds
+                      CAL_SELECT term                           a CAL_SELECT write while the AXI slave sees the
+                                                                switch acknowledge high and its own request low.
+                                                                The acknowledge falls at the first clk_core edge
+                                                                after the request falls, which comes before the
+                                                                next clk_axi edge, so no clk_axi edge sees that
+                                                                state. A proof shows it, and a case puts the
+                                                                write at every edge around the acknowledge with
+                                                                equal outputs (section 8.10).
 10                    u_calib.u_sum tie bit 10 stuck at 1, and  Carries into the low columns of the carry-save
                       carry bit 3 of product 6's tree stuck at  trees, as in section 5.7, change a code only for
-                      0                                         rare patterns next to a rounding boundary. No
-                                                                directed frame was searched for them.
+                      0                                         rare patterns next to a rounding boundary, which
+                                                                no run of the bench reaches. A search found a
+                                                                frame for each, and the case ended_carry of
+                                                                section 8.10 catches both.
 ====================  ========================================  ==================================================
 
 8.8 Faults
@@ -913,27 +919,49 @@ faults check of the sign-off command catches both in 55 s.
 8.9 Weaknesses
 --------------
 
-The gaps below are known for release 1.4.
+The gaps below are known for release 1.4 and, where the derivative runs
+the same cases, for release 1.5. The cases of section 8.10 closed the three
+items that were open here at the release.
 
-* The new cases share the early run, since the sign-off command takes no
-  thirteenth run.
-* Each zone's end sets ENDED at its own clk_axi edge. The testbench times
-  only the first set of a frame, and no run puts a clear between two ends
-  of one frame, which only the model's unit test covers.
-* No run sweeps the reset boundaries of the awg interface, section 3 (the
-  edges F, F + 1 and G + 2). The vectors keep every set 4 cycles clear of a
-  core reset and 8 cycles after an AXI reset, and an end in an AXI reset is
-  not run.
-* The cycle in which a clear takes effect is not measured. A clear in the
-  same cycle as a set is shown by irq and the read back, and 2 of the 18
-  clears reach it.
+* The new cases of section 8.3 share the early run, since the sign-off
+  command takes no thirteenth run. The cases of section 8.10 are a check
+  of their own for the same reason, so the command's bench, coverage and
+  mutant checks do not count them, and its mutant check of seed 10 still
+  lists the two carry-save survivors that they catch.
+* The testbench times only the first set of a frame. A second set in the
+  same frame and a clear between two ends are timed only by the case
+  ended_clears.
+* The twelve runs do not sweep the reset edges of the awg interface,
+  section 3. The cases ended_core and ended_axi do, with resets of the
+  minimum length and one AXI reset of 60 cycles, for zones 0 and 3 at the
+  AXI release and for zone 0 at its assertion, and with no reset in test
+  mode.
+* The awg interface gives no clk_axi edge at which a write takes effect.
+  The cases of section 8.10 take a clear or an enable at the edge that
+  raises axi_bvalid, which is how the RTL behaves, not a stated rule.
+* The awg interface gives no rule for an end next to the assertion of an
+  AXI reset. The case ended_axi holds the RTL to the AXI registers entering
+  reset just after the second clk_axi edge that samples rst_axi_n low, as
+  the synchronizer of the specification, section 2.2, gives.
 * The software probe of the awg interface, section 3, is not run as one
   sequence, only its steps.
-* The irq tolerance of 16 cycles stays for EARLY, SKIP and every clear.
+* The irq tolerance of 16 cycles stays for EARLY, SKIP and every clear in
+  the twelve runs. The cases of section 8.10 time irq at every edge, but
+  with EARLY and SKIP disabled.
 * The trace comparisons of section 8.7 leave out the counters and
   saturation runs.
-* The CAL_SELECT survivor of seed 8 and the carry-save survivors of seed 10
-  have no test.
+* The proof for the CAL_SELECT survivor of seed 8 cuts out the kit's clock
+  gate and SRAM cells and leaves their outputs free. It starts from both
+  resets held low for 12 clk_core cycles, and it was run at MODES = 7 and
+  MODES = 4 only.
+* The operand search frees the operands of one mode and holds the others
+  at 0, and it was run for the two drawn mutants only. Other carries of the
+  carry-save trees, as in section 5.7, may survive other draws. Its harness
+  follows the ports of awg_cal_sum and awg_cal_round in release 1.4 and in
+  the derivative's stage cut, and fails to build after a change of them.
+* On the derivative the three survivors are those of the 1.4 draws.
+  Product 6 does not exist at MODES = 4, so its carry mutant has no case
+  there. The derivative's own mutant draws are not covered here.
 * The strobe at a reset edge is judged only at the core's release, not at
   its assertion.
 * The frames workload spends 3,035 of its 11,303 cycles in set-up. The 1.1
@@ -941,3 +969,146 @@ The gaps below are known for release 1.4.
   written, so a power run of 1.1 or 1.3 with that testbench needs the 1.4
   vector folder. make frames-power gives each release's design file the 1.4
   testbench and vectors for that reason.
+
+8.10 Cases added after release 1.4
+----------------------------------
+
+The three items left open at release 1.4 are closed by cases of their own,
+outside the sign-off command. tests/cases/ended_cases.py takes a patched
+source copy, writes five vector sets from the copy's own model into a build
+folder, and runs the copy's testbench on them with a port monitor bound in,
+from a random start and from all ones. It runs on release 1.4
+(build/ended/src) and on the derivative (build/m4/src) with the same sets.
+
+    make ended-cases
+    make m4-ended-cases
+    make test-ended-cases
+    make test-m4-ended-cases
+
+The vector generator refuses an end near a reset, since its model does not
+follow the synchronizers. The new sets keep those ends, and the script
+writes the outcome of the awg interface, section 3, into the vectors. With
+S the clk_axi edge that sets ENDED, an end is lost when S comes after edge
+F + 1 of a core reset, or when A + 2 <= S <= G + 2 for an AXI reset whose
+first clk_axi edges with rst_axi_n low and high again are A and G. The
+testbench then checks these ends as any other, its exact irq check
+included. From the monitor's trace the script also computes ENDED,
+IRQ_ENABLE [2] and irq at every clk_axi edge, with a write taking effect at
+the edge that raises axi_bvalid, and compares irq at every clk_core edge
+and bit 2 of every IRQ_STATUS and IRQ_ENABLE read. A run passes when the
+testbench passes, the trace matches, and the sweep reached every offset
+that the set is built for.
+
+The cases are listed in the next table. Both releases pass every run.
+
+============  ========================================  ===================  ===================  ================
+Case          What it times                             Release 1.4          Derivative           Command
+============  ========================================  ===================  ===================  ================
+ended_core    an end of each zone with its flag at an   48 ends, 28 set,     as 1.4, 9,315 irq    make ended-cases
+              even and an odd edge E, and a core        12 lost, 8 not       edges
+              reset with F - E from -2 to 3             written, 10,679 irq
+                                                        edges, 97 reads
+ended_axi     an end of zone 0 or 3 with S - G from     86 ends, 33 set, 53  as 1.4, 16,875 irq   make ended-cases
+              -10 to 6, of zone 0 with S - A from -8    lost, 18,239 irq     edges
+              to 4, and of zone 1 inside a reset of 60  edges, 255 reads
+ended_clears  zones 0 and 3 ending in one frame, with   34 frames, 68 sets,  as 1.4, 7,829 irq    make ended-cases
+              a clear at each clk_axi edge from S0 - 6  every order          edges
+              to S0 + 10, in both phases                reached
+ended_select  a second CAL_SELECT write at each         SLVERR at -10 to 0,  as 1.4               make ended-cases
+              clk_axi edge from 10 before to 12 after   OKAY at 2 to 12, no
+              the edge that takes the last switch's     acknowledge seen
+              acknowledge                               with request low
+ended_carry   the frames that the search found for the  codes 0xC67E and     tie frame only,      make ended-cases
+              two carry-save survivors of seed 10       0xD390 as the model  code 0xA9D2
+============  ========================================  ===================  ===================  ================
+
+The outcome at each offset is the same on both releases and in both starts,
+as the next table gives. With the flag at an odd edge the AXI sweeps start
+two edges later, at G - 8 and A - 6. An end set at S <= A - 2 raises irq
+from edge S + 2 to A + 1, and the reset clears both after edge A + 2. A
+flag that stays high through an AXI reset sets nothing until the zone ends
+again.
+
+=========================  ===========================  ===========================
+End                        Flag at an even edge E       Flag at an odd edge E
+=========================  ===========================  ===========================
+F = E - 2                  no flag written              no flag written
+F = E - 1                  lost                         lost
+F = E                      set (S = E + 1)              lost (S = E + 2)
+F = E + 1 to E + 3         set                          set
+S = G - 10 to G + 2        lost                         lost
+S = G + 4 and G + 6        set                          set
+S = A - 8 to A             set, cleared by the reset    set, cleared by the reset
+S = A + 2 and A + 4        lost                         lost
+S = A + 28, in the reset   lost                         lost
+=========================  ===========================  ===========================
+
+With zone 0's flag at an even edge the two sets are four clk_core edges
+apart (S3 = S0 + 4), and the clear reaches every order: before both, with
+the first set, between them, with the second and after both. A clear
+between them gives irq high at S0 + 2, low at S0 + 4 and high again at
+S0 + 6, so the set, the clear and the second set are each timed to the
+edge. With the flag at an odd edge the sets are on adjacent clk_axi edges,
+and a clear at either one leaves ENDED set.
+
+The operands of the two carry-save survivors were found by a search. The
+products, the sum and the rounding stage of the source copy are put side by
+side with a copy carrying the mutant, without their stage registers, which
+only delay the values, and Yosys builds the miter of the two codes. ABC's
+dsat solves it in about a second. Only one mode's coefficient and mode
+value are free. Both are any 16-bit value, which a frame presents at
+t = 0, where the mode value is the segment's c0. The frame loads the found
+coefficient into every electrode of one zone.
+
+=============================  ============  ============  ==========  =========  ===========
+Survivor                       Release       K             v           Model      Mutant
+=============================  ============  ============  ==========  =========  ===========
+tie bit 10 stuck at 1          1.4, mode 0   10,688        27,664      0xC67E     0xC67F
+carry bit 3 of product 6 at 0  1.4, mode 6   28,522        12,288      0xD390     0xD38F
+tie bit 10 stuck at 1          1.5, mode 0   7,424         23,628      0xA9D2     0xA9D3
+=============================  ============  ============  ==========  =========  ===========
+
+The first sum leaves 0x1C00 in the low 14 bits with every column of the
+tree's two rows propagating but bit 10, so the mutant's tie rounds up a
+fraction of 0.4375. The second is an exact tie, which the mutant's lost
+carry of 16 turns into a value below it.
+
+The CAL_SELECT survivor of seed 8 is equivalent on the block's clocks. A
+proof in SymbiYosys (abc pdr) takes the RTL's AXI slave, calibration stage
+and both reset synchronizers, clocks made from one global clock, every
+other input free, and both resets low for the first 12 clk_core cycles. It
+shows that no clk_axi edge out of reset sees the switch acknowledge high
+with the request low, at MODES = 7 and 4. With clk_axi at the clk_core rate
+the solver finds such an edge, so the proof rests on the divided clock. The
+case ended_select puts the write at every edge around the acknowledge, and
+the mutant's outputs equal the RTL's in every run of all five cases.
+
+The script must fail a faulted RTL, a caught mutant and a wrong rule. The
+patch files come from tests/faults, the other faults are written into the
+copy by the script, and make test-ended-cases runs each one in its case on
+release 1.4, make test-m4-ended-cases on the derivative.
+
+=========================  =============  ===============================================
+Fault or mutant            Case           First failure on 1.4
+=========================  =============  ===============================================
+ended_level.patch          ended_axi      cycle 6,015, irq high after a clear while a zone
+                                          stays ended
+ended_enable_reset.patch   ended_axi      cycle 3,246, IRQ_ENABLE reads 0x4 after the reset
+event_kept_in_core_reset   ended_core     cycle 3,357, irq high for an end lost at F = E - 1
+ended_kept_in_axi_reset    ended_axi      cycle 14,038, ENDED reads 1 after an AXI reset.
+                                          From all ones cycle 3,083, irq high from the
+                                          start value kept through the first reset
+clear_wins                 ended_clears   cycle 4,323, irq low after a set that met a clear
+                                          in the same cycle
+select_dropped             ended_select   edge 4,721, CAL_SELECT shows a switch dropped
+tie bit 10 (seed 10)       ended_carry    cycle 4,871, electrode 0 gives 0xC67F
+carry bit 3 (seed 10)      ended_carry    cycle 4,879, electrode 8 gives 0xD38F
+judged by the model        ended_core,    edges 3,357 and 3,255, irq low where the model
+                           ended_axi      keeps the end
+=========================  =============  ===============================================
+
+The derivative fails the same cases at its own cycles, without the carry
+mutant of product 6, which it does not have. The select survivor passes all
+ten runs with outputs equal to the RTL's on both releases. A whole run of the
+five cases takes about 15 s on 1.4 and 9 s on the derivative with four
+jobs, and each test target takes about a minute.
