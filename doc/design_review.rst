@@ -308,20 +308,20 @@ routed change on its own extraction at both corners.
 ====  ========  ========================================  ========================================  ====================================
 ID    Severity  Failing case                              Fix                                       Covered by
 ====  ========  ========================================  ========================================  ====================================
-E1    medium    An end near a reset had no outcome that   The interface specification gives the     Open: the vectors avoid ends within
-                a test can check at the ports: with       outcome in terms of the first edge that   4 clk_core cycles of a core reset and
-                rst_core_n falling after edge 3 and the   samples each reset pin, through the       -4 to +8 of an AXI release, so the
-                end at edge 4, ENDED is set although the  synchronizers.                            rule is not tested in every cycle.
-                end's clk_axi edge comes after the pin
+E1    medium    An end near a reset had no outcome that   The interface specification gives the     ended-cases on 1.4 and the
+                a test can check at the ports: with       outcome in terms of the first edge that   derivative: ends at F - 2 to F + 3 of
+                rst_core_n falling after edge 3 and the   samples each reset pin, through the       a core reset and round an AXI reset's
+                end at edge 4, ENDED is set although the  synchronizers.                            release and assertion, in every
+                end's clk_axi edge comes after the pin                                              zone and phase (verification, 8.10).
                 fell.
 E2    medium    The four new flops are off the scan       Kept off the chains, as the release's     Scan shift of 8 chains on the final
                 chains, against full scan, and irq's old  plan asks. Specification section 13.1     netlist (ended-scan-shift). The loss
                 term is then observed in capture only     lists the loss.                           stands as an open item.
                 while the new term is 0.
-E3    low       Zones 0 and 3 ending in one frame leave   The interface specification says that     Open: the model sets ENDED at the
-                ended_event low between their sets, so a  each end sets ENDED at its own clk_axi    first end of a frame, and no vector
-                clear at that edge is followed by a new   edge.                                     clears between two ends of a frame.
-                set and irq rises twice.
+E3    low       Zones 0 and 3 ending in one frame leave   The interface specification says that     ended-cases: a clear at each clk_axi
+                ended_event low between their sets, so a  each end sets ENDED at its own clk_axi    edge round the two ends of one frame,
+                clear at that edge is followed by a new   edge.                                     irq timed 1, 0, 1 between them
+                set and irq rises twice.                                                            (verification, 8.10).
 E4    low       A new flop's clock went on an upper       Leaves only, whose loads are all clock    Runs 23 and 24 (record r12); skew
                 branch that also drives six leaf buffers  pins, at the common depth of the tree.    0.178 ns at sign-off (record r13).
                 and u_seg0's advanced clock, 0.27 ns
