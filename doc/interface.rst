@@ -53,7 +53,8 @@ ignored. A write that stalls because the core domain is in reset
 does not hold back a read.
 
 Responses are OKAY (0b00) or SLVERR (0b10). An address outside the map below
-gives SLVERR, and a read of it returns 0. Memories and read-write registers
+gives SLVERR, and a read of it returns 0. Such an access is answered from the
+clk_axi domain within 4 clk_axi cycles. Memories and read-write registers
 take each byte lane that axi_wstrb enables. A write with a partial or empty
 axi_wstrb to PUSH, QUEUE_COMMIT or CAL_SELECT gives SLVERR and does nothing.
 A write to a read-only register answers OKAY and changes nothing.
@@ -73,7 +74,8 @@ the register lives.
 Offset   Name             Access  Domain    Contents
 =======  ===============  ======  ========  ==========================================================
 0x0000   ID               RO      clk_axi   0x41574701
-0x0004   CONFIG           RO      clk_axi   [3:0] MODES, [7:4] calibration macros, [15:8] 32, [23:16] 4
+0x0004   CONFIG           RO      clk_axi   [3:0] MODES, [7:4] calibration macros, [15:8] 32, [23:16] 4,
+                                            [31:24] 0
 0x0008   IRQ_STATUS       W1C     clk_axi   [0] EARLY, [1] SKIP, [2] ENDED (from release 1.4)
 0x000C   IRQ_ENABLE       RW      clk_axi   [2:0] enables of IRQ_STATUS bits ([2] from release 1.4)
 0x0010   EARLY_COUNT      RO      clk_core  [15:0] strobes dropped since core reset, saturating

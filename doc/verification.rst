@@ -1112,3 +1112,363 @@ mutant of product 6, which it does not have. The select survivor passes all
 ten runs with outputs equal to the RTL's on both releases. A whole run of the
 five cases takes about 15 s on 1.4 and 9 s on the derivative with four
 jobs, and each test target takes about a minute.
+
+9. Release 1.5, the four-mode derivative
+========================================
+
+The derivative runs the testbench of release 1.4 on its own RTL and its
+own vectors. make m4-src copies the 1.4 sources to build/m4/src and applies
+m4/modes.patch, which sets the default of MODES to 4 in awg.v, so that the
+testbench's instance without parameters runs at four modes. It then
+applies the stage cut (m4/stage_cut.patch) and the vector patch
+(m4/model.patch), points the copy's design file and testbench at the copy,
+and writes the vectors with the copy's model at MODES = 4 into
+build/m4/src/tests/cases. The testbench takes MODES from the first line of
+the vectors, so the latency of 13 + MODES = 17 cycles, the segment address
+base + 4k + m of the awg interface, section 3, and the expected CONFIG
+follow without a change to the testbench.
+
+The vectors of releases 1.0 to 1.4 are not touched. python3
+model/gen_cases.py --check passes, and so does the same check of the 1.4
+copy against build/ended/src/tests/cases. Given --modes 7, the derivative's
+model writes the 1.4 vectors of the other eleven cases byte for byte. Its
+calset and memories vectors differ there by the cases of section 9.2 that
+apply at every MODES.
+
+9.1 Runs
+--------
+
+The twelve runs keep their names, seeds and steps. At MODES = 4 a frame
+reads 16 segment words and 64 calibration words, where 1.4 reads 28 and
+128. The next table gives the size of each run in the bench check of
+section 9.3.
+
+==========  =========  =========  ========  =========
+Run         Frames     Codes      Accesses  Cycles
+==========  =========  =========  ========  =========
+workload    150        4,800      424       8,507
+splice      43         1,376      391       6,023
+order       120        3,840      1,176     16,225
+wrap        40         1,280      150       3,067
+horner      22         704        273       4,011
+calset      34         1,088      439       5,245
+memories    101        3,232      318       6,123
+early       180        5,710      574       12,642
+resets      35         1,029      311       5,475
+transfer    0          0          5         7,495
+counters    7,585      242,720    93,018    1,206,097
+saturation  5,465      174,880    93,016    1,138,219
+==========  =========  =========  ========  =========
+
+Without m4/model.patch the calset run has 26 frames, 356 accesses and
+4,349 cycles, and the memories run 67 frames, 241 accesses and 3,717
+cycles. The other runs are the same with and without it.
+
+9.2 Cases
+---------
+
+The awg interface, section 3, gives what the derivative changes for
+software: CONFIG, the segment layout, the calibration macros and the
+latency. The segment layout and the latency are checked in every frame of
+every run. CONFIG, the calibration macros and the set switch of review
+finding R2 were examined as below.
+
+Every run reads CONFIG as its first access, and the memories and transfer
+runs read it once more. The testbench compares bits 23:0 with the value
+that the first line of the vectors carries, 0x00042024 at MODES = 4. A
+first bench check of the derivative's RTL on the 1.4 vector folder failed
+all twelve runs at that read ("CONFIG reads 00042024, but the vectors are
+for MODES=7"), so no case was added for it.
+
+The calset run already switches the set while AXI rewrites the outgoing
+set, at MODES = 4 as at 7. The loop under "sets rotate 1, 2, 3 with a
+switch in every frame" in build_calset of model/gen_cases.py switches in
+24 frames. In 11 of them it rewrites the set that went out at electrode 0,
+while the frame reads the new set from the same macros, and in the other
+13 it writes the pending set, which is refused. Every code is checked
+against the model, which takes one set for the whole frame, and every
+rewritten or refused word is read back at the end. At MODES = 4 the switch
+comes at edge 13 of the frame instead of 16, three cycles earlier, so it
+falls on the other clk_axi phase than in release 1.4. Every set switch of
+the twelve runs fell on that one phase, apart from the first switch of the
+order run, after which that run does not access CAL_SELECT. A mutant of
+the seed 2 draw that holds the switch acknowledge for one clk_core cycle
+only survived, because the AXI side still sees it on that phase. The third
+case below repeats the switches on the other phase.
+
+The cases that m4/model.patch adds are listed in the next table. The
+first two exist only where MODES leaves calibration macros out, and the
+last two apply at every MODES.
+
+=============================  ========  =========  =======================================================
+Case                           Run       Accesses   What it reaches
+=============================  ========  =========  =======================================================
+calibration macros 2 and 3     memories  45         a full write, a write of lanes 1 and 2, and a read,
+                                                    with held responses, at six words of each macro
+                                                    (sets 0, 1, 4 and 7, first and last words included),
+                                                    a write and a read offered together, and 0x9000 past
+                                                    the window. All answer SLVERR and reads return 0.
+                                                    Three of the same words of macros 0 and 1, written
+                                                    before, read back unchanged.
+writes to macros 2 and 3 of    calset    66         one write to every electrode's word in each of the two
+the rotation's sets                                 macros, spread over sets 1 to 3, and a read of each
+                                                    macro, before the rotation, all refused, and every
+                                                    code of the rotation's frames checked after them
+switches on the other          calset    17, and    six switches, one in each frame, with strobes on even
+clk_axi phase                            8 frames   cycles, five rewrites of the outgoing set, their read
+                                                    back, and CAL_SELECT at the end. A switch whose
+                                                    acknowledge the AXI side misses stays pending, so the
+                                                    next select is refused.
+segment reads at every         memories  32, and    a segment read issued 0 to 30 cycles after the strobe,
+offset                                   34 frames  in steps of two, in frames 64 cycles apart with the
+                                                    strobes on odd and on even cycles, so that reads also
+                                                    take the last free edge before a frame read
+=============================  ========  =========  =======================================================
+
+The model's unit tests gain test_four_mode_map, which reads CONFIG at four
+modes, refuses reads and writes at macros 2 and 3 and follows a primitive
+through two segments at base + 4k + m, and test_four_mode_vectors, which
+checks that every access outside the map in the first two cases answers
+SLVERR, that every such read returns 0, and that the cases vanish at
+MODES = 7. All 38 tests pass on the copy (make m4-model-test). With the
+decode of four calibration macros at every MODES written into the model,
+these two and test_register_map fail.
+
+The new cases were seen to fail on a bad RTL. The faults below were written
+into scratch copies of the derivative's RTL. Each passes all twelve runs on
+the vectors that the copy's model writes without m4/model.patch.
+
+======================================  =========================================================
+Fault                                   First failure with m4/model.patch
+======================================  =========================================================
+macro 3 decoded as macro 1              memories, access 0x8C00 answers OKAY, expected SLVERR,
+                                        and calset, access 0x8C80 the same
+a write outside the map answered        memories, the read back of 0x800C gives 0xC05A5A0C,
+SLVERR but written into macro 0 or 1    expected 0x955A5AAF, and calset, electrode 0 of the
+                                        first frame
+switch acknowledge held for one         calset, the select after the first switch on the other
+clk_core cycle (seed 2 mutant)          phase answers SLVERR, expected OKAY
+======================================  =========================================================
+
+The fourth case catches no fault. It was written for the seed 8 survivor
+of section 9.5, and it is kept as a check of the segment channel against
+frame reads at every offset.
+
+9.3 Checks
+----------
+
+The function checks of the derivative gave the results below. They were
+taken on a copy of build/m4/src made by the steps of make m4-src in a
+folder of its own, with m4/modes.patch, m4/stage_cut.patch of commit
+639682f and m4/model.patch, and with the design path of the configuration
+set to that folder.
+
+    make m4-src
+    signoff run signoff/awg_m4.toml --only lock,design,bench,coverage,mutants -j 4
+    python3 build/m4/src/model/test_model.py
+
+=========================  ==================================
+Check                      Result
+=========================  ==================================
+lock                       pass
+design                     pass, 12 runs
+bench, twelve runs         all pass, 37 s
+coverage, lines            792 of 792
+coverage, branches         310 of 310
+simulation of all runs     12.2 s
+throughput                 1.0000 codes per cycle
+latency                    17 cycles in every frame, spread 0
+model unit tests           38 of 38 pass
+=========================  ==================================
+
+The counters and saturation runs take 6.6 s and 5.7 s of the simulation,
+and each other run 0.02 to 0.1 s. The coverage check leaves out six points
+in constant functions or in code that constants switch off.
+
+9.4 Mutants
+-----------
+
+The default draw comes from the command of section 9.3 and the others
+from the command below, for seeds 2 to 11.
+
+    signoff run signoff/awg_m4.toml --only mutants -j 4 --seed N
+
+The results are in the next table. The bars are 85 % of all modules and
+70 % of control logic, so every draw passes. Mutants proved equivalent or
+set aside by rule are replaced by others and are not counted.
+
+=======  ===========================  ===========================  =====
+Draw     All modules caught           Control logic caught         Time
+=======  ===========================  ===========================  =====
+default  30 of 30, 2 proved, 1 set    19 of 20, 3 set aside        212 s
+         aside
+seed 2   26 of 30, 3 proved, 1 set    19 of 20, 2 proved           229 s
+         aside
+seed 3   26 of 30, 5 proved, 2 set    17 of 20, 2 proved           234 s
+         aside
+seed 4   30 of 30, 1 proved           19 of 20, 2 proved           108 s
+seed 5   29 of 30, 2 proved           18 of 20, 2 proved           151 s
+seed 6   28 of 30, 3 proved, 2 set    17 of 20                     193 s
+         aside
+seed 7   28 of 30, 2 proved           19 of 20, 2 proved           136 s
+seed 8   27 of 30, 3 proved           17 of 20                     155 s
+seed 9   28 of 30, 2 proved, 2 set    17 of 20                     202 s
+         aside
+seed 10  28 of 30, 4 proved, 1 set    17 of 20, 1 set aside        232 s
+         aside
+seed 11  28 of 30, 3 proved, 1 set    18 of 20, 1 proved           200 s
+         aside
+=======  ===========================  ===========================  =====
+
+Before the cases of section 9.2, the draw of seed 2 caught 18 of 20 in
+control logic. The survivor that it adds to the table below held the set
+switch's acknowledge for one clk_core cycle only. The same mutant in the
+RTL of release 1.4 fails the workload, calset and resets runs there.
+
+9.5 Survivors
+-------------
+
+The next table gives every mutant that no run catches in the draws above,
+and the reason. For each reason that ends with "Traces equal", a copy of
+the derivative's RTL with the mutant written in was traced at the ports in
+the ten short runs and the frames case, from two random starts, against
+the same build without it.
+
+====================  ========================================  ==================================================
+Seeds                 Mutant                                    Reason
+====================  ========================================  ==================================================
+default, 6, 8, 9, 11  u_interp.stage3_valid and stage6_valid,   As in section 8.7. Traces equal.
+                      u_calib.data_valid and sample_valid,
+                      u_interp.data_time, and zone 1's ended
+                      flag, each never reset (six mutants)
+2                     u_seq.u_request_gate held open            As in section 3.2.
+2                     u_seq.push_valid base moved by 16         As in section 3.2.
+2                     u_seq.zone_update never reset             As in section 3.2. Traces equal.
+2                     u_calib buffer 1, mode 3 loaded by every  At MODES = 4 mode 3 is a zone's last mode. Its
+                      mode of zones 1 and 3                     value comes last in the zone's stream, in the
+                                                                cycle of the zone's first electrode, which takes
+                                                                it from the stream, so the buffer holds mode 3
+                                                                again before electrode 1 reads it. The other
+                                                                modes of zone 3 arrive after zone 1's last
+                                                                electrode. At MODES = 7 the buffer would keep
+                                                                mode 6. Traces equal.
+3                     u_calib buffer 1, mode 2 loaded by mode   Buffer 1 also takes mode 2 of zones 0 and 2. At
+                      2 of every zone                           MODES = 4 zone 2's mode 2 arrives in the cycle of
+                                                                zone 1's last electrode, whose product register
+                                                                takes the buffer's old value at that edge, and
+                                                                the next frame's zone 0 comes no earlier after
+                                                                zone 3. Between reads and during AXI accesses the
+                                                                mode index holds 3. Traces equal.
+3                     u_axi.u_read_gate open in every execute   As in section 5.5.
+                      cycle of a read
+3                     u_seq.read_stage never reset              As in section 5.5. Traces equal.
+3                     u_interp.slot_running never reset         As in section 5.5. From a random start the AXI
+                                                                answers and the strobes that wait on them move by
+                                                                a few cycles, and every code matched the model.
+3, 8, 10              u_interp.sram_enable stuck at 1, and      As in section 8.7. Traces equal.
+                      slot_loaded stuck at 1 (twice)
+3                     products_update without its coefficient   As in section 8.7. Traces equal.
+                      and buffer terms
+3, 10                 u_seg0.read_data never reset (twice)      As in section 8.7. Traces equal.
+4, 5, 6, 11           A_REN of u_seg0 or u_seg1 held high       As in section 8.7. Traces equal.
+                      (four mutants)
+2, 6                  read register gate of u_seg0 open in      As in section 8.7. Traces equal.
+                      every cycle, or of u_seg1 in every cycle
+                      without a write
+5, 6                  u_interp.slot_running never falls         As in section 8.7. The AXI answers and the strobes
+                      (twice)                                   that wait on them move, and every code matched
+                                                                the model.
+5, 8, 9               Horner stage 1 gate without its upper     As in section 8.7. Traces equal.
+                      term, with that term compared with 0, or
+                      with the time term inverted (four
+                      mutants)
+7, 9, 10              Horner stage 1 gate held open (four       As in section 8.7. Traces equal.
+                      mutants)
+6                     u_seq.u_desc.read_data never reset        As in section 5.5. Traces equal.
+7                     clock of queue entry 11's gate inverted   As in section 8.7. Traces equal.
+7, 8                  u_seq.request_open without the read       As in section 8.7. Traces equal.
+                      stages (twice)
+8                     u_axi.execute_wait without its            Equivalent on the block's clocks, proved at
+                      CAL_SELECT term                           MODES = 7 and 4 (section 8.10).
+8                     gate of the segment channel's read data   The read data then loads in every cycle. The read
+                      held open                                 registers behind the macros change only after a
+                                                                read, so the word changes only where a frame read
+                                                                follows the AXI read at the next edge. The bench
+                                                                has five such reads, three in the memories run
+                                                                and two in the order run, all on one clk_axi
+                                                                phase, and the AXI side takes the word at the
+                                                                first clk_axi edge after the acknowledge, before
+                                                                the frame's word arrives. The sweep of section 9.2
+                                                                put reads at every offset of a frame on both
+                                                                phases, and none took that edge on the other one.
+                                                                Traces equal.
+9                     u_axi.execute_wait without its state and  As in section 8.7. Traces equal.
+                      refusal terms
+10                    u_calib.u_sum tie bit 10 stuck at 1       Caught by the case ended_carry of section 8.10 on
+                                                                the derivative, outside the twelve runs.
+11                    u_seg1.read_idle never reset              As in section 8.7. Traces equal.
+====================  ========================================  ==================================================
+
+9.6 Faults
+----------
+
+tests/faults/m4_modes7.patch sets MODES back to 7 in build/m4/src/rtl/awg.v,
+so it applies with patch -p1 on a copy of the project after make m4-src.
+The RTL then has seven multipliers, four calibration macros and a latency
+of 20 cycles against vectors for four modes. Each of the twelve runs fails
+at its first access, the read of CONFIG (cycle 46 in the splice run, cycle
+26 in the others), and the workload run is the first of them.
+
+==========  ========  ==========================================================
+Fault       Run       First failure
+==========  ========  ==========================================================
+m4_modes7   workload  cycle 26, CONFIG reads 00042047, but the vectors are for
+                      MODES=4 (00042024)
+==========  ========  ==========================================================
+
+As a [[fault]] entry, with fails = "bench:run/test=workload", the faults
+check of the sign-off command catches it in 36 s. The latency check of the
+testbench is not reached. On vectors written without the CONFIG read the
+workload run fails at the first frame, where electrode 0 is not valid 17
+cycles after the strobe, and with +measure_only the same run prints 20
+cycles in all 150 frames and a spread of 0. The latency goals of the
+configuration (at most 26 cycles, spread 0) would pass that RTL, so the
+fault rests on the testbench's check of CONFIG and of every code at
+13 + MODES cycles.
+
+9.7 Weaknesses
+--------------
+
+The gaps below are known for release 1.5. Those of section 8.9 hold for
+the derivative where it runs the same cases.
+
+* The new cases share the memories and calset runs, since the sign-off
+  command takes no thirteenth run.
+* The latency goals do not tell a wrong MODES apart, as section 9.6 shows.
+  Only the testbench's exact checks do.
+* CONFIG is checked in bits 23:0. The awg interface, section 3, gives bits
+  31:24 no value, and no run checks them.
+* The awg interface gives no response time for an access outside the map.
+  The testbench holds such an access to the 16 clk_axi cycles of a core
+  request.
+* Of the survivors, the tie bit 10 mutant of seed 10 is caught only by a
+  case outside the sign-off command, and the segment read data gate of
+  seed 8 rests on the clk_axi phase at which the channel takes a request.
+  A change of that crossing would need the sweep of section 9.2 to be read
+  again.
+* The reasons for u_request_gate, push_valid and u_axi.u_read_gate were
+  not traced again at MODES = 4. The traces leave out the counters and
+  saturation runs, and they start from two random states, not from all
+  ones.
+* Apart from the new frames of section 9.2 and the first switch of the
+  order run, every set switch of the twelve runs comes on one clk_axi
+  phase. The switches of the workload and resets runs see that phase
+  only.
+* Code that MODES = 4 leaves out, such as calibration macros 2 and 3 and
+  products 4 to 6, is not elaborated in the derivative, so its coverage
+  and mutants come from the runs of release 1.4 alone.
+* The derivative's model at MODES = 7 writes the 1.4 vectors for eleven of
+  the thirteen cases. The calset and memories vectors differ there by the
+  new cases, and the 1.4 vectors themselves come from the 1.4 copy.
+* Gate-level simulation, the scan shift, the four-state reset check and
+  power are run by make m4-signoff and are not part of this section.

@@ -88,7 +88,13 @@ reason = "the derivative takes the place of release 1.4 on a chip with the same 
 # ---------------------------------------------------------------
 # Faults
 # ---------------------------------------------------------------
-# Ties of the derivative's cut rounded toward zero must fail the bench.
+# Ties of the derivative's cut rounded toward zero, and the RTL built at
+# MODES = 7 (20 cycles) against the 17-cycle vectors, must each fail the
+# bench.
 [[fault]]
 patch = "tests/faults/m4_cut_rounding.patch"
 fails = "bench:run/test=horner,seed=4"
+
+[[fault]]
+patch = "tests/faults/m4_modes7.patch"
+fails = "bench:run/test=workload"
