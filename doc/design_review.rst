@@ -376,8 +376,8 @@ D4    medium    The cell ceiling of 52,000 had no         Twice the planned size
 D5    low       The limits carry 2 % drop per rail where  The limits keep the requirements' 2 %;    Sign-off drop check and the
                 the project gives the block 1 %.          the project holds its own 1 % share.      project's figure against 1 %.
 R1    high      Calibration stage 2 at 3.974 ns against   As D2. The routed stages of u_calib lie   Route report of the derivative
-                1.802 ns for the tightest stage, a        within 0.37 ns, and the spread with       (record r16).
-                spread of 2.172 ns, and no cut stated.    u_interp is 0.738 ns.
+                1.802 ns for the tightest stage, a        within 0.39 ns, and the spread with       (record r16).
+                spread of 2.172 ns, and no cut stated.    u_interp is 0.673 ns.
 R2    medium    With u_desc in the north-east corner its  The trial with u_desc in the north-west   Named path classes in the placed
                 read data crosses 1.9 to 2.3 mm to the    corner was chosen, beside the sequencer.  report, both trials (run r15).
                 sequencer, not 1.4 mm, with no budget.

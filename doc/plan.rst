@@ -1141,12 +1141,15 @@ um and the 60 um DAC window between the macros) needs 1,654 um of a core
 The derivative's floorplan follows the data flow instead. u_seg0 (R0) sits
 on the north edge in the north-east corner, with u_seg1 mirrored (MX) below
 it, so that both pin edges face a channel of 101 um between them, where the
-segment read registers and the Horner stages sit. u_desc (R0, pins facing
+segment read registers and the Horner stages sit. The pair stands 40 um
+from the core's east edge, so that the channel opens at both ends. u_desc (R0, pins facing
 south) takes the north-west corner, above the sequencer and the timestamp
-pins. The AXI pins use the north window of 420 um between the keep-outs of
+pins. The AXI pins use the north window of 380 um between the keep-outs of
 u_desc and u_seg0, placed so that the clock pins lie within 5 % of the
 die's width from its centre. u_cal0 and u_cal1 form the south row (MX, pins
-facing north) on either side of the 60 um DAC window at the centre. The band
+facing north) on either side of the 60 um DAC window, 11 um west of the
+centre, where the window's short rows begin on a VSS strap and end on a
+VDD strap, as in 1.0. The band
 from the south row to u_seg1 (148 to 552 um) is free of macros from edge to
 edge. On the west edge it holds the timestamp and scan inputs at a pitch of
 1.26 um (three Metal3 tracks) from 163 to 235 um, and the event bus above
@@ -1230,9 +1233,9 @@ and after the cut (runs r15 and r16).
 =========  ==========  ==========
 Stage      Before      After
 =========  ==========  ==========
-calib 1    2.588 ns    2.649 ns
-calib 2    3.771 ns    2.367 ns
-calib 3    2.182 ns    2.732 ns
+calib 1    2.588 ns    2.817 ns
+calib 2    3.771 ns    2.488 ns
+calib 3    2.182 ns    2.432 ns
 =========  ==========  ==========
 
 14.5 Layout settings
@@ -1247,5 +1250,7 @@ Synthesis gives the compound adds 2.0 ns of margin instead of 1.5, for the
 forty-cell compound add of u_interp stage 2, which repair does not
 restructure. Global placement packs to a density of 0.50 instead of 0.60,
 since the cells fill only 36 % of the free area and the denser packing
-overflowed two gcell edges in the band. The routed derivative's stages lie
-from 2.367 to 3.105 ns, a spread of 0.738 ns.
+overflowed two gcell edges in the band. The repairs after the tree and at
+global route hold the placement's slew limit of 0.75 ns, which a weak cell
+on a long net of stage 1 broke after global routing. The routed
+derivative's stages lie from 2.432 to 3.105 ns, a spread of 0.673 ns.

@@ -41,7 +41,12 @@ Run  MODES  Change                              Stage      WNS (ns)  TNS (ns)  H
 27   4      stage cut in calibration stage 2    routed     +1.256    0.000     +0.140     0         n/a                r16
 28   4      repair after the tree to 1.9 ns     routed     +1.586    0.000     +0.140     0         n/a                r16
 29   4      2.0 ns margin on compound adds      global     +1.826    0.000     +0.150     2         n/a                r16
-30   4      placement density 0.50              routed     +1.864    0.000     +0.142     0         n/a  25,434        r16
+30   4      placement density 0.50              sign-off   +1.872    0.000     +0.135     0         0    25,434        r16
+31   4      DAC window on a strap pair          routed     +1.762    0.000     +0.140     0         n/a                r16
+32   4      0.75 ns slews after the tree        routed     +1.788    0.000     +0.144     0         n/a                r16
+33   4      north pins on tracks                global     n/a                            27        n/a                r16
+34   4      segment SRAMs 40 um from the edge   routed     +1.796    0.000     +0.148     0         n/a                r16
+35   4      ECO resizes the cell under a ring   sign-off   +1.796    0.000     +0.139     0         0    25,744        r17
 ===  =====  ==================================  =========  ========  ========  =========  ========  ===  ============  ======
 
 The routed area of run 8 is 479,181 um2 of cells and seven macros in a core
@@ -65,4 +70,6 @@ overflow figure; runs 19 and 21 are the flow's own timing, and runs 22 to
 24 sign-off's. Runs 25 to 30 are the four-mode derivative
 (release 1.5), laid out from synthesis of the 1.4 sources at MODES = 4 on
 its own floorplan and smaller die; run 25 placed the plan's arrangement as
-a trial, and runs 27 to 30 carry the stage cut.
+a trial, and runs 27 to 35 carry the stage cut. Run 34 stopped in its ECO
+stage on one wiring fault, and its setup figure is that of global
+routing.
