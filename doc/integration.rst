@@ -444,9 +444,9 @@ scan_in                           west       y 226.38 to 235.20
 evt_in_data, evt_in_valid         west       y 237.72 to 519.96, 2.94 um apart
 evt_out_data, evt_out_valid       east       the heights of evt_in, bit for bit
 scan_out                          east       y 31.50 to 60.90
-dac_code, dac_channel, dac_valid  south      x 812.64 to 862.56
-AXI, irq, clocks, resets, test    north      x 748.32 to 863.52, 0.96 um apart
-clk_core, clk_axi                 north      x 807.84 and 808.80
+dac_code, dac_channel, dac_valid  south      x 801.60 to 852.00
+AXI, irq, clocks, resets, test    north      x 708.00 to 823.20, 0.96 um apart
+clk_core, clk_axi                 north      x 767.52 and 768.48
 TopMetal1 straps                  all        27 VDD and 28 VSS, 4 um at a 60 um pitch
 ================================  =========  ======================================
 
@@ -455,16 +455,16 @@ zone 0's first code is 17 clk_core cycles (13 + MODES), fixed and the same
 every frame, where releases 1.0 to 1.4 have 20. The chip's pulse sequencer
 must be set for it.
 
-The model comparison of the derivative's views (make m4-model-compare)
-reads the register arrivals below, from the layout built for its sign-off.
+The model comparison of the derivative's views (make m4-model-compare) in
+the record run of commit 8f453fa reads the register arrivals below.
 
 ===========  ======  ===========  ============  ==========
 Clock        Corner  Early (ns)   Late (ns)     Mean (ns)
 ===========  ======  ===========  ============  ==========
-clk_core     slow    1.193        1.319         1.278
-clk_core     fast    0.485        0.537         0.521
-clk_axi      slow    0.894        0.989         0.933
-clk_axi      fast    0.383        0.423         0.394
+clk_core     slow    1.274        1.408         1.338
+clk_core     fast    0.517        0.571         0.545
+clk_axi      slow    0.832        0.919         0.880
+clk_axi      fast    0.343        0.378         0.357
 ===========  ======  ===========  ============  ==========
 
 The chip's feed points on the derivative's straps are those of its own

@@ -79,3 +79,19 @@ awg_lp_eco,setup_slack_ns,1.21819
 awg_lp_eco,synth_cells,23094
 awg_lp_eco,timed_endpoints,24137
 awg_lp_eco,wire_length_um,2.03247e+06
+awg_m4,bench_dac_codes_per_cycle,1
+awg_m4,bench_strobe_to_dac_cycles,17
+awg_m4,bench_strobe_to_dac_spread,0
+awg_m4,cell_area_um2,428872
+awg_m4,core_area_um2,1.69146e+06
+awg_m4,die_area_um2,1.75403e+06
+awg_m4,excepted_endpoints,6842
+awg_m4,exceptions,8
+awg_m4,hold_slack_ns,0.139302
+awg_m4,max_delays_ns,20
+awg_m4,period_ns,8.68
+awg_m4,power_mw,19.3051
+awg_m4,setup_slack_ns,1.79552
+awg_m4,synth_cells,18681
+awg_m4,timed_endpoints,21382
+awg_m4,wire_length_um,1.61568e+06
