@@ -1,7 +1,7 @@
 # ---------------------------------------------------------------
 # awg_144.toml  sign-off configuration of the 144 MHz speed grade
 # ---------------------------------------------------------------
-include = ["signoff/awg_144.limits.toml", "signoff/awg.supply.toml"]
+include = ["signoff/awg_144.limits.toml", "signoff/awg_capture.limits.toml", "signoff/awg.supply.toml"]
 name    = "awg_144"
 design  = "build/eco/src/design.json"
 
@@ -24,6 +24,10 @@ sdc  = ["constraints/awg144_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/awg_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/awg_capture.sdc"]
 
 # ---------------------------------------------------------------
 # Macros
@@ -51,6 +55,12 @@ scheme = "other"
 from   = ["rst_core_n", "rst_axi_n"]
 modes  = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so the tester drives the resets directly"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_axi_n"]
+modes  = ["capture"]
+reason = "test_mode bypasses the reset synchronizers, so a capture pattern may pulse the resets from the tester"
 
 # ---------------------------------------------------------------
 # Scan

@@ -1,7 +1,7 @@
 # ---------------------------------------------------------------
 # awg_lp_eco.toml  sign-off configuration of release 1.4, the ECO on 1.3
 # ---------------------------------------------------------------
-include = ["signoff/awg_lp.limits.toml", "signoff/awg.supply.toml"]
+include = ["signoff/awg_lp.limits.toml", "signoff/awg_capture.limits.toml", "signoff/awg.supply.toml"]
 name    = "awg_lp_eco"
 design  = "build/ended/src/design.json"
 
@@ -24,6 +24,10 @@ sdc  = ["constraints/awg_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/awg_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/awg_capture.sdc"]
 
 # ---------------------------------------------------------------
 # Macros
@@ -51,6 +55,12 @@ scheme = "other"
 from   = ["rst_core_n", "rst_axi_n"]
 modes  = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so the tester drives the resets directly"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_axi_n"]
+modes  = ["capture"]
+reason = "test_mode bypasses the reset synchronizers, so a capture pattern may pulse the resets from the tester"
 
 # ---------------------------------------------------------------
 # Scan
