@@ -1,0 +1,652 @@
+=======================================
+awg electrode waveform engine: releases
+=======================================
+
+awg has had six releases, each signed off and tagged. Release 1.0 is the
+block itself, one flat block on IHP SG13G2 with seven SRAM macros, at
+MODES = 7 modes per zone. Release 1.1 makes EARLY_COUNT and SKIP_COUNT
+saturate, as an ECO on the routed 1.0 layout. Release 1.2 adds a speed
+grade of 1.1 at 144 MHz, laid out anew from synthesis. Release 1.3 is a
+low-power layout of 1.1 at 115.2 MHz with spare cells in its base layers,
+and release 1.4 adds an interrupt for the end of a zone's sequence to it in
+metal only. Release 1.5 is the four-mode derivative: the 1.4 function at
+MODES = 4, with five SRAMs on a die of 78 % of the area. Releases 1.4 (the
+product), 1.2 (the 144 MHz grade) and 1.5 (the derivative) are the parts in
+production.
+
+The table gives what each release was built from, its sign-off
+configuration in signoff/ and its tag.
+
+=======  ====================  ==========================================  ===============  =======
+Release  Part                  Built from                                  Configuration    Tag
+=======  ====================  ==========================================  ===============  =======
+1.0      the block             the RTL, by synthesis and layout            awg.toml         awg-1.0
+1.1      saturating counters   a change on the routed 1.0 layout           awg_eco.toml     awg-1.1
+1.2      144 MHz grade         synthesis of the 1.1 sources                awg_144.toml     awg-1.2
+1.3      low-power product     synthesis of the 1.1 sources with patches   awg_lp.toml      awg-1.3
+1.4      ENDED interrupt       a change in metal on the routed 1.3 layout  awg_lp_eco.toml  awg-1.4
+1.5      four-mode derivative  synthesis of the 1.4 sources at MODES = 4   awg_m4.toml      awg-1.5
+=======  ====================  ==========================================  ===============  =======
+
+Each section gives a release's figures from the record run that signed it
+off. runs/signoff.csv holds the figures of every release from the latest
+record run, on commit 8f453fa, which rebuilt the released 1.0 to 1.4
+layouts byte for byte (section 6).
+
+1. Release 1.0
+==============
+
+Release 1.0 is the signed-off block with its hand-off views. It contains the
+frozen RTL (awg specification, section 10.3), the testbench and reference
+model, the constraints of modes func and shift, the layout flow from
+synthesis through an ECO stage to the merged GDS, and the targets that build
+and read back the views that chip integration takes: GDS, LEF abstract,
+Liberty models at the slow and fast corners, the final netlist with and
+without physical cells, SPEF at maximum and minimum RC, and the constraints
+of each mode. The awg integration document is the chip team's guide to them.
+
+.. image:: images/awg_routed.png
+   :width: 600px
+   :alt: routed awg block
+
+The picture shows the routed block: the segment SRAMs in the north row, the
+four calibration SRAMs around the calibration channel in the south, the
+descriptor SRAM turned at the south-west corner, and no signal wire over any
+SRAM.
+
+The figures below come from ``make signoff`` on a clean checkout of commit
+91aa70e, whose sign-off run (``--record``) gave SIGNOFF PASS and is recorded
+in runs/signoff.csv and record r04. ``make signoff SIGNOFF_ARGS=--release``
+on a clean checkout of commit bb17abb rebuilt the same GDS byte for byte,
+gave SIGNOFF PASS with 30 checks and nothing pending, and built and read
+back every view in 12 minutes 7 seconds (record r05).
+
+==============================  ================================  ===================================  ===========================
+Target                          Specification                     Measured                             Run
+==============================  ================================  ===================================  ===========================
+clk_core setup, slow, OCV       8.680 ns, slack >= 0              +1.640 ns, TNS 0                     sign-off
+clk_axi and shift mode          17.360 ns, 40 ns                  setup met, shift +9.896 ns           sign-off
+Hold, slow and fast             slack >= 0                        +0.394 ns slow, +0.137 ns fast       sign-off, both modes
+Throughput                      1 code per cycle                  1.0000                               testbench workload
+Strobe to zone 0's first code   <= 26 cycles, fixed               20 cycles, spread 0, RTL and final   testbench, latency check
+                                                                  netlist
+Stage balance, routed           within 1.3 ns                     0.997 ns                             routed stage-slack check
+Die area                        at most 2,240,000 um2             2,239,826 um2, fixed outline         sign-off goal
+Starting utilization            53 %                              52.97 %                              floorplan
+Standard cells                  about 30,000 (an estimate)        22,976 synthesized, 29,445 placed    synthesis, sign-off
+Static IR drop                  2 % per rail, 1 % for the block   0.11 % on VDD and VSS                sign-off, fed at the chip's
+                                                                                                       TopMetal2 crossings
+Global route overflow           none                              0 edges                              global route stage
+DRC, LVS, router                no violation                      0, pass, 0                           sign-off
+Coverage, mutants               90 %, 85 % of each draw           100 %, 30 of 30 and 26 of 30         sign-off, default and
+                                                                                                       seed 2 draws
+Scan shift                      every chain                       8 chains pass on the final netlist   scan-shift-final
+Sign-off                        SIGNOFF PASS                      SIGNOFF PASS, also with --release    make signoff
+==============================  ================================  ===================================  ===========================
+
+The planned 30,000 cells was an estimate: at MODES = 7, the top of the
+accepted range, the block synthesizes to about 23,000 cells and places to
+about 29,000, with nothing padded and no function cut (awg specification,
+section 10.4).
+
+Closed in release 1.0: the block is signed off on a fixed outline, with no
+global-route overflow, a scripted ECO stage on the routed database, no
+signal wire over the SRAMs, scan shift checked on the final routed netlist,
+and hand-off views that are built and read back by ``make signoff``. The
+worst endpoints by class, the ECO stage's changes and the causes of each fix
+are in record r04.
+
+Still open:
+
+* u_cal3's B_DOUT[31:16] is unused. In release 1.0 axi_bresp[0] and
+  axi_rresp[0] share one net and two clk_core leaf buffers drive nothing;
+  release 1.1 fixes both, and the grade gives each bit its own tie.
+
+2. Release 1.1
+==============
+
+Release 1.1 stops EARLY_COUNT and SKIP_COUNT at 0xFFFF until core reset, gives
+axi_bresp[0] and axi_rresp[0] a tie cell each, and removes two clk_core leaf
+buffers that drove nothing (awg integration, section 9). The 1.0 sources,
+flow and sign-off configuration are unchanged, and rtl/ is locked. The RTL,
+model, testbench and run list changes are patches in eco/, which ``make
+eco-src`` applies to a copy in build/eco/src. eco/layout.tcl makes the change
+on the routed, filled 1.0 database: 37 cells placed on fill beside their
+logic, 2 removed, no other cell moved or resized, 75 nets routed again and
+the fill restored (record r06).
+
+.. image:: images/awg_eco_counters.png
+   :width: 400px
+   :alt: release 1.1 gates beside the counter flops
+
+The figures below come from ``make signoff SIGNOFF_ARGS=--record`` on a clean
+checkout of commit 0a82f3b, which rebuilt and signed off release 1.0 and then
+release 1.1 (signoff/awg_eco.toml), both SIGNOFF PASS, in 36 minutes 5
+seconds. Both are recorded in runs/signoff.csv. ``signoff run
+signoff/awg_eco.toml --release`` on a clean checkout of commit ac5fcf7, with
+that layout, gave SIGNOFF PASS with 32 checks, record 18 of 18 and nothing
+pending. Release 1.1 is tagged awg-1.1.
+
+==============================  ================================  ===================================  ===========================
+Target                          Specification                     Measured                             Run
+==============================  ================================  ===================================  ===========================
+EARLY_COUNT, SKIP_COUNT         stop at 0xFFFF until core reset   0xFFFF after 0xFFFD + 3 and + 12,    counters and saturation
+                                                                  held, IRQ set, cleared by reset      runs of the patched bench
+clk_core setup, slow, OCV       8.680 ns, slack >= 0              +1.640 ns, TNS 0                     sign-off
+Shift mode setup                40 ns                             +9.896 ns                            sign-off
+Hold, slow and fast             slack >= 0                        +0.386 ns slow, +0.137 ns fast       sign-off, both modes
+Strobe to zone 0's first code   <= 26 cycles, fixed               20 cycles, spread 0, final netlist   latency check
+Stage balance, routed           within 1.3 ns                     0.997 ns                             routed report
+Frozen against 1.0              ports, pins, pin order, outline,  0 changes each, the two buffers      sign-off frozen check
+                                placement, clock tree             as the listed exceptions
+Cells added, removed            at most 40, exactly 2 (goals)     37, 2                                sign-off goals
+Cells resized, moved            0, 0 (goals)                      0, 0                                 sign-off goals
+Nets rerouted                   at most 90 (goal)                 75                                   sign-off goals
+Equivalence                     layout equals the patched RTL     proved, 5 s; equiv and rtl pass      eco-equivalence, sign-off
+Static IR drop                  1 % for the block                 0.10 % on VDD and VSS                sign-off
+DRC, LVS, router                no violation                      0, pass, 0                           sign-off
+Coverage, mutants               90 %, 85 % and 70 % of a draw     100 %; 30 of 30 and 19 of 20         sign-off; seeds 2 to 4 in
+                                                                                                       awg verification
+Scan shift                      every chain                       8 chains pass on the final netlist   eco-scan-shift
+Pin access of the LEF           every pin and strap reachable     402 of 402 pins, 62 of 62 straps     pin-access
+Sign-off                        SIGNOFF PASS                      SIGNOFF PASS, 31 checks              make signoff
+==============================  ================================  ===================================  ===========================
+
+Closed in release 1.1: the saturating counters as a scripted change on the
+routed 1.0 database, frozen against it, proved equal to the patched RTL and
+signed off; the patched bench sets SKIP_COUNT bits 14 and 15, which no 1.0
+run did; each constant response bit has its own driver; the idle leaf
+buffers are gone; and the LEF's pins and straps are shown reachable by the
+router in a trial top, for 1.0 and 1.1 alike.
+
+Still open:
+
+* Mutants survive in the default draw (one) and in the further draws of
+  seeds 2 to 4, each with its reason in awg verification. No draw
+  mutated the SKIP_COUNT sum or its update; two planted faults stand in for
+  that line. A SKIP_COUNT sum that ends exactly at 0xFFFF is checked by the
+  model's unit test only.
+* The two saturation climbs make the patched bench about ten times as long
+  as 1.0's (11 s of RTL simulation).
+* The trial top shows access to the pins, not congestion at the chip's side
+  of the block, and OpenROAD's own router met each pin only at its outer
+  end (awg integration, section 8).
+
+3. Release 1.2: the 144 MHz grade
+=================================
+
+The grade is release 1.1 at clk_core 144 MHz (6.944 ns) and clk_axi 72 MHz,
+which updates each electrode at 4.5 MS/s. It has 1.1's function, cycle
+behaviour, memories, outline, pins and pin order, and is a new layout from
+synthesis of the 1.1 sources (awg specification, section 11; awg design
+review, section 5). The kit's segment SRAMs take 6.49 ns from clock to
+output at the slow corner, so their clock pins are built into the tree about
+0.6 ns ahead of the registers, and the calibration SRAMs' read-port clocks
+about 0.3 ns ahead. No RTL change was needed. flow/grade144.tcl holds the
+grade's settings, constraints/awg144_func.sdc its func constraints, and
+signoff/awg_144.toml its sign-off, frozen against 1.1's ports, pins, pin
+order and outline. ``make g144-TARGET`` makes any stage or check for the
+grade in build/g144.
+
+.. image:: images/awg144_routed.png
+   :width: 600px
+   :alt: routed 144 MHz grade
+
+The figures below come from ``make signoff SIGNOFF_ARGS=--record`` on a
+clean checkout of commit 3e788a6, which rebuilt and signed off releases 1.0
+and 1.1, found their DEF and GDS equal to the released files byte for byte,
+and then built and signed off the grade (records r08 and r09). All three are
+recorded in runs/signoff.csv. ``signoff run signoff/awg_144.toml --release``
+on a clean checkout of commit c297f34, with that layout, gave SIGNOFF PASS
+with 31 checks, record 18 of 18 and nothing pending. Release 1.2 is tagged
+awg-1.2.
+
+==============================  ================================  ===================================  ===========================
+Target                          Specification                     Measured                             Run
+==============================  ================================  ===================================  ===========================
+clk_core setup, slow, OCV       6.944 ns, slack >= 0              +0.128 ns, TNS 0 (fast +1.734 ns)    sign-off
+clk_axi, shift mode             13.888 ns, 40 ns                  setup met, shift +10.983 ns          sign-off
+Hold, slow and fast             slack >= 0                        +0.365 ns slow, +0.125 ns fast       sign-off, both modes
+Segment SRAM read               met with a planned clock advance  +0.125 ns, clock 0.48 ns ahead of    g144-layout-budget
+                                                                  its capture registers
+Strobe to zone 0's first code   <= 26 cycles, fixed               20 cycles (138.9 ns), spread 0       latency check, final
+                                                                                                       netlist
+Stage balance, routed           within 1.3 ns                     0.762 ns                             routed report
+Frozen against 1.1              ports, pins, pin order, outline   0 changes each                       sign-off frozen check
+Static IR drop                  1 % for the block                 0.163 % on VDD and VSS               sign-off
+Power on the workload           37 mW planned                     35.32 mW                             sign-off
+Cells, utilization              about 30,000                      22,987 synthesized, 29,361 placed,   sign-off
+                                                                  56.13 %
+DRC, LVS, router                no violation                      0, pass, 0                           sign-off
+Coverage, mutants               90 %, 85 % and 70 % of a draw     100 %; 30 of 30 and 19 of 20         sign-off
+Scan shift                      every chain                       8 chains pass on the final netlist   g144-scan-shift-final
+Views and pin access            built, read back, reachable       8 faulted views fail; 402 of 402     g144-check-views,
+                                                                  pins, 62 of 62 straps                g144-pin-access
+Sign-off                        SIGNOFF PASS                      SIGNOFF PASS, 30 checks              make signoff
+==============================  ================================  ===================================  ===========================
+
+Closed in release 1.2: the 144 MHz grade, planned from 1.1 timed at its
+clocks, reviewed before layout, laid out from synthesis on 1.0's floorplan
+with planned SRAM clock advances, signed off with its views, and shown by
+runs/released.sha256 to leave the released 1.0 and 1.1 layouts unchanged.
+
+Still open:
+
+* The grade's SRAM cycle of 6.944 ns rests on the kit's Liberty alone, which
+  states no minimum cycle time for the macros.
+* The grade's bench runs at 1.1's clock of 8.680 ns, since the design file
+  is locked with the sources; its period is judged by static timing, and
+  its power workload alone runs at 6.944 ns.
+* The corner of u_cal2 at the mouth of the calibration tier window is the
+  grade's tightest routing spot: two placements of the grade overflowed
+  global routing there by one or two tracks (record r08).
+* The grade's mutants were drawn with the default seed only. Its sources
+  are 1.1's, whose draws of seeds 2 to 4 are in awg verification.
+
+4. Release 1.3: the low-power product
+=====================================
+
+The product is release 1.1 at 1.1's clocks, drawing 15 % less power on
+the workload, with 29 groups of spare cells fixed in its base layers for
+later changes in metal only. It has 1.1's function, cycle behaviour,
+register map, memories, outline, pins and pin order, and is a new layout
+from synthesis of the 1.1 sources with three power patches in lowpower/
+(awg specification, section 12; awg design review, section 6). The patches
+put clock gates in front of the SRAM read registers, the Horner stage data
+and the calibration stage data, each opened only after an edge at which its
+registers' inputs may have changed, so that every gated register holds
+1.1's value in every cycle. A shadow of the 1.1 RTL, bound into the
+product's, shows all 37 gated registers and every output equal at each
+edge of all 12 bench runs. Partial placement blockages keep the window
+between u_cal2 and u_cal3 clear for the nets that pass it.
+flow/lowpower.tcl holds the product's settings and signoff/awg_lp.toml its
+sign-off, frozen against 1.1's ports, pins, pin order and outline.
+``make lp-TARGET`` makes any stage or check for the product in
+build/lowpower.
+
+.. image:: images/awg_lp_routed.png
+   :width: 600px
+   :alt: routed low-power product
+
+The figures below come from ``make signoff SIGNOFF_ARGS=--record`` on a
+clean checkout of commit 422c6ee, which rebuilt and signed off releases 1.0,
+1.1 and 1.2, then built, signed off and checked the product, and found the
+1.0, 1.1 and 1.2 DEF and GDS equal to the released files byte for byte, in
+84 minutes (records r10 and r11). All four are recorded in runs/signoff.csv.
+The product's DEF and GDS from that checkout equal the working build's, on
+which the class and window figures added after that commit were read. The
+power breakdown against 1.1 by group is in record r11. ``signoff run
+signoff/awg_lp.toml --release`` on a clean checkout of commit ade967e, with
+that layout, gave SIGNOFF PASS with 31 checks, record 18 of 18 and nothing
+pending, in 8 minutes 17 seconds. Release 1.3 is tagged awg-1.3.
+
+==============================  ================================  ===================================  ===========================
+Target                          Specification                     Measured                             Run
+==============================  ================================  ===================================  ===========================
+Power on the workload, typical  at most 26.8 mW (goal)            24.01 mW (1.1: 28.26 mW)             sign-off power
+clk_core setup, slow, OCV       8.680 ns, slack >= 0              +1.374 ns, TNS 0 (fast +3.339 ns)    sign-off
+Shift mode setup                40 ns                             +9.800 ns                            sign-off
+Hold, slow and fast             slack >= 0                        +0.395 ns slow, +0.127 ns fast       sign-off, both modes
+Strobe to zone 0's first code   <= 26 cycles, fixed               20 cycles in 150 frames, final       lp-latency-final
+                                                                  netlist
+Stage balance, routed           within 1.3 ns                     1.058 ns                             routed report
+Frozen against 1.1              ports, pins, pin order, outline   0 changes each                       sign-off frozen check
+Registers against 1.1           equal in every cycle              37 gated registers and 15 outputs    lp-shadow
+                                                                  equal in 24 of 24 runs
+Static IR drop                  1 % for the block                 0.098 % on VDD and VSS               sign-off
+Spare cells                     about 1 % of cell area            29 groups, 348 cells, 4,683 um2,     lp-check-spares
+                                                                  0.97 % of 1.1's cells
+Cells, utilization              about 30,000                      23,081 synthesized, 29,921 placed    sign-off
+                                                                  with the spares, 56.58 %
+u_cal2's corner, global route   no edge over capacity             0 over; Metal2 and Metal4 full in    lp-corner-usage
+                                                                  25 and 17 of 40 gcells
+DRC, LVS, router                no violation                      0, pass, 0                           sign-off
+Coverage, mutants               90 %, 85 % and 70 % of a draw     100 %; 30 of 30 and 19 of 20         sign-off
+Scan shift                      every chain                       8 chains pass, spare flops off them  lp-scan-shift-final
+Views and pin access            built, read back, reachable       8 faulted views fail; 402 of 402     lp-check-views,
+                                                                  pins, 62 of 62 straps                lp-pin-access
+Sign-off                        SIGNOFF PASS                      SIGNOFF PASS, 30 checks              make signoff
+==============================  ================================  ===================================  ===========================
+
+Closed in release 1.3: the low-power product, planned from 1.1's sign-off
+power report and reviewed before layout, at 24.01 mW against the goal of
+26.8 mW; its gated registers shown equal to 1.1's at every edge of the
+bench; 29 spare groups placed by query, fixed and checked; the tier
+window's overflow cured by placement blockages; its views, scan, reset,
+latency and pin checks; and the released 1.0, 1.1 and 1.2 layouts compared
+with their digests.
+
+Still open:
+
+* The product's saving comes mostly from the workload's cycles without
+  frames. While frames run the gates open at nearly every edge, so a chip
+  that runs frames without a break saves 2.05 mW, 5.5 % (make frames-power,
+  record r13), where the plan expected about 1 mW (awg specification,
+  section 12.2).
+* The product's gated registers are shown equal to 1.1's by simulation of
+  the bench's 12 runs, not by a sequential equivalence proof, and with the
+  kit's behavioural SRAM model. A mutant that opens a gate more often than
+  needed cannot be caught. 1.1's capture responses do not carry over.
+* At u_cal2's corner no edge of the product is over capacity, but Metal2 and
+  Metal4, the only layers that run north to south at the window's mouth,
+  stay full in most of its gcells (record r10). The blockages leave the
+  window empty and fill the rows south of its mouth to 99 %, and u_cal2's
+  port B read registers sit north of the tier, a median of 337 um from their
+  pins, so the rule of registers at the pins (awg specification, section 8)
+  holds in the logic only.
+* The flow's stage power report reads register power about 36 % below
+  sign-off's (Tools of the awg flow, section 6), so each measure's figure at
+  global route is a comparison between builds, and the release's power is
+  sign-off's.
+* The product's mutants were drawn with the default seed only. Release 1.4's
+  were drawn with seeds 2 to 11 too; of its three survivors without a test,
+  two are now caught by ended-cases and the third is proved to change no
+  output (awg verification, section 8.10).
+
+5. Release 1.4: the ENDED interrupt in metal
+============================================
+
+Release 1.4 adds ENDED, bit 2 of IRQ_STATUS, set when any zone's sequence
+ends, and its enable, bit 2 of IRQ_ENABLE, so that a host no longer polls
+ZONE_STATUS (awg interface, section 3; awg specification, section 13; awg
+design review, section 7). It is a change in metal only on the routed 1.3
+layout: 48 of 1.3's spare cells and new connections on Metal1 to Metal5,
+with every cell of 1.3, fill included, as and where it was, so the base
+masks of 1.3 serve again. The RTL, bench and model changes are patches in
+ended/, applied after the 1.1 and power patches by ``make ended-src``.
+scripts/eco_patch.py finds the difference between 1.3's routed netlist and
+the patched RTL's synthesis and maps it onto the spares' functions, and
+ended/layout.tcl picks the spares by distance, connects and routes them
+(record r12). signoff/awg_lp_eco.toml signs it off, frozen against 1.3's
+base layers, ports, pins, pin order and outline. ``make ended-TARGET`` makes
+its steps and checks in build/ended.
+
+.. image:: images/awg_lp_eco_spares.png
+   :width: 600px
+   :alt: release 1.4 spares and their wires
+
+The picture shows the spares that the change uses (red), those left (blue)
+and the wires of the nets that they drive (orange), over the macros (light)
+and the logic (grey).
+
+The figures below come from ``make signoff SIGNOFF_ARGS=--record`` on a
+clean checkout of commit 9f031c6, which rebuilt and signed off releases 1.0
+to 1.3, then made, signed off and checked 1.4, and found the 1.0 to 1.3 DEF
+and GDS equal to the released files byte for byte in 110 minutes 57 seconds
+(record r13). All five are recorded in runs/signoff.csv. The 1.4 DEF and GDS
+from that checkout equal the working build's. ``signoff run
+signoff/awg_lp_eco.toml --release`` on a clean checkout of commit 9f66830,
+with that layout, gave SIGNOFF PASS with 32 checks, record 18 of 18 and
+nothing pending, in 10 minutes 11 seconds. Release 1.4 is tagged awg-1.4.
+
+==============================  ================================  ===================================  ===========================
+Target                          Specification                     Measured                             Run
+==============================  ================================  ===================================  ===========================
+ENDED and its enable            set on any zone's end, W1C,       the bench's ENDED cases pass on RTL  sign-off bench, gatesim
+                                enabled onto irq                  and both netlists, 24 of 24
+Set edge of ENDED               first clk_axi edge after the      irq checked exactly at 33 sets       bench, early run
+                                flag's edge, both phases          from irq low, 15 and 18 per phase
+Everything else as 1.3          every edge of every bench run     24 of 24 runs equal but irq and      ended-compare
+                                                                  bit 2 of IRQ reads
+Change in metal only            base layers, cells, fill kept     0 added, removed, resized, moved;    sign-off frozen,
+                                                                  9 masks: Metal1 to 5, Via1 to 4      ended-masks
+Spare cells                     from 1.3's 348                    48 used (4 flops, 44 gates),         change report (r12)
+                                                                  300 left
+Equivalence                     layout equals the patched RTL     EQUIVALENT; equiv and rtl pass       ended-routed-equivalence
+clk_core setup, slow, OCV       8.680 ns, slack >= 0              +1.218 ns, a new path (1.3:          sign-off
+                                                                  +1.374 ns); TNS 0
+Shift mode setup                40 ns                             +9.793 ns                            sign-off
+Hold, slow and fast             slack >= 0                        +0.395 ns slow, +0.113 ns fast       sign-off, both modes
+New paths alone                 slack >= 0                        setup +1.802 ns, hold +0.134 ns      change report (flow's
+                                                                  fast                                 extraction)
+Power on the workload, typical  at most 26.8 mW (goal)            24.05 mW (1.3: 24.01 mW)             sign-off power
+Power on continuous frames      beside the goal, no target        35.52 mW (1.1: 37.53, 1.3: 35.48)    frames-power
+Clock skew, clock slew          as 1.3, at most 150 ps slew       0.178 ns, 99 ps                      sign-off clocks
+Static IR drop                  1 % for the block                 0.098 % on VDD and VSS               sign-off
+DRC, LVS, antennas, router      no violation                      0, pass, 0, 0                        sign-off
+Strobe to zone 0's first code   <= 26 cycles, fixed               20 cycles in 150 frames, final       ended-latency
+                                                                  netlist
+Coverage, mutants               90 %, 85 % and 70 % of a draw     100 %; 30 of 30 and 19 of 20         sign-off
+Scan shift, reset               every chain; irq known after      8 chains pass, new flops off them;   ended-scan-shift,
+                                reset                             11 outputs known from cycle 2        ended-reset-xcheck
+Sign-off                        SIGNOFF PASS                      SIGNOFF PASS, 31 checks              make signoff
+==============================  ================================  ===================================  ===========================
+
+Closed in release 1.4: the ENDED interrupt as a change in metal only on
+the routed product, planned and reviewed before sign-off, mapped from the
+netlist difference onto 48 spare cells by script, proved equal to the
+patched RTL, shown equal to 1.3 at every edge but the new bits, and signed
+off with nine masks changed, every base layer of 1.3 kept, and the released
+1.0 to 1.3 layouts compared with their digests.
+
+Still open:
+
+* The ENDED cases of 1.4 and the derivative run outside the sign-off
+  command (make ended-cases, m4-ended-cases), since its bench takes no
+  thirteenth run, so its coverage and mutant checks do not count them.
+  The software probe for 1.4 is run as its steps, not end to end.
+* Release 1.4's four new flops are off the scan chains, as its plan asks:
+  4 of 3,716 flops, and the new gates and irq's old term are observed in
+  capture only where the new flops' outputs are 0.
+* Release 1.4 rebuilds bit 2 of the read data from 1.3's register decodes
+  (25 of its 44 gates) where an OR into the old D net would take about six,
+  since the script finds no net of 1.3 in that cone above the decodes. That
+  path is the block's worst setup path, at +1.218 ns.
+* The 1.4 patch script finds registers that change without reading a new
+  one on random vectors only; the equivalence checks of the result stand
+  behind it.
+* On continuous frames with all four zones loaded 1.4 draws 35.52 mW, above
+  the 26.8 mW goal, which the specification's workload judges (1.3: 35.48
+  mW, 1.1: 37.53 mW).
+* The corner report on the changed database reads 1.3's gcell use; whether
+  the incremental route updates the stored use was not checked, so the
+  count of new nets at the window's corners (none) is the figure.
+
+6. Release 1.5: the four-mode derivative
+========================================
+
+Release 1.5 is the block at MODES = 4, for traps with four modes per zone:
+four multipliers in the calibration stage, two calibration SRAMs, five SRAMs
+in all, on a die of 1,675.20 x 1,047.06 um (awg specification, section 14;
+awg design review, section 8). Its function is release 1.4's, built anew
+from synthesis of the 1.4 sources with the derivative's patches in m4/:
+MODES = 4, and a stage cut that moves the low six bits of the final add into
+calibration stage 2 with the same 17-cycle latency. Software sees CONFIG =
+0x00042024, the segment layout base + 4k + m, and two calibration macros
+(awg interface, section 3). The segment SRAMs stand one over the other in
+the north-east corner, u_desc in the north-west beside the sequencer, and
+the calibration SRAMs on either side of the DAC window, as chosen by placed
+trials (records r15 and r16). signoff/awg_m4.toml signs it off with the
+locked limits, frozen against 1.4's ports and pin order. ``make m4-TARGET``
+makes its steps and checks in build/m4.
+
+.. image:: images/awg_m4_routed.png
+   :width: 600px
+   :alt: routed four-mode derivative
+
+The picture shows the routed derivative: the segment SRAMs stacked in the
+north-east corner with their pin channel between them, u_desc in the
+north-west corner, the calibration SRAMs either side of the DAC window, and
+no signal wire over any SRAM.
+
+The figures below come from ``make signoff SIGNOFF_ARGS=--record`` on a
+clean checkout of commit 8f453fa, which rebuilt and signed off releases 1.0
+to 1.4, then built, signed off and checked the derivative, and found the 1.0
+to 1.4 DEF and GDS equal to the released files byte for byte, in 141 minutes
+30 seconds (record r17). All six are recorded in runs/signoff.csv. The
+derivative's DEF from that checkout equals the working build's. ``signoff
+run signoff/awg_m4.toml --release`` on a clean checkout of commit 3796df3,
+which holds the record, with that layout, gave SIGNOFF PASS with 32 checks,
+record 18 of 18 and nothing pending, in 8 minutes 21 seconds, and ``signoff
+lock`` passed. Release 1.5 is tagged awg-1.5.
+
+==============================  ================================  ===================================  ===========================
+Target                          Specification                     Measured                             Run
+==============================  ================================  ===================================  ===========================
+clk_core setup, slow, OCV       8.680 ns, slack >= 0              +1.796 ns, TNS 0                     sign-off
+clk_axi, shift mode setup       17.360 ns, 40 ns                  met; shift +10.108 ns                sign-off
+Hold, slow and fast             slack >= 0                        +0.370 ns slow, +0.139 ns fast       sign-off, both modes
+Port budgets                    4.3, 3.9, 3.5, 7.8 ns             met, port skew 0.132 ns              sign-off
+Die area                        at most 1,790,000 um2 (goal)      1,754,035 um2, 1.6:1                 sign-off goals
+Starting utilization            53 %, band 51 to 55 %             52.89 %; routed 57.4 %               floorplan report
+Static IR drop                  2 % per rail, 1 % for the block   0.12 % on VDD, 0.09 % on VSS         sign-off
+Strobe to zone 0's first code   <= 26 cycles, fixed               17 cycles in every frame, RTL,       sign-off bench, m4-latency
+                                                                  synthesized and final netlists
+Stage balance, routed           each stage within 1.3 ns          0.673 ns (2.432 to 3.105 ns)         m4-route-report
+Throughput                      one code per cycle                1.0000 on the workload               sign-off bench
+Power on the workload, typical  at most 26.8 mW (goal)            19.31 mW (1.4: 24.05 mW)             sign-off power
+Power on continuous frames      beside the goal, no target        24.81 mW (1.4: 35.52 mW)             m4-frames-power
+Cells                           ceiling 52,000                    18,681 synthesized (r02 at           sign-off size
+                                                                  MODES = 4: 18,567); 25,744 placed
+Clock slew, skew                at most 150 ps at every pin       64 ps; skew 0.247 ns                 sign-off clocks
+DRC, LVS, antennas, router      no violation, no waiver           0, pass, 0, 0                        sign-off
+Stricter antenna deck           no marker                         0 markers                            m4-antenna-strict
+Equivalence                     layout equals the patched RTL     EQUIVALENT; equiv and rtl pass       m4-routed-equivalence
+Coverage, mutants               100 %; 85 % and 70 % of a draw    100 %; 30 of 30, 19 of 20            sign-off
+Scan shift, reset               every chain; outputs known        8 chains, 3,315 flops; 11 outputs    m4-scan-shift-final,
+                                                                  known from cycle 2                   m4-reset-xcheck
+Sign-off                        SIGNOFF PASS                      SIGNOFF PASS, 31 checks              make signoff
+==============================  ================================  ===================================  ===========================
+
+Closed in release 1.5: the four-mode derivative, planned and reviewed
+before its floorplan was fixed, with its floorplan chosen by placed trials,
+its stage cut set from the first placement's stage report, and its layout,
+views, latency, scan, reset, equivalence and antenna checks; release 1.4's
+open ENDED cases (ends at each synchronizer edge, a clear between two ends
+of one frame, and its survivors), run on 1.4 and on the derivative; the
+stricter antenna deck and the pin access check on 1.4, now make targets;
+and the released 1.0 to 1.4 layouts compared with their digests.
+
+Still open:
+
+* The derivative's stage balance rests on three layout settings of its own
+  (repair after the tree to a 1.9 ns margin, 2.0 ns of synthesis margin on
+  the compound adds, placement density 0.50), found on one placement seed
+  each; its routed spread moved from 0.673 to 1.220 ns between placements
+  that differed only by a few microns of pins (record r16).
+* The proof that the derivative's stage cut keeps 1.4's codes was run once
+  outside make; the bench and the equivalence of the layout with the
+  patched RTL stand for it in make.
+
+7. Open in every release
+========================
+
+The points below hold for every release, the three parts in production
+among them.
+
+* The drop is read with the supply fed where assumed chip TopMetal2 straps
+  cross the block's straps (awg integration, section 6), not at real bumps.
+* The stricter KLayout antenna deck found nothing on the 1.0, 1.1, grade and
+  product GDS when it was run by hand (records r04, r06, r09 and r11). make
+  signoff runs it on 1.4 and the derivative only, and on 1.4 the worst ratio
+  at half the limits was 199.7 against 200 (record r14), so a small margin.
+* Scan is checked by shift alone; there is no capture simulation and no
+  fault coverage.
+* The Liberty models read the reset ports' bound 0.3 to 1.24 ns optimistic
+  and cover mode func only; the hand-off SPEF comes from the flow's own
+  extraction, about 2 % above sign-off's (awg integration, section 3).
+
+8. Building
+===========
+
+The project needs the IHP SG13G2 kit at $PDK_ROOT, the IHP platform of
+OpenROAD-flow-scripts at $FLOW_HOME, OpenROAD, KLayout, Verilator, Python 3
+and the sign-off command ``signoff``. The synthesis, layout, simulation and
+equivalence tools, their versions and the step that each runs are listed in
+the tool notes in tools/ (Tools of the awg flow).
+
+==============================  ===================================================
+Command                         Result
+==============================  ===================================================
+``make ci``                     the CI checks, closing with a count of passed steps
+``make synth``                  the synthesized netlist, build/flow/synth/awg.v
+``make place``                  the placed design, build/flow/place/5_place.def
+``make report``                 placed timing and the stage slack of both modes
+``make final``                  the routed block, ECO stage and GDS, build/flow/final
+``make views``                  the hand-off views, build/flow/views
+``make check-views``            each view read back by the tool that takes it
+``make model-compare``          the Liberty models against flat timing
+``make signoff``                every release's sign-off, views and own checks
+``make picture-routed``         the layout picture
+``make latency``                the latency check on the RTL
+``make eco-src``                the patched sources of 1.1, build/eco/src
+``make eco-layout``             the 1.1 layout from the routed 1.0 one, build/eco/final
+``make eco-equivalence``        the 1.1 layout proved equal to the patched RTL
+``make eco-signoff``            the 1.1 sign-off and the own checks on its layout
+``make eco-views``              the 1.1 views, read back, build/eco/views
+``make pin-access``             the LEF's pins routed in a trial top
+``make picture-eco``            the picture of the 1.1 gates
+``make grade-budget``           1.1 timed class by class at the grade's clocks
+``make g144-final``             the grade's routed layout and GDS, build/g144/final
+``make g144-signoff``           the grade's sign-off and the own checks on its layout
+``make g144-views``             the grade's views, build/g144/views
+``make lp-final``               the product's routed layout and GDS, build/lowpower/final
+``make lp-signoff``             the product's sign-off and the own checks on its layout
+``make lp-views``               the product's views, build/lowpower/views
+``make lp-shadow``              the product's RTL against 1.1's, every bench run
+``make lp-measures``            each power measure built and priced at global route
+``make ended-layout``           the 1.4 change on the routed product, build/ended/final
+``make ended-signoff``          the 1.4 sign-off and the own checks on its layout
+``make ended-views``            the 1.4 views, build/ended/views
+``make ended-compare``          the 1.4 RTL against 1.3's, every bench run
+``make ended-masks``            the mask layers that differ between 1.3 and 1.4
+``make frames-power``           1.1, 1.3 and 1.4 priced on continuous frames
+``make ended-antenna``          the stricter antenna deck on 1.4, with its fault test
+``make ended-cases``            release 1.4's ENDED cases near resets and clears
+``make m4-final``               the derivative's routed layout and GDS, build/m4/final
+``make m4-signoff``             the derivative's sign-off and its own checks
+``make m4-views``               the derivative's views, build/m4/views
+``make m4-report``              the derivative's placed timing, stage and path slack
+``make m4-ended-cases``         the ENDED cases on the derivative
+``make check-released``         the rebuilt 1.0 to 1.4 files against their digests
+==============================  ===================================================
+
+``make signoff`` builds every stage of 1.0 from the sources to GDS, runs the
+whole sign-off and the project's own checks on it, then makes the 1.1 change
+and does the same for that layout, then builds, signs off and checks the
+grade and the low-power product, makes, signs off and checks the 1.4
+change on the product, builds, signs off and checks the derivative, and
+compares 1.0 to 1.4 with the released digests. ``SIGNOFF_ARGS`` passes
+``--record`` or ``--release`` to the sign-off command, and
+``ECO_SIGNOFF_ARGS``, ``G144_SIGNOFF_ARGS``, ``LP_SIGNOFF_ARGS``,
+``END_SIGNOFF_ARGS`` and ``M4_SIGNOFF_ARGS`` to the 1.1, grade, product,
+1.4 and derivative runs alone.
+
+Releases 1.0 to 1.4 are still built by the same tree, byte for byte as
+released; ``make ended-layout`` builds 1.4 from the routed product and
+``make m4-final`` builds the derivative. ``make g144-final`` builds the
+grade and ``signoff run signoff/awg_144.toml`` signs it off; ``make
+lp-final`` builds the product and ``signoff run signoff/awg_lp.toml`` signs
+it off. ``make final`` builds the 1.0 layout and ``make views`` its views,
+and ``signoff run signoff/awg.toml`` signs it off. ``make eco-layout``
+builds 1.1 from the routed 1.0 layout, ``make eco-views`` its views, and
+``signoff run signoff/awg_eco.toml`` signs it off. ``make check-released``
+compares both with runs/released.sha256. Commit 7a9aded, tagged awg-1.0, and
+commit ed0cbe4, tagged awg-1.1, hold the sources as released.
+
+The folders of the tree hold the files below.
+
+===================  =====================================================
+Folder               Contents
+===================  =====================================================
+rtl/                 the RTL, one module per file, top awg.v
+tb/                  the self-checking testbench, scan and reset benches
+model/               the reference model and the vector generator
+tests/cases/         generated vectors and the bad inputs of the checks
+tests/faults/        faults planted by the 1.1 sign-off and the shadow compare
+eco/                 the 1.1 patches, the change's layout script and settings
+lowpower/            the product's power patches, applied after the 1.1 patches
+ended/               the 1.4 patches, the change's layout script and settings
+m4/                  the derivative's patches, floorplan, row check and settings
+constraints/         the SDC of modes func and shift, and the grade's func SDC
+flow/                the layout stages, the views, their settings and the
+                     grade's and product's settings
+tools/               tool commands, the synthesis script and tool notes
+scripts/             the project's own checks
+signoff/             the sign-off configurations of every release, the
+                     locked limits and the chip's supply feed points
+doc/                 specification, interface, integration, verification,
+                     review and releases
+runs/                the table of runs, the record of each and the digests
+                     of the released layouts
+===================  =====================================================
