@@ -1820,11 +1820,32 @@ m4-signoff: $(M4_DESIGN)
 	$(MAKE) --no-print-directory m4-checks
 
 m4-checks: m4-model-test m4-latency m4-reset-xcheck m4-routed-equivalence m4-frames-power m4-ended-cases \
-           test-m4-ended-cases
+           test-m4-ended-cases m4-cut-proof test-m4-cut-proof
 	$(MAKE) --no-print-directory $(M4_VARS) latency-final endpoint-classes test-endpoint-classes \
 	    scan-shift-final test-scan-shift-final check-views test-check-views model-compare test-model-compare \
 	    pin-access test-pin-access check-spares test-check-spares route-report check-floorplan \
 	    test-check-floorplan test-floorplan-band antenna-strict
+
+# The stage cut of the derivative against the calibration stages before
+# it, as one function of the stage 1 registers, at MODES = 4 and 7. The
+# faulted rounding of the sign-off's fault list must fail the proof.
+M4_CUT_PROOF := $(M4_DIR)/cut_proof
+
+.PHONY: m4-cut-proof test-m4-cut-proof
+m4-cut-proof: $(M4_DESIGN)
+	for modes in 4 7; do \
+	    scripts/cut_proof.sh $(END_SRC)/rtl $(M4_SRC)/rtl $$modes $(M4_CUT_PROOF)/modes$$modes || exit 1; \
+	done
+
+test-m4-cut-proof: $(M4_DESIGN)
+	rm -rf $(M4_CUT_PROOF)/faulted && mkdir -p $(M4_CUT_PROOF)/faulted
+	cp -r $(M4_SRC)/rtl $(M4_CUT_PROOF)/faulted/rtl
+	patch -s -p5 --no-backup-if-mismatch -d $(M4_CUT_PROOF)/faulted/rtl < tests/faults/m4_cut_rounding.patch
+	if scripts/cut_proof.sh $(END_SRC)/rtl $(M4_CUT_PROOF)/faulted/rtl 4 $(M4_CUT_PROOF)/faulted/modes4 \
+	        > $(M4_CUT_PROOF)/faulted.out 2>&1; then \
+	    echo "the cut proof passed a faulted rounding"; exit 1; \
+	fi
+	grep -h "^cut proof FAIL: MODES = 4, a stage 1 value gives another code" $(M4_CUT_PROOF)/faulted.out
 
 # The derivative's bench, coverage and mutants, without a layout
 m4-function: $(M4_DESIGN)
