@@ -1890,3 +1890,31 @@ m4-frames-power: $(M4_DESIGN)
 # equivalence of the placed netlist and the early sign-off
 ci-m4: m4-report m4-check-floorplan m4-test-check-floorplan m4-equivalence m4-early
 	$(MAKE) --no-print-directory $(M4_VARS) check-spares SPARE_DATABASE=$(M4_DIR)/place/5_place.odb
+
+# ===============================================================
+# Release 1.6: scan capture of the parts in production
+# ===============================================================
+
+SDC_CAPTURE := constraints/awg_capture.sdc
+
+# The product misses capture hold on one scan enable of release 1.4. Its
+# change in metal puts spare inverter pairs ahead of each such pin on the
+# routed 1.4 database, and 1.4 itself stays as released.
+SCAN_ECO_DIR    := build/scan_eco
+SCAN_ECO_ROUTE  := $(SCAN_ECO_DIR)/route
+SCAN_ECO_FINAL  := $(SCAN_ECO_DIR)/final
+SCAN_ECO_LOGS   := $(SCAN_ECO_DIR)/logs
+SCAN_ECO_START  := $(END_ROUTE)/10_eco.odb
+SCAN_ECO_INPUTS := scan_eco/layout.tcl scan_eco/settings.tcl $(LP_SETTINGS) $(ROUTE_COMMON) $(SDC_FUNC) $(SDC_SHIFT) \
+                   $(SDC_CAPTURE) $(ROUTE_CHECKS)
+
+.PHONY: scan-eco-layout
+scan-eco-layout: $(SCAN_ECO_FINAL)/awg.gds
+
+$(SCAN_ECO_ROUTE)/11_capture.odb $(SCAN_ECO_FINAL)/awg.def &: $(wildcard $(SCAN_ECO_START)) $(SCAN_ECO_INPUTS)
+	$(call eco_stage,scan_eco/layout.tcl,$(SCAN_ECO_START),$(SCAN_ECO_ROUTE),$(SCAN_ECO_FINAL)/awg.def, \
+	    $(SCAN_ECO_LOGS)/11_capture.log,FLOW_SDC_CAPTURE=$(SDC_CAPTURE) FLOW_GRADE_SETTINGS=$(LP_SETTINGS))
+	cat $(SCAN_ECO_ROUTE)/11_capture.changes.rpt
+
+$(SCAN_ECO_FINAL)/awg.gds: $(SCAN_ECO_FINAL)/awg.def flow/gds.py
+	$(call merge_gds,$<,$@,$(SCAN_ECO_LOGS)/gds.log)

@@ -1,0 +1,127 @@
+# ---------------------------------------------------------------
+# awg_lp_scan.toml  sign-off of the product's capture hold change
+# ---------------------------------------------------------------
+include = ["signoff/awg_lp.limits.toml", "signoff/awg_capture.limits.toml", "signoff/awg.supply.toml"]
+name    = "awg_lp_scan"
+design  = "build/ended/src/design.json"
+
+# clk_axi is divided from clk_core outside the block, with rising edges
+# aligned, so paths between them are timed as synchronous.
+related_clocks = [["clk_core", "clk_axi"]]
+
+[files]
+synth = "build/ended/synth/awg.v"
+def   = "build/scan_eco/final/awg.def"
+gds   = "build/scan_eco/final/awg.gds"
+
+# ---------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/awg_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/awg_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/awg_capture.sdc"]
+
+# ---------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# ---------------------------------------------------------------
+# Clocks and crossings
+# ---------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_axi_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each into the two-flop synchronizer of its domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_axi_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives the resets directly"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_axi_n"]
+modes  = ["capture"]
+reason = "test_mode bypasses the reset synchronizers, so a capture pattern may pulse the resets from the tester"
+
+# ---------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+# ---------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers only OKAY (0b00) or SLVERR (0b10), so bit 0 of each response is always 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "every register and memory word is 32 bits wide, so address bits 1:0 are ignored"
+
+# ---------------------------------------------------------------
+# Frozen against release 1.4
+# ---------------------------------------------------------------
+# The change is in metal only: spare inverters of 1.3 delay one scan
+# enable, and every cell, fill included, stays as and where it is.
+[frozen]
+start  = "build/ended/final/awg.def"
+keep   = ["base_layers", "ports", "pins", "pin_order", "outline"]
+reason = "release 1.6 of the product reuses the base masks of releases 1.3 and 1.4"
+
+# ---------------------------------------------------------------
+# Faults
+# ---------------------------------------------------------------
+# ENDED set on the ended level rather than its rise, and IRQ_ENABLE [2]
+# kept through an AXI reset, must each fail the bench.
+[[fault]]
+patch = "tests/faults/ended_level.patch"
+fails = "bench:run/test=early,seed=7"
+
+[[fault]]
+patch = "tests/faults/ended_enable_reset.patch"
+fails = "bench:run/test=early,seed=7"
+
+# ---------------------------------------------------------------
+# Goals of the change
+# ---------------------------------------------------------------
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
