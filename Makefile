@@ -13,6 +13,7 @@ MODES       ?= $(shell sed -n 's/^ *parameter *MODES *= *\([0-9][0-9]*\).*/\1/p'
 RTL_FILES   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FUNC    := constraints/awg_func.sdc
 SDC_SHIFT   := constraints/awg_shift.sdc
+SDC_CAPTURE := constraints/awg_capture.sdc
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_KIT_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -46,7 +47,7 @@ export FLOW_GRADE_SETTINGS := $(GRADE_SETTINGS)
 FLOW_COMMON := flow/settings.tcl flow/common.tcl $(GRADE_SETTINGS)
 
 # Report names follow the constraint files of the two modes.
-REPORT_MODES := $(notdir $(basename $(SDC_FUNC) $(SDC_SHIFT)))
+REPORT_MODES := $(notdir $(basename $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE)))
 SIGNOFF_CONFIG ?= signoff/awg.toml
 
 # ===============================================================
@@ -477,11 +478,13 @@ signoff: final
 	$(MAKE) --no-print-directory check-released test-check-released
 
 # The five worst endpoints of each check in each mode, by class
-ENDPOINTS := build/signoff/endpoint_classes.txt
+ENDPOINTS      := build/signoff/endpoint_classes.txt
+ENDPOINT_MODES ?= func,shift
 
 .PHONY: endpoint-classes test-endpoint-classes
 endpoint-classes:
-	python3 scripts/endpoint_classes.py $(SIGNOFF_FULL)/timing > $(ENDPOINTS) || { cat $(ENDPOINTS); exit 1; }
+	python3 scripts/endpoint_classes.py $(SIGNOFF_FULL)/timing --modes $(ENDPOINT_MODES) > $(ENDPOINTS) \
+	    || { cat $(ENDPOINTS); exit 1; }
 	cat $(ENDPOINTS)
 
 # A copy of the timing reports with the slack lines of one report taken
@@ -936,7 +939,7 @@ SIGNOFF_G144  := build/signoff/awg_144
 G144_VARS     := BUILD=$(G144_DIR) SDC_FUNC=$(G144_SDC) RTL_FILES="$(ECO_RTL)" GRADE_SETTINGS=$(G144_SETTINGS) \
                  SIGNOFF_CONFIG=signoff/awg_144.toml SIGNOFF_FULL=$(SIGNOFF_G144) SCAN_DIR=$(G144_DIR)/scan \
                  SCAN_FINAL_DIR=$(G144_DIR)/scan_final ENDPOINTS=$(G144_DIR)/endpoint_classes.txt \
-                 LATENCY_FINAL_WORK=build/latency/g144_final PIN_DIR=$(G144_DIR)/pins \
+                 ENDPOINT_MODES=func,shift,capture LATENCY_FINAL_WORK=build/latency/g144_final PIN_DIR=$(G144_DIR)/pins \
                  PICTURE_ROUTED=doc/images/awg144_routed.png PICTURE_TITLE="awg 144 MHz grade routed layout" \
                  PICTURE_COMMAND="make g144-picture-routed"
 
@@ -1448,7 +1451,7 @@ ended-views: $(END_DESIGN)
 	$(MAKE) --no-print-directory $(END_VIEW_VARS) views check-views test-check-views model-compare test-model-compare
 
 ended-endpoint-classes:
-	python3 scripts/endpoint_classes.py $(SIGNOFF_END)/timing > $(END_DIR)/endpoint_classes.txt \
+	python3 scripts/endpoint_classes.py $(SIGNOFF_END)/timing --modes func,shift,capture > $(END_DIR)/endpoint_classes.txt \
 	    || { cat $(END_DIR)/endpoint_classes.txt; exit 1; }
 	cat $(END_DIR)/endpoint_classes.txt
 
@@ -1730,6 +1733,7 @@ SIGNOFF_M4  := build/signoff/awg_m4
 M4_VARS     := BUILD=$(M4_DIR) MODES=$(M4_MODES) RTL_FILES="$(M4_RTL)" GRADE_SETTINGS="$(M4_SETTINGS)" \
                FLOORPLAN_SCRIPT=m4/floorplan.tcl SIGNOFF_CONFIG=signoff/awg_m4.toml SIGNOFF_FULL=$(SIGNOFF_M4) \
                SCAN_DIR=$(M4_DIR)/scan SCAN_FINAL_DIR=$(M4_DIR)/scan_final ENDPOINTS=$(M4_DIR)/endpoint_classes.txt \
+               ENDPOINT_MODES=func,shift,capture \
                LATENCY_FINAL_WORK=build/latency/m4_final LATENCY_SOURCE=$(M4_SRC) PIN_DIR=$(M4_DIR)/pins \
                FLOORPLAN_FAULTS="$(M4_FLOORPLAN_FAULTS)" \
                PICTURE_ROUTED=doc/images/awg_m4_routed.png PICTURE_TITLE="awg four-mode derivative routed layout" \
@@ -1895,8 +1899,6 @@ ci-m4: m4-report m4-check-floorplan m4-test-check-floorplan m4-equivalence m4-ea
 # Release 1.6: scan capture of the parts in production
 # ===============================================================
 
-SDC_CAPTURE := constraints/awg_capture.sdc
-
 # The product misses capture hold on one scan enable of release 1.4. Its
 # change in metal puts spare inverter pairs ahead of each such pin on the
 # routed 1.4 database, and 1.4 itself stays as released.
@@ -1918,3 +1920,53 @@ $(SCAN_ECO_ROUTE)/11_capture.odb $(SCAN_ECO_FINAL)/awg.def &: $(wildcard $(SCAN_
 
 $(SCAN_ECO_FINAL)/awg.gds: $(SCAN_ECO_FINAL)/awg.def flow/gds.py
 	$(call merge_gds,$<,$@,$(SCAN_ECO_LOGS)/gds.log)
+
+SIGNOFF_SCAN_ECO      := build/signoff/awg_lp_scan
+SCAN_ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+SCAN_ECO_ROUTED  := $(SCAN_ECO_ROUTE)/11_capture.odb
+SCAN_ECO_SCAN    := $(SCAN_ECO_DIR)/scan_final
+SCAN_ECO_NETLIST := $(SCAN_ECO_SCAN)/awg_final.v
+SCAN_ECO_GDS     := $(SCAN_ECO_FINAL)/awg.gds
+SCAN_ECO_EQ_DIR   = $(realpath $(dir $(SCAN_ECO_DIR)))/$(notdir $(SCAN_ECO_DIR))/equivalence_routed
+SCAN_ECO_VIEWS   := $(SCAN_ECO_DIR)/views
+
+.PHONY: scan-eco-signoff scan-eco-checks scan-eco-routed-equivalence scan-eco-scan-shift scan-eco-reset-xcheck \
+        scan-eco-views scan-eco-endpoint-classes scan-eco-masks
+
+# The 1.4 layout is the change's start and its frozen reference.
+scan-eco-signoff: $(END_DESIGN)
+	$(MAKE) --no-print-directory ended-layout
+	$(MAKE) --no-print-directory scan-eco-layout
+	signoff run signoff/awg_lp_scan.toml --out $(SIGNOFF_SCAN_ECO) -j $(THREADS) $(SCAN_ECO_SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory scan-eco-checks
+
+scan-eco-checks: scan-eco-routed-equivalence scan-eco-scan-shift scan-eco-reset-xcheck scan-eco-views \
+                 scan-eco-endpoint-classes scan-eco-masks
+
+scan-eco-routed-equivalence: $(END_DESIGN)
+	$(MAKE) --no-print-directory scan-eco-layout
+	$(call routed_equivalence,$(END_RTL),$(SCAN_ECO_ROUTED),$(END_DIR)/synth,$(SCAN_ECO_EQ_DIR))
+
+scan-eco-scan-shift: $(END_DESIGN)
+	$(MAKE) --no-print-directory scan-eco-layout
+	$(MAKE) --no-print-directory $(LP_VARS) scan-shift-final test-scan-shift-final SCAN_SOURCE=$(SCAN_ECO_ROUTED) \
+	    SCAN_FINAL_DIR=$(SCAN_ECO_SCAN)
+
+scan-eco-reset-xcheck: scan-eco-scan-shift
+	python3 scripts/reset_xcheck.py --netlist $(SCAN_ECO_NETLIST) --simulator "$(XCHECK_SIMULATOR)" \
+	    --work $(SCAN_ECO_DIR)/xcheck/netlist
+
+scan-eco-views: $(END_DESIGN)
+	$(MAKE) --no-print-directory scan-eco-layout
+	$(MAKE) --no-print-directory $(LP_VARS) VIEW_SOURCE=$(SCAN_ECO_ROUTED) VIEW_GDS=$(SCAN_ECO_GDS) \
+	    VIEW_DIR=$(SCAN_ECO_VIEWS) views check-views test-check-views
+
+scan-eco-endpoint-classes:
+	python3 scripts/endpoint_classes.py $(SIGNOFF_SCAN_ECO)/timing --modes func,shift,capture \
+	    > $(SCAN_ECO_DIR)/endpoint_classes.txt \
+	    || { cat $(SCAN_ECO_DIR)/endpoint_classes.txt; exit 1; }
+	cat $(SCAN_ECO_DIR)/endpoint_classes.txt
+
+# Only Metal1 to Metal5 and their vias may differ from release 1.4.
+scan-eco-masks: $(END_GDS) $(SCAN_ECO_GDS)
+	$(GDS_LAYERS) --base $(GDS_BASE_LAYERS) --allow $(GDS_METAL_LAYERS) $(END_GDS) $(SCAN_ECO_GDS)

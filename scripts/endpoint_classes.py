@@ -7,7 +7,6 @@ import os
 import re
 import sys
 
-MODES = ("func", "shift")
 CHECKS = (("setup", "slow_1p08V_125C"), ("hold", "fast_1p32V_m40C"), ("hold", "slow_1p08V_125C"))
 
 
@@ -53,6 +52,8 @@ def endpoint_class(path):
         return "reset"
     if "u_macro" in path["end_pin"] or "u_macro" in path["start"]:
         return "SRAM pins"
+    if path["start"] == "scan_en":
+        return "scan enable"
     if path["end_pin"].endswith("/SCD") or path["end_pin"].endswith("/SCE") or path["start"].startswith("scan_"):
         return "scan"
     if path["start_kind"].startswith("input port") or "output port" in path["end_kind"]:
@@ -66,11 +67,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("timing", help="timing folder of a sign-off run")
     parser.add_argument("--count", type=int, default=5)
+    parser.add_argument("--modes", default="func,shift", help="modes of the run, with commas between them")
     arguments = parser.parse_args()
 
     rows = []
     try:
-        for mode in MODES:
+        for mode in arguments.modes.split(","):
             for check, corner in CHECKS:
                 paths = read_paths(os.path.join(arguments.timing, mode, corner, check + ".rpt"))
                 paths.sort(key=lambda path: path["slack"])
