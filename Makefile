@@ -474,6 +474,7 @@ signoff: final
 	$(MAKE) --no-print-directory g144-signoff
 	$(MAKE) --no-print-directory lp-signoff
 	$(MAKE) --no-print-directory ended-signoff
+	$(MAKE) --no-print-directory scan-eco-signoff
 	$(MAKE) --no-print-directory m4-signoff
 	$(MAKE) --no-print-directory check-released test-check-released
 
