@@ -91,9 +91,13 @@ endef
 # Scan shift and reset simulations
 # ===============================================================
 
-SIM_THREADS      ?= 4
-SCAN_SIMULATOR   ?= $(SIMULATOR) sim -nospecify --top awg_scan_tb --threads $(SIM_THREADS)
-XCHECK_SIMULATOR ?= $(SIMULATOR) sim -nospecify --top awg_xcheck_tb --threads $(SIM_THREADS)
+SIM_THREADS       ?= 4
+SCAN_SIMULATOR    ?= $(SIMULATOR) sim -nospecify --top awg_scan_tb --threads $(SIM_THREADS)
+XCHECK_SIMULATOR  ?= $(SIMULATOR) sim -nospecify --top awg_xcheck_tb --threads $(SIM_THREADS)
+
+# The capture driver fills in the top of each of its benches. Builds are
+# held to the same threads, since they otherwise take every core.
+CAPTURE_SIMULATOR ?= $(SIMULATOR) sim -nospecify --top {top} --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 
 # The bench with the release 1.1 shadow bound in. The second start sets
 # every register and memory word to 0, so that no compared value is
