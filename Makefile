@@ -1971,3 +1971,6 @@ scan-eco-endpoint-classes:
 # Only Metal1 to Metal5 and their vias may differ from release 1.4.
 scan-eco-masks: $(END_GDS) $(SCAN_ECO_GDS)
 	$(GDS_LAYERS) --base $(GDS_BASE_LAYERS) --allow $(GDS_METAL_LAYERS) $(END_GDS) $(SCAN_ECO_GDS)
+
+# Scan capture simulation of each part's final netlist against its RTL
+include capture/capture.mk
