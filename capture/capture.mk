@@ -59,7 +59,7 @@ define capture_refuses
 	grep -hE "$(strip $(9))" $(5).out || { cat $(5).out; exit 1; }
 endef
 
-.PHONY: capture-parts $(addprefix capture-,$(CAPTURE_PARTS)) capture-ci
+.PHONY: capture-parts $(addprefix capture-,$(CAPTURE_PARTS)) capture-ci capture-compare-models
 
 capture-parts: $(addprefix capture-,$(CAPTURE_PARTS))
 
@@ -71,11 +71,18 @@ $(addprefix capture-,$(CAPTURE_PARTS)): capture-%:
 capture-ci: $(SCAN_NETLIST)
 	$(call capture_check,$(SCAN_NETLIST),$(SCAN_REPORT),design.json,,$(CAPTURE_DIR)/ci,$(CAPTURE_CI_PATTERNS),$(CAPTURE_SEED))
 
+# Each SRAM model beside the kit's model on random accesses
+capture-compare-models:
+	mkdir -p $(CAPTURE_DIR)/compare
+	python3 capture/capture.py --compare-models --simulator "$(CAPTURE_SIMULATOR)" --work $(CAPTURE_DIR)/compare \
+	    --seed $(CAPTURE_SEED)
+
 # ===============================================================
 # Self-tests
 # ===============================================================
 
-.PHONY: test-capture test-capture-ci test-capture-models test-capture-cut test-capture-collision test-capture-swap
+.PHONY: test-capture test-capture-ci test-capture-models test-capture-cut test-capture-collision test-capture-swap \
+        test-capture-compare-models
 
 CAPTURE_FAULT_PART    ?= product
 CAPTURE_FAULT_DIR     := $(CAPTURE_DIR)/faults
@@ -85,8 +92,10 @@ CAPTURE_FAULT_DESIGN   = $(CAPTURE_$(CAPTURE_FAULT_PART)_DESIGN)
 CAPTURE_FAULT_RTL      = $(CAPTURE_$(CAPTURE_FAULT_PART)_RTL)
 CAPTURE_COLLISION_LINE := ^capture FAIL: pattern 1 \(collision\): 32 bits unload known
 CAPTURE_CUT_LINE       := ^capture FAIL: pattern 0 \(random\): [0-9]+ mismatches, by chain 3:
+CAPTURE_MASK_LINE      := ^capture FAIL: SRAM compare: [0-9]+ differences, 1P_512x64 [1-9][0-9]* 1P_256x32 [1-9][0-9]* \
+                          2P_256x32_A [1-9][0-9]* 2P_256x32_B [1-9][0-9]*;
 
-test-capture: test-capture-models test-capture-cut test-capture-collision
+test-capture: test-capture-models test-capture-cut test-capture-collision test-capture-compare-models
 
 # The SRAM model bench with the collision rule taken out
 test-capture-models:
@@ -127,3 +136,14 @@ test-capture-swap: $(SCAN_NETLIST)
 	python3 tests/cases/scan_chain_swap.py --fault swap $(SCAN_NETLIST) $(CAPTURE_DIR)/ci_faults/awg_swap.v
 	$(call capture_refuses,$(CAPTURE_DIR)/ci_faults/awg_swap.v,$(SCAN_REPORT),design.json,,$(CAPTURE_DIR)/ci_swap,\
 	    $(CAPTURE_CI_PATTERNS),$(CAPTURE_SEED),,^capture FAIL: chain 3: )
+
+# The SRAM models with the write mask ignored inside each of them: every
+# port must then differ from the kit's model.
+test-capture-compare-models:
+	mkdir -p $(CAPTURE_FAULT_DIR)
+	if python3 capture/capture.py --compare-models --ignore-mask --simulator "$(CAPTURE_SIMULATOR)" \
+	    --work $(CAPTURE_FAULT_DIR)/compare_mask --seed $(CAPTURE_SEED) > $(CAPTURE_FAULT_DIR)/compare_mask.out 2>&1; then \
+	    cat $(CAPTURE_FAULT_DIR)/compare_mask.out; echo "the SRAM comparison passed models that ignore the mask"; exit 1; \
+	fi
+	grep -hE "$(strip $(CAPTURE_MASK_LINE))" $(CAPTURE_FAULT_DIR)/compare_mask.out \
+	    || { cat $(CAPTURE_FAULT_DIR)/compare_mask.out; exit 1; }

@@ -18,6 +18,7 @@ from kit_models import CheckError, cell_models, kit_paths, read_lines, simulate 
 NETLIST_BENCH = os.path.join(HERE, "awg_capture_tb.sv")
 MODEL_BENCH = os.path.join(HERE, "sram_model_tb.sv")
 RTL_BENCH = os.path.join(HERE, "awg_capture_rtl_tb.sv")
+COMPARE_BENCH = os.path.join(HERE, "sram_compare_tb.sv")
 SRAM_WRAPPERS = {
     "RM_IHPSG13_1P_512x64_c2_bm_bist": os.path.join(HERE, "sram_sp512x64_model.v"),
     "RM_IHPSG13_1P_256x32_c2_bm_bist": os.path.join(HERE, "sram_sp256x32_model.v"),
@@ -60,6 +61,17 @@ RESET_TO_ZERO = re.compile(r"^sg13g2_sdfrbp")
 
 NETLIST_LINE = re.compile(r"^CAPTURE (ports|unload|done|error)\b(.*)$")
 RTL_LINE = re.compile(r"^PREDICT (setup|deposit|state|done|error)\b(.*)$")
+COMPARE_LINE = re.compile(r"^COMPARE (setup|known|rules|gap|FAIL|done)\b ?(.*)$")
+
+# Edges of the model comparison after the preload of 512, with every input
+# known, then with unknown enables, addresses and same-word accesses
+COMPARE_KNOWN_EDGES = 200000
+COMPARE_RULE_EDGES = 40000
+COMPARE_PRELOAD = 512
+COMPARE_PORTS = ["1P_512x64", "1P_256x32", "2P_256x32_A", "2P_256x32_B"]
+COMPARE_KNOWN = ["edges", "words", "known", "reads", "writes", "masked", "differences"]
+COMPARE_RULES = ["edges", "words", "kit_known", "kit_unknown", "enable", "address", "collision", "array",
+                 "differences"]
 
 LINK_DEPTH = 16
 
@@ -472,6 +484,28 @@ def sram_models(work):
     return sources
 
 
+def kit_references(work):
+    """Run-time copies of the kit's macro models under a second name, the
+    reference that the comparison sets beside each wrapper."""
+    _, srams = kit_paths()
+    copies = []
+    for macro in SRAM_WRAPPERS:
+        path = os.path.join(srams, macro + ".v")
+        try:
+            with open(path) as handle:
+                text = handle.read()
+        except OSError as error:
+            raise CheckError("cannot read %s: %s" % (path, error))
+        renamed, count = re.subn(r"^module\s+%s\b" % macro, "module %s_reference" % macro, text, flags=re.M)
+        if count != 1:
+            raise CheckError("%s: %d module headers named %s" % (path, count, macro))
+        copy = os.path.join(work, macro + "_reference.v")
+        with open(copy, "w") as handle:
+            handle.write(renamed)
+        copies.append(copy)
+    return copies
+
+
 def kit_cells(work):
     """The kit's primitives and its cells with delayed flop outputs."""
     return [path for path in cell_models(work) if "sg13g2_sram" not in path]
@@ -531,6 +565,55 @@ def check_models(path, status):
     if cases == 0:
         raise CheckError("the SRAM model bench ran no case (log %s)" % path)
     return cases
+
+
+def parse_compare_log(path, status, seed):
+    """Counts, gaps and differences of the model comparison."""
+    ports = {}
+    gaps = []
+    differences = []
+    done = None
+    for number, line in enumerate(read_lines(path), 1):
+        found = COMPARE_LINE.match(line)
+        if not found:
+            if line.startswith("COMPARE"):
+                raise CheckError("%s line %d: unparsed: %s" % (path, number, line))
+            continue
+        kind, rest = found.group(1), found.group(2)
+        fields = rest.split()
+        try:
+            if kind == "setup":
+                wanted = [seed, COMPARE_PRELOAD, COMPARE_KNOWN_EDGES, COMPARE_RULE_EDGES]
+                if [int(field) for field in fields] != wanted:
+                    raise CheckError("the comparison bench runs seed, preload, known and rule edges %s, "
+                                     "the driver %s" % (" ".join(fields), wanted))
+            elif kind in ("known", "rules"):
+                names = COMPARE_KNOWN if kind == "known" else COMPARE_RULES
+                if fields[0] not in COMPARE_PORTS or len(fields) != len(names) + 1:
+                    raise ValueError
+                ports.setdefault(fields[0], {})[kind] = dict(zip(names, map(int, fields[1:])))
+            elif kind == "gap":
+                if len(fields) != 5:
+                    raise ValueError
+                gaps.append({"macro": fields[0], "cause": fields[1], "events": int(fields[2]),
+                             "words": int(fields[3]), "first": int(fields[4])})
+            elif kind == "FAIL":
+                differences.append(rest)
+            else:
+                done = int(fields[0])
+        except (ValueError, IndexError):
+            raise CheckError("%s line %d: unparsed: %s" % (path, number, line))
+    if done is None:
+        raise CheckError("the comparison bench did not reach its end (exit code %d, log %s)" % (status, path))
+    if status != 0:
+        raise CheckError("the comparison bench exited with code %d (log %s)" % (status, path))
+    for port in COMPARE_PORTS:
+        if sorted(ports.get(port, {})) != ["known", "rules"]:
+            raise CheckError("the comparison bench gave no counts for both phases of %s (log %s)" % (port, path))
+    counted = sum(ports[port][kind]["differences"] for port in COMPARE_PORTS for kind in ("known", "rules"))
+    if counted != done:
+        raise CheckError("the comparison bench counts %d differences by port and %d in all" % (counted, done))
+    return {"ports": ports, "gaps": gaps, "differences": differences, "done": done, "log": path}
 
 
 def parse_netlist_log(path, patterns, layout, status):
@@ -729,6 +812,69 @@ def run_models(arguments, work, collision_off):
     return check_models(log, status)
 
 
+def run_compare(arguments, work):
+    """Each wrapper beside the kit's model on the same seeded accesses."""
+    with open(os.path.join(work, "sram_compare_setup.svh"), "w") as handle:
+        handle.write("localparam int SEED        = %d;\n" % arguments.seed)
+        handle.write("localparam int KNOWN_EDGES = %d;\n" % COMPARE_KNOWN_EDGES)
+        handle.write("localparam int RULE_EDGES  = %d;\n" % COMPARE_RULE_EDGES)
+        if arguments.ignore_mask:
+            handle.write("`define SRAM_COMPARE_MASK_IGNORED\n")
+    log = os.path.join(work, "compare.log")
+    status = simulate(arguments.simulator.replace("{top}", "sram_compare_tb"),
+                      sram_models(work) + kit_references(work) + [COMPARE_BENCH], [], log, arguments.timeout, work)
+    return parse_compare_log(log, status, arguments.seed)
+
+
+def report_compare(result, arguments, start):
+    ports = result["ports"]
+    for port in COMPARE_PORTS:
+        known, rules = ports[port]["known"], ports[port]["rules"]
+        print("capture SRAM compare %s: %d edges with known inputs, %d words compared (%d known after the "
+              "preload), %d reads, %d writes (%d partly masked), %d differences"
+              % (port, known["edges"], known["words"], known["known"], known["reads"], known["writes"],
+                 known["masked"], known["differences"]))
+        print("capture SRAM compare %s: %d edges with the rules, %d words compared, unknown read data by "
+              "enable %d, address %d, collision %d, array %d, the kit known in %d and unknown too in %d, "
+              "%d differences"
+              % (port, rules["edges"], rules["words"], rules["enable"], rules["address"], rules["collision"],
+                 rules["array"], rules["kit_known"], rules["kit_unknown"], rules["differences"]))
+    for gap in result["gaps"]:
+        print("capture SRAM compare gap: %s, %s rule: %d writes left %d words known that a certain write "
+              "of the same edge wrote, first at edge %d"
+              % (gap["macro"], gap["cause"], gap["events"], gap["words"], gap["first"]))
+    for line in result["differences"][:16]:
+        print("capture SRAM compare difference: %s" % line)
+    print("capture SRAM compare run: %.1f s" % (time.time() - start))
+
+    if result["done"]:
+        print("capture FAIL: SRAM compare: %d differences, %s; first %s (log %s)"
+              % (result["done"], " ".join("%s %d" % (port, ports[port]["known"]["differences"]
+                                                     + ports[port]["rules"]["differences"])
+                                          for port in COMPARE_PORTS),
+                 result["differences"][0] if result["differences"] else "not printed", result["log"]))
+        return 1
+
+    # Each port must have seen every kind of access and rule
+    idle = []
+    for port in COMPARE_PORTS:
+        known, rules = ports[port]["known"], ports[port]["rules"]
+        kinds = ["known", "reads", "writes", "masked"]
+        idle += ["%s %s" % (port, kind) for kind in kinds if known[kind] == 0]
+        kinds = ["enable", "address", "array", "kit_known"] + (["collision"] if port.startswith("2P") else [])
+        idle += ["%s %s cases" % (port, kind) for kind in kinds if rules[kind] == 0]
+    if idle:
+        print("capture FAIL: SRAM compare: no %s (log %s)" % (", ".join(idle), result["log"]))
+        return 1
+
+    words = sum(ports[port][kind]["words"] for port in COMPARE_PORTS for kind in ("known", "rules"))
+    gaps = sum(gap["words"] for gap in result["gaps"])
+    print("capture PASS: SRAM compare: %d words on %d ports equal to the kit's or unknown by a rule, "
+          "%d words left known against the whole-array rule (gaps above), seed %d (log %s)"
+          % (words, len(COMPARE_PORTS), gaps, arguments.seed, result["log"]))
+    return 0
+
+
 def run_capture(arguments, work):
     """Both benches on one part, and the comparison of their unloads."""
     chains = read_report(arguments.report)
@@ -831,10 +977,17 @@ def main():
     parser.add_argument("--no-collision-rule", action="store_true",
                         help="the SRAM models return the old word on a same-word access")
     parser.add_argument("--models-only", action="store_true", help="run the SRAM model bench alone")
+    parser.add_argument("--compare-models", action="store_true",
+                        help="compare each SRAM model with the kit's on random accesses, alone")
+    parser.add_argument("--ignore-mask", action="store_true",
+                        help="with --compare-models, the SRAM models write every bit whatever the mask")
     parser.add_argument("--timeout", type=int, default=600)
     arguments = parser.parse_args()
-    if not arguments.models_only and not (arguments.netlist and arguments.report and arguments.design):
-        parser.error("--netlist, --report and --design are needed unless --models-only")
+    if not (arguments.models_only or arguments.compare_models) and \
+            not (arguments.netlist and arguments.report and arguments.design):
+        parser.error("--netlist, --report and --design are needed unless --models-only or --compare-models")
+    if arguments.ignore_mask and not arguments.compare_models:
+        parser.error("--ignore-mask needs --compare-models")
 
     start = time.time()
     try:
@@ -844,6 +997,8 @@ def main():
             raise CheckError("the simulator command has no {top}")
         work = os.path.abspath(arguments.work)
         os.makedirs(work, exist_ok=True)
+        if arguments.compare_models:
+            return report_compare(run_compare(arguments, work), arguments, start)
         # A capture run without the collision rule still checks the
         # models with it, so that the capture comparison itself must fail.
         model_cases = run_models(arguments, work, arguments.no_collision_rule and arguments.models_only)
