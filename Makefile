@@ -476,6 +476,7 @@ signoff: final
 	$(MAKE) --no-print-directory ended-signoff
 	$(MAKE) --no-print-directory scan-eco-signoff
 	$(MAKE) --no-print-directory m4-signoff
+	$(MAKE) --no-print-directory scan-test
 	$(MAKE) --no-print-directory check-released test-check-released
 
 # The five worst endpoints of each check in each mode, by class
@@ -1974,3 +1975,8 @@ scan-eco-masks: $(END_GDS) $(SCAN_ECO_GDS)
 
 # Scan capture simulation of each part's final netlist against its RTL
 include capture/capture.mk
+
+# The scan test of the three parts in production, on the final netlists
+# that their own checks write
+.PHONY: scan-test
+scan-test: capture-parts capture-compare-models test-capture
