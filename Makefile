@@ -48,6 +48,10 @@ FLOW_COMMON := flow/settings.tcl flow/common.tcl $(GRADE_SETTINGS)
 
 # Report names follow the constraint files of the two modes.
 REPORT_MODES := $(notdir $(basename $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE)))
+
+# Capture is signed off on the parts in production only, so the routed
+# report of other layouts leaves it out.
+ROUTE_MODES  ?= $(notdir $(basename $(SDC_FUNC) $(SDC_SHIFT)))
 SIGNOFF_CONFIG ?= signoff/awg.toml
 
 # ===============================================================
@@ -162,7 +166,7 @@ $(FINAL_DIR)/awg.gds: $(FINAL_DIR)/awg.def flow/gds.py
 	$(call merge_gds,$<,$@,$(LOG_DIR)/gds.log)
 
 # Routed timing at both corners and the layout checks, in each mode
-route-report: $(foreach mode,$(REPORT_MODES),$(ROUTE_DIR)/$(mode).routed.rpt)
+route-report: $(foreach mode,$(ROUTE_MODES),$(ROUTE_DIR)/$(mode).routed.rpt)
 
 $(ROUTE_DIR)/%.routed.rpt: $(FINAL_DIR)/awg.def flow/route_report.tcl scripts/stage_slack.tcl $(ROUTE_CHECKS) \
                            constraints/%.sdc
@@ -941,7 +945,8 @@ SIGNOFF_G144  := build/signoff/awg_144
 G144_VARS     := BUILD=$(G144_DIR) SDC_FUNC=$(G144_SDC) RTL_FILES="$(ECO_RTL)" GRADE_SETTINGS=$(G144_SETTINGS) \
                  SIGNOFF_CONFIG=signoff/awg_144.toml SIGNOFF_FULL=$(SIGNOFF_G144) SCAN_DIR=$(G144_DIR)/scan \
                  SCAN_FINAL_DIR=$(G144_DIR)/scan_final ENDPOINTS=$(G144_DIR)/endpoint_classes.txt \
-                 ENDPOINT_MODES=func,shift,capture LATENCY_FINAL_WORK=build/latency/g144_final PIN_DIR=$(G144_DIR)/pins \
+                 ENDPOINT_MODES=func,shift,capture ROUTE_MODES="awg_func awg_shift awg_capture" \
+                 LATENCY_FINAL_WORK=build/latency/g144_final PIN_DIR=$(G144_DIR)/pins \
                  PICTURE_ROUTED=doc/images/awg144_routed.png PICTURE_TITLE="awg 144 MHz grade routed layout" \
                  PICTURE_COMMAND="make g144-picture-routed"
 
@@ -1735,7 +1740,7 @@ SIGNOFF_M4  := build/signoff/awg_m4
 M4_VARS     := BUILD=$(M4_DIR) MODES=$(M4_MODES) RTL_FILES="$(M4_RTL)" GRADE_SETTINGS="$(M4_SETTINGS)" \
                FLOORPLAN_SCRIPT=m4/floorplan.tcl SIGNOFF_CONFIG=signoff/awg_m4.toml SIGNOFF_FULL=$(SIGNOFF_M4) \
                SCAN_DIR=$(M4_DIR)/scan SCAN_FINAL_DIR=$(M4_DIR)/scan_final ENDPOINTS=$(M4_DIR)/endpoint_classes.txt \
-               ENDPOINT_MODES=func,shift,capture \
+               ENDPOINT_MODES=func,shift,capture ROUTE_MODES="awg_func awg_shift awg_capture" \
                LATENCY_FINAL_WORK=build/latency/m4_final LATENCY_SOURCE=$(M4_SRC) PIN_DIR=$(M4_DIR)/pins \
                FLOORPLAN_FAULTS="$(M4_FLOORPLAN_FAULTS)" \
                PICTURE_ROUTED=doc/images/awg_m4_routed.png PICTURE_TITLE="awg four-mode derivative routed layout" \
