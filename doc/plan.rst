@@ -1254,3 +1254,133 @@ overflowed two gcell edges in the band. The repairs after the tree and at
 global route hold the placement's slew limit of 0.75 ns, which a weak cell
 on a long net of stage 1 broke after global routing. The routed
 derivative's stages lie from 2.432 to 3.105 ns, a spread of 0.673 ns.
+
+15. Scan test
+=============
+
+Each part in production (the product, the 144 MHz grade and the derivative)
+is tested for stuck-at faults through its eight scan chains. Release 1.6
+adds a timed capture mode, a simulation of the protocol on each part's
+final netlist, and a pattern set with its measured coverage. The layouts of
+the grade and the derivative stay as released. The product misses capture
+hold on one scan enable of release 1.4, which a change in metal mends
+(section 15.2).
+
+15.1 Protocol
+-------------
+
+The tester runs both clocks at 25 MHz (40 ns) with rising edges aligned and
+holds test_mode at 1 throughout. Every tester input, scan_en and the resets
+included, changes 0 to 16 ns after a clock edge, and outputs are strobed
+before the next edge. The table gives the steps of one pattern set.
+
+===========  ============================  =======  ============  ======================
+Step         Tester cycles                 scan_en  Resets        Clocks
+===========  ============================  =======  ============  ======================
+Reset        once, at the start            1        pulsed low    stopped
+Load         L, the longest chain          1        high          one edge a cycle
+Capture      1                             0        high          one edge on both
+Unload       L, overlapping the next load  1        high          one edge a cycle
+===========  ============================  =======  ============  ======================
+
+Chains shorter than L take leading filler bits in the load, so the last bit
+shifted in lands in each chain's first flop. In each unload cycle scan_out
+is strobed before the edge. In the capture cycle every output port is
+strobed before the edge, after the pattern's port values are applied. A
+pattern may give two capture edges or pulse a reset in place of the edge.
+Clock gates follow their enables as loaded, so a register behind a closed
+gate keeps its value.
+
+15.2 Capture timing
+-------------------
+
+Mode capture has constraints of its own (awg_capture.sdc): both clocks at
+40 ns, test_mode at 1 by case analysis, and scan_en free with the tester's
+0 to 16 ns, so its paths to the SCE pins of every flop and clock gate are
+timed for setup and hold at both corners. No other mode times them, since
+func holds scan_en at 0 and shift at 1. Shift, like capture, times both
+clocks at one period of 40 ns. The resets keep shift's bound
+through the bypass, 16 ns from the port to every reset pin, which leaves a
+release 8 ns ahead of the next edge. Their hold check is dropped, since a
+reset pulse replaces the clock edge of its tester cycle. The locked capture
+limits follow each part's own limits in its configuration.
+
+scan_en is timed against clk_core, so a path to a clk_axi flop carries the
+0.35 ns hold uncertainty between the clocks. The short branches of the
+scan_en tree that reach the clk_axi domain set the worst hold of every
+part.
+
+15.3 SRAMs in test
+------------------
+
+The macros are clocked in shift and capture, and their ports follow the
+loaded registers. The kit's models are optimistic for test: a two-port
+macro returns the old word when both ports use one word at one edge, and an
+access with an unknown enable or address is ignored. The capture and fault
+simulations therefore wrap every macro model with three rules.
+
+* A same-word access by both ports of a two-port macro at one edge makes
+  the read data unknown.
+* An access with an unknown enable or address makes the read data unknown.
+* A write with an unknown enable or address makes the whole array unknown.
+
+Arrays start unknown. A fault that only an SRAM can excite or observe is
+untestable in a one-edge pattern.
+
+15.4 Faults and classes
+-----------------------
+
+The faults are stuck-at 0 and stuck-at 1 at every pin of every standard cell
+of a part's final netlist, clock pins, clock gates, tie cells, the scan_en
+tree, reset pins and flops off the chains included. Fill, tap, decap and
+antenna cells are left out. Faults are not collapsed. Spare cells whose
+outputs drive nothing are listed as unused.
+
+The whole pattern set is simulated as one sequence that begins with the
+reset pulse, and each faulty machine keeps its state from pattern to
+pattern, so a stuck clock leaves its flops at their reset value. A fault is
+detected where the faulty and fault-free runs differ, with both values
+known, at a scan_out strobe of an unload or at an output port strobe of a
+capture cycle. Each sampled fault is classed in this order.
+
+==============================  ================================================
+Class                           Rule
+==============================  ================================================
+Detected                        as above
+Untestable in this test         excited or observed only through an SRAM, or only
+                                with test_mode or scan_en at a value that the
+                                protocol never gives
+Redundant                       proved undetectable with every SRAM input
+                                observed, every SRAM output free, and test_mode
+                                and scan_en free
+Undetected                      all others, aborted runs and undecided proofs
+                                included
+==============================  ================================================
+
+Test coverage is the detected faults over the sample less its unused and
+redundant faults, and fault coverage is the detected faults over the whole
+sample.
+
+A spare cell counts as unused when its outputs drive nothing but other
+unused spares, so the tie cells of an unused spare group are unused too,
+and the spares that release 1.4 connected are not.
+
+15.5 Sample and pass rule
+-------------------------
+
+Each part's pattern set is generated and written before its sample is
+drawn, and the generator never reads the sample. The fault list is sorted
+by instance name, then pin name, then stuck value, all as byte strings.
+The sample is exactly 2,000 faults of that list, drawn without replacement
+by a partial Fisher-Yates shuffle of the list's indexes driven by the
+64-bit Mersenne Twister (mt19937_64) with seed 62017. Each step draws a
+number below the largest multiple of the remaining count and rejects
+the rest, so every index is equally likely. The same seed serves every
+part.
+
+A part meets its target when the lower end of the 95 % Wilson score
+interval of its test coverage is at least 95 %. With n faults in the
+sample less its unused and redundant faults, p the test coverage and
+z = 1.96, the lower end is
+(p + z²/2n - z·sqrt(p(1 - p)/n + z²/4n²)) / (1 + z²/n).
+At n = 1,960 the bar is met from a measured coverage of about 96 %.
