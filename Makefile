@@ -326,7 +326,8 @@ latency-faults:
 # lane runs alone.
 CI_SOURCES  := eco-src lp-src ended-src m4-src
 CI_LANES    := layout function release
-CI_layout   := ci-flow test-groute-overflow ci-route scan-shift test-scan-shift reset-xcheck test-reset-xcheck \
+CI_layout   := ci-flow test-groute-overflow ci-route scan-shift test-scan-shift capture-ci test-capture-ci atpg-ci \
+               test-atpg reset-xcheck test-reset-xcheck \
                pin-access test-pin-access ci-eco ci-g144 ci-lp ci-m4
 CI_function := signoff-function model-test vectors-check latency latency-faults eco-function eco-model-test \
                lp-function m4-model-test
@@ -1981,7 +1982,15 @@ scan-eco-masks: $(END_GDS) $(SCAN_ECO_GDS)
 # Scan capture simulation of each part's final netlist against its RTL
 include capture/capture.mk
 
+# Stuck-at patterns and coverage of each part's final netlist. The sample
+# seed is the specification's, and each part's pattern set is written
+# before its sample is drawn.
+ATPG_SAMPLE_SEED := 62017
+ATPG_THREADS     ?= $(THREADS)
+include atpg/atpg.mk
+ATPG_product_NETLIST := $(SCAN_ECO_NETLIST)
+
 # The scan test of the three parts in production, on the final netlists
 # that their own checks write
 .PHONY: scan-test
-scan-test: capture-parts capture-compare-models test-capture
+scan-test: capture-parts capture-compare-models test-capture atpg-parts test-atpg
