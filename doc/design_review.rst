@@ -401,3 +401,56 @@ R10   low       No drop estimate or grid for the new      The grid is drawn by q
                 die.                                      28 VSS straps, with their own feed        the derivative.
                                                           points.
 ====  ========  ========================================  ========================================  ====================================
+
+9. Review of the scan test
+==========================
+
+One reading broke the scan test plan of release 1.6 before it was fixed.
+It took the requirements, specification section 15, the capture limits and
+the project's constraints and scan documents, and worked the plan in
+operation, at mode changes and against its figures (T1 to T5, and L1 to L3
+for the lower findings).
+
+====  ========  ========================================  ========================================  ====================================
+ID    Severity  Failing case                              Fix                                       Covered by
+====  ========  ========================================  ========================================  ====================================
+T1    high      A stuck-at 0 at the driver of u_seg0's    Classes are taken in the order            Class counts of each part's coverage
+                ADDR[0] is undetectable with every SRAM   detected, untestable in this test,        report (make scan-test), with a
+                output free, so it met both redundant     redundant. Redundant needs a proof with   sampled SRAM-input fault and a
+                and untestable through an SRAM. The SRAM  every SRAM input observed, every SRAM     bypass fault shown in their classes.
+                inputs and the logic that feeds only      output free, and test_mode and scan_en
+                them are 1 to 2 % of the faults, and the  free.
+                synchronizer side of the reset bypass
+                is alike with test_mode at 1.
+T2    high      A sample of at least 2,000 faults with    Exactly 2,000 faults, drawn with the      Coverage report of each part, with
+                a fixed seed fixed neither size nor       seed of specification section 15.5        its seed, sample size and interval.
+                seed, and the pass rule was unstated. At  after the pattern set is fixed and never
+                a true 94.5 % a sample shows 95 % or      given to the generator. A part passes
+                more in about 16 % of draws.              when the lower end of the 95 % Wilson
+                                                          interval is at least 95 %.
+T3    high      A stuck-at 0 on a chain flop's clock pin  The fault simulation runs the whole set   Sampled clock-pin faults in the
+                leaves it X from power-up, so the         as one sequence from a reset pulse, and   coverage report, each with its class
+                chain's unload is X and no value is       each faulty machine keeps its state, so   and cause.
+                known. Clock pins are about 5 % of the    a stuck clock leaves a known reset
+                faults.                                   value.
+T4    medium    Both clocks rise together in capture,     The capture and fault simulations wrap    Directed collision pattern of the
+                so a load can write a word of u_cal0 on   each macro model: a same-word access by   capture check and its self-test
+                port A while port B reads it. The kit's   both ports at one edge, or an unknown     without the rule (make capture-parts,
+                model returns the old word, and an        enable or address, makes the read data    test-capture); the wrappers held to
+                unknown enable or address is no access,   unknown, and an unknown write makes the   the kit's models
+                so expected unloads credit what silicon   whole array unknown.                      (capture-compare-models).
+                leaves undefined.
+T5    medium    func holds scan_en at 0 and shift at 1,   Mode capture leaves scan_en free with     Sign-off of each part in mode
+                so no mode times scan_en to the scan      the tester's 0 to 16 ns, and its paths    capture, slow and fast (record r18).
+                enables of the flops and clock gates,     are timed for setup and hold at both      The product's miss of 0.094 ns was
+                and a tester that moves scan_en right     corners.                                  mended in metal (awg_lp_scan).
+                after an edge can make a flop take its
+                chain neighbour.
+L1    low       Output ports were credited at any time,   An output port counts only at a strobe    Pattern views, which list the
+                though the pattern view listed no output  that the view lists.                      strobes of every pattern; the fault
+                strobes.                                                                            simulation compares only there.
+L2    low       Spare cells would drop the 48 spares      Unused faults are those of spare cells    Unused count of the product's
+                that release 1.4 uses.                    whose outputs drive nothing.              coverage report.
+L3    low       The plan said no other mode times both    Corrected; shift does.                    Specification, section 15.2.
+                clocks at one period.
+====  ========  ========================================  ========================================  ====================================

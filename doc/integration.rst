@@ -213,7 +213,93 @@ samples scan_out before the next. A pattern enters scan_out after as many
 rising edges as the chain has flops. For capture, test_mode stays high and
 scan_en goes low for the capture edges. The reset ports act directly on the
 registers while test_mode is high, and the clock gates stay open while
-scan_en is high.
+scan_en is high. The chain lengths above are those of release 1.0. Each
+part's pattern view lists its own chains.
+
+7.1 Capture timing
+------------------
+
+Mode capture is signed off on each part with both clocks at 40 ns and
+rising edges aligned, test_mode at 1, and every input, scan_en and the
+resets included, changing 0 to 16 ns after a clock edge. scan_en is timed
+against clk_core, so its branches into the clk_axi domain carry the 0.35 ns
+hold uncertainty between the clocks that the top must hold in this mode
+too. The table gives the sign-off slacks in capture (ns).
+
+=====================  ===========  ===========  ==========  ==========
+Part                   Setup, slow  Setup, fast  Hold, slow  Hold, fast
+=====================  ===========  ===========  ==========  ==========
+Product (1.6 change)   +9.793       +13.585      +0.395      +0.074
+144 MHz grade          +10.983      +14.026      +0.365      +0.011
+Four-mode derivative   +10.108      +13.690      +0.321      +0.011
+=====================  ===========  ===========  ==========  ==========
+
+On every part the worst hold path in capture runs from scan_en to the SCE
+pin of a clk_axi flop on a short branch of the scan_en tree. On release 1.4
+that path missed hold by 0.094 ns at u_axi_reset.stage1_reset_n, and the
+product's change in metal puts two pairs of spare inverters ahead of that
+pin (runs, record r18). The grade and the derivative keep only 0.011 ns
+on these paths, so the tester should change scan_en well after the
+capture edge. Any point up to 16 ns after the edge is within the signed-off
+budget, and setup keeps about 10 ns beyond it.
+
+7.2 Pattern view
+----------------
+
+make scan-test writes each part's stuck-at pattern set as a text view,
+build/atpg/PART/patterns.view (PART is product, g144 or m4). The tester
+runs it as the protocol of the awg specification, section 15.1, at 40 ns
+a cycle. A reset cycle starts the sequence (both resets low, test_mode and
+scan_en high, no clock edge). Each pattern then takes L shift cycles of
+load, one capture cycle and L shift cycles of unload, the unload of one
+pattern being the load of the next. In a shift cycle scan_en, test_mode
+and both resets are high, the other inputs are 0, and both clocks give one
+rising edge. In a capture cycle scan_en is low, test_mode and the resets
+are high, scan_in is 0, the pattern's port values are applied, and both
+clocks rise together once. A reset pattern gives no clock edge in its
+capture cycle and drives the resets to the values that it names. Inputs
+are set before the rising edge of a cycle and outputs are strobed before
+it. The view has one record a line, with fields separated by single
+spaces and X as a don't-care bit, in the order of the table.
+
+=================================  ===============================================
+Record                             Content
+=================================  ===============================================
+view, netlist, seed                format version, the netlist and the
+                                   generator's seed
+shift L, chains N                  the load length and the number of chains
+chain K CLOCK N                    chain K from scan_in[K] to scan_out[K], then N
+                                   records "cell NAME", scan_in side first
+inputs N NAMES                     the input port bits of each "ports" record
+outputs N NAMES                    the output port bits of each "strobe" record
+patterns N                         the number of patterns
+pattern P KIND                     KIND is "clock", or "reset C A" with the
+                                   values of rst_core_n and rst_axi_n
+load K BITS                        scan_in[K] in the L load cycles, first cycle
+                                   first, leading filler 0 on shorter chains
+ports BITS                         input values of the capture cycle
+strobe BITS                        outputs expected in the capture cycle
+unload K BITS                      scan_out[K] expected in the L unload cycles,
+                                   first cycle first
+=================================  ===============================================
+
+7.3 Tester time and coverage
+----------------------------
+
+The table gives each part's pattern set and its measured stuck-at
+coverage, from make scan-test's generation and coverage runs on commit
+cebf71c (the awg verification, section 10.3, gives the classes). Tester
+time counts the reset cycle and every load, capture and unload cycle at
+25 MHz.
+
+=======================  ========  ==========  =============  ====================
+Part                     Patterns  Tester      Test coverage  Wilson 95 % interval
+                                   time
+=======================  ========  ==========  =============  ====================
+Product (1.6 change)     1,251     24.69 ms    97.56 %        96.78 to 98.15 %
+144 MHz grade            1,189     23.32 ms    97.23 %        96.41 to 97.87 %
+Four-mode derivative     1,208     21.52 ms    98.58 %        97.95 to 99.02 %
+=======================  ========  ==========  =============  ====================
 
 8. Pin access
 =============

@@ -1472,3 +1472,186 @@ the derivative where it runs the same cases.
   new cases, and the 1.4 vectors themselves come from the 1.4 copy.
 * Gate-level simulation, the scan shift, the four-state reset check and
   power are run by make m4-signoff and are not part of this section.
+
+10. Scan test
+=============
+
+Release 1.6 checks the scan test of the three parts in production on their
+final netlists, in two ways that share no code. The capture simulation runs
+the protocol of specification section 15.1 in the four-state simulator and
+compares every unload with the RTL. The coverage run (section 10.3) uses
+the project's own pattern generator and fault simulator.
+
+10.1 Capture simulation
+-----------------------
+
+The check (capture/, make capture-parts) traces each chain of a final
+netlist from scan_in through the SCD pins and the buffers, delay cells and
+inverters of its links to scan_out, and holds the lengths to the flow's
+chain report. The netlist runs with the kit's cell models and no timing,
+and every macro runs behind the wrapper of specification section 15.3. A
+run starts with a reset pulse in shift. Each pattern loads every chain,
+gives one or two capture edges on both clocks with scan_en low, test_mode
+high, both resets high and its own port values, and unloads while the next
+pattern loads. Inputs change 10 ns after a rising edge, and scan_out is
+strobed 5 ns before the next one.
+
+The prediction is made without the netlist. For each pattern the RTL
+starts from X, the loaded value of every chain flop is deposited into the
+RTL register that the flop's name gives, the port values and edges are the
+pattern's, and every register is read back in chain order. A name that
+does not map is refused. A register that resets to 1 sits in a flop that
+resets to 0 and holds its complement, and the driver inverts that bit both
+ways. What the load does not set stays unknown in the prediction: SRAM
+words and read data, and registers off the chains (the product's four ENDED
+flops). Prediction bits that are unknown are don't care. Every known bit
+must equal the netlist's unload, and an X in the netlist against a known
+bit is a mismatch. The filler bits of the shorter chains must come out as
+they were shifted in.
+
+The patterns are drawn with seed 1: every chain flop, filler bit and input
+port at random, with two capture edges in about one pattern of four. The
+second pattern is a directed collision on u_cal0. Its load has port A write
+a word while port B reads the same word at the first edge, and the second
+edge lands the read word in b_read_data, whose 32 bits must unload X. An
+earlier shift edge of the same load writes that word with known data, so
+that only the collision rule can leave the read unknown. The table gives
+the runs of commit 06ab1ee on the parts' final netlists.
+
+=====================  ===================  =============  ==========  ======  ======
+Part                   Patterns (two-edge)  Bits compared  Don't care  Result  Time
+=====================  ===================  =============  ==========  ======  ======
+Product (1.6 change)   65 (17)              222,083        19,197      pass    11 s
+144 MHz grade          65 (16)              204,732        34,988      pass    10 s
+Four-mode derivative   65 (19)              202,531        12,944      pass    9 s
+=====================  ===================  =============  ==========  ======  ======
+
+The don't-care bits are almost all SRAM read registers and, after a second
+edge, the stages behind them. The grade has no clock gates in front of its
+read registers, so every read register is unknown after a capture. Seeds 2
+to 4 at 64 patterns passed on all three parts too. make test-capture sees
+the check fail on a copy of the product's netlist with chain 3 cut at a
+hold cell (the trace stops at the cut, and a run with the intact chain
+order unloads 284 wrong bits in its first pattern), and on the collision
+pattern with the collision rule taken out (32 bits unload known).
+
+10.2 SRAM wrappers
+------------------
+
+Each wrapper keeps the kit's name and runs a run-time copy of the kit's
+model inside it. make capture-compare-models runs each wrapper beside a
+second copy of the kit's model on 200,000 seeded edges with every input
+known (reads, writes, writes through, random and byte masks, port B
+writing too, never a same-word access by both ports), and on 40,000 edges
+with unknown enables, unknown addresses and same-word accesses. The known
+phase compared 962,048 words on the four ports with no difference. In the
+rule phase every difference was a word that a rule made unknown while the
+kit's model gave a known value. With the bit masks ignored the comparison
+fails on every port (611,455 differences). A directed bench checks each
+rule before every capture run, and 3 of its 16 cases fail without the
+collision rule.
+
+The comparison found one gap in the whole-array rule. When a write with an
+unknown enable or address meets a certain write at the same edge, the word
+of the certain write stays known (1,738 words in the rule phase). awg never
+gives that case, since each macro's read enable is the inverse of its write
+enable and port B of the two-port macro never writes, so the capture runs
+are not affected. The comparison counts such words and does not fail on
+them.
+
+10.3 Stuck-at coverage
+----------------------
+
+The pattern generator and fault simulator (atpg/) are the project's own,
+since none of the installed tools generates patterns. The program reads a
+final netlist with the cell functions of the kit's typical Liberty and
+hand-written models of the scan flops, the clock gate and the three
+macros behind the wrappers of specification section 15.3, traces the
+chains, and holds their lengths to the chain report.
+
+The generator works on the capture frame, a single combinational copy of
+the logic from the loaded state and the ports to the captured state and
+the strobed outputs. It keeps the random loads that detect new faults,
+adds four reset patterns for the reset pins (both resets low on a load and
+on its complement, then each reset alone), aims PODEM at the faults that
+stay open, and compacts the set in passes. It then simulates
+the whole set once as the tester runs it and writes the expected unloads
+and strobes into the view. It never reads the evaluation sample.
+
+The coverage run first simulates the view's patterns again and fails on
+any strobe that differs from the view. It then draws the sample of
+specification section 15.5 and simulates the whole sequence for each
+sampled fault, 64 faulty machines to a word, each keeping its state from
+the reset pulse to the last unload. A fault that is not detected is
+classed by proof on the capture frame. It is untestable where it has no
+test with the SRAM outputs unknown and the SRAM inputs unobserved, or none
+with test_mode at 1 and scan_en at 0, and redundant where an exhaustive
+PODEM finds no test with every SRAM input observed, every SRAM output free,
+and test_mode and scan_en free. A search that runs out of its 2,000
+backtracks leaves the fault undetected. A fault that the sequence detects
+but a proof called redundant stops the run.
+
+The table gives the runs of make atpg-product, atpg-g144 and atpg-m4 on
+commit cebf71c, with the sample seed 62017 (6, 4 and 4 threads).
+
+=======================  ===============  ==============  ==============
+Figure                   Product (1.6)    144 MHz grade   Derivative
+=======================  ===============  ==============  ==============
+Faults in the list       201,924          199,068         172,526
+On unused spares         1,638            0               1,496
+Patterns (reset)         1,251 (4)        1,189 (4)       1,208 (4)
+Tester cycles, time      617,236,         583,100,        538,005,
+                         24.69 ms         23.32 ms        21.52 ms
+Sample: detected         1,919            1,930           1,943
+Untestable               32               46              16
+Redundant                16               15              11
+Undetected               16               9               12
+Unused                   17               0               18
+Test coverage            97.56 %          97.23 %         98.58 %
+Wilson 95 % interval     96.78 to         96.41 to        97.95 to
+                         98.15 %          97.87 %         99.02 %
+Fault coverage           95.95 %          96.50 %         97.15 %
+Generation, coverage     218 s, 308 s     225 s, 397 s    180 s, 345 s
+=======================  ===============  ==============  ==============
+
+Every part meets the bar. The untestable faults are those that only an
+SRAM excites or observes, apart from one fault on each of the grade and
+the derivative that no test reaches with test_mode at 1, whose search
+with test_mode free ran out of backtracks. The product's undetected faults
+are 11 without a one-edge test from a scan load (behind a flop off the
+chains, a latch state or a second edge) and 5 whose proofs ran out of
+backtracks. Among them is the stuck-at 1 at the output of a clk_core leaf
+buffer (clkbuf_leaf_18_clk_core) and at the clock pin of one clock gate.
+Of the product's 105 sampled clock-pin faults the rest are detected or
+classed, each with its cause in the report. The reset bypass muxes' raw
+reset pins are shown outside the sample as untestable, since they need
+test_mode at 0.
+
+make test-atpg sees the program fail on bad input. Its self-test checks
+each cell kernel against its prime implicants, the sampler, the chain
+check and the wrapper rules, and fails with the collision rule or the
+unknown-write rule taken out. A buffer added on scan_en whose output drives
+nothing leaves its four faults undetected, with or without proofs, and the
+run fails. One expected unload bit inverted in a view is refused before
+any fault is simulated. CI runs a short form on the placed netlist that it
+builds, 192 patterns and 200 faults, held to a floor of 80 %.
+
+10.4 Weaknesses
+---------------
+
+* Random loads reach rare states slowly. A hand-made RTL mutant (one term
+  of the calibration products' clock enable removed) passed 65 patterns
+  and was first caught by pattern 69 of a longer run.
+* The capture check compares unloads only, not output ports, and no
+  pattern pulses a reset in place of a capture edge or gives more than two
+  edges.
+* The prediction never knows SRAM read data, so the path from a macro's
+  outputs into its read register is not checked there, nor is the
+  product's ENDED logic off the chains.
+* The directed collision covers a port A write against a port B read on
+  u_cal0. The other macros and read-read collisions rest on the model
+  bench.
+* The wrapper comparison shares the kit's text between its two sides, so
+  it finds only what the wrappers and the copy step add. It does not drive
+  X on data or mask pins, and the two ports run only at the 2:1 clock
+  relation of awg.
