@@ -47,6 +47,7 @@ Run  MODES  Change                              Stage      WNS (ns)  TNS (ns)  H
 33   4      north pins on tracks                global     n/a                            27        n/a                r16
 34   4      segment SRAMs 40 um from the edge   routed     +1.796    0.000     +0.148     0         n/a                r16
 35   4      ECO resizes the cell under a ring   sign-off   +1.796    0.000     +0.139     0         0    25,744        r17
+36   7      capture hold pairs on 1.4 (1.6)     sign-off   +1.211    0.000     +0.074     n/a       0    n/a           r18
 ===  =====  ==================================  =========  ========  ========  =========  ========  ===  ============  ======
 
 The routed area of run 8 is 479,181 um2 of cells and seven macros in a core
@@ -72,4 +73,7 @@ overflow figure; runs 19 and 21 are the flow's own timing, and runs 22 to
 its own floorplan and smaller die; run 25 placed the plan's arrangement as
 a trial, and runs 27 to 35 carry the stage cut. Run 34 stopped in its ECO
 stage on one wiring fault, and its setup figure is that of global
-routing.
+routing. Run 36 is the product's change of release 1.6 on the routed,
+filled 1.4 database, two pairs of spare inverters ahead of one scan
+enable. Its hold figure is that of mode capture at the fast corner, and
+its cells are 1.4's.
