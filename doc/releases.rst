@@ -17,16 +17,17 @@ production.
 The table gives what each release was built from, its sign-off
 configuration in signoff/ and its tag.
 
-=======  ====================  ==========================================  ===============  =======
-Release  Part                  Built from                                  Configuration    Tag
-=======  ====================  ==========================================  ===============  =======
-1.0      the block             the RTL, by synthesis and layout            awg.toml         awg-1.0
-1.1      saturating counters   a change on the routed 1.0 layout           awg_eco.toml     awg-1.1
-1.2      144 MHz grade         synthesis of the 1.1 sources                awg_144.toml     awg-1.2
-1.3      low-power product     synthesis of the 1.1 sources with patches   awg_lp.toml      awg-1.3
-1.4      ENDED interrupt       a change in metal on the routed 1.3 layout  awg_lp_eco.toml  awg-1.4
-1.5      four-mode derivative  synthesis of the 1.4 sources at MODES = 4   awg_m4.toml      awg-1.5
-=======  ====================  ==========================================  ===============  =======
+=======  ====================  ==========================================  ================  =======
+Release  Part                  Built from                                  Configuration     Tag
+=======  ====================  ==========================================  ================  =======
+1.0      the block             the RTL, by synthesis and layout            awg.toml          awg-1.0
+1.1      saturating counters   a change on the routed 1.0 layout           awg_eco.toml      awg-1.1
+1.2      144 MHz grade         synthesis of the 1.1 sources                awg_144.toml      awg-1.2
+1.3      low-power product     synthesis of the 1.1 sources with patches   awg_lp.toml       awg-1.3
+1.4      ENDED interrupt       a change in metal on the routed 1.3 layout  awg_lp_eco.toml   awg-1.4
+1.5      four-mode derivative  synthesis of the 1.4 sources at MODES = 4   awg_m4.toml       awg-1.5
+1.6      scan test             a change in metal on the routed 1.4 layout  awg_lp_scan.toml  not yet
+=======  ====================  ==========================================  ================  =======
 
 Each section gives a release's figures from the record run that signed it
 off. runs/signoff.csv holds the figures of every release from the latest
@@ -528,7 +529,50 @@ Still open:
   outside make; the bench and the equivalence of the layout with the
   patched RTL stand for it in make.
 
-7. Open in every release
+7. Release 1.6: scan test of the parts in production
+=====================================================
+
+Release 1.6 gives each part in production its stuck-at test as released: a
+timed capture mode, a capture simulation of its final netlist, and a
+pattern set with its measured coverage, handed off as a view (awg
+specification, section 15). It is under way and not yet tagged. The
+grade and the derivative keep their released layouts. Release 1.4 missed
+capture hold on one scan enable, so the product of release 1.6 is a
+change in metal on the routed 1.4 database, signed off as awg_lp_scan
+(record r18), and awg_lp_eco lists the miss as pending.
+
+The table gives the figures of the work so far, each with its run.
+
+=============================  ==================  ===============  ===============  ========================
+Figure                         Product (1.6)       Grade            Derivative       Run
+=============================  ==================  ===============  ===============  ========================
+Capture setup, slow and fast   +9.793, +13.585 ns  +10.983,         +10.108,         sign-off, r18
+                                                   +14.026 ns       +13.690 ns
+Capture hold, slow and fast    +0.395, +0.074 ns   +0.365,          +0.321,          sign-off, r18
+                                                   +0.011 ns        +0.011 ns
+Capture simulation             65 patterns, pass   65, pass         65, pass         make capture-parts
+Test coverage (Wilson low)     97.56 % (96.78 %)   97.23 %          98.58 %          make scan-test, r19
+                                                   (96.41 %)        (97.95 %)
+Fault coverage                 95.95 %             96.50 %          97.15 %          make scan-test, r19
+Patterns, tester time          1,251, 24.69 ms     1,189, 23.32 ms  1,208, 21.52 ms  make scan-test, r19
+=============================  ==================  ===============  ===============  ========================
+
+The product's change uses four of 1.3's spare inverters and changes nine
+masks, Metal1 to Metal5 and Via1 to Via4. It kept every other figure of
+1.4 within a few picoseconds (func setup +1.211 ns, workload power
+24.05 mW). Its sign-off passed every check but the record, which waits for
+a run with --record.
+
+Still open in release 1.6:
+
+* No make signoff with --record has run on a clean checkout with the
+  release's targets, so awg_lp_scan has no record row and fails its record
+  check, and no part has had its release run with mode capture.
+* The coverage figures come from the working build, not from a record run.
+* The ENDED cases of 1.4 and the derivative still run outside the sign-off
+  command.
+
+8. Open in every release
 ========================
 
 The points below hold for every release, the three parts in production
@@ -546,7 +590,7 @@ among them.
   and cover mode func only; the hand-off SPEF comes from the flow's own
   extraction, about 2 % above sign-off's (awg integration, section 3).
 
-8. Building
+9. Building
 ===========
 
 The project needs the IHP SG13G2 kit at $PDK_ROOT, the IHP platform of
@@ -598,6 +642,12 @@ Command                         Result
 ``make m4-views``               the derivative's views, build/m4/views
 ``make m4-report``              the derivative's placed timing, stage and path slack
 ``make m4-ended-cases``         the ENDED cases on the derivative
+``make m4-cut-proof``           the derivative's stage cut proved at MODES = 4 and 7
+``make scan-eco-layout``        the product's capture hold change, build/scan_eco
+``make scan-eco-signoff``       the change's sign-off and its own checks
+``make capture-parts``          the capture simulation of the three parts
+``make atpg-parts``             each part's pattern view and its coverage run
+``make scan-test``              both, the SRAM model comparison and self-tests
 ``make check-released``         the rebuilt 1.0 to 1.4 files against their digests
 ==============================  ===================================================
 
@@ -605,12 +655,13 @@ Command                         Result
 whole sign-off and the project's own checks on it, then makes the 1.1 change
 and does the same for that layout, then builds, signs off and checks the
 grade and the low-power product, makes, signs off and checks the 1.4
-change on the product, builds, signs off and checks the derivative, and
+change on the product and the capture hold change on 1.4, builds, signs
+off and checks the derivative, runs the scan test of the three parts, and
 compares 1.0 to 1.4 with the released digests. ``SIGNOFF_ARGS`` passes
 ``--record`` or ``--release`` to the sign-off command, and
 ``ECO_SIGNOFF_ARGS``, ``G144_SIGNOFF_ARGS``, ``LP_SIGNOFF_ARGS``,
-``END_SIGNOFF_ARGS`` and ``M4_SIGNOFF_ARGS`` to the 1.1, grade, product,
-1.4 and derivative runs alone.
+``END_SIGNOFF_ARGS``, ``SCAN_ECO_SIGNOFF_ARGS`` and ``M4_SIGNOFF_ARGS`` to
+the 1.1, grade, product, 1.4, capture change and derivative runs alone.
 
 Releases 1.0 to 1.4 are still built by the same tree, byte for byte as
 released; ``make ended-layout`` builds 1.4 from the routed product and
