@@ -113,18 +113,19 @@ std::vector<Pattern> generate_patterns(const Model& model, const std::vector<Fau
         return list;
     };
 
-    // Reset pulses: each chain loaded with random bits and then their
-    // complement, so that every flop holds a 1 once before a reset.
+    // Reset pulses: both resets low on a random load and on its complement,
+    // so that every flop holds a 1 once before a reset, then each reset
+    // alone on another load and its complement.
+    const int resets[4][2] = {{0, 0}, {0, 0}, {1, 0}, {0, 1}};
     std::vector<Pattern> reset_patterns;
     for (int k = 0; k < 4; ++k) {
-        Pattern pattern = k % 2 && !reset_patterns.empty() ? reset_patterns.back() : random_pattern(model, random);
+        Pattern pattern = k % 2 ? reset_patterns.back() : random_pattern(model, random);
         if (k % 2)
             for (auto& chain : pattern.load)
                 for (auto& bit : chain) bit ^= 1;
         pattern.kind = Pattern::Reset;
-        pattern.rst_core = k < 2 ? 0 : 1;
-        pattern.rst_axi = k < 2 ? 0 : k == 2 ? 0 : 1;
-        if (k == 3) pattern.rst_core = 0;
+        pattern.rst_core = resets[k][0];
+        pattern.rst_axi = resets[k][1];
         reset_patterns.push_back(pattern);
     }
     {
