@@ -249,10 +249,11 @@ L7    medium    As written, the flags that open the       The flags that hold th
                 values (for example u_seg0's read                                                   (make lp-shadow, record r10).
                 register, and Horner stage 1 from its
                 constant rows).
-L8    low       In capture the gates follow their flags   The specification states that 1.1's       Shift only. The scan check runs shift
-                as scanned in, so a gated register        capture responses do not carry over.      through every chain (record r10).
-                keeps its scanned value where 1.1 would   The function is unaffected.               Capture is not simulated, as in 1.1.
-                capture.
+L8    low       In capture the gates follow their flags   The specification states that 1.1's       Shift only in 1.3. The scan check runs
+                as scanned in, so a gated register        capture responses do not carry over.      shift through every chain (record
+                keeps its scanned value where 1.1 would   The function is unaffected.               r10). Release 1.6 simulates capture
+                capture.                                                                            on the product's final netlist
+                                                                                                    (section 9, T3).
 ====  ========  ========================================  ========================================  ====================================
 
 Sections 12.4 to 12.6 were read in a second pass against the kit's LEF and

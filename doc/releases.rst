@@ -584,8 +584,6 @@ among them.
   product GDS when it was run by hand (records r04, r06, r09 and r11). make
   signoff runs it on 1.4 and the derivative only, and on 1.4 the worst ratio
   at half the limits was 199.7 against 200 (record r14), so a small margin.
-* Scan is checked by shift alone; there is no capture simulation and no
-  fault coverage.
 * The Liberty models read the reset ports' bound 0.3 to 1.24 ns optimistic
   and cover mode func only; the hand-off SPEF comes from the flow's own
   extraction, about 2 % above sign-off's (awg integration, section 3).
@@ -689,7 +687,11 @@ eco/                 the 1.1 patches, the change's layout script and settings
 lowpower/            the product's power patches, applied after the 1.1 patches
 ended/               the 1.4 patches, the change's layout script and settings
 m4/                  the derivative's patches, floorplan, row check and settings
-constraints/         the SDC of modes func and shift, and the grade's func SDC
+scan_eco/            the 1.6 capture hold change's layout script and settings
+capture/             the capture simulation, its benches and SRAM wrappers
+atpg/                the pattern generator and fault simulator of the scan test
+constraints/         the SDC of modes func, shift and capture, and the
+                     grade's func SDC
 flow/                the layout stages, the views, their settings and the
                      grade's and product's settings
 tools/               tool commands, the synthesis script and tool notes

@@ -543,8 +543,9 @@ The zero start closes that gap but never exercises an unknown value. Both
 designs use the kit's behavioural SRAM model, so the rule that a macro's
 output changes only at a read is the model's, not checked against the
 macro itself. No sequential equivalence proof of the patched RTL against
-1.1's was run. Capture is not simulated, and 1.1's capture responses do not
-carry over to the product (design review L8). Horner stage 6's flag is
+1.1's was run. Capture was not simulated in release 1.3, and 1.1's capture
+responses do not carry over to the product (design review L8); release 1.6
+simulates capture on the product's final netlist (section 10). Horner stage 6's flag is
 written and never read; synthesis removes it.
 
 8. Release 1.4
