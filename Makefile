@@ -206,6 +206,10 @@ PICTURE_ROUTED  ?= doc/images/awg_routed.png
 PICTURE_TITLE   ?= awg routed layout
 PICTURE_COMMAND ?= make picture-routed
 
+# The copies in doc/images carry no date or time chunk, so that a rebuild
+# writes the same bytes as the committed picture
+PNG_PLAIN := -define png:exclude-chunks=date,time
+
 # OpenROAD draws the placed DEF. The copy in doc/images is cut to 32
 # colours so that it stays small in the repository.
 $(PLACE_DIR)/awg_placed.png: $(PLACE_DIR)/5_place.odb flow/picture.tcl flow/settings.tcl
@@ -215,7 +219,7 @@ $(PLACE_DIR)/awg_placed.png: $(PLACE_DIR)/5_place.odb flow/picture.tcl flow/sett
 	    || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
 	test -s $@ || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
 	mkdir -p doc/images
-	magick $@ -colors 32 -set comment "awg placed layout at MODES = $(MODES), drawn by make picture from flow/picture.tcl" \
+	magick $@ -colors 32 -set comment "awg placed layout at MODES = $(MODES), drawn by make picture from flow/picture.tcl" $(PNG_PLAIN) \
 	    PNG8:doc/images/awg_placed.png
 
 $(FINAL_DIR)/awg_routed.png: $(FINAL_DIR)/awg.def flow/picture.tcl flow/settings.tcl
@@ -225,7 +229,7 @@ $(FINAL_DIR)/awg_routed.png: $(FINAL_DIR)/awg.def flow/picture.tcl flow/settings
 	    || { tail -20 $(LOG_DIR)/picture_routed.log; exit 1; }
 	test -s $@ || { tail -20 $(LOG_DIR)/picture_routed.log; exit 1; }
 	mkdir -p doc/images
-	magick $@ -colors 32 -set comment "$(PICTURE_TITLE) at MODES = $(MODES), drawn by $(PICTURE_COMMAND) from flow/picture.tcl" \
+	magick $@ -colors 32 -set comment "$(PICTURE_TITLE) at MODES = $(MODES), drawn by $(PICTURE_COMMAND) from flow/picture.tcl" $(PNG_PLAIN) \
 	    PNG8:$(PICTURE_ROUTED)
 
 # ===============================================================
@@ -884,7 +888,7 @@ $(ECO_FINAL)/awg_eco_counters.png: $(ECO_FINAL)/awg.def eco/picture.tcl flow/set
 	    || { tail -20 $(ECO_LOGS)/picture.log; exit 1; }
 	magick mvg:$(ECO_FINAL)/awg_eco_counters.mvg $@
 	mkdir -p doc/images
-	magick $@ -colors 16 -set comment "awg release 1.1 cells (red) beside the counter flops (blue), drawn by make picture-eco from eco/picture.tcl" \
+	magick $@ -colors 16 -set comment "awg release 1.1 cells (red) beside the counter flops (blue), drawn by make picture-eco from eco/picture.tcl" $(PNG_PLAIN) \
 	    PNG8:doc/images/awg_eco_counters.png
 
 # ===============================================================
@@ -1399,7 +1403,7 @@ $(END_FINAL)/awg_spares.png: $(END_FINAL)/awg.def ended/picture.tcl ended/settin
 	grep -h "^PICTURE" $(END_LOGS)/picture.log
 	magick mvg:$(END_FINAL)/awg_spares.mvg $@
 	mkdir -p doc/images
-	magick $@ -colors 16 -set comment "awg release 1.4 spares used (red), left (blue) and their new wires (orange), drawn by make ended-picture from ended/picture.tcl" \
+	magick $@ -colors 16 -set comment "awg release 1.4 spares used (red), left (blue) and their new wires (orange), drawn by make ended-picture from ended/picture.tcl" $(PNG_PLAIN) \
 	    PNG8:doc/images/awg_lp_eco_spares.png
 
 # ===============================================================
