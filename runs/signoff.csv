@@ -21,15 +21,15 @@ awg_144,bench_strobe_to_dac_spread,0
 awg_144,cell_area_um2,482817
 awg_144,core_area_um2,2.16904e+06
 awg_144,die_area_um2,2.23983e+06
-awg_144,excepted_endpoints,7570
-awg_144,exceptions,8
-awg_144,hold_slack_ns,0.125437
+awg_144,excepted_endpoints,15132
+awg_144,exceptions,11
+awg_144,hold_slack_ns,0.01084
 awg_144,max_delays_ns,20
 awg_144,period_ns,6.944
 awg_144,power_mw,35.3228
 awg_144,setup_slack_ns,0.127688
 awg_144,synth_cells,22987
-awg_144,timed_endpoints,23938
+awg_144,timed_endpoints,39644
 awg_144,wire_length_um,1.9327e+06
 awg_eco,bench_dac_codes_per_cycle,1
 awg_eco,bench_strobe_to_dac_cycles,20
@@ -69,29 +69,45 @@ awg_lp_eco,bench_strobe_to_dac_spread,0
 awg_lp_eco,cell_area_um2,492564
 awg_lp_eco,core_area_um2,2.16904e+06
 awg_lp_eco,die_area_um2,2.23983e+06
-awg_lp_eco,excepted_endpoints,7666
-awg_lp_eco,exceptions,8
-awg_lp_eco,hold_slack_ns,0.112862
+awg_lp_eco,excepted_endpoints,15324
+awg_lp_eco,exceptions,11
+awg_lp_eco,hold_slack_ns,-0.093751
 awg_lp_eco,max_delays_ns,20
 awg_lp_eco,period_ns,8.68
 awg_lp_eco,power_mw,24.0495
 awg_lp_eco,setup_slack_ns,1.21819
 awg_lp_eco,synth_cells,23094
-awg_lp_eco,timed_endpoints,24137
+awg_lp_eco,timed_endpoints,39986
 awg_lp_eco,wire_length_um,2.03247e+06
+awg_lp_scan,bench_dac_codes_per_cycle,1
+awg_lp_scan,bench_strobe_to_dac_cycles,20
+awg_lp_scan,bench_strobe_to_dac_spread,0
+awg_lp_scan,cell_area_um2,492564
+awg_lp_scan,core_area_um2,2.16904e+06
+awg_lp_scan,die_area_um2,2.23983e+06
+awg_lp_scan,excepted_endpoints,15324
+awg_lp_scan,exceptions,11
+awg_lp_scan,hold_slack_ns,0.074243
+awg_lp_scan,max_delays_ns,20
+awg_lp_scan,period_ns,8.68
+awg_lp_scan,power_mw,24.0498
+awg_lp_scan,setup_slack_ns,1.2113
+awg_lp_scan,synth_cells,23094
+awg_lp_scan,timed_endpoints,39986
+awg_lp_scan,wire_length_um,2.03351e+06
 awg_m4,bench_dac_codes_per_cycle,1
 awg_m4,bench_strobe_to_dac_cycles,17
 awg_m4,bench_strobe_to_dac_spread,0
 awg_m4,cell_area_um2,428872
 awg_m4,core_area_um2,1.69146e+06
 awg_m4,die_area_um2,1.75403e+06
-awg_m4,excepted_endpoints,6842
-awg_m4,exceptions,8
-awg_m4,hold_slack_ns,0.139302
+awg_m4,excepted_endpoints,13676
+awg_m4,exceptions,11
+awg_m4,hold_slack_ns,0.011005
 awg_m4,max_delays_ns,20
 awg_m4,period_ns,8.68
 awg_m4,power_mw,19.3051
 awg_m4,setup_slack_ns,1.79552
 awg_m4,synth_cells,18681
-awg_m4,timed_endpoints,21382
+awg_m4,timed_endpoints,35446
 awg_m4,wire_length_um,1.61568e+06
