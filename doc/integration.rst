@@ -288,7 +288,9 @@ unload K BITS                      scan_out[K] expected in the L unload cycles,
 
 The table gives each part's pattern set and its measured stuck-at
 coverage, from make scan-test's generation and coverage runs on commit
-cebf71c (the awg verification, section 10.3, gives the classes). Tester
+cebf71c, which the record run on commit cd0a2a2 repeated with the same
+views byte for byte and the same figures (runs, record r20; the awg
+verification, section 10.3, gives the classes). Tester
 time counts the reset cycle and every load, capture and unload cycle at
 25 MHz.
 
@@ -557,3 +559,38 @@ The chip's feed points on the derivative's straps are those of its own
 supply file (signoff/awg_m4.supply.toml), on the TopMetal2 lines of 1.0
 (VDD from 60 um and VSS from 135 um, 150 um apart). Its 22 spare groups are
 tied and fixed as in 1.3.
+
+14. Changes in release 1.6
+==========================
+
+Release 1.6 adds the scan test of section 7 to the three parts and changes
+the product's layout in metal only. The grade and the derivative keep their
+layouts and views of 1.2 and 1.5.
+
+The product of release 1.6 is release 1.4 with two pairs of 1.3's spare
+inverters ahead of the SCE pin of u_axi_reset.stage1_reset_n, so that
+scan_en reaches it late enough for hold in mode capture (section 7.1). Its
+base layers are those of 1.3 and 1.4, cell for cell and fill included, so a
+chip built on 1.3's base masks takes it by new masks of Metal1 to Metal5 and
+Via1 to Via4 alone. Ports, pins, pin order, outline, supply straps and
+function are those of 1.4, as the sign-off's frozen check and the proof of
+the routed layout against the 1.4 RTL show, and sign-off reads 1.4's clock
+skew and slew (0.178 ns, 99 ps). Its views carry the
+same file names as 1.0's, built by ``make scan-eco-views`` into
+build/scan_eco/views, and replace 1.4's.
+
+==============================  =====================================================================
+What the chip sees              Change from 1.4
+==============================  =====================================================================
+Function, registers, latency    none; 20 cycles from strobe to zone 0's first code
+scan_en                         two inverter pairs more on one branch, into the clk_axi domain
+Base layers and masks           unchanged below Metal1; Metal1 to Metal5 and Via1 to Via4 new
+Timing views                    new, from the changed layout
+Spare cells                     4 more spare inverters used, 45 of 49 free ones left
+Pattern view                    build/atpg/product/patterns.view, from its final netlist
+==============================  =====================================================================
+
+The views hold the constraints of modes func and shift only. The chip times
+mode capture with the figures of section 7.1; the block's capture
+constraints are constraints/awg_capture.sdc in the repository and are not
+copied into the views.

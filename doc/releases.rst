@@ -2,7 +2,7 @@
 awg electrode waveform engine: releases
 =======================================
 
-awg has had six releases, each signed off and tagged. Release 1.0 is the
+awg has had seven releases, each signed off and tagged. Release 1.0 is the
 block itself, one flat block on IHP SG13G2 with seven SRAM macros, at
 MODES = 7 modes per zone. Release 1.1 makes EARLY_COUNT and SKIP_COUNT
 saturate, as an ECO on the routed 1.0 layout. Release 1.2 adds a speed
@@ -10,9 +10,12 @@ grade of 1.1 at 144 MHz, laid out anew from synthesis. Release 1.3 is a
 low-power layout of 1.1 at 115.2 MHz with spare cells in its base layers,
 and release 1.4 adds an interrupt for the end of a zone's sequence to it in
 metal only. Release 1.5 is the four-mode derivative: the 1.4 function at
-MODES = 4, with five SRAMs on a die of 78 % of the area. Releases 1.4 (the
-product), 1.2 (the 144 MHz grade) and 1.5 (the derivative) are the parts in
-production.
+MODES = 4, with five SRAMs on a die of 78 % of the area. Release 1.6 gives
+the three parts in production their stuck-at scan test, and mends one
+capture hold path of the product in metal on the routed 1.4 layout. The
+parts in production are the product of release 1.6 on 1.4's base layers,
+the 144 MHz grade of release 1.2 and the derivative of release 1.5, each
+with the scan test of 1.6.
 
 The table gives what each release was built from, its sign-off
 configuration in signoff/ and its tag.
@@ -26,13 +29,16 @@ Release  Part                  Built from                                  Confi
 1.3      low-power product     synthesis of the 1.1 sources with patches   awg_lp.toml       awg-1.3
 1.4      ENDED interrupt       a change in metal on the routed 1.3 layout  awg_lp_eco.toml   awg-1.4
 1.5      four-mode derivative  synthesis of the 1.4 sources at MODES = 4   awg_m4.toml       awg-1.5
-1.6      scan test             a change in metal on the routed 1.4 layout  awg_lp_scan.toml  not yet
+1.6      scan test             a change in metal on the routed 1.4 layout  awg_lp_scan.toml  awg-1.6
 =======  ====================  ==========================================  ================  =======
 
 Each section gives a release's figures from the record run that signed it
 off. runs/signoff.csv holds the figures of every release from the latest
-record run, on commit 8f453fa, which rebuilt the released 1.0 to 1.4
-layouts byte for byte (section 6).
+record run, on commit cd0a2a2, which rebuilt the released 1.0 to 1.4
+layouts byte for byte (section 7). The sections of releases 1.0 to 1.5
+give the figures of the record runs that signed them off; in the latest
+one, the configurations of the grade, the derivative and 1.4 as released
+also time mode capture.
 
 1. Release 1.0
 ==============
@@ -535,40 +541,83 @@ Still open:
 Release 1.6 gives each part in production its stuck-at test as released: a
 timed capture mode, a capture simulation of its final netlist, and a
 pattern set with its measured coverage, handed off as a view (awg
-specification, section 15). It is under way and not yet tagged. The
-grade and the derivative keep their released layouts. Release 1.4 missed
-capture hold on one scan enable, so the product of release 1.6 is a
-change in metal on the routed 1.4 database, signed off as awg_lp_scan
-(record r18), and awg_lp_eco lists the miss as pending.
+specification, section 15; awg design review, section 9). Mode capture
+has its own constraints, constraints/awg_capture.sdc, and the locked
+capture limits are included in each part's configuration after its own.
+The grade and the derivative met capture on their released layouts and
+keep them. Release 1.4 missed capture hold at the fast corner by 0.094 ns
+on one scan enable (record r18), so the product of release 1.6 is a change
+in metal on the routed 1.4 database: two pairs of 1.3's spare inverters
+ahead of that pin, signed off as awg_lp_scan, frozen against 1.4's base
+layers. awg_lp_eco stays as released and lists the miss as pending, so its
+verdict is SIGNOFF OPEN. ``make scan-eco-TARGET`` makes the change and its
+checks in build/scan_eco, and ``make scan-test`` the capture simulation,
+the pattern views and the coverage runs of the three parts (record r19).
 
-The table gives the figures of the work so far, each with its run.
+The figures below come from ``make signoff SIGNOFF_ARGS=--record`` on a
+clean checkout of commit cd0a2a2, in 193 minutes 29 seconds, which rebuilt
+and signed off releases 1.0 to 1.5, made and signed off the change, ran
+the scan test and found the 1.0 to 1.4 DEF and GDS equal to the released
+files byte for byte (record r20). The change's DEF and GDS and the
+derivative's from that checkout equal the working build's, and the
+derivative's equal those of 1.5's record run. ``signoff run --release``
+of awg_lp_scan, awg_144 and awg_m4 on a clean checkout of commit 419737b,
+which holds the record, with those layouts, gave SIGNOFF PASS with 32, 31
+and 32 checks, record 18 of 18 and nothing pending, and ``signoff lock``
+passed. Release 1.6 is tagged awg-1.6.
 
 =============================  ==================  ===============  ===============  ========================
 Figure                         Product (1.6)       Grade            Derivative       Run
 =============================  ==================  ===============  ===============  ========================
-Capture setup, slow and fast   +9.793, +13.585 ns  +10.983,         +10.108,         sign-off, r18
+Capture setup, slow and fast   +9.793, +13.585 ns  +10.983,         +10.108,         sign-off, r20
                                                    +14.026 ns       +13.690 ns
-Capture hold, slow and fast    +0.395, +0.074 ns   +0.365,          +0.321,          sign-off, r18
-                                                   +0.011 ns        +0.011 ns
+Capture hold, slow and fast    +0.395, +0.074 ns   +0.365,          +0.321,          sign-off, r20
+                               (1.4: -0.094 ns)    +0.011 ns        +0.011 ns
+Func setup, hold fast          +1.211, +0.117 ns   +0.128,          +1.796,          sign-off, r20
+                               (1.4: +1.218,       +0.125 ns        +0.139 ns
+                               +0.113 ns)
 Capture simulation             65 patterns, pass   65, pass         65, pass         make capture-parts
-Test coverage (Wilson low)     97.56 % (96.78 %)   97.23 %          98.58 %          make scan-test, r19
-                                                   (96.41 %)        (97.95 %)
+Test coverage (Wilson low)     97.56 % (96.78 %)   97.23 %          98.58 %          make scan-test, r19,
+                                                   (96.41 %)        (97.95 %)        r20
 Fault coverage                 95.95 %             96.50 %          97.15 %          make scan-test, r19
 Patterns, tester time          1,251, 24.69 ms     1,189, 23.32 ms  1,208, 21.52 ms  make scan-test, r19
+Change in metal only           9 masks             layout of 1.2    layout of 1.5    sign-off frozen,
+                                                                                     scan-eco-masks
+Sign-off (record run)          PASS, 31 checks     PASS, 30         PASS, 31         make signoff
+Release run                    PASS, 32 checks     PASS, 31         PASS, 32         --release, r20
 =============================  ==================  ===============  ===============  ========================
 
 The product's change uses four of 1.3's spare inverters and changes nine
-masks, Metal1 to Metal5 and Via1 to Via4. It kept every other figure of
-1.4 within a few picoseconds (func setup +1.211 ns, workload power
-24.05 mW). Its sign-off passed every check but the record, which waits for
-a run with --record.
+masks, Metal1 to Metal5 and Via1 to Via4, with 0 cells added, removed,
+resized or moved and 7 nets rerouted. Its workload power stays at
+24.05 mW. Its routed equivalence, scan shift, reset check, views and
+endpoint classes pass in make scan-eco-checks.
+
+Closed in release 1.6: mode capture timed on the three parts and met, the
+product by a change in metal; the capture simulation of each final netlist
+with the SRAM wrappers; pattern views built by make; the coverage of each
+part on 2,000 faults drawn with the specification's seed, above the bar;
+the derivative's stage cut proved in make; and the released 1.0 to 1.4
+layouts compared with their digests.
 
 Still open in release 1.6:
 
-* No make signoff with --record has run on a clean checkout with the
-  release's targets, so awg_lp_scan has no record row and fails its record
-  check, and no part has had its release run with mode capture.
-* The coverage figures come from the working build, not from a record run.
+* Release 1.4 as released (awg_lp_eco) misses capture hold at the fast
+  corner by 0.094 ns and is SIGNOFF OPEN; only the 1.6 change mends it.
+* The grade and the derivative keep 0.011 ns of capture hold at the fast
+  corner on scan_en's branches into the clk_axi domain.
+* make signoff runs neither the latency check nor the stricter antenna
+  deck on the 1.6 change's final netlist and GDS. Run once by hand on the
+  record checkout, they gave 20 cycles in 150 frames and no marker (record
+  r20).
+* The SRAM wrappers leave a word known when a write with an unknown
+  enable meets a certain write at the same edge, a case that awg's wiring
+  never gives.
+* The capture simulation compares unloads only and never pulses a reset in
+  place of a capture edge, and its prediction never knows SRAM read data.
+* Eleven of the product's undetected faults have no one-edge test from a
+  scan load, among them the stuck-at-1 at the output of clock leaf
+  clkbuf_leaf_18_clk_core, and five more had proofs that aborted.
 * The ENDED cases of 1.4 and the derivative still run outside the sign-off
   command.
 

@@ -1593,7 +1593,10 @@ backtracks leaves the fault undetected. A fault that the sequence detects
 but a proof called redundant stops the run.
 
 The table gives the runs of make atpg-product, atpg-g144 and atpg-m4 on
-commit cebf71c, with the sample seed 62017 (6, 4 and 4 threads).
+commit cebf71c, with the sample seed 62017 (6, 4 and 4 threads). The
+record run of release 1.6 on commit cd0a2a2 ran them again at 8 threads
+and wrote the same pattern views byte for byte and the same classes
+(runs, record r20).
 
 =======================  ===============  ==============  ==============
 Figure                   Product (1.6)    144 MHz grade   Derivative

@@ -76,4 +76,5 @@ stage on one wiring fault, and its setup figure is that of global
 routing. Run 36 is the product's change of release 1.6 on the routed,
 filled 1.4 database, two pairs of spare inverters ahead of one scan
 enable. Its hold figure is that of mode capture at the fast corner, and
-its cells are 1.4's.
+its cells are 1.4's. Record r20 gives release 1.6's record run and release
+runs, with run 36 rebuilt from a clean checkout.
