@@ -1943,7 +1943,7 @@ SCAN_ECO_EQ_DIR   = $(realpath $(dir $(SCAN_ECO_DIR)))/$(notdir $(SCAN_ECO_DIR))
 SCAN_ECO_VIEWS   := $(SCAN_ECO_DIR)/views
 
 .PHONY: scan-eco-signoff scan-eco-checks scan-eco-routed-equivalence scan-eco-scan-shift scan-eco-reset-xcheck \
-        scan-eco-views scan-eco-endpoint-classes scan-eco-masks
+        scan-eco-views scan-eco-endpoint-classes scan-eco-masks scan-eco-latency scan-eco-antenna
 
 # The 1.4 layout is the change's start and its frozen reference.
 scan-eco-signoff: $(END_DESIGN)
@@ -1953,7 +1953,7 @@ scan-eco-signoff: $(END_DESIGN)
 	$(MAKE) --no-print-directory scan-eco-checks
 
 scan-eco-checks: scan-eco-routed-equivalence scan-eco-scan-shift scan-eco-reset-xcheck scan-eco-views \
-                 scan-eco-endpoint-classes scan-eco-masks
+                 scan-eco-endpoint-classes scan-eco-masks scan-eco-latency scan-eco-antenna
 
 scan-eco-routed-equivalence: $(END_DESIGN)
 	$(MAKE) --no-print-directory scan-eco-layout
@@ -1978,6 +1978,15 @@ scan-eco-endpoint-classes:
 	    > $(SCAN_ECO_DIR)/endpoint_classes.txt \
 	    || { cat $(SCAN_ECO_DIR)/endpoint_classes.txt; exit 1; }
 	cat $(SCAN_ECO_DIR)/endpoint_classes.txt
+
+# Latency on the final netlist that the sign-off command writes, and the
+# stricter antenna deck on the change's GDS
+scan-eco-latency:
+	$(MAKE) --no-print-directory latency-final SIGNOFF_FULL=$(SIGNOFF_SCAN_ECO) \
+	    LATENCY_FINAL_WORK=build/latency/scan_eco_final
+
+scan-eco-antenna: $(SCAN_ECO_GDS)
+	$(MAKE) --no-print-directory antenna-strict ANTENNA_GDS=$(SCAN_ECO_GDS)
 
 # Only Metal1 to Metal5 and their vias may differ from release 1.4.
 scan-eco-masks: $(END_GDS) $(SCAN_ECO_GDS)
