@@ -2007,3 +2007,6 @@ ATPG_product_NETLIST := $(SCAN_ECO_NETLIST)
 # that their own checks write
 .PHONY: scan-test
 scan-test: capture-parts capture-compare-models test-capture atpg-parts test-atpg
+
+# Release 1.7: the deep-memory derivative
+include deep/deep.mk

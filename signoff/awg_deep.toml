@@ -1,0 +1,109 @@
+# ---------------------------------------------------------------
+# awg_deep.toml  sign-off configuration of the deep-memory derivative
+# ---------------------------------------------------------------
+include = ["signoff/awg_deep.limits.toml", "signoff/awg_capture.limits.toml", "signoff/awg_deep.supply.toml"]
+name    = "awg_deep"
+design  = "build/deep/src/design.json"
+
+# clk_axi is divided from clk_core outside the block, with rising edges
+# aligned, so paths between them are timed as synchronous.
+related_clocks = [["clk_core", "clk_axi"]]
+
+[files]
+synth = "build/deep/synth/awg.v"
+def   = "build/deep/final/awg.def"
+gds   = "build/deep/final/awg.gds"
+
+# ---------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/awg_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/awg_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/awg_capture.sdc"]
+
+# ---------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# ---------------------------------------------------------------
+# Clocks and crossings
+# ---------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_axi_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each into the two-flop synchronizer of its domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_axi_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives the resets directly"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_axi_n"]
+modes  = ["capture"]
+reason = "test_mode bypasses the reset synchronizers, so a capture pattern may pulse the resets from the tester"
+
+# ---------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+# ---------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers only OKAY (0b00) or SLVERR (0b10), so bit 0 of each response is always 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "every register and memory word is 32 bits wide, so address bits 1:0 are ignored"
+
+# ---------------------------------------------------------------
+# Frozen against release 1.4
+# ---------------------------------------------------------------
+# The derivative is laid out anew on a larger die, so its cells,
+# placement, outline and pin positions are its own. Its ports and their
+# order along each edge stay as in 1.4.
+[frozen]
+start  = "build/ended/final/awg.def"
+keep   = ["ports", "pin_order"]
+reason = "the derivative takes the place of release 1.4 on a chip with the same port names and edge order"
+
+# ---------------------------------------------------------------
+# Faults
+# ---------------------------------------------------------------
+# A descriptor base that counts single segments, and primitive bit 8
+# taken from PUSH [24] instead of [26], must each fail the bench.
+[[fault]]
+patch = "tests/faults/deep_base_single.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/deep_push_bit24.patch"
+fails = "bench:run/test=workload"
