@@ -123,3 +123,29 @@ set advanced_sram_pins {
     seg0 A_CLK clk_core 0.65
     seg1 A_CLK clk_core 0.65
 }
+
+# ===============================================================
+# Synthesis
+# ===============================================================
+
+# At the first global route u_interp stages 2 and 4, the compound adds,
+# were the tightest (1.544 and 1.601 ns) against stage 5 at 2.768 ns, a
+# spread of 1.224 ns. Repair to a higher margin alone lifted the
+# carry-save stages and left stage 4 at 1.603 ns (spread 1.183 ns, run
+# r22), since repair does not restructure the forty-cell add. Synthesis
+# gives the compound adds the four-mode derivative's margin instead.
+set synth_adder_margin  2.0    ;# ns
+
+# ===============================================================
+# Timing repair
+# ===============================================================
+
+# Repair after the tree aims higher, as in the four-mode derivative, so
+# that the weak cells on long wires of the carry-save stages are sped up
+# with the adds. With both settings the stages lay from 2.205 to 3.286 ns
+# at global route, a spread of 1.081 ns (run r22).
+set tree_setup_margin   1.9
+
+# The repairs after the tree and at global route hold the placement's
+# slew limit too.
+set route_max_transition 0.75
