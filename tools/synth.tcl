@@ -67,8 +67,13 @@ if {[llength $clock_gates]} {
 }
 puts "clock gates kept: [llength $clock_gates]"
 
-# Extra margin on the compound adds, from the layout settings
-foreach stage {u_interp.stage2_acc* u_interp.stage4_acc* u_interp.stage6_value* u_calib.stage3_code*} {
+# Extra margin on the compound adds, from the layout settings. A part's
+# settings may name further stage registers in synth_margin_stages.
+set margin_stages {u_interp.stage2_acc* u_interp.stage4_acc* u_interp.stage6_value* u_calib.stage3_code*}
+if {[info exists synth_margin_stages]} {
+    lappend margin_stages {*}$synth_margin_stages
+}
+foreach stage $margin_stages {
     set registers [get_cells $stage]
     if {![llength $registers]} {
         error "synth: no registers match $stage"
