@@ -15,6 +15,26 @@ set sram_masters {
 }
 
 # ===============================================================
+# Synthesis
+# ===============================================================
+
+# At the first global route u_interp stages 2 and 4, the compound adds,
+# were the tightest (1.544 and 1.601 ns) against stage 5 at 2.768 ns, a
+# spread of 1.224 ns. Repair to a higher margin alone lifted the
+# carry-save stages and left stage 4 at 1.603 ns (spread 1.183 ns, run
+# r22), since repair does not restructure the forty-cell add. Synthesis
+# gives the compound adds the four-mode derivative's margin instead.
+set synth_adder_margin  2.0    ;# ns
+
+# With that margin and the repair below, the first routed layout had its
+# stages from 1.984 to 3.299 ns, a spread of 1.315 ns. The tightest was
+# calibration stage 2, whose 14-bit low add had been built as a ripple
+# chain of twenty cells, since synthesis saw slack there. Repair to 2.3
+# and 2.6 ns left it at 2.19 and 1.98 ns (run r22). Its carry and tie
+# registers take the adder margin too, and the routed spread is 0.758 ns.
+set synth_margin_stages {u_calib.stage2_low_carry* u_calib.stage2_tie*}
+
+# ===============================================================
 # Floorplan
 # ===============================================================
 
@@ -125,25 +145,12 @@ set advanced_sram_pins {
 }
 
 # ===============================================================
-# Synthesis
-# ===============================================================
-
-# At the first global route u_interp stages 2 and 4, the compound adds,
-# were the tightest (1.544 and 1.601 ns) against stage 5 at 2.768 ns, a
-# spread of 1.224 ns. Repair to a higher margin alone lifted the
-# carry-save stages and left stage 4 at 1.603 ns (spread 1.183 ns, run
-# r22), since repair does not restructure the forty-cell add. Synthesis
-# gives the compound adds the four-mode derivative's margin instead.
-set synth_adder_margin  2.0    ;# ns
-
-# ===============================================================
 # Timing repair
 # ===============================================================
 
 # Repair after the tree aims higher, as in the four-mode derivative, so
 # that the weak cells on long wires of the carry-save stages are sped up
-# with the adds. With both settings the stages lay from 2.205 to 3.286 ns
-# at global route, a spread of 1.081 ns (run r22).
+# with the adds.
 set tree_setup_margin   1.9
 
 # The repairs after the tree and at global route hold the placement's
