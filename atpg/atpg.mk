@@ -23,7 +23,7 @@ ATPG_OUT     ?= $(ATPG_BUILD)/product
 # Parts
 # ===============================================================
 
-ATPG_PARTS := product g144 m4
+ATPG_PARTS := product g144 m4 deep
 
 ATPG_product_NETLIST := build/ended/scan_final/awg_final.v
 ATPG_product_CHAINS  := build/lowpower/place/scan_chains.rpt
@@ -31,6 +31,8 @@ ATPG_g144_NETLIST    := build/g144/scan_final/awg_final.v
 ATPG_g144_CHAINS     := build/g144/place/scan_chains.rpt
 ATPG_m4_NETLIST      := build/m4/scan_final/awg_final.v
 ATPG_m4_CHAINS       := build/m4/place/scan_chains.rpt
+ATPG_deep_NETLIST    := build/deep/scan_final/awg_final.v
+ATPG_deep_CHAINS     := build/deep/place/scan_chains.rpt
 
 # ===============================================================
 # Program

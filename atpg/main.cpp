@@ -6,7 +6,9 @@
 #include <cstdio>
 #include <cstdlib>
 #include <fstream>
+#include <iterator>
 #include <map>
+#include <regex>
 #include <set>
 #include <sstream>
 
@@ -60,6 +62,16 @@ std::string kit_path(const std::string& relative) {
     return std::string(root) + "/ihp-sg13g2/libs.ref/" + relative;
 }
 
+// SRAM macros of the parts: the product's three and the deep-memory
+// derivative's two
+const char* const kit_macros[] = {"RM_IHPSG13_1P_512x64_c2_bm_bist",  "RM_IHPSG13_1P_256x32_c2_bm_bist",
+                                  "RM_IHPSG13_2P_256x32_c2_bm_bist",  "RM_IHPSG13_1P_1024x64_c2_bm_bist",
+                                  "RM_IHPSG13_1P_512x32_c2_bm_bist"};
+
+void read_macros(Library& library) {
+    for (const char* macro : kit_macros) library.read_macro(kit_path(std::string("sg13g2_sram/verilog/") + macro + ".v"), macro);
+}
+
 struct Part {
     Library library;
     Design design;
@@ -70,8 +82,7 @@ struct Part {
 void load(Options& options, Part& part) {
     auto start = Clock::now();
     part.library.read_liberty(options.get("liberty", kit_path("sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib")));
-    for (const char* macro : {"RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"})
-        part.library.read_macro(kit_path(std::string("sg13g2_sram/verilog/") + macro + ".v"), macro);
+    read_macros(part.library);
     part.design.read_verilog(options.need("netlist"), part.library);
     part.chains = trace_chains(part.design, read_chain_report(options.need("chains")));
     part.model = std::make_unique<Model>(part.design, part.chains);
@@ -628,6 +639,28 @@ void check_wrapper(Options& options, const std::string& work, Checks& checks) {
     checks.expect(again.outputs == expected.outputs && again.unload == expected.unload, "pruned and full shift evaluation agree");
 }
 
+// Each macro's ports as read from the kit, against the words, bits and
+// ports that its name gives
+void check_macros(Checks& checks) {
+    Library library;
+    read_macros(library);
+    std::regex size(R"(^RM_IHPSG13_([12])P_(\d+)x(\d+)_)");
+    for (const char* macro : kit_macros) {
+        std::cmatch match;
+        const CellType* cell = library.find(macro);
+        bool named = std::regex_search(macro, match, size);
+        checks.expect(named && cell, std::string("macro ") + macro + " is read and named by its size");
+        if (!named || !cell) continue;
+        int ports = std::stoi(match[1]);
+        int words = std::stoi(match[2]);
+        int bits = std::stoi(match[3]);
+        checks.expect(cell->macro_ports == ports && (1 << cell->address_bits) == words && cell->data_bits == bits,
+                      std::string("macro ") + macro + " reads as " + std::to_string(cell->macro_ports) + "P, " +
+                          std::to_string(1 << cell->address_bits) + " words of " + std::to_string(cell->data_bits) + " bits");
+    }
+    std::printf("selftest: %zu SRAM macros checked against the sizes in their names\n", std::size(kit_macros));
+}
+
 int command_selftest(Options& options) {
     std::string work = options.need("work");
     std::string dropped = options.get("drop-rule");
@@ -636,6 +669,7 @@ int command_selftest(Options& options) {
     else if (!dropped.empty()) throw Error("--drop-rule takes collision or unknown-write");
     Checks checks;
     check_sampler(checks);
+    check_macros(checks);
     check_wrapper(options, work, checks);
     options.check_all_used();
     std::printf("selftest: %d passed, %d failed\n", checks.passed, checks.failed);

@@ -14,7 +14,7 @@ CAPTURE_SEED        ?= 1
 # Parts
 # ===============================================================
 
-CAPTURE_PARTS := product g144 m4
+CAPTURE_PARTS := product g144 m4 deep
 
 # The product is release 1.4 with its capture hold mended in metal.
 CAPTURE_product_NETLIST := build/scan_eco/scan_final/awg_final.v
@@ -29,11 +29,16 @@ CAPTURE_m4_NETLIST := build/m4/scan_final/awg_final.v
 CAPTURE_m4_REPORT  := build/m4/place/scan_chains.rpt
 CAPTURE_m4_DESIGN  := build/m4/src/design.json
 
+CAPTURE_deep_NETLIST := build/deep/scan_final/awg_final.v
+CAPTURE_deep_REPORT  := build/deep/place/scan_chains.rpt
+CAPTURE_deep_DESIGN  := build/deep/src/design.json
+
 # The RTL files come from each design.json unless CAPTURE_<part>_RTL
 # names others.
 CAPTURE_product_RTL ?=
 CAPTURE_g144_RTL    ?=
 CAPTURE_m4_RTL      ?=
+CAPTURE_deep_RTL    ?=
 
 # ===============================================================
 # Check
@@ -93,7 +98,7 @@ CAPTURE_FAULT_RTL      = $(CAPTURE_$(CAPTURE_FAULT_PART)_RTL)
 CAPTURE_COLLISION_LINE := ^capture FAIL: pattern 1 \(collision\): 32 bits unload known
 CAPTURE_CUT_LINE       := ^capture FAIL: pattern 0 \(random\): [0-9]+ mismatches, by chain 3:
 CAPTURE_MASK_LINE      := ^capture FAIL: SRAM compare: [0-9]+ differences, 1P_512x64 [1-9][0-9]* 1P_256x32 [1-9][0-9]* \
-                          2P_256x32_A [1-9][0-9]* 2P_256x32_B [1-9][0-9]*;
+                          2P_256x32_A [1-9][0-9]* 2P_256x32_B [1-9][0-9]* 1P_1024x64 [1-9][0-9]* 1P_512x32 [1-9][0-9]*;
 
 test-capture: test-capture-models test-capture-cut test-capture-collision test-capture-compare-models
 

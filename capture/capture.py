@@ -20,9 +20,11 @@ MODEL_BENCH = os.path.join(HERE, "sram_model_tb.sv")
 RTL_BENCH = os.path.join(HERE, "awg_capture_rtl_tb.sv")
 COMPARE_BENCH = os.path.join(HERE, "sram_compare_tb.sv")
 SRAM_WRAPPERS = {
-    "RM_IHPSG13_1P_512x64_c2_bm_bist": os.path.join(HERE, "sram_sp512x64_model.v"),
-    "RM_IHPSG13_1P_256x32_c2_bm_bist": os.path.join(HERE, "sram_sp256x32_model.v"),
-    "RM_IHPSG13_2P_256x32_c2_bm_bist": os.path.join(HERE, "sram_tp256x32_model.v"),
+    "RM_IHPSG13_1P_512x64_c2_bm_bist":  os.path.join(HERE, "sram_sp512x64_model.v"),
+    "RM_IHPSG13_1P_256x32_c2_bm_bist":  os.path.join(HERE, "sram_sp256x32_model.v"),
+    "RM_IHPSG13_2P_256x32_c2_bm_bist":  os.path.join(HERE, "sram_tp256x32_model.v"),
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist": os.path.join(HERE, "sram_sp1024x64_model.v"),
+    "RM_IHPSG13_1P_512x32_c2_bm_bist":  os.path.join(HERE, "sram_sp512x32_model.v"),
 }
 SRAM_CORES = ["RM_IHPSG13_1P_core_behavioral_bm_bist.v",
               "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
@@ -64,11 +66,12 @@ RTL_LINE = re.compile(r"^PREDICT (setup|deposit|state|done|error)\b(.*)$")
 COMPARE_LINE = re.compile(r"^COMPARE (setup|known|rules|gap|FAIL|done)\b ?(.*)$")
 
 # Edges of the model comparison after the preload of 512, with every input
-# known, then with unknown enables, addresses and same-word accesses
+# known, then with unknown enables, addresses and same-word accesses. The
+# 1024-word macro takes the first 512 known edges to finish its preload.
 COMPARE_KNOWN_EDGES = 200000
 COMPARE_RULE_EDGES = 40000
 COMPARE_PRELOAD = 512
-COMPARE_PORTS = ["1P_512x64", "1P_256x32", "2P_256x32_A", "2P_256x32_B"]
+COMPARE_PORTS = ["1P_512x64", "1P_256x32", "2P_256x32_A", "2P_256x32_B", "1P_1024x64", "1P_512x32"]
 COMPARE_KNOWN = ["edges", "words", "known", "reads", "writes", "masked", "differences"]
 COMPARE_RULES = ["edges", "words", "kit_known", "kit_unknown", "enable", "address", "collision", "array",
                  "differences"]

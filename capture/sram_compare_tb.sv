@@ -7,7 +7,9 @@ module sram_compare_tb;
     // SEED, KNOWN_EDGES, RULE_EDGES and the fault of the run
     `include "sram_compare_setup.svh"
 
-    localparam int PORTS    = 4;
+    localparam int PORTS    = 6;
+    localparam int MACROS   = 5;
+    localparam int DEPTH    = 1024;
     localparam int PRELOAD  = 512;
     localparam int FAILURES = 4;
 
@@ -23,15 +25,16 @@ module sram_compare_tb;
     localparam int COLLISION = 3;
     localparam int ARRAY     = 4;
 
-    // Ports 0 and 1 are the single-port macros, 2 and 3 ports A and B
-    // of the two-port macro. Port A runs at half the rate of the others,
-    // its edges aligned with theirs, as clk_axi against clk_core.
+    // Ports 0 and 1 are the product's single-port macros, 2 and 3 ports
+    // A and B of the two-port macro, 4 and 5 the deep-memory derivative's
+    // single-port macros. Port A runs at half the rate of the others, its
+    // edges aligned with theirs, as clk_axi against clk_core.
     logic        core_clk = 1'b0;
     logic        axi_clk  = 1'b0;
     logic        enable  [PORTS];
     logic        write   [PORTS];
     logic        read    [PORTS];
-    logic [8:0]  address [PORTS];
+    logic [9:0]  address [PORTS];
     logic [63:0] data    [PORTS];
     logic [63:0] mask    [PORTS];
 
@@ -43,12 +46,16 @@ module sram_compare_tb;
     wire  [31:0] calibration_a_reference;
     wire  [31:0] calibration_b_project;
     wire  [31:0] calibration_b_reference;
+    wire  [63:0] deep_segment_project;
+    wire  [63:0] deep_segment_reference;
+    wire  [31:0] deep_descriptor_project;
+    wire  [31:0] deep_descriptor_reference;
 
     // -----------------------------------------------------------
     // Project models
     // -----------------------------------------------------------
     RM_IHPSG13_1P_512x64_c2_bm_bist u_segment (
-        .A_CLK (core_clk), .A_MEN (enable[0]), .A_WEN (write[0]), .A_REN (read[0]), .A_ADDR (address[0]),
+        .A_CLK (core_clk), .A_MEN (enable[0]), .A_WEN (write[0]), .A_REN (read[0]), .A_ADDR (address[0][8:0]),
         .A_DIN (data[0]), .A_DLY (1'b1), .A_DOUT (segment_project), .A_BM (mask[0]),
         .A_BIST_CLK (1'b0), .A_BIST_EN (1'b0), .A_BIST_MEN (1'b0), .A_BIST_WEN (1'b0),
         .A_BIST_REN (1'b0), .A_BIST_ADDR (9'd0), .A_BIST_DIN (64'd0), .A_BIST_BM (64'd0)
@@ -72,11 +79,25 @@ module sram_compare_tb;
         .B_BIST_REN (1'b0), .B_BIST_ADDR (8'd0), .B_BIST_DIN (32'd0), .B_BIST_BM (32'd0)
     );
 
+    RM_IHPSG13_1P_1024x64_c2_bm_bist u_deep_segment (
+        .A_CLK (core_clk), .A_MEN (enable[4]), .A_WEN (write[4]), .A_REN (read[4]), .A_ADDR (address[4]),
+        .A_DIN (data[4]), .A_DLY (1'b1), .A_DOUT (deep_segment_project), .A_BM (mask[4]),
+        .A_BIST_CLK (1'b0), .A_BIST_EN (1'b0), .A_BIST_MEN (1'b0), .A_BIST_WEN (1'b0),
+        .A_BIST_REN (1'b0), .A_BIST_ADDR (10'd0), .A_BIST_DIN (64'd0), .A_BIST_BM (64'd0)
+    );
+
+    RM_IHPSG13_1P_512x32_c2_bm_bist u_deep_descriptor (
+        .A_CLK (core_clk), .A_MEN (enable[5]), .A_WEN (write[5]), .A_REN (read[5]), .A_ADDR (address[5][8:0]),
+        .A_DIN (data[5][31:0]), .A_DLY (1'b1), .A_DOUT (deep_descriptor_project), .A_BM (mask[5][31:0]),
+        .A_BIST_CLK (1'b0), .A_BIST_EN (1'b0), .A_BIST_MEN (1'b0), .A_BIST_WEN (1'b0),
+        .A_BIST_REN (1'b0), .A_BIST_ADDR (9'd0), .A_BIST_DIN (32'd0), .A_BIST_BM (32'd0)
+    );
+
     // -----------------------------------------------------------
     // Kit models
     // -----------------------------------------------------------
     RM_IHPSG13_1P_512x64_c2_bm_bist_reference u_segment_reference (
-        .A_CLK (core_clk), .A_MEN (enable[0]), .A_WEN (write[0]), .A_REN (read[0]), .A_ADDR (address[0]),
+        .A_CLK (core_clk), .A_MEN (enable[0]), .A_WEN (write[0]), .A_REN (read[0]), .A_ADDR (address[0][8:0]),
         .A_DIN (data[0]), .A_DLY (1'b1), .A_DOUT (segment_reference), .A_BM (mask[0]),
         .A_BIST_CLK (1'b0), .A_BIST_EN (1'b0), .A_BIST_MEN (1'b0), .A_BIST_WEN (1'b0),
         .A_BIST_REN (1'b0), .A_BIST_ADDR (9'd0), .A_BIST_DIN (64'd0), .A_BIST_BM (64'd0)
@@ -100,6 +121,20 @@ module sram_compare_tb;
         .B_BIST_REN (1'b0), .B_BIST_ADDR (8'd0), .B_BIST_DIN (32'd0), .B_BIST_BM (32'd0)
     );
 
+    RM_IHPSG13_1P_1024x64_c2_bm_bist_reference u_deep_segment_reference (
+        .A_CLK (core_clk), .A_MEN (enable[4]), .A_WEN (write[4]), .A_REN (read[4]), .A_ADDR (address[4]),
+        .A_DIN (data[4]), .A_DLY (1'b1), .A_DOUT (deep_segment_reference), .A_BM (mask[4]),
+        .A_BIST_CLK (1'b0), .A_BIST_EN (1'b0), .A_BIST_MEN (1'b0), .A_BIST_WEN (1'b0),
+        .A_BIST_REN (1'b0), .A_BIST_ADDR (10'd0), .A_BIST_DIN (64'd0), .A_BIST_BM (64'd0)
+    );
+
+    RM_IHPSG13_1P_512x32_c2_bm_bist_reference u_deep_descriptor_reference (
+        .A_CLK (core_clk), .A_MEN (enable[5]), .A_WEN (write[5]), .A_REN (read[5]), .A_ADDR (address[5][8:0]),
+        .A_DIN (data[5][31:0]), .A_DLY (1'b1), .A_DOUT (deep_descriptor_reference), .A_BM (mask[5][31:0]),
+        .A_BIST_CLK (1'b0), .A_BIST_EN (1'b0), .A_BIST_MEN (1'b0), .A_BIST_WEN (1'b0),
+        .A_BIST_REN (1'b0), .A_BIST_ADDR (9'd0), .A_BIST_DIN (32'd0), .A_BIST_BM (32'd0)
+    );
+
     // -----------------------------------------------------------
     // Faulted run
     // -----------------------------------------------------------
@@ -107,26 +142,37 @@ module sram_compare_tb;
     // of the kit broken inside the model, which the comparison must refuse.
 `ifdef SRAM_COMPARE_MASK_IGNORED
     initial begin
-        force u_segment.u_kit.A_BM     = {64{1'b1}};
-        force u_descriptor.u_kit.A_BM  = {32{1'b1}};
-        force u_calibration.u_kit.A_BM = {32{1'b1}};
-        force u_calibration.u_kit.B_BM = {32{1'b1}};
+        force u_segment.u_kit.A_BM         = {64{1'b1}};
+        force u_descriptor.u_kit.A_BM      = {32{1'b1}};
+        force u_calibration.u_kit.A_BM     = {32{1'b1}};
+        force u_calibration.u_kit.B_BM     = {32{1'b1}};
+        force u_deep_segment.u_kit.A_BM    = {64{1'b1}};
+        force u_deep_descriptor.u_kit.A_BM = {32{1'b1}};
     end
 `endif
 
     // -----------------------------------------------------------
     // Ports
     // -----------------------------------------------------------
+    // Macros 0 to 2 hold ports 0 to 3 as above, 3 and 4 ports 4 and 5.
     function automatic int macro_of(input int port);
-        return port < 2 ? port : 2;
+        return port < 2 ? port : port < 4 ? 2 : port - 1;
+    endfunction
+
+    function automatic int first_port(input int macro);
+        return macro < 3 ? macro : macro + 1;
     endfunction
 
     function automatic int words_of(input int port);
-        return port == 0 ? 512 : 256;
+        case (port)
+            0, 5:    return 512;
+            4:       return 1024;
+            default: return 256;
+        endcase
     endfunction
 
-    function automatic logic [8:0] address_mask(input int port);
-        return port == 0 ? 9'h1ff : 9'h0ff;
+    function automatic logic [9:0] address_mask(input int port);
+        return words_of(port) - 1;
     endfunction
 
     function automatic int word_of(input int port);
@@ -134,7 +180,7 @@ module sram_compare_tb;
     endfunction
 
     function automatic logic [63:0] width_mask(input int port);
-        return port == 0 ? {64{1'b1}} : {32'd0, {32{1'b1}}};
+        return port == 0 || port == 4 ? {64{1'b1}} : {32'd0, {32{1'b1}}};
     endfunction
 
     function automatic string name_of(input int port);
@@ -142,7 +188,9 @@ module sram_compare_tb;
             0:       return "1P_512x64";
             1:       return "1P_256x32";
             2:       return "2P_256x32_A";
-            default: return "2P_256x32_B";
+            3:       return "2P_256x32_B";
+            4:       return "1P_1024x64";
+            default: return "1P_512x32";
         endcase
     endfunction
 
@@ -150,7 +198,9 @@ module sram_compare_tb;
         case (macro)
             0:       return "1P_512x64";
             1:       return "1P_256x32";
-            default: return "2P_256x32";
+            2:       return "2P_256x32";
+            3:       return "1P_1024x64";
+            default: return "1P_512x32";
         endcase
     endfunction
 
@@ -159,7 +209,9 @@ module sram_compare_tb;
             0:       return segment_project;
             1:       return {32'd0, descriptor_project};
             2:       return {32'd0, calibration_a_project};
-            default: return {32'd0, calibration_b_project};
+            3:       return {32'd0, calibration_b_project};
+            4:       return deep_segment_project;
+            default: return {32'd0, deep_descriptor_project};
         endcase
     endfunction
 
@@ -168,7 +220,9 @@ module sram_compare_tb;
             0:       return segment_reference;
             1:       return {32'd0, descriptor_reference};
             2:       return {32'd0, calibration_a_reference};
-            default: return {32'd0, calibration_b_reference};
+            3:       return {32'd0, calibration_b_reference};
+            4:       return deep_segment_reference;
+            default: return {32'd0, deep_descriptor_reference};
         endcase
     endfunction
 
@@ -176,7 +230,9 @@ module sram_compare_tb;
         case (macro)
             0:       return u_segment.u_kit.i_SRAM_1P_behavioral_bm_bist.memory[word];
             1:       return {32'd0, u_descriptor.u_kit.i_SRAM_1P_behavioral_bm_bist.memory[word]};
-            default: return {32'd0, u_calibration.u_kit.i_SRAM_2P_behavioral_bm_bist.mem_arr[word]};
+            2:       return {32'd0, u_calibration.u_kit.i_SRAM_2P_behavioral_bm_bist.mem_arr[word]};
+            3:       return u_deep_segment.u_kit.i_SRAM_1P_behavioral_bm_bist.memory[word];
+            default: return {32'd0, u_deep_descriptor.u_kit.i_SRAM_1P_behavioral_bm_bist.memory[word]};
         endcase
     endfunction
 
@@ -203,8 +259,13 @@ module sram_compare_tb;
         return port != 2 || cycle % 2 == 0;
     endfunction
 
-    function automatic int phase_of(input int cycle);
-        if (cycle < PRELOAD)
+    // The 1024-word macro's preload runs on into the others' known phase.
+    function automatic int preload_of(input int port);
+        return words_of(port) > PRELOAD ? words_of(port) : PRELOAD;
+    endfunction
+
+    function automatic int phase_of(input int port, input int cycle);
+        if (cycle < preload_of(port))
             return LOAD;
         if (cycle < PRELOAD + KNOWN_EDGES)
             return KNOWN;
@@ -274,7 +335,7 @@ module sram_compare_tb;
     // Unknown enables and addresses for the rule phase
     task automatic draw_unknown(input int port);
         int unsigned choice;
-        logic [8:0]  bits;
+        logic [9:0]  bits;
         choice = draw_number(port) % 64;
         if (choice == 0)
             enable[port] = 1'bx;
@@ -285,8 +346,8 @@ module sram_compare_tb;
         else if (choice == 3) begin
             bits = draw_number(port) & address_mask(port);
             if (bits == 0)
-                bits = 9'd1;
-            for (int bit_index = 0; bit_index < 9; bit_index++)
+                bits = 10'd1;
+            for (int bit_index = 0; bit_index < 10; bit_index++)
                 if (bits[bit_index])
                     address[port][bit_index] = 1'bx;
         end
@@ -301,10 +362,10 @@ module sram_compare_tb;
     // phase, and is sent to it now and then within it.
     task automatic draw_edge(input int cycle);
         int phase;
-        phase = phase_of(cycle);
         for (int port = 0; port < PORTS; port++) begin
             if (!clocked(port, cycle))
                 continue;
+            phase = phase_of(port, cycle);
             if (phase == LOAD) begin
                 draw_load(port, cycle);
                 continue;
@@ -313,13 +374,14 @@ module sram_compare_tb;
             if (phase == RULES)
                 draw_unknown(port);
         end
+        phase = phase_of(2, cycle);
         if (phase != LOAD && clocked(2, cycle) && accesses(2) && accesses(3)) begin
             if (phase == RULES && draw_number(3) % 4 == 0)
                 address[3][7:0] = address[2][7:0];
             else if (phase == KNOWN && address[3][7:0] == address[2][7:0])
                 address[3][7:0] = address[2][7:0] + 8'd1 + draw_number(3) % 255;
         end
-        if (phase == KNOWN && draw_number(0) % 256 == 0)
+        if (phase_of(0, cycle) == KNOWN && draw_number(0) % 256 == 0)
             for (int port = 0; port < PORTS; port++)
                 hot_base[port] = draw_number(port) % words_of(port);
     endtask
@@ -329,18 +391,18 @@ module sram_compare_tb;
     // -----------------------------------------------------------
     // Bits of each project array that the rules leave unknown, and bits of
     // each port's read data that must be unknown with the cause.
-    logic [63:0] poisoned   [3][512];
+    logic [63:0] poisoned   [MACROS][DEPTH];
     logic [63:0] expected   [PORTS];
     int          cause      [PORTS];
     bit          new_case   [PORTS];
-    int          forgotten  [3];
-    int          written    [3][2];
+    int          forgotten  [MACROS];
+    int          written    [MACROS][2];
 
     task automatic forget_array(input int macro, input int why);
         if (forgotten[macro] == NONE)
             forgotten[macro] = why;
-        for (int word = 0; word < 512; word++)
-            poisoned[macro][word] = width_mask(macro == 0 ? 0 : 1);
+        for (int word = 0; word < words_of(first_port(macro)); word++)
+            poisoned[macro][word] = width_mask(first_port(macro));
     endtask
 
     task automatic account(input int cycle);
@@ -380,7 +442,7 @@ module sram_compare_tb;
                 cause[port]    = expected[port] != 0 ? ARRAY : NONE;
                 new_case[port] = expected[port] != 0;
             end
-            if (collision && port >= 2 && reads[port]) begin
+            if (collision && macro_of(port) == 2 && reads[port]) begin
                 expected[port] = width_mask(port);
                 cause[port]    = COLLISION;
                 new_case[port] = 1'b1;
@@ -388,7 +450,7 @@ module sram_compare_tb;
         end
 
         // Arrays, and the words of this edge's certain writes
-        for (int macro = 0; macro < 3; macro++) begin
+        for (int macro = 0; macro < MACROS; macro++) begin
             written[macro][0] = -1;
             written[macro][1] = -1;
         end
@@ -422,9 +484,9 @@ module sram_compare_tb;
     int unsigned cases_known  [PORTS];
     int unsigned cases_open   [PORTS];
     int unsigned differences  [PORTS][3];
-    int unsigned gap_events   [3][5];
-    int unsigned gap_words    [3][5];
-    int          gap_first    [3][5];
+    int unsigned gap_events   [MACROS][5];
+    int unsigned gap_words    [MACROS][5];
+    int          gap_first    [MACROS][5];
     bit          has_read     [PORTS];
     int          failures = 0;
 
@@ -439,7 +501,7 @@ module sram_compare_tb;
     endfunction
 
     task automatic fail(input int port, input int cycle, input string text);
-        differences[port][phase_of(cycle)]++;
+        differences[port][phase_of(port, cycle)]++;
         failures++;
         if (differences[port][LOAD] + differences[port][KNOWN] + differences[port][RULES] <= FAILURES)
             $display("COMPARE FAIL %s edge %0d: %s", name_of(port), cycle, text);
@@ -455,16 +517,16 @@ module sram_compare_tb;
         int          left;
         int          port;
         int          why;
-        port = macro == 0 ? 0 : 1;
+        port = first_port(macro);
         why  = forgotten[macro];
         left = 0;
-        for (int word = 0; word < words_of(macro); word++) begin
+        for (int word = 0; word < words_of(port); word++) begin
             open_bits = unknown_bits(project_memory(macro, word)) & width_mask(port);
             if (open_bits != width_mask(port)) begin
                 left++;
                 poisoned[macro][word] = open_bits;
                 if (word != written[macro][0] && word != written[macro][1])
-                    fail(macro, cycle, $sformatf("array word %0d of %s known after the %s rule, with no write to it",
+                    fail(port, cycle, $sformatf("array word %0d of %s known after the %s rule, with no write to it",
                                                  word, macro_name(macro), cause_name(why)));
             end
         end
@@ -488,13 +550,13 @@ module sram_compare_tb;
         logic [63:0] differ;
         logic [63:0] rule_bits;
         int          phase;
-        phase = phase_of(cycle);
 
-        for (int macro = 0; macro < 3; macro++)
+        for (int macro = 0; macro < MACROS; macro++)
             if (forgotten[macro] != NONE)
                 audit_array(macro, cycle);
 
         for (int port = 0; port < PORTS; port++) begin
+            phase     = phase_of(port, cycle);
             seen      = project_word(port);
             kit       = reference_word(port);
             seen_open = unknown_bits(seen) & width_mask(port);
@@ -529,10 +591,10 @@ module sram_compare_tb;
 
     task automatic count_edge(input int cycle);
         int phase;
-        phase = phase_of(cycle);
         for (int port = 0; port < PORTS; port++) begin
             if (!clocked(port, cycle))
                 continue;
+            phase = phase_of(port, cycle);
             edges[port][phase]++;
             if (enable[port] === 1'b1 && read[port] === 1'b1) begin
                 read_count[port][phase]++;
@@ -558,9 +620,9 @@ module sram_compare_tb;
             cause[port]    = NONE;
             has_read[port] = 1'b0;
         end
-        for (int macro = 0; macro < 3; macro++) begin
+        for (int macro = 0; macro < MACROS; macro++) begin
             forgotten[macro] = NONE;
-            for (int word = 0; word < 512; word++)
+            for (int word = 0; word < DEPTH; word++)
                 poisoned[macro][word] = '0;
         end
         $display("COMPARE setup %0d %0d %0d %0d", SEED, PRELOAD, KNOWN_EDGES, RULE_EDGES);
@@ -592,7 +654,7 @@ module sram_compare_tb;
                      words[port][RULES], cases_known[port], cases_open[port], cases[port][ENABLE],
                      cases[port][ADDRESS], cases[port][COLLISION], cases[port][ARRAY], differences[port][RULES]);
         end
-        for (int macro = 0; macro < 3; macro++)
+        for (int macro = 0; macro < MACROS; macro++)
             for (int why = ENABLE; why <= COLLISION; why++)
                 if (gap_events[macro][why] > 0)
                     $display("COMPARE gap %s %s %0d %0d %0d", macro_name(macro), cause_name(why),

@@ -49,6 +49,25 @@ module sram_model_tb;
         .A_BIST_REN (1'b0), .A_BIST_ADDR ('0), .A_BIST_DIN ('0), .A_BIST_BM ('0)
     );
 
+    // The deeper macros take the same accesses in their upper halves, so
+    // that a model which forgets only the lower half fails.
+    wire  [63:0] deep_segment_dout;
+    wire  [31:0] deep_descriptor_dout;
+
+    RM_IHPSG13_1P_1024x64_c2_bm_bist u_deep_segment (
+        .A_CLK (clk), .A_MEN (s_men), .A_WEN (s_wen), .A_REN (~s_wen), .A_ADDR ({1'b1, s_addr}),
+        .A_DIN (s_din), .A_DLY (1'b1), .A_DOUT (deep_segment_dout), .A_BM ('1),
+        .A_BIST_CLK (1'b0), .A_BIST_EN (1'b0), .A_BIST_MEN (1'b0), .A_BIST_WEN (1'b0),
+        .A_BIST_REN (1'b0), .A_BIST_ADDR ('0), .A_BIST_DIN ('0), .A_BIST_BM ('0)
+    );
+
+    RM_IHPSG13_1P_512x32_c2_bm_bist u_deep_descriptor (
+        .A_CLK (clk), .A_MEN (s_men), .A_WEN (s_wen), .A_REN (~s_wen), .A_ADDR ({1'b1, s_addr[7:0]}),
+        .A_DIN (s_din[31:0]), .A_DLY (1'b1), .A_DOUT (deep_descriptor_dout), .A_BM ('1),
+        .A_BIST_CLK (1'b0), .A_BIST_EN (1'b0), .A_BIST_MEN (1'b0), .A_BIST_WEN (1'b0),
+        .A_BIST_REN (1'b0), .A_BIST_ADDR ('0), .A_BIST_DIN ('0), .A_BIST_BM ('0)
+    );
+
     task automatic edge_now();
         #5 clk = 1'b1;
         #5 clk = 1'b0;
@@ -123,15 +142,22 @@ module sram_model_tb;
         edge_now();
         check_value("1P 512x64 read of a written word", s_dout, WIDE);
         check_value("1P 256x32 read of a written word", {32'd0, d_dout}, {32'd0, WIDE[31:0]});
+        check_value("1P 1024x64 read of a written word", deep_segment_dout, WIDE);
+        check_value("1P 512x32 read of a written word", {32'd0, deep_descriptor_dout}, {32'd0, WIDE[31:0]});
         s_addr = 'x;
         edge_now();
         check_value("1P 512x64 read at an unknown address", s_dout, {64{1'bx}});
+        check_value("1P 1024x64 read at an unknown address", deep_segment_dout, {64{1'bx}});
+        check_value("1P 512x32 read at an unknown address", {32'd0, deep_descriptor_dout}, {32'd0, {32{1'bx}}});
         s_wen = 1;
         edge_now();
         s_wen = 0; s_addr = 3;
         edge_now();
         check_value("1P 512x64 array after a write at an unknown address", s_dout, {64{1'bx}});
         check_value("1P 256x32 array after a write at an unknown address", {32'd0, d_dout}, {32'd0, {32{1'bx}}});
+        check_value("1P 1024x64 array after a write at an unknown address", deep_segment_dout, {64{1'bx}});
+        check_value("1P 512x32 array after a write at an unknown address", {32'd0, deep_descriptor_dout},
+                    {32'd0, {32{1'bx}}});
 
         $display("MODEL done %0d", failures);
         $finish;

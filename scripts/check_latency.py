@@ -19,7 +19,8 @@ FRAME_LINE = re.compile(r"^LATENCY frame=(\d+) cycles=(\d+)$")
 SUMMARY_LINE = re.compile(r"^LATENCY summary frames=(\d+) min=(\d+) max=(\d+)$")
 
 SRAMS = ["RM_IHPSG13_1P_512x64_c2_bm_bist.v", "RM_IHPSG13_1P_256x32_c2_bm_bist.v",
-         "RM_IHPSG13_2P_256x32_c2_bm_bist.v", "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+         "RM_IHPSG13_2P_256x32_c2_bm_bist.v", "RM_IHPSG13_1P_1024x64_c2_bm_bist.v",
+         "RM_IHPSG13_1P_512x32_c2_bm_bist.v", "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
          "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
 # The Liberty import leaves out the integrated clock gate, whose function

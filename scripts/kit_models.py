@@ -7,7 +7,8 @@ import shlex
 import subprocess
 
 SRAMS = ["RM_IHPSG13_1P_512x64_c2_bm_bist.v", "RM_IHPSG13_1P_256x32_c2_bm_bist.v",
-         "RM_IHPSG13_2P_256x32_c2_bm_bist.v", "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+         "RM_IHPSG13_2P_256x32_c2_bm_bist.v", "RM_IHPSG13_1P_1024x64_c2_bm_bist.v",
+         "RM_IHPSG13_1P_512x32_c2_bm_bist.v", "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
          "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
 # The kit's flops drive Q with no delay. Behind a clock gate or a clock

@@ -22,17 +22,24 @@ TOP = "awg"
 # section 12.3). The script finds them in the RTL of both releases and
 # fails where they differ from this list.
 GATED = {
-    "awg_sram_sp512x64": ["read_data"],
-    "awg_sram_sp256x32": ["read_data"],
-    "awg_sram_tp256x32": ["a_read_data", "b_read_data"],
-    "awg_interp":        ["stage1_sum", "stage1_carry", "stage1_lsb", "stage1_coefficients",
-                          "stage1_time", "stage2_acc", "stage2_coefficients", "stage2_time",
-                          "stage3_sum", "stage3_carry", "stage3_lsb", "stage3_coefficient",
-                          "stage3_time", "stage4_acc", "stage4_coefficient", "stage4_time",
-                          "stage5_sum", "stage5_carry", "stage5_lsb", "stage6_value"],
-    "awg_calib":         ["stage1_sum", "stage1_carry", "stage2_sum", "stage2_carry",
-                          "stage2_low_carry", "stage2_tie"],
+    "awg_sram_sp512x64":  ["read_data"],
+    "awg_sram_sp256x32":  ["read_data"],
+    "awg_sram_sp1024x64": ["read_data"],
+    "awg_sram_sp512x32":  ["read_data"],
+    "awg_sram_tp256x32":  ["a_read_data", "b_read_data"],
+    "awg_interp":         ["stage1_sum", "stage1_carry", "stage1_lsb", "stage1_coefficients",
+                           "stage1_time", "stage2_acc", "stage2_coefficients", "stage2_time",
+                           "stage3_sum", "stage3_carry", "stage3_lsb", "stage3_coefficient",
+                           "stage3_time", "stage4_acc", "stage4_coefficient", "stage4_time",
+                           "stage5_sum", "stage5_carry", "stage5_lsb", "stage6_value"],
+    "awg_calib":          ["stage1_sum", "stage1_carry", "stage2_sum", "stage2_carry",
+                           "stage2_low_carry", "stage2_tie"],
 }
+
+# A design holds one wrapper of each memory, the product's or the
+# deep-memory derivative's, and the other is taken off the list.
+WRAPPER_CHOICES = [("awg_sram_sp512x64", "awg_sram_sp1024x64"),
+                   ("awg_sram_sp256x32", "awg_sram_sp512x32")]
 
 COMMENT = re.compile(r"//[^\n]*|/\*.*?\*/", re.S)
 MODULE = re.compile(r"^\s*module\s+(\w+)", re.M)
@@ -231,6 +238,20 @@ def enclosing_blocks(text, position, values, module):
     return labels, kept, loop
 
 
+def expected_gated(modules):
+    """The list of gated registers for the wrappers that the design holds."""
+    expected = dict(GATED)
+    for choice in WRAPPER_CHOICES:
+        held = [name for name in choice if name in modules]
+        if len(held) != 1:
+            raise CheckError("the design holds %s of the wrappers %s and %s, where one is expected"
+                             % ("both" if held else "neither", choice[0], choice[1]))
+        for name in choice:
+            if name not in held:
+                del expected[name]
+    return expected
+
+
 def compared_registers(modules, ref_modules, modes):
     """Paths of the registers that 1.3 gates and 1.1 clocks freely."""
     found = {}
@@ -239,11 +260,12 @@ def compared_registers(modules, ref_modules, modes):
         added = [register for register in registers if register not in already.get(name, [])]
         if added:
             found[name] = added
-    if set(found) != set(GATED) or any(set(found[name]) != set(GATED[name]) for name in GATED):
+    gated = expected_gated(modules)
+    if set(found) != set(gated) or any(set(found[name]) != set(gated[name]) for name in gated):
         wrong = []
-        for name in sorted(set(found) | set(GATED)):
-            extra = sorted(set(found.get(name, [])) - set(GATED.get(name, [])))
-            missing = sorted(set(GATED.get(name, [])) - set(found.get(name, [])))
+        for name in sorted(set(found) | set(gated)):
+            extra = sorted(set(found.get(name, [])) - set(gated.get(name, [])))
+            missing = sorted(set(gated.get(name, [])) - set(found.get(name, [])))
             if extra:
                 wrong.append("%s gates %s, which are not listed" % (name, ", ".join(extra)))
             if missing:
@@ -259,7 +281,7 @@ def compared_registers(modules, ref_modules, modes):
                                  % (register, name))
     paths = instances(modules, modes)
     compared = []
-    for name in GATED:
+    for name in gated:
         if not paths.get(name):
             raise CheckError("no instance of %s below %s" % (name, TOP))
         for path, looped in paths[name]:
