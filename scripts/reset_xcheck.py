@@ -23,9 +23,9 @@ BETWEEN_LINE = re.compile(r"^XCHECK between (\d+)$")
 DONE_LINE = re.compile(r"^XCHECK done cycles (\d+) start (\d+) unknown_at_zero (\d+)$")
 
 
-def rtl_sources(rtl_dir):
+def rtl_sources(rtl_dir, design_file):
     """The design's RTL files, taken from rtl_dir where one is given."""
-    with open(os.path.join(ROOT, "design.json")) as handle:
+    with open(design_file) as handle:
         files = json.load(handle)["files"]
     sources = []
     for path in files:
@@ -97,6 +97,8 @@ def main():
                                      "unknown after both resets, from an unknown start.")
     parser.add_argument("--netlist", help="netlist to run instead of the RTL")
     parser.add_argument("--rtl-dir", help="folder with a copy of the RTL files")
+    parser.add_argument("--design", default=os.path.join(ROOT, "design.json"),
+                        help="design file whose list of RTL files is taken")
     parser.add_argument("--simulator", required=True,
                         help="simulator command, with its options and the bench's top")
     parser.add_argument("--work", required=True, help="build folder")
@@ -113,7 +115,7 @@ def main():
                 raise CheckError("missing netlist %s" % arguments.netlist)
             design_files = [os.path.abspath(arguments.netlist)]
         else:
-            design_files = rtl_sources(arguments.rtl_dir)
+            design_files = rtl_sources(arguments.rtl_dir, arguments.design)
         sources = cell_models(work) + design_files + [BENCH]
         log = os.path.join(work, "xcheck.log")
         status = simulate(arguments.simulator, sources, [], log, arguments.timeout, work)
