@@ -328,14 +328,15 @@ latency-faults:
 # layout lane and two lanes of function checks then run side by side, each
 # on its own share of the cores and with its own log, and each step of a
 # lane runs alone.
-CI_SOURCES  := eco-src lp-src ended-src m4-src
+CI_SOURCES  := eco-src lp-src ended-src m4-src deep-src
 CI_LANES    := layout function release
 CI_layout   := ci-flow test-groute-overflow ci-route scan-shift test-scan-shift capture-ci test-capture-ci atpg-ci \
                test-atpg reset-xcheck test-reset-xcheck \
                pin-access test-pin-access ci-eco ci-g144 ci-lp ci-m4
 CI_function := signoff-function model-test vectors-check latency latency-faults eco-function eco-model-test \
-               lp-function m4-model-test
-CI_release  := test-lp-shadow ended-function ended-compare test-ended-compare m4-function
+               lp-function m4-model-test ci-deep
+CI_release  := test-lp-shadow ended-function ended-compare test-ended-compare m4-function deep-model-test \
+               deep-function
 CI_THREADS  := 5
 CI_DIR      := build/ci
 
@@ -466,27 +467,60 @@ test-reset-xcheck:
 # The whole sign-off from the sources: every stage of 1.0 to GDS, the
 # sign-off command, and the project's own checks on the routed block, then
 # the same for the release 1.1 change on it, for the 144 MHz grade, for
-# the low-power product, for the release 1.4 change on that and for the
-# four-mode derivative. The rebuilt 1.0 to 1.4 files are compared with the
-# released ones. SIGNOFF_ARGS takes --record or --release for the command,
-# and ECO_SIGNOFF_ARGS, G144_SIGNOFF_ARGS, LP_SIGNOFF_ARGS,
-# END_SIGNOFF_ARGS and M4_SIGNOFF_ARGS for the 1.1, grade, low-power, 1.4
-# and derivative runs alone.
-SIGNOFF_FULL := build/signoff/awg
+# the low-power product, for the release 1.4 and 1.6 changes on that and
+# for both derivatives, then the scan test of the four parts in
+# production. The rebuilt 1.0 to 1.6 files are compared with the released
+# ones. SIGNOFF_ARGS takes --record or --release for the command, and
+# ECO_SIGNOFF_ARGS, G144_SIGNOFF_ARGS, LP_SIGNOFF_ARGS, END_SIGNOFF_ARGS,
+# SCAN_ECO_SIGNOFF_ARGS, M4_SIGNOFF_ARGS and DEEP_SIGNOFF_ARGS for one
+# configuration alone.
+#
+# The sources are made first, one after the other. Three lanes then run
+# side by side at SIGNOFF_THREADS each: 1.0, 1.1 and the grade; the
+# low-power product with its 1.4 and 1.6 changes; and the two
+# derivatives, whose sign-off waits for the 1.4 layout that their frozen
+# check reads. Each lane ends with the scan test of its parts. Every layout
+# stage is pinned to its thread count, and the released layouts rebuild
+# byte for byte at any count.
+SIGNOFF_FULL    := build/signoff/awg
+SIGNOFF_THREADS ?= 5
+SIGNOFF_LANES   := signoff-lane-base signoff-lane-product signoff-lane-derivatives
 
-.PHONY: signoff latency-final
-signoff: final
+.PHONY: signoff signoff-1.0 latency-final signoff-ended-layout signoff-derivative-layouts $(SIGNOFF_LANES)
+signoff:
+	$(MAKE) --no-print-directory -j1 $(CI_SOURCES) atpg-program
+	$(MAKE) --no-print-directory -j $(words $(SIGNOFF_LANES)) THREADS=$(SIGNOFF_THREADS) $(SIGNOFF_LANES)
+	$(MAKE) --no-print-directory -j1 THREADS=$(SIGNOFF_THREADS) capture-compare-models test-capture test-atpg
+	$(MAKE) --no-print-directory check-released test-check-released
+
+signoff-1.0: final
 	signoff run signoff/awg.toml --out $(SIGNOFF_FULL) -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory latency-final scan-shift-final test-scan-shift-final reset-xcheck test-reset-xcheck \
 	    check-views model-compare endpoint-classes test-endpoint-classes pin-access test-pin-access
-	$(MAKE) --no-print-directory eco-signoff test-eco-equivalence
-	$(MAKE) --no-print-directory g144-signoff
-	$(MAKE) --no-print-directory lp-signoff
-	$(MAKE) --no-print-directory ended-signoff
-	$(MAKE) --no-print-directory scan-eco-signoff
-	$(MAKE) --no-print-directory m4-signoff
-	$(MAKE) --no-print-directory scan-test
-	$(MAKE) --no-print-directory check-released test-check-released
+
+signoff-lane-base:
+	$(MAKE) --no-print-directory -j1 signoff-1.0
+	$(MAKE) --no-print-directory -j1 eco-signoff test-eco-equivalence
+	$(MAKE) --no-print-directory -j1 g144-signoff
+	$(MAKE) --no-print-directory -j1 capture-g144 atpg-g144
+
+signoff-ended-layout:
+	$(MAKE) --no-print-directory -j1 ended-layout
+
+signoff-lane-product: signoff-ended-layout
+	$(MAKE) --no-print-directory -j1 lp-signoff
+	$(MAKE) --no-print-directory -j1 ended-signoff
+	$(MAKE) --no-print-directory -j1 scan-eco-signoff
+	$(MAKE) --no-print-directory -j1 capture-product atpg-product
+
+signoff-derivative-layouts:
+	$(MAKE) --no-print-directory -j1 $(M4_VARS) final picture-routed
+	$(MAKE) --no-print-directory -j1 $(DEEP_VARS) final picture-routed
+
+signoff-lane-derivatives: signoff-derivative-layouts signoff-ended-layout
+	$(MAKE) --no-print-directory -j1 m4-signoff
+	$(MAKE) --no-print-directory -j1 deep-signoff
+	$(MAKE) --no-print-directory -j1 capture-m4 atpg-m4 capture-deep atpg-deep
 
 # The five worst endpoints of each check in each mode, by class
 ENDPOINTS      := build/signoff/endpoint_classes.txt
@@ -501,12 +535,12 @@ endpoint-classes:
 # A copy of the timing reports with the slack lines of one report taken
 # out must be refused.
 test-endpoint-classes:
-	rm -rf build/signoff/timing_unparsed && cp -r $(SIGNOFF_FULL)/timing build/signoff/timing_unparsed
-	sed -i '/slack (MET)/d' build/signoff/timing_unparsed/func/fast_1p32V_m40C/hold.rpt
-	if python3 scripts/endpoint_classes.py build/signoff/timing_unparsed > build/signoff/timing_unparsed.out; then \
+	rm -rf $(SIGNOFF_FULL).timing_unparsed && cp -r $(SIGNOFF_FULL)/timing $(SIGNOFF_FULL).timing_unparsed
+	sed -i '/slack (MET)/d' $(SIGNOFF_FULL).timing_unparsed/func/fast_1p32V_m40C/hold.rpt
+	if python3 scripts/endpoint_classes.py $(SIGNOFF_FULL).timing_unparsed > $(SIGNOFF_FULL).timing_unparsed.out; then \
 	    echo "endpoint classes passed a report without slack"; exit 1; \
 	fi
-	grep -h "^endpoint classes FAIL: .*hold.rpt: unparsed path" build/signoff/timing_unparsed.out
+	grep -h "^endpoint classes FAIL: .*hold.rpt: unparsed path" $(SIGNOFF_FULL).timing_unparsed.out
 
 # The latency on the final netlist that the sign-off command writes
 LATENCY_FINAL_WORK ?= build/latency/final
@@ -536,7 +570,8 @@ PYTHON_EXE     ?= python3
 VIEW_LAYOUT := $(VIEW_DIR)/awg.lef $(VIEW_DIR)/awg.v $(VIEW_DIR)/awg_physical.v \
                $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/awg_$(corner).spef)
 VIEW_MODELS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/awg_$(corner).lib)
-VIEW_SDC    := $(VIEW_DIR)/awg_func.sdc $(VIEW_DIR)/awg_shift.sdc
+VIEW_MODES  ?= func shift
+VIEW_SDC    := $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/awg_$(mode).sdc)
 VIEW_FILES  := $(VIEW_DIR)/awg.gds $(VIEW_LAYOUT) $(VIEW_MODELS) $(VIEW_SDC)
 
 .PHONY: views check-views read-views test-check-views model-compare test-model-compare
@@ -568,13 +603,18 @@ $(VIEW_DIR)/awg.gds: $(VIEW_GDS)
 	mkdir -p $(VIEW_DIR)
 	cp $< $@
 
-# The views keep the names awg_func.sdc and awg_shift.sdc whatever the
-# constraint files of the build are called.
+# The views keep the names awg_func.sdc, awg_shift.sdc and
+# awg_capture.sdc whatever the constraint files of the build are called.
+VIEW_SDC_awg_func    = $(SDC_FUNC)
+VIEW_SDC_awg_shift   = $(SDC_SHIFT)
+VIEW_SDC_awg_capture = $(SDC_CAPTURE)
+
 $(VIEW_DIR)/awg_func.sdc: $(SDC_FUNC)
 $(VIEW_DIR)/awg_shift.sdc: $(SDC_SHIFT)
+$(VIEW_DIR)/awg_capture.sdc: $(SDC_CAPTURE)
 $(VIEW_SDC): $(VIEW_SOURCE) flow/handoff_sdc.tcl
 	$(call view_stage,flow/handoff_sdc.tcl,$(VIEW_LOGS)/sdc_$(notdir $(basename $@)).log, \
-	    FLOW_SDC=$(if $(filter %/awg_func.sdc,$@),$(SDC_FUNC),$(SDC_SHIFT)) FLOW_HANDOFF_SDC=$@)
+	    FLOW_SDC=$(VIEW_SDC_$(notdir $(basename $@))) FLOW_HANDOFF_SDC=$@)
 	! grep -n "source " $@
 
 # Each view read back by the tool that takes it; the first that fails
@@ -590,6 +630,10 @@ read-views:
 	$(call view_stage,$(CHECK_VIEWS),$(VIEW_LOGS)/check_slow_shift.log,FLOW_CHECK_VIEW=parasitics:$(VIEW_SLOW):awg_shift)
 	$(call view_stage,$(CHECK_VIEWS),$(VIEW_LOGS)/check_fast_func.log,FLOW_CHECK_VIEW=parasitics:$(VIEW_FAST):awg_func)
 	$(call view_stage,$(CHECK_VIEWS),$(VIEW_LOGS)/check_fast_shift.log,FLOW_CHECK_VIEW=parasitics:$(VIEW_FAST):awg_shift)
+	$(if $(filter capture,$(VIEW_MODES)),$(call view_stage,$(CHECK_VIEWS),$(VIEW_LOGS)/check_slow_capture.log,\
+	    FLOW_CHECK_VIEW=parasitics:$(VIEW_SLOW):awg_capture))
+	$(if $(filter capture,$(VIEW_MODES)),$(call view_stage,$(CHECK_VIEWS),$(VIEW_LOGS)/check_fast_capture.log,\
+	    FLOW_CHECK_VIEW=parasitics:$(VIEW_FAST):awg_capture))
 	$(PYTHON_EXE) scripts/check_views_gds.py --views $(VIEW_DIR) --map $(PLATFORM_DIR)/sg13g2.map \
 	    > $(VIEW_LOGS)/check_gds.log 2>&1 || { cat $(VIEW_LOGS)/check_gds.log; exit 1; }
 	grep -h "^VIEWS" $(VIEW_LOGS)/check_*.log
@@ -2003,7 +2047,7 @@ ATPG_THREADS     ?= $(THREADS)
 include atpg/atpg.mk
 ATPG_product_NETLIST := $(SCAN_ECO_NETLIST)
 
-# The scan test of the three parts in production, on the final netlists
+# The scan test of the four parts in production, on the final netlists
 # that their own checks write
 .PHONY: scan-test
 scan-test: capture-parts capture-compare-models test-capture atpg-parts test-atpg
