@@ -41,6 +41,15 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# The product's segment and descriptor SRAMs are not placed here. They
+# are listed so that the frozen check can read the 1.4 DEF, whose
+# instances name them.
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
 # ---------------------------------------------------------------
 # Clocks and crossings
 # ---------------------------------------------------------------
