@@ -308,8 +308,11 @@ def build_carry(plan, answers):
     for zone, (name, coefficients, values) in enumerate(answers):
         primitive = CARRY_FIRST + zone
         base = 200 + 16 * zone
+        # A model whose base counts pairs of segments gives its own first
+        # segment of a base.
+        first = b.first(base) if hasattr(b, "first") else base
         for mode in range(plan.modes):
-            b.segment(base + mode, 0, 0, 0, values[mode])
+            b.segment(first + mode, 0, 0, 0, values[mode])
         b.descriptor(primitive, base, 1, 0)
         for electrode in range(8 * zone, 8 * zone + 8):
             rows[electrode] = list(coefficients)
