@@ -10,6 +10,7 @@ SLOW = "slow_1p08V_125C"
 FAST = "fast_1p32V_m40C"
 VIEWS = ["awg.gds", "awg.lef", "awg.v", "awg_physical.v", f"awg_{SLOW}.spef", f"awg_{FAST}.spef",
          f"awg_{SLOW}.lib", f"awg_{FAST}.lib", "awg_func.sdc", "awg_shift.sdc"]
+OPTIONAL = ["awg_capture.sdc"]
 
 
 def truncated(text):
@@ -61,7 +62,8 @@ FAULTS = {
 fault, views, faulted = sys.argv[1:4]
 view, change, failure = FAULTS[fault]
 os.makedirs(faulted)
-for name in VIEWS:
+present = [name for name in OPTIONAL if os.path.exists(os.path.join(views, name))]
+for name in VIEWS + present:
     if name != view:
         os.symlink(os.path.relpath(os.path.join(views, name), faulted), os.path.join(faulted, name))
 
