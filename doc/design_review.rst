@@ -455,3 +455,38 @@ L2    low       Spare cells would drop the 48 spares      Unused faults are thos
 L3    low       The plan said no other mode times both    Corrected; shift does.                    Specification, section 15.2.
                 clocks at one period.
 ====  ========  ========================================  ========================================  ====================================
+
+10. Review of the deep-memory derivative
+========================================
+
+One reading hunted the deep-memory derivative's plan against its budgets
+before the plan was fixed. It took the requirements, the derivative's
+limits with the capture limits after them, the specification, the
+interface, the run records and the kit's macro views (X1 to X4). Section
+16 of the specification gives the fixes.
+
+====  ========  ========================================  ========================================  ====================================
+ID    Severity  Failing case                              Fix                                       Covered by
+====  ========  ========================================  ========================================  ====================================
+X1    medium    The 26.8 mW budget was to hold on the     The workload is the product's frames in   Sign-off power on the derivative's
+                derivative's own workload with no frame   the same cycles (150 frames in 11,319     workload (deep-signoff), its frames
+                share fixed. At about 16.1 + 22.2 x f mW  cycles), with segment and descriptor      run beside it as a figure
+                for a frame share f it meets the budget   numbers over both whole memories. Power   (deep-frames-power), and the model
+                at the product's 42.4 % and misses at     on continuous frames is a figure without  test that the workload's frames fall
+                56 % (28.5 mW).                           a target, and the integration notes give  on the product's cycles.
+                                                          the share up to which the budget holds.
+X2    medium    A second descriptor word needs 4 KiB and  The descriptor stays one 32-bit word      +test=wrap and +test=memories (bases
+                a larger macro, which breaks the die      with its count and step ranges, and its   into segments 1,024 to 2,047 and past
+                goal at 51 %, and two reads a splice      base counts pairs of segments: segment    2,047), and the sign-off fault with
+                move the latency to 21 cycles.            2 x base + k x MODES + m, modulo 2,048.   the base not doubled.
+X3    low       A 9-bit primitive field at PUSH [24:16]   Primitive bit 8 is PUSH [26], and the     Bench pushes of primitives 255 and 256
+                takes zone bit 0, so a product write of   zone stays at [25:24].                    to zones 0 and 3, the sign-off fault
+                primitive 5 to zone 1 would push 261 to                                             with bit 8 taken from PUSH [24], and
+                zone 0.                                                                             the interface table of release 1.7.
+X4    low       The segment read at 7.58 ns keeps +0.14   The product's advance of about 0.5 ns on  Per-class slack at the first
+                to -0.05 ns with no clock advance, and    the segment SRAMs' clock pins is kept,    placement (segment read, segment
+                the plan named the inputs' hold as the    paid by the inputs' setup at the slow     inputs, read hold), and sign-off of
+                advance's cost, where it is the inputs'   corner and the read path's hold at the    the routed derivative.
+                setup and the read path's hold.           fast corner, both read at the first
+                                                          placement.
+====  ========  ========================================  ========================================  ====================================

@@ -594,3 +594,69 @@ The views hold the constraints of modes func and shift only. The chip times
 mode capture with the figures of section 7.1; the block's capture
 constraints are constraints/awg_capture.sdc in the repository and are not
 copied into the views.
+
+15. The deep-memory derivative
+==============================
+
+Release 1.7 is a new layout of the block with twice the segment and
+descriptor memory (specification, section 16) on a larger die. Its port
+names, pin sides, the order of pins along each edge, clocks, modes, port
+budgets, supply layers and latency are those of release 1.4, and software
+sees only the differences that the interface specification gives at the
+end of its section 3. Its pin positions and outline are its own, so a chip
+takes it as a new macro. Its views carry the same file names as 1.0's and
+add awg_capture.sdc, the constraints of mode capture, built by ``make
+deep-views`` into build/deep/views, and none of them may be mixed with
+those of earlier releases.
+
+The next table gives the outline and the pins by edge, from the final DEF
+of the derivative, in um from the die's lower-left corner.
+
+================================  =========  ======================================
+Item                              Edge       Place
+================================  =========  ======================================
+Die                                          2,092.80 x 1,307.88 um (2,737,131 um2)
+Core                                         2,068.80 x 1,285.20 um at (12.00, 11.34)
+ts_value, ts_strobe               west       y 443.10 to 503.58, 1.26 um apart
+scan_in                           west       y 506.10 to 514.92
+evt_in_data, evt_in_valid         west       y 522.48 to 925.68, 4.20 um apart
+evt_out_data, evt_out_valid       east       the heights of evt_in, bit for bit
+scan_out                          east       y 31.50 to 60.90
+dac_code, dac_channel, dac_valid  south      x 1,041.60 to 1,092.00
+AXI, irq, clocks, resets, test    north      x 986.40 to 1,101.60, 0.96 um apart
+clk_core, clk_axi                 north      x 1,045.92 and 1,046.88
+TopMetal1 straps                  all        34 VDD and 35 VSS, 4 um at a 60 um pitch
+================================  =========  ======================================
+
+The latency from the cycle that samples ts_strobe to the cycle that drives
+zone 0's first code is 20 clk_core cycles, fixed and the same every frame,
+as in releases 1.0 to 1.6.
+
+The model comparison of the derivative's views (make deep-model-compare)
+reads the register arrivals below.
+
+===========  ======  ===========  ============  ==========
+Clock        Corner  Early (ns)   Late (ns)     Mean (ns)
+===========  ======  ===========  ============  ==========
+clk_core     slow    1.596        1.764         1.675
+clk_core     fast    0.656        0.725         0.683
+clk_axi      slow    1.099        1.214         1.163
+clk_axi      fast    0.453        0.500         0.479
+===========  ======  ===========  ============  ==========
+
+The segment SRAMs' clock pins are taken 0.65 ns ahead of the clk_core
+register mean, which the views carry like any other internal arrival.
+
+The power budget of 26.8 mW holds on the derivative's workload, whose
+frames take 42.4 % of its cycles. With power taken as linear in the frame
+share between the workload (25.49 mW) and continuous frames (37.60 mW),
+the budget holds up to a frame share of about 48 %. The chip must keep
+the derivative's frames below that share over any window that its supply
+budget averages, or budget 37.6 mW.
+
+The chip's feed points on the derivative's straps are those of its own
+supply file (signoff/awg_deep.supply.toml), on the TopMetal2 lines of 1.0
+(VDD from 60 um and VSS from 135 um, 150 um apart). Its 27 spare groups are
+tied and fixed as in 1.3. Its scan test follows section 7, with every flop
+on one of the eight chains and the pattern view in
+build/atpg/deep/patterns.view.

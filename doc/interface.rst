@@ -166,6 +166,29 @@ are outside the map. A read of them gives SLVERR and returns 0, and a write
 gives SLVERR and changes nothing, as at any other offset outside the map.
 Software tells the releases apart by CONFIG.
 
+The deep-memory derivative (release 1.7) has twice the segment and
+descriptor memory of release 1.4. Its registers, interrupt bits, request
+rules and port timing are 1.4's, and the next table gives what differs.
+
+======================================  ==========================  ==========================
+Item                                    Releases 1.0 to 1.4         Release 1.7
+======================================  ==========================  ==========================
+CONFIG                                  0x00042047                  0x01042047 ([27:24] = 1)
+Descriptors                             0x1000 to 0x13FC (256)      0x1000 to 0x17FC (512)
+Segments                                0x4000 to 0x5FFC (1,024)    0x4000 to 0x7FFC (2,048)
+PUSH primitive number                   [23:16]                     [26] bit 8, [23:16] bits 7:0
+Segment of zone mode m, segment k       base + 7k + m, modulo       2 x base + 7k + m, modulo
+                                        1,024                       2,048
+======================================  ==========================  ==========================
+
+CONFIG [27:24] gives the memory depth, 0 for 1,024 segments and 256
+descriptors and 1 for 2,048 and 512. A PUSH with bit 26 at 0 pushes a
+primitive of 0 to 255, as in earlier releases, where bit 26 is ignored. In
+release 1.7 the offsets 0x1800 to 0x3FFC are outside the map, as in every
+release, and 0x6000 to 0x7FFC hold segments 1,024 to 2,047. Accesses to
+them stall while the core domain is in reset, as every descriptor and
+segment access does.
+
 4. Requests that meet
 =====================
 

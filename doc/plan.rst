@@ -1384,3 +1384,171 @@ sample less its unused and redundant faults, p the test coverage and
 z = 1.96, the lower end is
 (p + z²/2n - z·sqrt(p(1 - p)/n + z²/4n²)) / (1 + z²/n).
 At n = 1,960 the bar is met from a measured coverage of about 96 %.
+
+16. Deep-memory derivative
+==========================
+
+The deep-memory derivative (release 1.7) is the product's function with
+twice the segment memory and twice the descriptor memory, for traps with
+longer transport sequences. It is release 1.4's function, with the 1.1
+counters, the 1.3 clock gates and the ENDED interrupt at MODES = 7, built
+as a new layout from synthesis of the same sources with the derivative's
+own patch. Its clocks, modes, port budgets, port names, pin sides and pin
+order are the product's. The table compares it with the product.
+
+=====================================  ==========================  ==========================
+Item                                   Product (1.4, 1.6)          Deep-memory derivative
+=====================================  ==========================  ==========================
+Segments, SRAMs                        1,024 in two 512x64         2,048 in two 1024x64
+Descriptors, SRAM                      256 in one 256x32           512 in one 512x32
+Calibration SRAMs                      four 2P 256x32, 8 sets      unchanged
+Macro area                             734,760 um2                 992,684 um2
+Segment read, clock to output (slow)   6.42 to 6.73 ns             7.27 to 7.58 ns
+Descriptor read, clock to output       5.13 to 5.44 ns             6.38 to 6.69 ns
+Segment read energy (typical)          68.9 pJ                     91.8 pJ
+Segment number, primitive number       10 bits, 8 bits             11 bits, 9 bits
+Latency, strobe to zone 0's code       20 cycles                   20 cycles
+Scan                                   ENDED flops off chains      every flop on a chain
+=====================================  ==========================  ==========================
+
+16.1 Function
+-------------
+
+A segment number and its address have 11 bits, and a primitive number 9
+bits, in the queue entries, the splice, the descriptor read and the
+segment address. u_seg0 holds segments 0 to 1,023 and u_seg1 segments
+1,024 to 2,047, split on bit 10 of the segment number.
+
+The descriptor stays one 32-bit word with the fields of section 4.4. Its
+base counts pairs of segments, so mode m of zone z reads segment
+(2 x base + seg x MODES + m) modulo 2,048. A base of 10 bits reaches
+every even segment. A second descriptor word would need a 1024x32 or
+512x64 macro, a window of 4 KiB and a second read in each splice, which
+moves zone 0's state to edge 5 and the latency to 21 cycles, and the
+larger macro takes the die past its goal at the low end of the
+floorplan band.
+
+Bit 8 of a pushed primitive number is PUSH [26], and the zone stays at
+[25:24], so a product write that pushes primitives 0 to 255 keeps its
+meaning. The descriptor window grows to 0x1000 to 0x17FC and the segment
+window to 0x4000 to 0x7FFC. CONFIG [27:24] reads 1, where earlier parts
+read 0. The awg interface gives what software sees.
+
+16.2 Size
+---------
+
+The derivative's netlist, synthesized at the slow corner from the patched
+sources (make deep-synth), first had 23,176 cells, 22,050 of them logic,
+against the product's 23,094. The die follows from 53 % starting
+utilization at 1.6:1 on that netlist, with the core margins of release
+1.0 (record r21).
+
+=====================================  ==========================
+Item                                   Value
+=====================================  ==========================
+Standard cells after synthesis         365,034 um2
+Scan flops swapped in (3,742)          +54,316 um2
+Macros (2 x 1024x64, 512x32, 4 x 2P)   992,679 um2
+Core at 53 %                           2,664,204 um2
+Core (4,310 sites x 340 rows)          2,068.80 x 1,285.20 um
+Die                                    2,092.80 x 1,307.88 um
+Die area                               2,737,131 um2
+Starting utilization                   53.11 %
+=====================================  ==========================
+
+The die is under the goal of 2,860,000 um2. With the synthesis margins of
+section 16.5 the netlist has 23,253 cells and starts at 53.12 % on the
+same core. From here the die and core are fixed figures of the
+derivative's settings, and its floorplan stops when a netlist leaves the
+band of 51 to 55 %.
+
+16.3 Floorplan
+--------------
+
+The derivative keeps the product's arrangement (section 12.5) on the
+larger die. The segment SRAMs stand in the north corners with their pins
+facing south onto the Horner stages, and the north window between them
+(500 um) takes the 121 north pins and, below them, the AXI slave. The
+calibration SRAMs form the south row and the second tier, and u_desc is
+turned in the south-west corner with its pins facing east toward the
+sequencer. The DAC window lies between u_cal0 and u_cal1 on the south
+edge, moved to the nearest pair of TopMetal1 straps, since with the window
+centred no VDD strap crosses its short rows on this die. The band between
+the second tier and the north row (522 to 945 um) is free of macros from
+edge to edge and carries the event bus from west to east at 4.20 um, bit
+i at the same height on both edges.
+
+The wires that cross each channel set its size. The north window carries
+the AXI slave's 189 wires to the sequencer, 83 to the segment SRAMs and
+184 to the calibration. The band carries the event bus (97 wires across
+the die), the timestamp (49), the sequencer's requests from the AXI slave
+(189) and the zone state from the sequencer to the interpolator (37),
+about 370 of its 1,070 Metal3 tracks. The tier window (341 um) carries
+the mode values (24 wires) and the calibration's AXI port (184).
+
+Two arrangements were placed and routed globally (record r21). With
+u_desc at the west end of the second tier, the tier window narrows to
+216 um, calibration stage 1 falls behind it and the stage spread at
+global routing is 1.77 ns. The table gives the figures of both at the
+product's advance of 0.50 ns.
+
+====================================  =============  =============
+Figure (ns)                           u_desc turned  u_desc in tier
+====================================  =============  =============
+Placed segment read                   0.315          0.313
+Placed segment SRAM inputs            1.544          1.029
+Placed descriptor read                1.210          0.849
+Placed descriptor inputs              3.532          3.839
+Setup at global routing               +0.791         +0.815
+Stage spread at global routing        1.073          1.772
+Global route overflow (edges)         0              0
+====================================  =============  =============
+
+Over the SRAMs only Metal5 is open, and it carries the macro grid. The
+grid is the product's, drawn by query on the new die, with 34 VDD and 35
+VSS TopMetal1 straps at a 60 um pitch, which are the block's supply pins.
+The chip's feed points on them are in the derivative's own supply file.
+
+16.4 SRAM paths
+---------------
+
+The 1024x64 read of 7.27 to 7.58 ns is the tightest path, so the segment
+SRAMs' clock pins are taken ahead of the clk_core register mean. The
+advance is paid by the SRAM inputs' setup at the slow corner and by the
+read's hold at the fast corner. The table gives the three classes after
+the clock tree at the first placement (record r21).
+
+=======  ===================  ===================  =================
+Advance  Segment read setup   Segment input setup  Read hold, fast
+=======  ===================  ===================  =================
+0.50     0.739 ns             1.147 ns             2.319 ns
+0.65     1.003 ns             1.199 ns             2.185 ns
+0.80     1.144 ns             1.375 ns             2.136 ns
+=======  ===================  ===================  =================
+
+The advance is 0.65 ns. At 0.80 ns the tree could reach u_seg1's clock pin
+only from a trunk net with a slew of 0.26 ns. The descriptor read of 6.38
+to 6.69 ns keeps about 1.4 ns without an advance, since its data is
+registered at the SRAM's pins and its address and enables leave registers
+of the sequencer. The kit gives no minimum cycle time for the 1024x64 and
+512x32 macros, so an access every cycle at 8.680 ns rests on the kit's
+Liberty alone, as the grade's does.
+
+16.5 Layout settings
+--------------------
+
+The derivative takes the product's settings (flow/lowpower.tcl) and its
+own, in deep/settings.tcl. Besides the floorplan and the advance, three
+follow from the stage spread (record r22). Synthesis gives the compound
+adds 2.0 ns of margin instead of 1.5, and gives it also to the carry and
+tie registers of calibration stage 2, whose 14-bit low add had been built
+as a ripple chain. Repair after the tree aims at 1.9 ns, which speeds the
+weak cells on long wires of the carry-save stages, and the repairs after
+the tree and at global route hold the placement's slew limit of 0.75 ns.
+The routed stages lie from 2.513 to 3.271 ns, a spread of 0.758 ns, and
+0.921 ns on a second placement seed.
+
+The spare cells are 27 groups on a lattice of 230 um, 4,361 um2 or 1.04 %
+of the derivative's 419,350 um2 of cells after scan, placed by query and
+fixed before global placement. They are not counted in the starting
+utilization.

@@ -48,6 +48,18 @@ Run  MODES  Change                              Stage      WNS (ns)  TNS (ns)  H
 34   4      segment SRAMs 40 um from the edge   routed     +1.796    0.000     +0.148     0         n/a                r16
 35   4      ECO resizes the cell under a ring   sign-off   +1.796    0.000     +0.139     0         0    25,744        r17
 36   7      capture hold pairs on 1.4 (1.6)     sign-off   +1.211    0.000     +0.074     n/a       0    n/a           r18
+37   7      deep, product arrangement           global     +0.791    0.000                0         n/a                r21
+38   7      deep, u_desc in the second tier     global     +0.815    0.000                0         n/a                r21
+39   7      segment clocks 0.65 ns ahead        global     +1.027    0.000     +0.150     0         n/a                r21
+40   7      segment clocks 0.80 ns ahead        global     +1.153    0.000                0         n/a                r21
+41   7      repair after the tree to 1.9 ns     global     +0.982    0.000     +0.150     0         n/a                r22
+42   7      2.0 ns margin on compound adds      global     +0.998    0.000     +0.150     0         n/a                r22
+43   7      run 42 routed                       routed     +1.004    0.000     +0.141     0         n/a                r22
+44   7      repair after the tree to 2.3 ns     routed     +1.012    0.000     +0.141     0         n/a                r22
+45   7      repair after the tree to 2.6 ns     routed     +1.007    0.000     +0.143     0         n/a                r22
+46   7      margin on calibration stage 2       sign-off   +1.056    0.000     +0.123     0         0    31,306        r22
+47   7      run 46, repair to 2.3 ns            routed     +1.054    0.000     +0.140     0         n/a                r22
+48   7      run 46 on placement seed 2          routed     +0.986    0.000     +0.141     0         n/a                r22
 ===  =====  ==================================  =========  ========  ========  =========  ========  ===  ============  ======
 
 The routed area of run 8 is 479,181 um2 of cells and seven macros in a core
@@ -77,4 +89,10 @@ routing. Run 36 is the product's change of release 1.6 on the routed,
 filled 1.4 database, two pairs of spare inverters ahead of one scan
 enable. Its hold figure is that of mode capture at the fast corner, and
 its cells are 1.4's. Record r20 gives release 1.6's record run and release
-runs, with run 36 rebuilt from a clean checkout.
+runs, with run 36 rebuilt from a clean checkout. Runs 37 to 48 are the
+deep-memory derivative (release 1.7), laid out from synthesis of the 1.4
+sources with its own patch on its own floorplan and larger die. Runs 37
+to 40 are floorplan and clock advance trials, and run 46 is the layout
+that is signed off. Run 48 is run 46's floorplan and settings on another
+placement seed, which make deep-second-placement rebuilds to show the
+stage spread.
