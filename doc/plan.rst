@@ -1552,3 +1552,17 @@ The spare cells are 27 groups on a lattice of 230 um, 4,361 um2 or 1.04 %
 of the derivative's 419,350 um2 of cells after scan, placed by query and
 fixed before global placement. They are not counted in the starting
 utilization.
+
+16.6 Power
+----------
+
+The power goal is the block's budget on the chip, 26.8 mW, on the
+derivative's workload over the whole run at the typical corner. That
+workload is the product's frames in the same cycles (150 frames in 11,319
+cycles, frames in 42.4 % of them), with segment and descriptor numbers
+spread over both whole memories. Each 1024x64 read costs 91.8 pJ against
+68.9 pJ in the 512x64, 28 reads a frame. Sign-off reads 25.49 mW on the
+workload (record r23), against the product's 24.05 mW, and 37.60 mW on
+continuous frames, a figure without a target. Taken as linear in the
+frame share between those two, the budget holds up to a share of about
+48 %.

@@ -1659,3 +1659,340 @@ builds, 192 patterns and 200 faults, held to a floor of 80 %.
   it finds only what the wrappers and the copy step add. It does not drive
   X on data or mask pins, and the two ports run only at the 2:1 clock
   relation of awg.
+
+11. Release 1.7, the deep-memory derivative
+===========================================
+
+The deep-memory derivative runs the testbench of release 1.4 on its own
+RTL and its own vectors. make deep-src copies the 1.4 sources to
+build/deep/src, applies deep/rtl.patch and deep/model.patch, points the
+copy's design file and testbench at the copy, and writes the vectors with
+the copy's model into build/deep/src/tests/cases. The testbench needs no
+patch, since nothing in it depends on the memory depth. The copy's model
+takes the memory depth of CONFIG [27:24] and builds the derivative by
+default. Given --depth 0 with --check, it writes the 1.4 vectors byte for
+byte, and the vectors of releases 1.0 to 1.6 are not touched.
+
+11.1 Runs
+---------
+
+The twelve runs keep their names, seeds and steps. The next table gives
+the size of each run on the derivative.
+
+==========  =========  =========
+Run         Frames     Cycles
+==========  =========  =========
+workload    150        11,319
+splice      55         11,523
+order       120        17,615
+wrap        40         4,379
+horner      22         6,551
+calset      26         6,941
+memories    74         7,453
+early       180        14,237
+resets      35         9,263
+transfer    0          7,449
+counters    7,585      1,207,073
+saturation  5,465      1,139,195
+==========  =========  =========
+
+The workload run keeps the product's frames in the same cycles (150 frames
+in 11,319 cycles), with its descriptors at 5, 300, 130, 511, 260, 70, 400
+and 255, so that its bases reach all four halves of the segment memory,
+cross from u_seg0 into u_seg1 and wrap past 2,047. The generator compares
+the timing of every frame entry and command of the derivative's workload
+with the product's, under both orders of events that the model considers,
+and stops with an error on any difference. With the last strobe moved by
+one cycle it stopped with "frame entry 150 at cycle 6934 early and 19734
+late, the product's at 6933 and 19733", and test_deep_workload_cycles of
+the model tests repeats that refusal. On the RTL, one trace of each
+workload gave the 150 strobes on the same cycles and every DAC code equal.
+
+11.2 Cases
+----------
+
+The cases that deep/model.patch adds are listed in the next table.
+
+=========  ===============================================================================
+Run        Case
+=========  ===============================================================================
+memories   writes, reads and byte lanes on segments 1,024, 1,535, 1,536 and 2,047 and on
+           descriptors 256, 383 and 511
+memories   a write and a read back at 0x13FC, 0x1400, 0x17FC, 0x5FFC, 0x6000 and 0x7FFC,
+           all answered OKAY
+memories   three accesses at 0x1800, answered SLVERR with reads of 0, after which
+           descriptor 0, segment 0 and the six words above read back unchanged
+memories   a write and a read at 0x8000, calibration macro 0 set 0, answered OKAY
+memories   frames on primitives 256, 383, 400 and 511, reading segments 600 (upper half of
+           u_seg0), 1,040, 1,600 and 2,034 to 2,047
+wrap       primitive 0 at base 1,023, whose segments 2,046 and 2,047 wrap to 0, and others
+           at bases 1,010, 513 and 760
+splice     primitive 255 pushed to zone 0 and 256 to zone 3, then the other way round, and
+           primitive 258 to zone 1
+splice     a product-format push of primitive 5 to zone 1, and a push with bits 31:27 set
+splice     slot pops: every queue slot of every zone pops primitives 341 and 170
+resets     writes to 0x7FFC, 0x17FC, 0x6000 and 0x1400 and a read of 0x7FFC, each stalled
+           in a core reset
+=========  ===============================================================================
+
+Every run reads CONFIG as its first access and compares all 32 bits with
+0x01042047. The model's unit tests gain six tests for the base in pairs
+and its wrap, PUSH bit 26, the windows, CONFIG, the workload cycles and the
+responses of the new cases. All 42 pass (make deep-model-test). Each rule,
+broken in a copy of the model, failed at least one of them: the base not
+doubled, the wrap at 1,024, bit 26 ignored, bit 8 taken from bit 24, either
+window at the product's size, CONFIG without its depth field, and CONFIG
+compared in 24 bits.
+
+The cases were seen to fail on a bad RTL. The faults below were written
+into scratch copies of the derivative's RTL.
+
+======================================  ======================================
+Fault                                   Runs that fail
+======================================  ======================================
+base not doubled (sign-off fault)       11 of 12, all but transfer
+primitive bit 8 from PUSH [24]          11 of 12, all but transfer
+(sign-off fault)
+PUSH bit 26 ignored                     memories, splice, workload
+descriptor window of 256                4 runs
+segment window of 1,024                 7 runs
+CONFIG depth 0                          all 12, at the CONFIG read
+0x1800 decoded as descriptor 0          memories, at the new 0x1800 case
+======================================  ======================================
+
+The sign-off configuration holds the first two as [[fault]] entries, each
+to fail the workload run.
+
+11.3 Checks
+-----------
+
+The function checks of the derivative gave the results below, in its
+sign-off on the working build (make deep-signoff, commit 2661852), with
+the ten ENDED runs (make deep-ended-cases) on the derivative's own model.
+
+=========================  ==================================
+Check                      Result
+=========================  ==================================
+bench, twelve runs         all pass, 91 s in sign-off
+coverage, lines            790 of 790
+coverage, branches         310 of 310
+gate-level simulation      24 of 24 items pass
+throughput                 1.0000 codes per cycle
+latency                    20 cycles in every frame, spread 0
+latency, RTL and netlists  20 cycles in 150 frames on the RTL, the
+                           synthesized and the final netlist
+reset, four states         11 control outputs known from cycle 2,
+                           RTL and final netlist
+ENDED cases                10 of 10 pass
+model unit tests           42 of 42 pass
+=========================  ==================================
+
+The ENDED carry cases wrote their segments at the base itself until they
+took the model's first segment of a base. On the derivative they then
+failed 8 of 10 runs with codes that the frames read from segments twice
+the base, and after the change all 10 pass, with the product's and the
+four-mode derivative's vectors unchanged.
+
+11.4 Scan test
+--------------
+
+The derivative is a new layout, so every design flop is on one of the
+eight chains, the four of the ENDED interrupt included: the final netlist
+holds 3,769 flops, 3,742 of them on the chains and the other 27 in the
+unused spare groups. The scan shift check passes all eight chains on the
+final netlist (3,742 flops, 64 pattern bits each), and fails with chain 3
+cut. The capture simulation of the final netlist against the RTL (make
+capture-deep) passed 65 patterns, 13 of them with two edges, with 225,920
+bits compared and 17,310 don't care. The capture and pattern scripts take
+the 1024x64 and 512x32 macros through wrapped models of their own, held
+to the kit's models in the compare bench and tested in their upper
+halves.
+
+The coverage run (make atpg-deep) on the sample of 2,000 faults drawn with
+seed 62017 gave the classes below.
+
+=======================  ==============
+Class                    Faults
+=======================  ==============
+Detected                 1,932
+Untestable in this test  31
+Redundant                13
+Undetected               5
+Unused                   19
+=======================  ==============
+
+The test coverage is 98.17 % (1,932 of 1,968), with a 95 % Wilson
+interval of 97.48 to 98.68 %, and the fault coverage 96.60 %. The pattern
+set has 1,243 patterns, 618,268 tester cycles or 24.73 ms at 25 MHz.
+
+11.5 Mutants
+------------
+
+The default draw comes from the sign-off of section 11.3 and the others
+from the command below, for seeds 2 to 10, each on build/deep/src as make
+deep-src writes it.
+
+    signoff run signoff/awg_deep.toml --only mutants -j 3 --seed N --out build/signoff/deep_mutants_N
+
+The results are in the next table. The bars are 85 % of all modules and
+70 % of control logic, so every draw passes. Mutants proved equivalent or
+set aside by rule are replaced by others and are not counted. The default
+draw ran beside the other checks of the sign-off, and the others alone
+with three threads.
+
+=======  ===========================  ===========================  ======
+Draw     All modules caught           Control logic caught         Time
+=======  ===========================  ===========================  ======
+default  30 of 30, 2 proved           19 of 20, 3 set aside        1330 s
+seed 2   26 of 30, 4 proved           20 of 20, 2 proved           236 s
+seed 3   26 of 30, 7 proved, 2 set    17 of 20, 1 proved           367 s
+         aside
+seed 4   30 of 30, 1 proved           19 of 20, 2 proved           145 s
+seed 5   29 of 30, 2 proved           18 of 20, 2 proved           206 s
+seed 6   28 of 30, 3 proved, 2 set    17 of 20, 1 proved           269 s
+         aside
+seed 7   28 of 30, 3 proved           19 of 20, 2 proved           254 s
+seed 8   28 of 30, 3 proved           17 of 20, 1 proved           257 s
+seed 9   27 of 30, 3 proved, 2 set    17 of 20                     393 s
+         aside
+seed 10  27 of 30, 3 proved           17 of 20                     353 s
+=======  ===========================  ===========================  ======
+
+The derivative's own lines drew the nine mutants below. The new wrappers
+awg_sram_sp1024x64 and awg_sram_sp512x32 drew 29 more, which are those
+of the product's wrappers and are caught, set aside or listed in section
+11.6 as theirs were.
+
+=======  ====================================================  ==============
+Draw     Mutant                                                Verdict
+=======  ====================================================  ==============
+default  bit 6 of a zone's slot 2 term in the pop selection    caught
+         inverted
+default  the upper-half select of u_seg0's enable stuck at 1   caught
+seed 2   a constant bit of the segment window's stall decode   caught, resets
+         inverted (axi_awaddr[15:14])
+seed 2   bit 28 of the sequencer's PUSH data inverted, which   caught
+         sets one of the bits 31:27 that the slave clears
+seed 3   bit 4 of the 11-bit frame segment sum stuck at 1      caught
+seed 4   the segment window's term of the stall decode         caught, resets
+         inverted
+seed 6   bit 4 of a zone's slot 0 term in the pop selection    caught,
+         stuck at 0                                            memories
+seed 9   bit 6 of zone 0's slot 2 term in the pop selection    survived, see
+         stuck at 0                                            section 11.6
+seed 10  a constant bit of the segment window decode           caught
+         inverted (address[13:12])
+=======  ====================================================  ==============
+
+Seven of the ten draws put mutants on the derivative's own changes:
+the 9-bit primitive path, the 11-bit segment path, the window and
+stall-in-reset decodes of u_axi, the PUSH data path and the upper-half
+select. No draw mutated the base doubling of the first segment, CONFIG,
+PUSH bit 26 itself, the descriptor window or the read side of the stall
+decode. The faults of section 11.2 stand in for all of them but the last,
+which only the stalled read of 0x7FFC in the resets run reaches, with no
+fault behind it.
+
+11.6 Survivors
+--------------
+
+The next table gives every mutant that no run catches in the draws above,
+and the reason. For each reason that ends with "Traces equal", a copy of
+the derivative's RTL with the mutant written in was traced at every
+output port in the ten short runs and the frames case, from two random
+starts, against the same build without it. The same comparison gave
+3,918 differing cycles in the resets run for the stall decode mutant of
+seed 2, which the bench catches there. The push_valid mutant goes out of
+range of its vector, so the check's own build of it was traced at the DAC
+and AXI ports instead.
+
+====================  ========================================  ==================================================
+Seeds                 Mutant                                    Reason
+====================  ========================================  ==================================================
+default, 6, 8, 9      u_interp.stage3_valid and stage6_valid,   As in section 8.7. Traces equal.
+                      u_calib.data_valid and sample_valid,
+                      each never reset (four mutants)
+2                     u_seq.u_request_gate held open            As in section 3.2. Traces equal.
+2                     u_seq.push_valid base moved by 16         As in section 3.2. The check's build of the
+                                                                mutant gave traces equal to its build without
+                                                                one.
+2                     u_seq.zone_update never reset             As in section 3.2. Traces equal.
+2, 6                  read register gate of u_seg0 open in      As in section 8.7, in awg_sram_sp1024x64. Traces
+                      every cycle, or of u_seg1 in every cycle  equal.
+                      without a write
+3                     u_axi.u_read_gate open in every execute   As in section 5.5. The traces differ only in
+                      cycle of a read                           axi_rdata while axi_rvalid is low, in 1,546
+                                                                cycles of five runs.
+3                     u_seq.read_stage never reset              As in section 5.5. Traces equal.
+3                     u_calib buffer 1, mode 6 also loaded by   As in section 5.5. Traces equal.
+                      zones 0 and 2
+3                     u_interp.slot_running never reset         As in section 5.5. In 15 of the 22 traces an
+                                                                early write was answered 2 to 8 clk_core cycles
+                                                                later, within the 16 clk_axi cycles of the awg
+                                                                interface, section 2, and the accesses and
+                                                                strobes after it moved with it. Every code
+                                                                matched the model.
+3                     products_update without its coefficient   As in section 8.7. Traces equal.
+                      and buffer terms
+3, 8, 10              u_interp.sram_enable stuck at 1, and      As in section 8.7. Traces equal.
+                      slot_loaded stuck at 1, alone or in the
+                      zone bypass (three mutants)
+3, 10                 u_seg0.read_data never reset (twice)      As in section 8.7, in awg_sram_sp1024x64. Traces
+                                                                equal.
+4, 5, 6               A_REN of u_seg0 or u_seg1 held high       As in section 8.7. Seeds 4 and 6 drew the same
+                      (three mutants)                           mutant. Traces equal.
+5, 6                  u_interp.slot_running never falls, or     As in section 8.7. The second is the same mutant,
+                      its fall condition inverted               since the inverted branch runs only while the
+                                                                flag is already low. Five runs took 32 to 270
+                                                                cycles longer, since the AXI segment accesses
+                                                                wait for free slots, and every code matched the
+                                                                model.
+5, 8, 9               Horner stage 1 gate without its upper     As in section 8.7. In the derivative the upper
+                      term, with that term compared with 0 or   term compares segment bit 10, which selects
+                      held, or with the time term inverted      u_seg1. Traces equal.
+                      (four mutants)
+7, 9, 10              Horner stage 1 gate held open (four       As in section 8.7. Traces equal.
+                      mutants)
+6                     u_seq.u_desc.read_data never reset        As in section 5.5, in awg_sram_sp512x32. Traces
+                                                                equal.
+7                     clock of queue entry 11's gate inverted   As in section 8.7. Traces equal.
+7, 8                  u_seq.request_open without the read       As in section 8.7. Traces equal.
+                      stages (twice)
+8                     u_axi.execute_wait without its            As in section 8.7, proved at MODES = 7 and 4
+                      CAL_SELECT term                           (section 8.10). Traces equal.
+9                     u_axi.execute_wait without its state and  As in section 8.7. Traces equal.
+                      refusal terms
+9                     bit 6 of zone 0's slot 2 term in the pop  A real fault. No run pops a primitive with bit 6
+                      selection stuck at 0                      set from slot 2 of zone 0. The slot pops case
+                                                                below catches it.
+10                    u_calib.u_sum tie bit 10 stuck at 1, and  Caught by the case ended_carry of section 8.10 on
+                      carry bit 3 of product 6's tree stuck at  the derivative (make deep-ended-cases with each
+                      0                                         mutant), outside the twelve runs.
+====================  ========================================  ==================================================
+
+The slot pops case closes the seed 9 survivor. It ends the splice run
+with eight frames in which every queue slot of every zone pops primitive
+341 and then 170, which set the odd and the even bits of the 9-bit number
+between them. Entries 2^46 ticks ahead hold the slots below the one under
+test, so the due entry takes that slot and is the only one that the frame
+picks. The splice run grows from 47 frames in 9,663 cycles to 55 frames in
+11,523 cycles, and no other vector file changes. All twelve runs pass the
+clean RTL on the new vectors from two random starts, and all 42 model
+tests pass.
+
+The mutants below were written into copies of the RTL and run on both
+sets of vectors.
+
+==================================  ====================  ========================================
+Mutant                              Before the case       With the slot pops case
+==================================  ====================  ========================================
+bit 6 of zone 0's slot 2 term       ten short runs pass   splice fails at frame 51, electrode 0
+stuck at 0 (seed 9)
+bit 8 of zone 3's slot 3 term       ten short runs pass   splice fails at frame 53, electrode 24
+stuck at 0
+each bit of each zone's and slot's  splice passes 104 of  splice fails all 288
+term stuck at 0 or 1 (288 mutants)  288
+==================================  ====================  ========================================
+
+The draws of the table in section 11.5 were run on the vectors before
+that case, so seed 9 still lists the survivor there.
