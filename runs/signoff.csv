@@ -31,6 +31,22 @@ awg_144,setup_slack_ns,0.127688
 awg_144,synth_cells,22987
 awg_144,timed_endpoints,39644
 awg_144,wire_length_um,1.9327e+06
+awg_deep,bench_dac_codes_per_cycle,1
+awg_deep,bench_strobe_to_dac_cycles,20
+awg_deep,bench_strobe_to_dac_spread,0
+awg_deep,cell_area_um2,508188
+awg_deep,core_area_um2,2.65882e+06
+awg_deep,die_area_um2,2.73713e+06
+awg_deep,excepted_endpoints,15424
+awg_deep,exceptions,11
+awg_deep,hold_slack_ns,0.122726
+awg_deep,max_delays_ns,20
+awg_deep,period_ns,8.68
+awg_deep,power_mw,25.4933
+awg_deep,setup_slack_ns,1.05649
+awg_deep,synth_cells,23246
+awg_deep,timed_endpoints,40269
+awg_deep,wire_length_um,2.04207e+06
 awg_eco,bench_dac_codes_per_cycle,1
 awg_eco,bench_strobe_to_dac_cycles,20
 awg_eco,bench_strobe_to_dac_spread,0
