@@ -478,7 +478,8 @@ X1    medium    The 26.8 mW budget was to hold on the     The workload is the pr
 X2    medium    A second descriptor word needs 4 KiB and  The descriptor stays one 32-bit word      +test=wrap and +test=memories (bases
                 a larger macro, which breaks the die      with its count and step ranges, and its   into segments 1,024 to 2,047 and past
                 goal at 51 %, and two reads a splice      base counts pairs of segments: segment    2,047), and the sign-off fault with
-                move the latency to 21 cycles.            2 x base + k x MODES + m, modulo 2,048.   the base not doubled.
+                move the latency to 21 cycles.            2 x base + k x MODES + m, modulo 2,048.   the base not doubled. No mutant draw
+                                                                                                    of seeds up to 10 reached the shift.
 X3    low       A 9-bit primitive field at PUSH [24:16]   Primitive bit 8 is PUSH [26], and the     Bench pushes of primitives 255 and 256
                 takes zone bit 0, so a product write of   zone stays at [25:24].                    to zones 0 and 3, the sign-off fault
                 primitive 5 to zone 1 would push 261 to                                             with bit 8 taken from PUSH [24], and

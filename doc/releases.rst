@@ -2,7 +2,7 @@
 awg electrode waveform engine: releases
 =======================================
 
-awg has had seven releases, each signed off and tagged. Release 1.0 is the
+awg has had eight releases, each signed off and tagged. Release 1.0 is the
 block itself, one flat block on IHP SG13G2 with seven SRAM macros, at
 MODES = 7 modes per zone. Release 1.1 makes EARLY_COUNT and SKIP_COUNT
 saturate, as an ECO on the routed 1.0 layout. Release 1.2 adds a speed
@@ -12,10 +12,12 @@ and release 1.4 adds an interrupt for the end of a zone's sequence to it in
 metal only. Release 1.5 is the four-mode derivative: the 1.4 function at
 MODES = 4, with five SRAMs on a die of 78 % of the area. Release 1.6 gives
 the three parts in production their stuck-at scan test, and mends one
-capture hold path of the product in metal on the routed 1.4 layout. The
-parts in production are the product of release 1.6 on 1.4's base layers,
-the 144 MHz grade of release 1.2 and the derivative of release 1.5, each
-with the scan test of 1.6.
+capture hold path of the product in metal on the routed 1.4 layout.
+Release 1.7 is the deep-memory derivative: the 1.4 function with 2,048
+segments and 512 descriptors on a larger die. The parts in production are
+the product of release 1.6 on 1.4's base layers, the 144 MHz grade of
+release 1.2, the four-mode derivative of release 1.5 and the deep-memory
+derivative of release 1.7, each with its scan test.
 
 The table gives what each release was built from, its sign-off
 configuration in signoff/ and its tag.
@@ -30,15 +32,17 @@ Release  Part                  Built from                                  Confi
 1.4      ENDED interrupt       a change in metal on the routed 1.3 layout  awg_lp_eco.toml   awg-1.4
 1.5      four-mode derivative  synthesis of the 1.4 sources at MODES = 4   awg_m4.toml       awg-1.5
 1.6      scan test             a change in metal on the routed 1.4 layout  awg_lp_scan.toml  awg-1.6
+1.7      deep memory           synthesis of the 1.4 sources with patches   awg_deep.toml     awg-1.7
 =======  ====================  ==========================================  ================  =======
 
 Each section gives a release's figures from the record run that signed it
 off. runs/signoff.csv holds the figures of every release from the latest
-record run, on commit cd0a2a2, which rebuilt the released 1.0 to 1.4
-layouts byte for byte (section 7). The sections of releases 1.0 to 1.5
-give the figures of the record runs that signed them off; in the latest
-one, the configurations of the grade, the derivative and 1.4 as released
-also time mode capture.
+record run, on commit 42abfb1, which rebuilt the released 1.0 to 1.6
+layouts byte for byte (section 8); the rows of 1.0 to 1.6 came out equal
+to those of the record run on commit cd0a2a2 (section 7). The sections of
+releases 1.0 to 1.5 give the figures of the record runs that signed them
+off; since release 1.6, the configurations of the grade, the four-mode
+derivative and 1.4 as released also time mode capture.
 
 1. Release 1.0
 ==============
@@ -621,24 +625,134 @@ Still open in release 1.6:
 * The ENDED cases of 1.4 and the derivative still run outside the sign-off
   command.
 
-8. Open in every release
+8. Release 1.7: the deep-memory derivative
+==========================================
+
+Release 1.7 is the product's function with twice the segment memory and
+twice the descriptor memory, for traps with longer transport sequences:
+2,048 segments in two 1024x64 SRAMs and 512 descriptors in one 512x32, on
+a die of 2,092.80 x 1,307.88 um (awg specification, section 16; awg design
+review, section 10). Its function is release 1.4's at MODES = 7, built
+anew from synthesis of the 1.4 sources with the derivative's patches in
+deep/. Segment numbers grow to 11 bits and primitive numbers to 9, the
+descriptor's base counts pairs of segments, primitive bit 8 is PUSH [26],
+the descriptor and segment windows end at 0x17FC and 0x7FFC, and CONFIG
+reads 0x01042047 (awg interface, section 3). The floorplan keeps the
+product's arrangement, chosen over u_desc in the second tier by placed
+trials, and the segment SRAMs' clocks are taken 0.65 ns ahead of the
+register mean (records r21 and r22). Every flop is on a scan chain.
+signoff/awg_deep.toml signs it off with the locked limits and the capture
+limits, frozen against 1.4's ports and pin order. ``make deep-TARGET``
+makes its steps and checks in build/deep.
+
+.. image:: images/awg_deep_routed.png
+   :width: 600px
+   :alt: routed deep-memory derivative
+
+The picture shows the routed derivative: the two 1024x64 segment SRAMs in
+the north corners with the AXI window between them, the event bus band
+across the die below them, the calibration SRAMs in two tiers, u_desc
+turned in the south-west corner, and no signal wire over any SRAM.
+
+The figures below come from ``make signoff SIGNOFF_ARGS=--record`` on a
+clean checkout of commit 42abfb1, which rebuilt and signed off releases 1.0
+to 1.6 in three lanes side by side, built, signed off and checked the
+derivative, ran the scan test of the four parts, and found the 1.0 to 1.6
+DEF and GDS equal to the released files byte for byte, in 132 minutes 58
+seconds (record r23). The derivative's DEF and GDS from that checkout equal the working
+build's. ``signoff run signoff/awg_deep.toml --release`` on a clean
+checkout of commit 9733b10, which holds the record and the splice case of
+section 11.6 of the verification notes, with the derivative built there
+anew to the same DEF and GDS, gave SIGNOFF PASS with 32 checks, record 18
+of 18 and nothing pending, in 19 minutes 19 seconds, and ``signoff lock``
+passed. Release 1.7 is tagged awg-1.7.
+
+==============================  ================================  ===================================  ===========================
+Target                          Specification                     Measured                             Run
+==============================  ================================  ===================================  ===========================
+clk_core setup, slow, OCV       8.680 ns, slack >= 0              +1.056 ns, TNS 0                     sign-off
+clk_axi, shift mode setup       17.360 ns, 40 ns                  met; shift +10.478 ns                sign-off
+Capture setup, slow and fast    40 ns, slack >= 0                 +10.478, +13.834 ns                  sign-off, mode capture
+Hold, slow and fast             slack >= 0                        +0.397 ns slow, +0.123 ns fast,      sign-off
+                                                                  every mode
+Port budgets                    4.3, 3.9, 3.5, 7.8 ns             met, port skew 0.115 ns              sign-off
+Segment read, inputs, read      slack >= 0                        +1.003, +1.199, +2.185 ns after      record r21
+hold                                                              the tree at 0.65 ns advance
+Die area                        at most 2,860,000 um2 (goal)      2,737,131 um2, 1.6:1                 sign-off goals
+Starting utilization            53 %, band 51 to 55 %             53.12 %; routed 56.4 %               floorplan report
+Static IR drop                  2 % per rail, 1 % for the block   0.092 % on VDD, 0.080 % on VSS       sign-off
+Strobe to zone 0's first code   <= 26 cycles, fixed               20 cycles in every frame, RTL,       sign-off bench, deep-latency
+                                                                  synthesized and final netlists
+Stage balance, routed           each stage within 1.3 ns          0.758 ns (2.513 to 3.271 ns);        deep-route-report,
+                                                                  0.921 ns on placement seed 2         deep-second-placement
+Throughput                      one code per cycle                1.0000 on the workload               sign-off bench
+Power on the workload, typical  at most 26.8 mW (goal)            25.49 mW (product: 24.05 mW)         sign-off power
+Power on continuous frames      beside the goal, no target        37.60 mW (product: 35.52 mW)         deep-frames-power
+Cells                           ceiling 60,000                    23,246 synthesized (product          sign-off size
+                                                                  23,094); 31,306 placed
+Clock slew, skew                at most 150 ps at every pin       63 ps; skew 0.191 ns                 sign-off clocks
+DRC, LVS, antennas, router      no violation, no waiver           0, pass, 0, 0                        sign-off
+Stricter antenna deck           no marker                         0 markers in 31 categories           deep-antenna-strict
+Equivalence                     layout equals the patched RTL     EQUIVALENT; equiv and rtl pass       deep-routed-equivalence
+Coverage, mutants               100 %; 85 % and 70 % of a draw    100 %; 30 of 30, 19 of 20;           sign-off, ten draws
+                                                                  seeds 2 to 10 pass
+Scan shift, reset               every chain; outputs known        8 chains, 3,742 flops; 11 outputs    deep-scan-shift-final,
+                                                                  known from cycle 2                   deep-reset-xcheck
+Capture simulation              no mismatch                       65 patterns, 225,920 bits            capture-deep
+Stuck-at test coverage          Wilson lower end >= 95 %          98.17 % (97.48 to 98.68 %)           atpg-deep
+Sign-off                        SIGNOFF PASS                      SIGNOFF PASS, 30 checks               make signoff
+Release run                     SIGNOFF PASS, nothing pending     SIGNOFF PASS, 32 checks               --release
+==============================  ================================  ===================================  ===========================
+
+Closed in release 1.7: the deep-memory derivative, planned and reviewed
+before its floorplan was fixed, with its floorplan chosen by placed
+trials, its clock advance set from the per-class slack of the first
+placement, its stage spread shown on two placements, its layout, views
+with mode capture's constraints, scan test, latency, reset, equivalence
+and antenna checks; make signoff in three lanes side by side, with the
+scan test of the four parts; the 1.6 change's latency and stricter
+antenna checks in make; and the released 1.0 to 1.6 layouts compared with
+their digests.
+
+Still open:
+
+* The record checkout stood outside the folder of the locked files, so
+  the record run's lock check was not applicable and each configuration
+  counts one check fewer there; the release run and ``signoff lock`` ran
+  it (record r23).
+* The splice case for the survivor of mutant draw 9 came after the record
+  run started, so the record's bench ran without it; the release run and
+  the working build ran it. The draws of seeds 2 to 10 ran on the working
+  build only, and no draw reached the base doubling, CONFIG, PUSH bit 26
+  or the descriptor window, which the faults of the sign-off and the
+  model tests stand for.
+* The power budget holds on the derivative's workload (frames in 42.4 %
+  of the cycles) and up to about 48 % frames; on continuous frames it
+  draws 37.60 mW (awg integration, section 15).
+* An access every cycle to the 1024x64 and 512x32 macros at 8.680 ns
+  rests on the kit's Liberty alone, which gives no minimum cycle time.
+* Two survivors of draw 10 in the calibration sum are caught only by the
+  ENDED carry case, outside the twelve runs of the sign-off bench.
+
+9. Open in every release
 ========================
 
-The points below hold for every release, the three parts in production
+The points below hold for every release, the four parts in production
 among them.
 
 * The drop is read with the supply fed where assumed chip TopMetal2 straps
   cross the block's straps (awg integration, section 6), not at real bumps.
 * The stricter KLayout antenna deck found nothing on the 1.0, 1.1, grade and
   product GDS when it was run by hand (records r04, r06, r09 and r11). make
-  signoff runs it on 1.4 and the derivative only, and on 1.4 the worst ratio
-  at half the limits was 199.7 against 200 (record r14), so a small margin.
+  signoff runs it on 1.4, the 1.6 change and both derivatives only, and on
+  1.4 the worst ratio at half the limits was 199.7 against 200 (record r14),
+  so a small margin.
 * The Liberty models read the reset ports' bound 0.3 to 1.24 ns optimistic
   and cover mode func only; the hand-off SPEF comes from the flow's own
   extraction, about 2 % above sign-off's (awg integration, section 3).
 
-9. Building
-===========
+10. Building
+============
 
 The project needs the IHP SG13G2 kit at $PDK_ROOT, the IHP platform of
 OpenROAD-flow-scripts at $FLOW_HOME, OpenROAD, KLayout, Verilator, Python 3
@@ -692,23 +806,33 @@ Command                         Result
 ``make m4-cut-proof``           the derivative's stage cut proved at MODES = 4 and 7
 ``make scan-eco-layout``        the product's capture hold change, build/scan_eco
 ``make scan-eco-signoff``       the change's sign-off and its own checks
-``make capture-parts``          the capture simulation of the three parts
+``make deep-final``             the deep derivative's routed layout and GDS, build/deep/final
+``make deep-signoff``           the deep derivative's sign-off and its own checks
+``make deep-views``             the deep derivative's views with mode capture's SDC
+``make deep-second-placement``  the deep derivative routed on placement seed 2
+``make deep-ended-cases``       the ENDED cases on the deep derivative
+``make capture-parts``          the capture simulation of the four parts
 ``make atpg-parts``             each part's pattern view and its coverage run
 ``make scan-test``              both, the SRAM model comparison and self-tests
-``make check-released``         the rebuilt 1.0 to 1.4 files against their digests
+``make check-released``         the rebuilt 1.0 to 1.6 files against their digests
 ==============================  ===================================================
 
-``make signoff`` builds every stage of 1.0 from the sources to GDS, runs the
-whole sign-off and the project's own checks on it, then makes the 1.1 change
-and does the same for that layout, then builds, signs off and checks the
-grade and the low-power product, makes, signs off and checks the 1.4
-change on the product and the capture hold change on 1.4, builds, signs
-off and checks the derivative, runs the scan test of the three parts, and
-compares 1.0 to 1.4 with the released digests. ``SIGNOFF_ARGS`` passes
-``--record`` or ``--release`` to the sign-off command, and
-``ECO_SIGNOFF_ARGS``, ``G144_SIGNOFF_ARGS``, ``LP_SIGNOFF_ARGS``,
-``END_SIGNOFF_ARGS``, ``SCAN_ECO_SIGNOFF_ARGS`` and ``M4_SIGNOFF_ARGS`` to
-the 1.1, grade, product, 1.4, capture change and derivative runs alone.
+``make signoff`` makes the sources of every release, then runs three lanes
+side by side at ``SIGNOFF_THREADS`` (5) each. The first builds every stage
+of 1.0 from the sources to GDS, runs the whole sign-off and the project's
+own checks on it, then makes the 1.1 change and does the same for that
+layout, then builds, signs off and checks the grade. The second builds,
+signs off and checks the low-power product, the 1.4 change on it and the
+capture hold change on 1.4. The third builds both derivatives and, once
+the 1.4 layout that their frozen check reads is made, signs off and checks
+them. Each lane ends with the capture simulation and coverage run of its
+parts, and then the SRAM model comparison and the scan test's self-tests
+run, and 1.0 to 1.6 are compared with the released digests.
+``SIGNOFF_ARGS`` passes ``--record`` or ``--release`` to the sign-off
+command, and ``ECO_SIGNOFF_ARGS``, ``G144_SIGNOFF_ARGS``,
+``LP_SIGNOFF_ARGS``, ``END_SIGNOFF_ARGS``, ``SCAN_ECO_SIGNOFF_ARGS``,
+``M4_SIGNOFF_ARGS`` and ``DEEP_SIGNOFF_ARGS`` to the 1.1, grade, product,
+1.4, capture change and derivative runs alone.
 
 Releases 1.0 to 1.4 are still built by the same tree, byte for byte as
 released; ``make ended-layout`` builds 1.4 from the routed product and
@@ -736,6 +860,7 @@ eco/                 the 1.1 patches, the change's layout script and settings
 lowpower/            the product's power patches, applied after the 1.1 patches
 ended/               the 1.4 patches, the change's layout script and settings
 m4/                  the derivative's patches, floorplan, row check and settings
+deep/                the deep derivative's patches, floorplan, settings and rules
 scan_eco/            the 1.6 capture hold change's layout script and settings
 capture/             the capture simulation, its benches and SRAM wrappers
 atpg/                the pattern generator and fault simulator of the scan test

@@ -1766,9 +1766,10 @@ to fail the workload run.
 11.3 Checks
 -----------
 
-The function checks of the derivative gave the results below, in its
-sign-off on the working build (make deep-signoff, commit 2661852), with
-the ten ENDED runs (make deep-ended-cases) on the derivative's own model.
+The function checks of the derivative gave the results below in the
+record run on commit 42abfb1 (record r23), with the ten ENDED runs (make
+deep-ended-cases) on the derivative's own model. The working build and
+the release run gave the same.
 
 =========================  ==================================
 Check                      Result
@@ -1996,3 +1997,26 @@ term stuck at 0 or 1 (288 mutants)  288
 
 The draws of the table in section 11.5 were run on the vectors before
 that case, so seed 9 still lists the survivor there.
+
+11.7 Weaknesses
+---------------
+
+* The workload's frame cycles are held to the product's by the model and
+  the generator. On the RTL, cycle equality was shown by one comparison of
+  traces, not by a check that runs each time.
+* The frames case, which prices continuous frames, reads the lower half of
+  u_seg0 and descriptors 0 to 3 only.
+* The transfer run's reset sweep covers segment 300 and descriptor 77; the
+  upper halves are stalled only at the fixed points of the resets run.
+* When only the depth of CONFIG differs, the testbench's message still
+  names MODES, and the product's vectors on the derivative's RTL fail at
+  the first frame rather than at CONFIG, since they compare bits 23:0.
+* No mutant draw reached the base doubling, CONFIG, PUSH bit 26, the
+  descriptor window or the read side of the stall decode. The sign-off
+  faults and the model tests stand for all but the last.
+* Draws of seeds 2 and 3 caught 26 of 30, close to the bar of 85 %.
+* The capture models act on A_CLK edges only, as for the earlier macros;
+  the wrappers tie the BIST pins low. The model bench checks the deeper
+  macros in their upper halves only, and the compare bench both halves.
+* The shadow comparison takes the deep wrappers, but no deep shadow run
+  exists, since the script needs both releases to list the same RTL files.

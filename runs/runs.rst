@@ -95,4 +95,5 @@ sources with its own patch on its own floorplan and larger die. Runs 37
 to 40 are floorplan and clock advance trials, and run 46 is the layout
 that is signed off. Run 48 is run 46's floorplan and settings on another
 placement seed, which make deep-second-placement rebuilds to show the
-stage spread.
+stage spread. Record r23 gives release 1.7's record run and release run,
+with run 46 rebuilt from clean checkouts at five and four threads.
