@@ -469,7 +469,7 @@ test-reset-xcheck:
 # the same for the release 1.1 change on it, for the 144 MHz grade, for
 # the low-power product, for the release 1.4 and 1.6 changes on that and
 # for both derivatives, then the scan test of the four parts in
-# production. The rebuilt 1.0 to 1.6 files are compared with the released
+# production. The rebuilt 1.0 to 1.7 files are compared with the released
 # ones. SIGNOFF_ARGS takes --record or --release for the command, and
 # ECO_SIGNOFF_ARGS, G144_SIGNOFF_ARGS, LP_SIGNOFF_ARGS, END_SIGNOFF_ARGS,
 # SCAN_ECO_SIGNOFF_ARGS, M4_SIGNOFF_ARGS and DEEP_SIGNOFF_ARGS for one

@@ -814,7 +814,7 @@ Command                         Result
 ``make capture-parts``          the capture simulation of the four parts
 ``make atpg-parts``             each part's pattern view and its coverage run
 ``make scan-test``              both, the SRAM model comparison and self-tests
-``make check-released``         the rebuilt 1.0 to 1.6 files against their digests
+``make check-released``         the rebuilt 1.0 to 1.7 files against their digests
 ==============================  ===================================================
 
 ``make signoff`` makes the sources of every release, then runs three lanes
