@@ -1996,7 +1996,10 @@ term stuck at 0 or 1 (288 mutants)  288
 ==================================  ====================  ========================================
 
 The draws of the table in section 11.5 were run on the vectors before
-that case, so seed 9 still lists the survivor there.
+that case, so seed 9 lists the survivor there. The draw of seed 9 run
+again on the vectors with the case caught 28 of 30 in all modules and 17
+of 20 in control logic, the pick mutant by the splice run, in 152 s at
+eight threads (build/signoff/deep_mutants_9b).
 
 11.7 Weaknesses
 ---------------
