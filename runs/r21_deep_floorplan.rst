@@ -93,10 +93,9 @@ Advance  Segment read setup  Segment input       Read hold (fast)    Clock pin s
 0.80     1.144, 1.153        1.375, 1.341        2.136, 2.096        0.26 on u_seg1
 =======  ==================  ==================  ==================  ===============
 
-At 0.50 ns the read keeps about 0.8 ns, as the plan expected, but the
-inputs keep 1.15 ns, not the 1.81 ns of release 1.3. An advance of 0.65 ns
-lifts the read, the block's tightest path, to about 1.0 ns for 0.13 ns of
-read hold. At 0.80 ns the tree could reach u_seg1's clock pin only from a
+At 0.50 ns the read keeps about 0.8 ns, but the inputs keep 1.15 ns, not
+the 1.81 ns of release 1.3. An advance of 0.65 ns lifts the read, the
+block's tightest path, to about 1.0 ns for 0.13 ns of read hold. At 0.80 ns the tree could reach u_seg1's clock pin only from a
 trunk net of 0.78 pF with a slew of 0.26 ns. The advance is 0.65 ns, and
 the pins landed 0.645 ns (u_seg0) and 0.693 ns (u_seg1) ahead of the mean,
 within the 0.15 ns tolerance of the product's settings.
