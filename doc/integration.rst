@@ -633,7 +633,7 @@ zone 0's first code is 20 clk_core cycles, fixed and the same every frame,
 as in releases 1.0 to 1.6.
 
 The model comparison of the derivative's views (make deep-model-compare)
-reads the register arrivals below.
+in the record run of commit 42abfb1 reads the register arrivals below.
 
 ===========  ======  ===========  ============  ==========
 Clock        Corner  Early (ns)   Late (ns)     Mean (ns)
