@@ -732,7 +732,14 @@ Still open:
 * An access every cycle to the 1024x64 and 512x32 macros at 8.680 ns
   rests on the kit's Liberty alone, which gives no minimum cycle time.
 * Two survivors of draw 10 in the calibration sum are caught only by the
-  ENDED carry case, outside the twelve runs of the sign-off bench.
+  ENDED carry case, outside the twelve runs of the sign-off bench. Three
+  survivors of the draws of seeds 14 to 16 (a carry bit of Horner stage
+  1's tree and two stuck bits of the calibration sum's tie detection) are
+  real faults with no case in the check yet (verification notes, section
+  11.7).
+* The held lanes case of PUSH_START_LO and the slot pops case came after
+  the record run; the release run holds the slot pops case only, and the
+  working build's bench, coverage and default draw pass with both.
 
 9. Open in every release
 ========================

@@ -1688,7 +1688,7 @@ order       120        17,615
 wrap        40         4,379
 horner      22         6,551
 calset      26         6,941
-memories    74         7,453
+memories    74         7,487
 early       180        14,237
 resets      35         9,263
 transfer    0          7,449
@@ -1723,6 +1723,8 @@ memories   a write and a read back at 0x13FC, 0x1400, 0x17FC, 0x5FFC, 0x6000 and
 memories   three accesses at 0x1800, answered SLVERR with reads of 0, after which
            descriptor 0, segment 0 and the six words above read back unchanged
 memories   a write and a read at 0x8000, calibration macro 0 set 0, answered OKAY
+memories   held lanes: PUSH_START_LO written 0xEEDDCCBB, then 0 to lane 0 alone and to
+           lane 3 alone, each read back
 memories   frames on primitives 256, 383, 400 and 511, reading segments 600 (upper half of
            u_seg0), 1,040, 1,600 and 2,034 to 2,047
 wrap       primitive 0 at base 1,023, whose segments 2,046 and 2,047 wrap to 0, and others
@@ -1861,8 +1863,8 @@ seed 10  27 of 30, 3 proved           17 of 20                     353 s
 
 The derivative's own lines drew the nine mutants below. The new wrappers
 awg_sram_sp1024x64 and awg_sram_sp512x32 drew 29 more, which are those
-of the product's wrappers and are caught, set aside or listed in section
-11.6 as theirs were.
+of the product's wrappers and are caught, set aside or listed in
+section 11.6 as theirs were.
 
 =======  ====================================================  ==============
 Draw     Mutant                                                Verdict
@@ -2001,7 +2003,127 @@ again on the vectors with the case caught 28 of 30 in all modules and 17
 of 20 in control logic, the pick mutant by the splice run, in 152 s at
 eight threads (build/signoff/deep_mutants_9b).
 
-11.7 Weaknesses
+11.7 Draws of seeds 11 to 16
+----------------------------
+
+The draws below ran on build/deep/src with the slot pops case in its
+vectors, with the command of section 11.5. The bars are those of
+section 11.5, and every draw passes. Mutants proved equivalent or set aside by
+rule are replaced by others and are not counted. The times are those of
+each report.json. The draws of seeds 15 and 16 were seen running with
+eight threads, so their times do not compare with those of section 11.5.
+
+=======  ===========================  ===========================  ======
+Draw     All modules caught           Control logic caught         Time
+=======  ===========================  ===========================  ======
+seed 11  27 of 30, 4 proved           18 of 20, 1 proved           224 s
+seed 12  26 of 30, 1 proved, 1 set    17 of 20, 2 proved           179 s
+         aside
+seed 13  28 of 30, 2 proved, 1 set    20 of 20, 1 proved, 2 set    139 s
+         aside                        aside
+seed 14  29 of 30, 1 proved, 1 set    19 of 20, 1 proved           145 s
+         aside
+seed 15  27 of 30, 2 proved           18 of 20, 3 proved           139 s
+seed 16  28 of 30, 1 proved, 1 set    18 of 20, 6 proved           161 s
+         aside
+=======  ===========================  ===========================  ======
+
+Three mutants fell on the derivative's own lines outside the new
+wrappers, and runs caught all three. Seed 11 held the segment window
+decode of u_axi at 1 (wrap). Seed 13 set bit 1 of the select offset
+11 x zone of a slot's first segment (wrap), and inverted the segment
+window term of the read side of the stall decode (resets), which no
+earlier draw had mutated.
+
+The next table gives every mutant that no run catches in these draws,
+and the reason. For each reason that ends with "Traces equal", a copy of
+the derivative's RTL with the mutant written in was traced at every
+output port in the ten short runs and the frames case, from two random
+starts, against the same build without it, both on the vectors with the
+slot pops case. Mutants that are the same as a row of section 8.7
+or 11.6 were traced again in the same way.
+
+====================  ========================================  ==================================================
+Seeds                 Mutant                                    Reason
+====================  ========================================  ==================================================
+11, 14                u_interp.data_time, zone 1's ended flag   As in section 8.7. Traces equal.
+                      and u_calib.data_valid, each never reset
+                      (three mutants)
+12, 15, 16            u_interp.data_axi, sample_upper,          As stage3_valid in section 8.7. Each loads at the
+                      sample_frame and data_frame, zone 3's     first clock edge of a reset a value that the reset
+                      time_value and u_seq.early_event, each    holds, zone 3's through a gate held open in reset.
+                      never reset (six mutants)                 Traces equal.
+11, 13                read register gate of u_seg0 or u_seg1    As the u_seg0 mutant of section 8.7. A write does
+                      open in every cycle (twice)               not change the macro's outputs, so the register
+                                                                loads the value that it holds. Traces equal.
+12                    read register gate of u_seg1 open in      As in section 8.7. Traces equal.
+                      every cycle without a write
+11                    u_seg1.read_idle never reset              As in section 8.7. Traces equal.
+11                    A_REN of u_seg1 held high                 As in section 8.7. Traces equal.
+13                    u_seq.u_desc.read_data never reset        As in section 11.6. Traces equal.
+12                    u_axi.execute_wait without its state and  As in section 8.7. Traces equal.
+                      refusal terms
+12                    u_interp.u_staged_gate open in every      The staged registers then load the segment fields
+                      cycle outside reset and closed in reset   in every cycle. u_axi holds those fields from the
+                                                                start of a transfer until it sees the
+                                                                acknowledge, which comes after the access has
+                                                                used them. In reset the registers keep their
+                                                                first value, which nothing reads before the first
+                                                                access. Traces equal.
+12                    u_calib.coefficient_held stuck at 0       The same mutant as products_update held open in
+                                                                section 8.7, since the flag is used only there.
+                                                                The draw of seed 11 proved it equivalent. Traces
+                                                                equal.
+15                    products_update with its coefficient      The inverted term opens the gate whenever the
+                      term inverted                             coefficients hold, which only adds loads. It no
+                                                                longer opens after a coefficient change, as in the
+                                                                products_update mutant of seed 3 in section 8.7.
+                                                                Traces equal.
+15                    u_interp.time_held stuck at 0             The same mutant as the Horner stage 1 gate held
+                                                                open in section 11.6, since the flag is used only
+                                                                there. Traces equal.
+16                    u_interp.slot_running stuck at 1          As slot_running never falls in section 8.7, but
+                                                                from reset, so the AXI segment accesses wait for
+                                                                free slots before the first frame as well. Every
+                                                                run took 242 to 764 cycles longer, and transfer
+                                                                2,382, since its reset sweep covers the longer
+                                                                transfer. The DAC codes and the strobe to DAC
+                                                                latency matched the clean build's in every run,
+                                                                and the read data in every run but transfer,
+                                                                which makes more accesses. The bench passed all
+                                                                22.
+12                    u_axi.push_start_low[25] cleared by a     A real fault, which the held lanes case below now
+                      write whose lane 3 strobe is off          catches. The only write to PUSH_START_LO with lane
+                                                                3 off kept the byte 0x11, whose bit 25 is clear.
+14                    carry bit 10 of u_step1_reduce's tree,    A real fault. The carry is lost when a[10] is set
+                      level 1, group 1, without its a terms     and one of b[10] and c[10] is. The frames case
+                                                                catches it at frame 103, electrode 6, one code
+                                                                off, but it is not one of the twelve runs of the
+                                                                check, and none of those catches it. A short run
+                                                                that reaches the Horner operands of that frame
+                                                                would catch it in the check.
+15, 16                tie detection of u_calib.u_sum with bit   A real fault. A sum one LSB below a tie rounds
+                      0 or bit 9 of the low columns stuck at 1  up, where its low 14 bits are 0x3FFE or 0x3DFF
+                      (two mutants)                             and it is not negative. No run reaches either
+                                                                pattern. Traces equal. One mode with K = 1 and
+                                                                v = 8191, or K = 1 and v = 7680, gives each
+                                                                pattern on the product and sum modules alone.
+====================  ========================================  ==================================================
+
+The held lanes case closes the seed 12 survivor. After the two writes of
+lanes 0 and 3 and of lanes 1 and 2, the memories run writes 0xEEDDCCBB,
+then 0 to lane 0 alone and 0 to lane 3 alone, with a read after each, so
+that every bit of every held lane is seen at 0 and at 1. The draw of seed 12 run again on the vectors with the case caught 27 of
+30 in all modules, the push_start_low mutant by the memories run, in 207
+s at eight threads (build/signoff/deep_mutants_12b), and the bench,
+coverage and default draw pass on them.
+
+The faults of seeds 14, 15 and 16 have no case in the check yet and stay
+open (section 11.8). The ended_carry case of section 8.10 was searched for
+bit 10 of the same tie detection and was not run on the two tie mutants.
+A case for them needs a frame of its own, found in the same way.
+
+11.8 Weaknesses
 ---------------
 
 * The workload's frame cycles are held to the product's by the model and
@@ -2023,3 +2145,9 @@ eight threads (build/signoff/deep_mutants_9b).
   macros in their upper halves only, and the compare bench both halves.
 * The shadow comparison takes the deep wrappers, but no deep shadow run
   exists, since the script needs both releases to list the same RTL files.
+* Three survivors of the draws of seeds 14 to 16 are real faults that no
+  run of the check catches: carry bit 10 of u_step1_reduce's tree without
+  its a terms (seed 14), which only the frames case catches, and the tie
+  detection of the calibration sum with bit 0 or bit 9 of the low columns
+  stuck at 1 (seeds 15 and 16). Section 11.7 gives the operands that would
+  reach each; no case for them has been written.
