@@ -110,7 +110,9 @@ nothing pending::
 
 That checkout also holds the splice case of commit f6650ff, made for the
 survivor of mutant draw 9 after the record run had started, so its bench
-ran the new vectors, which the record run's did not. ``signoff lock``
+ran the new vectors, which the record run's did not. The held lanes case
+of PUSH_START_LO (commit 5c00f26) came after the release run; the
+working build's bench, coverage and default draw pass with it. ``signoff lock``
 then passed on the release checkout, with 0 of 88 locked files missing
 or changed and no pending row off the locked list.
 
