@@ -7,8 +7,9 @@ module awg_capture_rtl_tb;
     // PATTERNS, STATE_BITS and MODES of the run
     `include "capture_setup.svh"
 
-    localparam int  PORT_BITS = 219;
-    localparam real PERIOD    = 40.0;
+    localparam int  PORT_BITS   = 219;
+    localparam int  OUTPUT_BITS = 169;
+    localparam real PERIOD      = 40.0;
 
     logic [STATE_BITS-1:0] states      [PATTERNS];
     logic [PORT_BITS-1:0]  port_values [PATTERNS];
@@ -18,7 +19,7 @@ module awg_capture_rtl_tb;
         $readmemb("state.mem", states);
         $readmemb("ports.mem", port_values);
         $readmemh("edges.mem", edge_counts);
-        $display("PREDICT setup %0d %0d", PORT_BITS, STATE_BITS);
+        $display("PREDICT setup %0d %0d %0d", PORT_BITS, STATE_BITS, OUTPUT_BITS);
     end
 
     // -----------------------------------------------------------
@@ -70,6 +71,10 @@ module awg_capture_rtl_tb;
 
         awg #(.MODES(MODES)) dut (.*);
 
+        wire [OUTPUT_BITS-1:0] outputs = {evt_out_data, evt_out_valid, dac_code, dac_channel, dac_valid,
+                                          axi_awready, axi_wready, axi_bresp, axi_bvalid, axi_arready,
+                                          axi_rdata, axi_rresp, axi_rvalid, irq, scan_out};
+
         // deposit() and read_back(), one line per chain flop
         `include "capture_state.svh"
 
@@ -86,9 +91,16 @@ module awg_capture_rtl_tb;
             read_back(state);
             $display("PREDICT deposit %0d %b", pattern, state);
 
-            // Capture edges, both clocks together
+            // Capture edges, both clocks together. The outputs are read
+            // before each edge, and the state between two edges, from
+            // which the driver predicts scan_out.
             #(PERIOD / 2 - 2);
             for (int edge_number = 0; edge_number < edge_counts[pattern]; edge_number++) begin
+                if (edge_number > 0) begin
+                    read_back(state);
+                    $display("PREDICT between %0d %0d %b", pattern, edge_number, state);
+                end
+                $display("PREDICT outputs %0d %0d %b", pattern, edge_number, outputs);
                 clk_core = 1'b1;
                 clk_axi  = 1'b1;
                 #(PERIOD / 2);

@@ -8,6 +8,7 @@ module awg_capture_tb;
     localparam int  MAX_PATTERNS = 256;
     localparam int  MAX_LENGTH   = 1024;
     localparam int  PORT_BITS    = 219;
+    localparam int  OUTPUT_BITS  = 169;
     localparam real PERIOD       = 40.0;
 
     // -----------------------------------------------------------
@@ -52,6 +53,10 @@ module awg_capture_tb;
     wire         irq;
 
     awg dut (.*);
+
+    wire [OUTPUT_BITS-1:0] outputs = {evt_out_data, evt_out_valid, dac_code, dac_channel, dac_valid,
+                                      axi_awready, axi_wready, axi_bresp, axi_bvalid, axi_arready,
+                                      axi_rdata, axi_rresp, axi_rvalid, irq, scan_out};
 
     // -----------------------------------------------------------
     // Patterns
@@ -103,7 +108,7 @@ module awg_capture_tb;
         $readmemb("shift.mem", shift_bits, 0, CHAINS * (patterns + 1) - 1);
         $readmemb("ports.mem", port_values, 0, patterns - 1);
         $readmemh("edges.mem", edge_counts, 0, patterns - 1);
-        $display("CAPTURE ports %0d", PORT_BITS);
+        $display("CAPTURE ports %0d %0d", PORT_BITS, OUTPUT_BITS);
 
         // Reset pulse, in shift
         next_edge();
@@ -134,12 +139,15 @@ module awg_capture_tb;
             if (pattern == patterns)
                 break;
 
-            // Capture
+            // Capture, with the outputs strobed before each edge
             scan_en = 1'b0;
             scan_in = '0;
             drive_ports(port_values[pattern]);
-            repeat (edge_counts[pattern])
+            for (int edge_number = 0; edge_number < edge_counts[pattern]; edge_number++) begin
+                #(STROBE);
+                $display("CAPTURE strobe %0d %0d %b", pattern, edge_number, outputs);
                 next_edge();
+            end
         end
         $display("CAPTURE done %0d", patterns);
         $finish;

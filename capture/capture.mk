@@ -83,11 +83,42 @@ capture-compare-models:
 	    --seed $(CAPTURE_SEED)
 
 # ===============================================================
+# Pattern views
+# ===============================================================
+
+# The view of each part, written by atpg-<part> on the netlist above.
+# The driver refuses a view written for another netlist. ATPG_BUILD comes
+# from atpg.mk, which the Makefile includes after this file, so these
+# are expanded only when used.
+CAPTURE_product_VIEW = $(ATPG_BUILD)/product/patterns.view
+CAPTURE_g144_VIEW    = $(ATPG_BUILD)/g144/patterns.view
+CAPTURE_m4_VIEW      = $(ATPG_BUILD)/m4/patterns.view
+CAPTURE_deep_VIEW    = $(ATPG_BUILD)/deep/patterns.view
+
+# $(1) view, $(2) netlist, $(3) chain report, $(4) out folder, $(5) part
+define pattern_sim
+	mkdir -p $(4)
+	python3 capture/capture.py --view $(1) --netlist $(2) --report $(3) --simulator "$(CAPTURE_SIMULATOR)" \
+	    --work $(4) --part $(5)
+endef
+
+.PHONY: pattern-sim-parts $(addprefix pattern-sim-,$(CAPTURE_PARTS)) pattern-sim-ci
+
+pattern-sim-parts: $(addprefix pattern-sim-,$(CAPTURE_PARTS))
+
+$(addprefix pattern-sim-,$(CAPTURE_PARTS)): pattern-sim-%:
+	$(call pattern_sim,$(CAPTURE_$*_VIEW),$(CAPTURE_$*_NETLIST),$(CAPTURE_$*_REPORT),$(CAPTURE_DIR)/view_$*,$*)
+
+# The view of atpg-ci on the placed netlist of CI
+pattern-sim-ci:
+	$(call pattern_sim,$(ATPG_CI_DIR)/patterns.view,$(SCAN_NETLIST),$(SCAN_REPORT),$(CAPTURE_DIR)/view_ci,ci)
+
+# ===============================================================
 # Self-tests
 # ===============================================================
 
 .PHONY: test-capture test-capture-ci test-capture-models test-capture-cut test-capture-collision test-capture-swap \
-        test-capture-compare-models
+        test-capture-compare-models test-capture-outputs
 
 CAPTURE_FAULT_PART    ?= product
 CAPTURE_FAULT_DIR     := $(CAPTURE_DIR)/faults
@@ -97,10 +128,12 @@ CAPTURE_FAULT_DESIGN   = $(CAPTURE_$(CAPTURE_FAULT_PART)_DESIGN)
 CAPTURE_FAULT_RTL      = $(CAPTURE_$(CAPTURE_FAULT_PART)_RTL)
 CAPTURE_COLLISION_LINE := ^capture FAIL: pattern 1 \(collision\): 32 bits unload known
 CAPTURE_CUT_LINE       := ^capture FAIL: pattern 0 \(random\): [0-9]+ mismatches, by chain 3:
+CAPTURE_OUTPUT_LINE    := ^capture FAIL: pattern 0 \(random\): [0-9]+ output mismatches, first edge 0 dac_valid netlist
 CAPTURE_MASK_LINE      := ^capture FAIL: SRAM compare: [0-9]+ differences, 1P_512x64 [1-9][0-9]* 1P_256x32 [1-9][0-9]* \
                           2P_256x32_A [1-9][0-9]* 2P_256x32_B [1-9][0-9]* 1P_1024x64 [1-9][0-9]* 1P_512x32 [1-9][0-9]*;
 
-test-capture: test-capture-models test-capture-cut test-capture-collision test-capture-compare-models
+test-capture: test-capture-models test-capture-cut test-capture-collision test-capture-compare-models \
+              test-capture-outputs test-pattern-sim
 
 # The SRAM model bench with the collision rule taken out
 test-capture-models:
@@ -152,3 +185,58 @@ test-capture-compare-models:
 	fi
 	grep -hE "$(strip $(CAPTURE_MASK_LINE))" $(CAPTURE_FAULT_DIR)/compare_mask.out \
 	    || { cat $(CAPTURE_FAULT_DIR)/compare_mask.out; exit 1; }
+
+# The buffer on dac_valid turned into an inverter: the unloads still
+# agree, and the first output strobe must differ.
+test-capture-outputs:
+	mkdir -p $(CAPTURE_FAULT_DIR)
+	python3 capture/fault_inputs.py output $(CAPTURE_FAULT_NETLIST) $(CAPTURE_FAULT_DIR)/awg_output.v --port dac_valid
+	$(call capture_refuses,$(CAPTURE_FAULT_DIR)/awg_output.v,$(CAPTURE_FAULT_REPORT),$(CAPTURE_FAULT_DESIGN),\
+	    $(CAPTURE_FAULT_RTL),$(CAPTURE_FAULT_DIR)/outputs,2,$(CAPTURE_SEED),,$(CAPTURE_OUTPUT_LINE))
+
+# ===============================================================
+# Self-tests of the pattern view simulation
+# ===============================================================
+
+# Each faulted view keeps the first 8 patterns of the part's view, the
+# four reset patterns among them, and faults pattern 6. A flipped bit must
+# fail as the one mismatch at the place that the fault names, and a strobe
+# record taken out or cut short must be refused before the run.
+PATTERN_FAULT_DIR      := $(CAPTURE_DIR)/view_faults
+PATTERN_FAULT_VIEW      = $(CAPTURE_$(CAPTURE_FAULT_PART)_VIEW)
+PATTERN_FAULT_OPTIONS  := --patterns 8 --pattern 6
+PATTERN_FLIP_unload    := ^capture view FAIL: $(CAPTURE_FAULT_PART): 1 mismatched bit \(unload 1, strobe 0\) in 1 of 8
+PATTERN_FLIP_strobe    := ^capture view FAIL: $(CAPTURE_FAULT_PART): 1 mismatched bit \(unload 0, strobe 1\) in 1 of 8
+PATTERN_DAMAGE_drop    := ^capture view FAIL: $(CAPTURE_FAULT_PART): \S+/drop_strobe.view line [0-9]+: expected 'strobe', \
+                          found: unload 0 [01X]+
+PATTERN_DAMAGE_cut     := ^capture view FAIL: $(CAPTURE_FAULT_PART): \S+/cut_strobe.view line [0-9]+: strobe of pattern 6 \
+                          has 168 bits, expected 169,
+
+# $(1) faulted view, $(2) out stem, $(3) pattern of the verdict, $(4) text
+# that the verdict must also hold
+define pattern_sim_refuses
+	if python3 capture/capture.py --view $(1) --netlist $(CAPTURE_FAULT_NETLIST) --report $(CAPTURE_FAULT_REPORT) \
+	    --simulator "$(CAPTURE_SIMULATOR)" --work $(2) --part $(CAPTURE_FAULT_PART) > $(2).out 2>&1; then \
+	    cat $(2).out; echo "the pattern view simulation passed a faulted view ($(1))"; exit 1; \
+	fi
+	grep -E "$(strip $(3))" $(2).out | grep -F "$(4)" || { cat $(2).out; exit 1; }
+endef
+
+.PHONY: test-pattern-sim test-pattern-sim-flip-unload test-pattern-sim-flip-strobe test-pattern-sim-drop-strobe \
+        test-pattern-sim-cut-strobe
+
+test-pattern-sim: test-pattern-sim-flip-unload test-pattern-sim-flip-strobe test-pattern-sim-drop-strobe \
+                  test-pattern-sim-cut-strobe
+
+test-pattern-sim-flip-unload test-pattern-sim-flip-strobe: test-pattern-sim-flip-%:
+	mkdir -p $(PATTERN_FAULT_DIR)
+	python3 capture/fault_inputs.py view $(PATTERN_FAULT_VIEW) $(PATTERN_FAULT_DIR)/flip_$*.view $(PATTERN_FAULT_OPTIONS) \
+	    --fault flip-$* > $(PATTERN_FAULT_DIR)/flip_$*.where || { cat $(PATTERN_FAULT_DIR)/flip_$*.where; exit 1; }
+	$(call pattern_sim_refuses,$(PATTERN_FAULT_DIR)/flip_$*.view,$(PATTERN_FAULT_DIR)/flip_$*,$(PATTERN_FLIP_$*),\
+	    first $$(cat $(PATTERN_FAULT_DIR)/flip_$*.where))
+
+test-pattern-sim-drop-strobe test-pattern-sim-cut-strobe: test-pattern-sim-%-strobe:
+	mkdir -p $(PATTERN_FAULT_DIR)
+	python3 capture/fault_inputs.py view $(PATTERN_FAULT_VIEW) $(PATTERN_FAULT_DIR)/$*_strobe.view $(PATTERN_FAULT_OPTIONS) \
+	    --fault $*-strobe
+	$(call pattern_sim_refuses,$(PATTERN_FAULT_DIR)/$*_strobe.view,$(PATTERN_FAULT_DIR)/$*_strobe,$(PATTERN_DAMAGE_$*))

@@ -19,6 +19,7 @@ NETLIST_BENCH = os.path.join(HERE, "awg_capture_tb.sv")
 MODEL_BENCH = os.path.join(HERE, "sram_model_tb.sv")
 RTL_BENCH = os.path.join(HERE, "awg_capture_rtl_tb.sv")
 COMPARE_BENCH = os.path.join(HERE, "sram_compare_tb.sv")
+VIEW_BENCH = os.path.join(HERE, "awg_view_tb.sv")
 SRAM_WRAPPERS = {
     "RM_IHPSG13_1P_512x64_c2_bm_bist":  os.path.join(HERE, "sram_sp512x64_model.v"),
     "RM_IHPSG13_1P_256x32_c2_bm_bist":  os.path.join(HERE, "sram_sp256x32_model.v"),
@@ -41,6 +42,13 @@ INPUTS = [("ts_value", 48), ("ts_strobe", 1), ("evt_in_data", 96), ("evt_in_vali
           ("axi_rready", 1)]
 PORT_BITS = sum(width for _, width in INPUTS)
 
+# Output ports in the order of the benches' output vector, most
+# significant first
+OUTPUTS = [("evt_out_data", 96), ("evt_out_valid", 1), ("dac_code", 16), ("dac_channel", 5), ("dac_valid", 1),
+           ("axi_awready", 1), ("axi_wready", 1), ("axi_bresp", 2), ("axi_bvalid", 1), ("axi_arready", 1),
+           ("axi_rdata", 32), ("axi_rresp", 2), ("axi_rvalid", 1), ("irq", 1), ("scan_out", 8)]
+OUTPUT_BITS = sum(width for _, width in OUTPUTS)
+
 REPORT_HEADER = re.compile(r"^chain\s+clock\s+flops\s+first\s+last$")
 REPORT_ROW = re.compile(r"^(\d+)\s+(clk_core|clk_axi)\s+(\d+)\s+(\S+)\s+(\S+)$")
 INSTANCE = re.compile(r"^\s*(sg13g2_\w+|RM_\w+)\s+(\\\S+ |\w+)\s*\((.*?)\);", re.M | re.S)
@@ -61,9 +69,13 @@ FLOP_NAME = re.compile(r"^(?P<path>[A-Za-z_]\w*(\[\d+\])?(\.[A-Za-z_]\w*(\[\d+\]
 # 1 on reset from one of them holding its complement.
 RESET_TO_ZERO = re.compile(r"^sg13g2_sdfrbp")
 
-NETLIST_LINE = re.compile(r"^CAPTURE (ports|unload|done|error)\b(.*)$")
-RTL_LINE = re.compile(r"^PREDICT (setup|deposit|state|done|error)\b(.*)$")
+NETLIST_LINE = re.compile(r"^CAPTURE (ports|unload|strobe|done|error)\b(.*)$")
+RTL_LINE = re.compile(r"^PREDICT (setup|deposit|state|outputs|between|done|error)\b(.*)$")
 COMPARE_LINE = re.compile(r"^COMPARE (setup|known|rules|gap|FAIL|done)\b ?(.*)$")
+VIEW_LINE = re.compile(r"^VIEW (setup|strobe|unload|done|error)\b(.*)$")
+
+# Unknown and floating bits of a log read as X.
+UNKNOWN = str.maketrans("xzZ", "XXX")
 
 # Edges of the model comparison after the preload of 512, with every input
 # known, then with unknown enables, addresses and same-word accesses. The
@@ -621,6 +633,7 @@ def parse_compare_log(path, status, seed):
 
 def parse_netlist_log(path, patterns, layout, status):
     unloads = {}
+    strobes = {}
     done = None
     for number, line in enumerate(read_lines(path), 1):
         found = NETLIST_LINE.match(line)
@@ -632,8 +645,17 @@ def parse_netlist_log(path, patterns, layout, status):
         if kind == "error":
             raise CheckError("netlist bench: %s" % " ".join(rest))
         if kind == "ports":
-            if int(rest[0]) != PORT_BITS:
-                raise CheckError("the netlist bench drives %s port bits, the driver %d" % (rest[0], PORT_BITS))
+            if rest != [str(PORT_BITS), str(OUTPUT_BITS)]:
+                raise CheckError("the netlist bench has %s input and output bits, the driver %d and %d"
+                                 % (" and ".join(rest), PORT_BITS, OUTPUT_BITS))
+        elif kind == "strobe":
+            try:
+                key, bits = (int(rest[0]), int(rest[1])), rest[2].translate(UNKNOWN)
+            except (ValueError, IndexError):
+                key, bits = None, ""
+            if len(rest) != 3 or len(bits) != OUTPUT_BITS or key in strobes:
+                raise CheckError("%s line %d: unparsed: %s" % (path, number, line[:80]))
+            strobes[key] = bits
         elif kind == "unload":
             pattern, chain, bits = int(rest[0]), int(rest[1]), rest[2]
             if (pattern, chain) in unloads:
@@ -653,12 +675,18 @@ def parse_netlist_log(path, patterns, layout, status):
     missing = [(p, c) for p in range(len(patterns)) for c in range(CHAINS) if (p, c) not in unloads]
     if missing:
         raise CheckError("the netlist run lacks unloads %s" % missing[:4])
-    return unloads
+    wanted = set((pattern.number, edge) for pattern in patterns for edge in range(pattern.edges))
+    if set(strobes) != wanted:
+        raise CheckError("the netlist run strobed the outputs at %d capture edges, not at %d"
+                         % (len(strobes), len(wanted)))
+    return unloads, strobes
 
 
 def parse_rtl_log(path, patterns, layout, status):
     states = {}
     deposits = {}
+    outputs = {}
+    between = {}
     done = None
     for number, line in enumerate(read_lines(path), 1):
         found = RTL_LINE.match(line)
@@ -670,9 +698,19 @@ def parse_rtl_log(path, patterns, layout, status):
         if kind == "error":
             raise CheckError("RTL bench: %s" % " ".join(rest))
         if kind == "setup":
-            if int(rest[0]) != PORT_BITS or int(rest[1]) != layout.bits:
-                raise CheckError("the RTL bench has %s port bits and %s state bits, the driver %d and %d"
-                                 % (rest[0], rest[1], PORT_BITS, layout.bits))
+            if rest != [str(PORT_BITS), str(layout.bits), str(OUTPUT_BITS)]:
+                raise CheckError("the RTL bench has %s port, state and output bits, the driver %d, %d and %d"
+                                 % (", ".join(rest), PORT_BITS, layout.bits, OUTPUT_BITS))
+        elif kind in ("outputs", "between"):
+            try:
+                key, bits = (int(rest[0]), int(rest[1])), rest[2].translate(UNKNOWN)
+            except (ValueError, IndexError):
+                key, bits = None, ""
+            size = OUTPUT_BITS if kind == "outputs" else layout.bits
+            table = outputs if kind == "outputs" else between
+            if len(rest) != 3 or len(bits) != size or key in table:
+                raise CheckError("%s line %d: unparsed: %s" % (path, number, line[:80]))
+            table[key] = bits if kind == "outputs" else bits[::-1]
         elif kind == "deposit":
             deposits[int(rest[0])] = rest[1][::-1]
         elif kind == "state":
@@ -693,7 +731,11 @@ def parse_rtl_log(path, patterns, layout, status):
     if sorted(states) != list(range(len(patterns))) or sorted(deposits) != list(range(len(patterns))):
         raise CheckError("the RTL run gave states for %d and deposits for %d of %d patterns"
                          % (len(states), len(deposits), len(patterns)))
-    return states, deposits
+    wanted = set((pattern.number, edge) for pattern in patterns for edge in range(pattern.edges))
+    if set(outputs) != wanted or set(between) != set(key for key in wanted if key[1] > 0):
+        raise CheckError("the RTL run gave outputs at %d and states between edges at %d of %d capture edges"
+                         % (len(outputs), len(between), len(wanted)))
+    return states, deposits, outputs, between
 
 
 def unmapped_registers(path):
@@ -790,6 +832,54 @@ def compare(unloads, states, patterns, layout, names, next_filler):
     return results, failures
 
 
+def predicted_scan_out(layout, state):
+    """scan_out[7] to scan_out[0] from the RTL state: the last flop of each
+    chain, through the polarity of its link to the port."""
+    bits = []
+    for chain in reversed(range(CHAINS)):
+        length = layout.chain_length(chain)
+        value = state[layout.index[(chain, length - 1)]]
+        if value not in "01":
+            bits.append("X")
+            continue
+        flop = layout.order[chain]["flops"][length - 1]
+        bits.append(str(int(value) ^ layout.order[chain]["out_inverted"] ^ flop["complement"]))
+    return "".join(bits)
+
+
+def compare_outputs(strobes, outputs, between, patterns, layout, results, failures):
+    """Outputs of the netlist at each capture strobe against the RTL's.
+    Bits that the prediction leaves unknown are don't care."""
+    names = port_bit_names(OUTPUTS)
+    unknown_ports = {}
+    for pattern, result in zip(patterns, results):
+        compared = unknown = 0
+        mismatches = []
+        for edge in range(pattern.edges):
+            key = (pattern.number, edge)
+            state = "".join(str(bit) for bit in pattern.state) if edge == 0 else between[key]
+            scan_out = predicted_scan_out(layout, state)
+            expected = outputs[key][:-len(scan_out)] + scan_out
+            seen = strobes[key]
+            for bit, (want, got) in enumerate(zip(expected, seen)):
+                if want not in "01":
+                    unknown += 1
+                    port = re.sub(r"\[\d+\]$", "", names[bit])
+                    unknown_ports[port] = unknown_ports.get(port, 0) + 1
+                    continue
+                compared += 1
+                if got != want:
+                    mismatches.append("edge %d %s netlist %s RTL %s" % (edge, names[bit], got, want))
+        result["outputs_compared"] = compared
+        result["outputs_unknown"] = unknown
+        result["output_mismatches"] = len(mismatches)
+        if mismatches:
+            failures.append("pattern %d (%s): %d output mismatches, first %s"
+                            % (pattern.number, pattern.kind, len(mismatches), "; ".join(mismatches[:3])))
+    ranked = sorted(unknown_ports.items(), key=lambda item: (-item[1], item[0]))
+    return ", ".join("%s %d" % item for item in ranked) or "none"
+
+
 def unknown_summary(states, patterns, names):
     """Registers with bits that the prediction leaves unknown, over all
     patterns, most first."""
@@ -801,6 +891,341 @@ def unknown_summary(states, patterns, names):
                 counts[register] = counts.get(register, 0) + 1
     ranked = sorted(counts.items(), key=lambda item: (-item[1], item[0]))
     return ", ".join("%s %d" % item for item in ranked) or "none"
+
+
+# ---------------------------------------------------------------
+# Pattern view
+# ---------------------------------------------------------------
+def port_bit_names(ports):
+    """Bit names of a port list, most significant first, as the view
+    names them."""
+    names = []
+    for name, width in ports:
+        if width == 1:
+            names.append(name)
+        else:
+            names += ["%s[%d]" % (name, bit) for bit in reversed(range(width))]
+    return names
+
+
+class ViewReader:
+    """Records of a pattern view in order, comment lines skipped."""
+
+    def __init__(self, path):
+        try:
+            with open(path) as handle:
+                self.lines = handle.read().split("\n")
+        except OSError as error:
+            raise CheckError("cannot read the pattern view %s: %s" % (path, error))
+        self.path = path
+        self.number = 0
+
+    def fail(self, why):
+        raise CheckError("%s line %d: %s" % (self.path, self.number, why))
+
+    def next(self, keyword, count=None):
+        """Fields after the keyword, which must number `count` if given."""
+        while self.number < len(self.lines):
+            text = self.lines[self.number]
+            self.number += 1
+            if text.startswith("#"):
+                continue
+            fields = text.split(" ")
+            if fields[0] != keyword:
+                self.fail("expected '%s', found: %s" % (keyword, text[:80]))
+            if "" in fields or (count is not None and len(fields) != count + 1):
+                self.fail("unparsed '%s' record: %s" % (keyword, text[:80]))
+            return fields[1:]
+        self.fail("the view ends before '%s'" % keyword)
+
+    def integer(self, text):
+        if not re.match(r"^\d+$", text):
+            self.fail("not a number: %s" % text[:40])
+        return int(text)
+
+    def bits(self, text, size, what, allowed):
+        if len(text) != size:
+            self.fail("%s has %d bits, expected %d" % (what, len(text), size))
+        if text.strip(allowed):
+            self.fail("%s holds a bit other than %s" % (what, " or ".join(allowed)))
+        return text
+
+    def rest(self):
+        for text in self.lines[self.number:]:
+            self.number += 1
+            if text.strip():
+                self.fail("text after 'end': %s" % text[:80])
+
+
+def read_view(path):
+    """The whole pattern view; any record out of place or unparsed fails."""
+    reader = ViewReader(path)
+    view = {"path": path}
+    if reader.next("view", 1) != ["1"]:
+        reader.fail("unknown view version")
+    view["netlist"] = reader.next("netlist", 1)[0]
+    view["seed"] = reader.next("seed", 1)[0]
+    length = reader.integer(reader.next("shift", 1)[0])
+    view["length"] = length
+    if reader.integer(reader.next("chains", 1)[0]) != CHAINS:
+        reader.fail("the view has no %d chains" % CHAINS)
+    view["chains"] = []
+    for chain in range(CHAINS):
+        number, clock, size = reader.next("chain", 3)
+        if reader.integer(number) != chain:
+            reader.fail("chain %s out of order" % number)
+        size = reader.integer(size)
+        if not 0 < size <= length:
+            reader.fail("chain %d has %d cells, the shift is %d" % (chain, size, length))
+        cells = [reader.next("cell", 1)[0] for _ in range(size)]
+        view["chains"].append({"clock": clock, "cells": cells})
+    if max(len(chain["cells"]) for chain in view["chains"]) != length:
+        reader.fail("the shift length %d is not the longest chain's" % length)
+    for kind, ports in (("inputs", INPUTS), ("outputs", OUTPUTS)):
+        size = sum(width for _, width in ports)
+        fields = reader.next(kind, size + 1)
+        names = fields[1:]
+        if reader.integer(fields[0]) != size or sorted(names) != sorted(port_bit_names(ports)):
+            reader.fail("the %s are not the %d bits of %s" % (kind, size, ", ".join(name for name, _ in ports)))
+        view[kind] = names
+    count = reader.integer(reader.next("patterns", 1)[0])
+    if count < 1:
+        reader.fail("no patterns")
+    view["patterns"] = []
+    for number in range(count):
+        fields = reader.next("pattern")
+        if len(fields) < 2 or reader.integer(fields[0]) != number:
+            reader.fail("pattern %d expected" % number)
+        if fields[1:] == ["clock"]:
+            pattern = {"kind": "clock", "resets": (1, 1)}
+        elif len(fields) == 4 and fields[1] == "reset" and fields[2] in ("0", "1") and fields[3] in ("0", "1"):
+            pattern = {"kind": "reset %s %s" % (fields[2], fields[3]), "resets": (int(fields[2]), int(fields[3]))}
+        else:
+            reader.fail("pattern %d has an unknown kind: %s" % (number, " ".join(fields[1:])[:40]))
+        pattern["loads"] = []
+        for chain in range(CHAINS):
+            where, bits = reader.next("load", 2)
+            if reader.integer(where) != chain:
+                reader.fail("load of chain %s out of order in pattern %d" % (where, number))
+            bits = reader.bits(bits, length, "load %d of pattern %d" % (chain, number), "01")
+            filler = length - len(view["chains"][chain]["cells"])
+            if "1" in bits[:filler]:
+                reader.fail("load %d of pattern %d has a filler bit of 1" % (chain, number))
+            pattern["loads"].append(bits)
+        pattern["ports"] = reader.bits(reader.next("ports", 1)[0], PORT_BITS, "ports of pattern %d" % number, "01")
+        pattern["strobe"] = reader.bits(reader.next("strobe", 1)[0], OUTPUT_BITS,
+                                        "strobe of pattern %d" % number, "01X")
+        pattern["unloads"] = []
+        for chain in range(CHAINS):
+            where, bits = reader.next("unload", 2)
+            if reader.integer(where) != chain:
+                reader.fail("unload of chain %s out of order in pattern %d" % (where, number))
+            pattern["unloads"].append(reader.bits(bits, length, "unload %d of pattern %d" % (chain, number), "01X"))
+        view["patterns"].append(pattern)
+    cycles = reader.integer(reader.next("cycles", 1)[0])
+    if cycles != 1 + count * (length + 1) + length:
+        reader.fail("%d tester cycles, the sequence has %d" % (cycles, 1 + count * (length + 1) + length))
+    view["cycles"] = cycles
+    tester_time = reader.next("time_us", 1)[0]
+    if tester_time != "%.6g" % (cycles * 0.04):
+        reader.fail("tester time %s us, the cycles give %.6g" % (tester_time, cycles * 0.04))
+    reader.next("end", 0)
+    reader.rest()
+    return view
+
+
+def check_view_netlist(view, netlist, order, report):
+    """The view must name this netlist and list its traced chains."""
+    named = view["netlist"] if os.path.isabs(view["netlist"]) else os.path.join(ROOT, view["netlist"])
+    if os.path.realpath(named) != os.path.realpath(netlist):
+        raise CheckError("the view was written for %s, not for %s" % (view["netlist"], netlist))
+    for chain in range(CHAINS):
+        cells = view["chains"][chain]["cells"]
+        traced = [flop["name"].lstrip("\\") for flop in order[chain]["flops"]]
+        if view["chains"][chain]["clock"] != report[chain]["clock"]:
+            raise CheckError("chain %d is on %s in the view and on %s in the chain report"
+                             % (chain, view["chains"][chain]["clock"], report[chain]["clock"]))
+        if len(cells) != len(traced):
+            raise CheckError("chain %d has %d cells in the view and %d in the netlist"
+                             % (chain, len(cells), len(traced)))
+        for position, (cell, flop) in enumerate(zip(cells, traced)):
+            if cell != flop:
+                raise CheckError("chain %d differs at cell %d: %s in the view, %s in the netlist"
+                                 % (chain, position, cell, flop))
+
+
+def write_view_inputs(work, view):
+    """The bench's setup, loads, port values and pattern kinds."""
+    length = view["length"]
+    index = {name: position for position, name in enumerate(view["inputs"])}
+    order = [index[name] for name in port_bit_names(INPUTS)]
+    with open(os.path.join(work, "view_setup.svh"), "w") as handle:
+        handle.write("localparam int PATTERNS = %d;\n" % len(view["patterns"]))
+        handle.write("localparam int LENGTH   = %d;\n" % length)
+    with open(os.path.join(work, "view_load.mem"), "w") as handle:
+        for pattern in view["patterns"]:
+            for bits in pattern["loads"]:
+                handle.write(bits[::-1] + "\n")
+        for chain in range(CHAINS):
+            handle.write("0" * length + "\n")
+    with open(os.path.join(work, "view_ports.mem"), "w") as handle:
+        for pattern in view["patterns"]:
+            handle.write("".join(pattern["ports"][position] for position in order) + "\n")
+    with open(os.path.join(work, "view_kinds.mem"), "w") as handle:
+        for pattern in view["patterns"]:
+            if pattern["kind"] == "clock":
+                handle.write("100\n")
+            else:
+                handle.write("0%d%d\n" % pattern["resets"])
+
+
+def parse_view_log(path, view, status):
+    strobes = {}
+    unloads = {}
+    done = None
+    length = view["length"]
+    count = len(view["patterns"])
+    for number, line in enumerate(read_lines(path), 1):
+        found = VIEW_LINE.match(line)
+        if not found:
+            if line.startswith("VIEW"):
+                raise CheckError("%s line %d: unparsed: %s" % (path, number, line[:80]))
+            continue
+        kind, rest = found.group(1), found.group(2).split()
+        try:
+            if kind == "error":
+                raise CheckError("view bench: %s" % " ".join(rest))
+            if kind == "setup":
+                if [int(field) for field in rest] != [PORT_BITS, OUTPUT_BITS, length, count]:
+                    raise CheckError("the view bench has ports, outputs, shift and patterns %s, the driver %d %d %d %d"
+                                     % (" ".join(rest), PORT_BITS, OUTPUT_BITS, length, count))
+            elif kind == "strobe":
+                pattern, bits = int(rest[0]), rest[1].translate(UNKNOWN)
+                if len(rest) != 2 or len(bits) != OUTPUT_BITS or pattern in strobes or pattern >= count:
+                    raise ValueError
+                strobes[pattern] = bits
+            elif kind == "unload":
+                pattern, chain, bits = int(rest[0]), int(rest[1]), rest[2].translate(UNKNOWN)
+                if len(rest) != 3 or len(bits) != length or (pattern, chain) in unloads or pattern >= count \
+                        or chain >= CHAINS:
+                    raise ValueError
+                unloads[(pattern, chain)] = bits[::-1]
+            else:
+                if len(rest) != 1:
+                    raise ValueError
+                done = int(rest[0])
+        except (ValueError, IndexError):
+            raise CheckError("%s line %d: unparsed: %s" % (path, number, line[:80]))
+    if done is None:
+        raise CheckError("the view run did not reach its end (exit code %d, log %s)" % (status, path))
+    if status != 0:
+        raise CheckError("the view run exited with code %d (log %s)" % (status, path))
+    if done != count:
+        raise CheckError("the view run gave %d patterns, not %d" % (done, count))
+    missing = ["strobe %d" % p for p in range(count) if p not in strobes]
+    missing += ["unload %d %d" % (p, c) for p in range(count) for c in range(CHAINS) if (p, c) not in unloads]
+    if missing:
+        raise CheckError("the view run lacks %d records, first %s" % (len(missing), ", ".join(missing[:4])))
+    return strobes, unloads
+
+
+def compare_view(view, order, strobes, unloads):
+    """Every known bit of the view against the netlist; X in the view is
+    don't care, X in the netlist against a known bit a mismatch."""
+    length = view["length"]
+    index = {name: position for position, name in enumerate(view["outputs"])}
+    names = port_bit_names(OUTPUTS)
+    order_out = [index[name] for name in names]
+    totals = {"unload": [0, 0], "strobe": [0, 0]}
+    mismatches = []
+    for number, pattern in enumerate(view["patterns"]):
+        expected = "".join(pattern["strobe"][position] for position in order_out)
+        seen = strobes[number]
+        known = OUTPUT_BITS - expected.count("X")
+        totals["strobe"][0] += known
+        totals["strobe"][1] += OUTPUT_BITS - known
+        if seen != expected:
+            for bit, (want, got) in enumerate(zip(expected, seen)):
+                if want != "X" and want != got:
+                    mismatches.append({"pattern": number, "kind": pattern["kind"], "record": "strobe",
+                                       "where": names[bit], "view": want, "netlist": got})
+        for chain in range(CHAINS):
+            expected = pattern["unloads"][chain]
+            seen = unloads[(number, chain)]
+            known = length - expected.count("X")
+            totals["unload"][0] += known
+            totals["unload"][1] += length - known
+            if seen == expected:
+                continue
+            flops = order[chain]["flops"]
+            for cycle, (want, got) in enumerate(zip(expected, seen)):
+                if want != "X" and want != got:
+                    if cycle < len(flops):
+                        where = "chain %d cycle %d (%s)" % (chain, cycle, flops[len(flops) - 1 - cycle]["name"].lstrip("\\"))
+                    else:
+                        where = "chain %d cycle %d (filler)" % (chain, cycle)
+                    mismatches.append({"pattern": number, "kind": pattern["kind"], "record": "unload",
+                                       "chain": chain, "where": where, "view": want, "netlist": got})
+    return totals, mismatches
+
+
+def run_view(arguments, work):
+    """The view's whole sequence on the netlist, against its expected bits."""
+    report = read_report(arguments.report)
+    instances, aliases = read_netlist(arguments.netlist)
+    order, _, _ = trace_chains(instances, aliases, report)
+    view = read_view(arguments.view)
+    check_view_netlist(view, arguments.netlist, order, report)
+    write_view_inputs(work, view)
+
+    begun = time.time()
+    log = os.path.join(work, "view.log")
+    status = simulate(arguments.simulator.replace("{top}", "awg_view_tb"),
+                      kit_cells(work) + sram_models(work) + [os.path.abspath(arguments.netlist), VIEW_BENCH],
+                      [], log, arguments.timeout, work)
+    strobes, unloads = parse_view_log(log, view, status)
+    seconds = time.time() - begun
+    totals, mismatches = compare_view(view, order, strobes, unloads)
+    return {"view": view, "totals": totals, "mismatches": mismatches, "seconds": seconds, "log": log}
+
+
+def report_view(run, arguments, model_cases, start):
+    view = run["view"]
+    patterns = view["patterns"]
+    label = arguments.part or arguments.view
+    resets = sum(1 for pattern in patterns if pattern["kind"] != "clock")
+    totals = run["totals"]
+    mismatches = run["mismatches"]
+    by_record = {"unload": 0, "strobe": 0}
+    unknown = {"unload": 0, "strobe": 0}
+    for mismatch in mismatches:
+        by_record[mismatch["record"]] += 1
+        unknown[mismatch["record"]] += mismatch["netlist"] == "X"
+    print("capture SRAM models: %d cases hold" % model_cases)
+    print("capture view: %s, netlist %s, seed %s, %d patterns (%d reset, %d clock), shift %d, %d tester cycles"
+          % (view["path"], view["netlist"], view["seed"], len(patterns), resets, len(patterns) - resets,
+             view["length"], view["cycles"]))
+    for record in ("unload", "strobe"):
+        print("capture view %s: %d bits compared, %d don't care, %d mismatches (%d of them X in the netlist)"
+              % (record, totals[record][0], totals[record][1], by_record[record], unknown[record]))
+    for mismatch in mismatches[:16]:
+        print("capture view mismatch: pattern %d (%s) %s %s: view %s netlist %s"
+              % (mismatch["pattern"], mismatch["kind"], mismatch["record"], mismatch["where"],
+                 mismatch["view"], mismatch["netlist"]))
+    seconds = time.time() - start
+    print("capture view runs: netlist %.1f s, all %.1f s" % (run["seconds"], seconds))
+    if mismatches:
+        failed = sorted(set(mismatch["pattern"] for mismatch in mismatches))
+        first = mismatches[0]
+        print("capture view FAIL: %s: %d mismatched bit%s (unload %d, strobe %d) in %d of %d patterns, first pattern %d "
+              "%s %s, %.1f s (log %s)"
+              % (label, len(mismatches), "" if len(mismatches) == 1 else "s", by_record["unload"], by_record["strobe"],
+                 len(failed), len(patterns),
+                 first["pattern"], first["record"], first["where"], seconds, run["log"]))
+        return 1
+    print("capture view PASS: %s: %d patterns, %d unload and %d strobe bits compared, no mismatch, %.1f s (log %s)"
+          % (label, len(patterns), totals["unload"][0], totals["strobe"][0], seconds, run["log"]))
+    return 0
 
 
 # ---------------------------------------------------------------
@@ -900,14 +1325,14 @@ def run_capture(arguments, work):
     status = simulate(arguments.simulator.replace("{top}", "awg_capture_tb"),
                       models + [os.path.abspath(arguments.netlist), NETLIST_BENCH],
                       plusargs, log, arguments.timeout, work)
-    unloads = parse_netlist_log(log, patterns, layout, status)
+    unloads, strobes = parse_netlist_log(log, patterns, layout, status)
     netlist_seconds = time.time() - begun
 
     begun = time.time()
     log = os.path.join(work, "rtl.log")
     status = simulate(arguments.simulator.replace("{top}", "awg_capture_rtl_tb"),
                       models + rtl_files + [RTL_BENCH], plusargs, log, arguments.timeout, work)
-    states, deposits = parse_rtl_log(log, patterns, layout, status)
+    states, deposits, outputs, between = parse_rtl_log(log, patterns, layout, status)
     rtl_seconds = time.time() - begun
 
     check_deposits(deposits, patterns, layout, names)
@@ -918,9 +1343,10 @@ def run_capture(arguments, work):
         return [0] * (layout.length - layout.chain_length(chain))
 
     results, failures = compare(unloads, states, patterns, layout, names, next_filler)
+    unknown_outputs = compare_outputs(strobes, outputs, between, patterns, layout, results, failures)
     return {"layout": layout, "off_chain": off_chain, "held": held_registers(off_chain),
             "notes": notes, "patterns": patterns, "results": results, "failures": failures,
-            "states": states, "names": names, "modes": modes,
+            "states": states, "names": names, "modes": modes, "unknown_outputs": unknown_outputs,
             "seconds": (netlist_seconds, rtl_seconds)}
 
 
@@ -935,7 +1361,8 @@ def report(run, arguments, work, model_cases, start):
         print("capture note: %s" % note)
     for register in run["held"]:
         print("capture off-chain register (unknown to the prediction): %s" % register)
-    total = {"compared": 0, "unknown": 0, "filler": 0}
+    total = {"compared": 0, "unknown": 0, "filler": 0, "outputs_compared": 0, "outputs_unknown": 0,
+             "output_mismatches": 0}
     for result in run["results"]:
         pattern = result["pattern"]
         for key in total:
@@ -945,11 +1372,17 @@ def report(run, arguments, work, model_cases, start):
             extra = ", word %d of u_cal0 written %d shift edges before, %d of %d landed bits X" % (
                 pattern.word, pattern.shift_write, result["landed_unknown"], len(pattern.expect_unknown))
         print("capture pattern %2d %-9s edges %d: %5d compared (%4d changed by the capture), "
-              "%4d don't care, %3d filler, %4d X in the netlist, %d mismatches%s"
+              "%4d don't care, %3d filler, %4d X in the netlist, %d mismatches; outputs %3d compared, "
+              "%3d don't care, %d mismatches%s"
               % (pattern.number, pattern.kind, pattern.edges, result["compared"], result["changed"],
-                 result["unknown"], result["filler"], result["netlist_unknown"], result["mismatches"], extra))
+                 result["unknown"], result["filler"], result["netlist_unknown"], result["mismatches"],
+                 result["outputs_compared"], result["outputs_unknown"], result["output_mismatches"], extra))
     print("capture don't care by register: %s"
           % unknown_summary(run["states"], run["patterns"], run["names"]))
+    strobes = sum(pattern.edges for pattern in run["patterns"])
+    print("capture outputs: %d strobes of %d bits, %d compared, %d don't care, %d mismatches"
+          % (strobes, OUTPUT_BITS, total["outputs_compared"], total["outputs_unknown"], total["output_mismatches"]))
+    print("capture output don't care by port: %s" % run["unknown_outputs"])
     print("capture runs: netlist %.1f s, RTL %.1f s, all %.1f s"
           % (run["seconds"][0], run["seconds"][1], time.time() - start))
     if run["failures"]:
@@ -957,9 +1390,10 @@ def report(run, arguments, work, model_cases, start):
         return 1
     patterns = run["patterns"]
     print("capture PASS: %d patterns (%d with two edges), %d bits compared, %d don't care, "
-          "%d filler bits, MODES %d, seed %d (logs %s)"
+          "%d filler bits, %d output bits compared, %d don't care, MODES %d, seed %d (logs %s)"
           % (len(patterns), sum(1 for pattern in patterns if pattern.edges == 2), total["compared"],
-             total["unknown"], total["filler"], run["modes"], arguments.seed, work))
+             total["unknown"], total["filler"], total["outputs_compared"], total["outputs_unknown"],
+             run["modes"], arguments.seed, work))
     return 0
 
 
@@ -984,9 +1418,16 @@ def main():
                         help="compare each SRAM model with the kit's on random accesses, alone")
     parser.add_argument("--ignore-mask", action="store_true",
                         help="with --compare-models, the SRAM models write every bit whatever the mask")
+    parser.add_argument("--view", help="run this pattern view on the netlist instead of random patterns")
+    parser.add_argument("--part", default="", help="name of the part in the verdict of a view run")
     parser.add_argument("--timeout", type=int, default=600)
     arguments = parser.parse_args()
-    if not (arguments.models_only or arguments.compare_models) and \
+    if arguments.view:
+        if not (arguments.netlist and arguments.report):
+            parser.error("--view needs --netlist and --report")
+        if arguments.models_only or arguments.compare_models or arguments.no_collision_rule:
+            parser.error("--view runs the SRAM models with every rule and takes no other run")
+    elif not (arguments.models_only or arguments.compare_models) and \
             not (arguments.netlist and arguments.report and arguments.design):
         parser.error("--netlist, --report and --design are needed unless --models-only or --compare-models")
     if arguments.ignore_mask and not arguments.compare_models:
@@ -1009,9 +1450,14 @@ def main():
             print("capture SRAM models PASS: %d cases hold (log %s)"
                   % (model_cases, os.path.join(work, "models.log")))
             return 0
+        if arguments.view:
+            return report_view(run_view(arguments, work), arguments, model_cases, start)
         run = run_capture(arguments, work)
     except CheckError as error:
-        print("capture FAIL: %s" % error)
+        if arguments.view:
+            print("capture view FAIL: %s: %s, %.1f s" % (arguments.part or arguments.view, error, time.time() - start))
+        else:
+            print("capture FAIL: %s" % error)
         return 1
     return report(run, arguments, work, model_cases, start)
 
