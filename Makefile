@@ -330,8 +330,8 @@ latency-faults:
 # lane runs alone.
 CI_SOURCES  := eco-src lp-src ended-src m4-src deep-src
 CI_LANES    := layout function release
-CI_layout   := ci-flow test-groute-overflow ci-route scan-shift test-scan-shift capture-ci test-capture-ci atpg-ci \
-               test-atpg reset-xcheck test-reset-xcheck \
+CI_layout   := ci-flow test-groute-overflow ci-route views-modes scan-shift test-scan-shift capture-ci test-capture-ci atpg-ci \
+               pattern-sim-ci test-atpg reset-xcheck test-reset-xcheck \
                pin-access test-pin-access ci-eco ci-g144 ci-lp ci-m4
 CI_function := signoff-function model-test vectors-check latency latency-faults eco-function eco-model-test \
                lp-function m4-model-test ci-deep
@@ -502,7 +502,7 @@ signoff-lane-base:
 	$(MAKE) --no-print-directory -j1 signoff-1.0
 	$(MAKE) --no-print-directory -j1 eco-signoff test-eco-equivalence
 	$(MAKE) --no-print-directory -j1 g144-signoff
-	$(MAKE) --no-print-directory -j1 capture-g144 atpg-g144
+	$(MAKE) --no-print-directory -j1 capture-g144 atpg-g144 pattern-sim-g144
 
 signoff-ended-layout:
 	$(MAKE) --no-print-directory -j1 ended-layout
@@ -511,7 +511,7 @@ signoff-lane-product: signoff-ended-layout
 	$(MAKE) --no-print-directory -j1 lp-signoff
 	$(MAKE) --no-print-directory -j1 ended-signoff
 	$(MAKE) --no-print-directory -j1 scan-eco-signoff
-	$(MAKE) --no-print-directory -j1 capture-product atpg-product
+	$(MAKE) --no-print-directory -j1 capture-product atpg-product pattern-sim-product
 
 signoff-derivative-layouts:
 	$(MAKE) --no-print-directory -j1 $(M4_VARS) final picture-routed
@@ -520,7 +520,7 @@ signoff-derivative-layouts:
 signoff-lane-derivatives: signoff-derivative-layouts signoff-ended-layout
 	$(MAKE) --no-print-directory -j1 m4-signoff
 	$(MAKE) --no-print-directory -j1 deep-signoff
-	$(MAKE) --no-print-directory -j1 capture-m4 atpg-m4 capture-deep atpg-deep
+	$(MAKE) --no-print-directory -j1 capture-m4 atpg-m4 pattern-sim-m4 capture-deep atpg-deep pattern-sim-deep
 
 # The five worst endpoints of each check in each mode, by class
 ENDPOINTS      := build/signoff/endpoint_classes.txt
@@ -569,10 +569,16 @@ PYTHON_EXE     ?= python3
 
 VIEW_LAYOUT := $(VIEW_DIR)/awg.lef $(VIEW_DIR)/awg.v $(VIEW_DIR)/awg_physical.v \
                $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/awg_$(corner).spef)
-VIEW_MODELS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/awg_$(corner).lib)
 VIEW_MODES  ?= func shift
 VIEW_SDC    := $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/awg_$(mode).sdc)
-VIEW_FILES  := $(VIEW_DIR)/awg.gds $(VIEW_LAYOUT) $(VIEW_MODELS) $(VIEW_SDC)
+
+# Test modes whose models join the func ones. The view sets that hold the
+# capture constraints, those of the parts in production, get a model of
+# each mode, and the earlier releases keep func models alone.
+VIEW_TEST_MODELS ?= $(if $(filter capture,$(VIEW_MODES)),$(filter-out func,$(VIEW_MODES)))
+VIEW_MODEL_STEMS := $(VIEW_CORNERS) $(foreach mode,$(VIEW_TEST_MODELS),$(addprefix $(mode)_,$(VIEW_CORNERS)))
+VIEW_MODELS      := $(foreach stem,$(VIEW_MODEL_STEMS),$(VIEW_DIR)/awg_$(stem).lib)
+VIEW_FILES       := $(VIEW_DIR)/awg.gds $(VIEW_LAYOUT) $(VIEW_MODELS) $(VIEW_SDC)
 
 .PHONY: views check-views read-views test-check-views model-compare test-model-compare
 views: $(VIEW_FILES)
@@ -590,14 +596,36 @@ $(VIEW_LAYOUT) &: $(VIEW_SOURCE) $(VIEW_WORK)/source.txt flow/views.tcl $(FLOW_C
 	$(call view_stage,flow/views.tcl,$(VIEW_LOGS)/views.log)
 	grep -h "^VIEWS" $(VIEW_LOGS)/views.log
 
+# Each model's constraints are its mode's alone, without the driving cells.
+VIEW_MODEL_SDC_shift   := $(VIEW_WORK)/awg_shift.model.sdc
+VIEW_MODEL_SDC_capture := $(VIEW_WORK)/awg_capture.model.sdc
+
 $(VIEW_MODEL_SDC): $(SDC_FUNC)
+$(VIEW_MODEL_SDC_shift): $(SDC_SHIFT)
+$(VIEW_MODEL_SDC_capture): $(SDC_CAPTURE)
+$(VIEW_MODEL_SDC) $(VIEW_MODEL_SDC_shift) $(VIEW_MODEL_SDC_capture):
 	mkdir -p $(VIEW_WORK)
 	sed '/^set_driving_cell/d' $< > $@
 	! grep -q "set_driving_cell" $@
 
 $(VIEW_DIR)/awg_%.lib: $(VIEW_DIR)/awg_%.spef $(VIEW_SOURCE) $(VIEW_MODEL_SDC) flow/timing_model.tcl $(FLOW_COMMON)
-	$(call view_stage,flow/timing_model.tcl,$(VIEW_LOGS)/model_$*.log,FLOW_VIEW_CORNER=$*)
+	$(call view_stage,flow/timing_model.tcl,$(VIEW_LOGS)/model_$*.log,FLOW_VIEW_CORNER=$* FLOW_VIEW_MODE=func)
 	grep -h "^VIEWS" $(VIEW_LOGS)/model_$*.log
+
+# $(1) test mode, for the model of one corner
+define test_model
+	$(call view_stage,flow/timing_model.tcl,$(VIEW_LOGS)/model_$(1)_$*.log, \
+	    FLOW_VIEW_CORNER=$* FLOW_VIEW_MODE=$(1) FLOW_MODEL_SDC=$(VIEW_MODEL_SDC_$(1)))
+	grep -h "^VIEWS" $(VIEW_LOGS)/model_$(1)_$*.log
+endef
+
+$(VIEW_DIR)/awg_shift_%.lib: $(VIEW_DIR)/awg_%.spef $(VIEW_SOURCE) $(VIEW_MODEL_SDC_shift) flow/timing_model.tcl \
+                             $(FLOW_COMMON)
+	$(call test_model,shift)
+
+$(VIEW_DIR)/awg_capture_%.lib: $(VIEW_DIR)/awg_%.spef $(VIEW_SOURCE) $(VIEW_MODEL_SDC_capture) flow/timing_model.tcl \
+                               $(FLOW_COMMON)
+	$(call test_model,capture)
 
 $(VIEW_DIR)/awg.gds: $(VIEW_GDS)
 	mkdir -p $(VIEW_DIR)
@@ -626,6 +654,14 @@ read-views:
 	$(call view_stage,$(CHECK_VIEWS),$(VIEW_LOGS)/check_netlist.log,FLOW_CHECK_VIEW=netlist)
 	$(call view_stage,$(CHECK_VIEWS),$(VIEW_LOGS)/check_liberty_slow.log,FLOW_CHECK_VIEW=liberty:$(VIEW_SLOW))
 	$(call view_stage,$(CHECK_VIEWS),$(VIEW_LOGS)/check_liberty_fast.log,FLOW_CHECK_VIEW=liberty:$(VIEW_FAST))
+	$(if $(filter shift,$(VIEW_TEST_MODELS)),$(call view_stage,$(CHECK_VIEWS),$(VIEW_LOGS)/check_liberty_shift_slow.log,\
+	    FLOW_CHECK_VIEW=liberty:$(VIEW_SLOW):shift))
+	$(if $(filter shift,$(VIEW_TEST_MODELS)),$(call view_stage,$(CHECK_VIEWS),$(VIEW_LOGS)/check_liberty_shift_fast.log,\
+	    FLOW_CHECK_VIEW=liberty:$(VIEW_FAST):shift))
+	$(if $(filter capture,$(VIEW_TEST_MODELS)),$(call view_stage,$(CHECK_VIEWS),$(VIEW_LOGS)/check_liberty_capture_slow.log,\
+	    FLOW_CHECK_VIEW=liberty:$(VIEW_SLOW):capture))
+	$(if $(filter capture,$(VIEW_TEST_MODELS)),$(call view_stage,$(CHECK_VIEWS),$(VIEW_LOGS)/check_liberty_capture_fast.log,\
+	    FLOW_CHECK_VIEW=liberty:$(VIEW_FAST):capture))
 	$(call view_stage,$(CHECK_VIEWS),$(VIEW_LOGS)/check_slow_func.log,FLOW_CHECK_VIEW=parasitics:$(VIEW_SLOW):awg_func)
 	$(call view_stage,$(CHECK_VIEWS),$(VIEW_LOGS)/check_slow_shift.log,FLOW_CHECK_VIEW=parasitics:$(VIEW_SLOW):awg_shift)
 	$(call view_stage,$(CHECK_VIEWS),$(VIEW_LOGS)/check_fast_func.log,FLOW_CHECK_VIEW=parasitics:$(VIEW_FAST):awg_func)
@@ -642,8 +678,15 @@ check-views: views
 	$(MAKE) --no-print-directory read-views
 
 # Each faulted copy of the views must fail the read-back, on its fault.
-VIEW_FAULTS := lef_truncated lef_top_metal2 lef_pin_layer liberty_truncated liberty_hold \
-               netlist_truncated spef_net gds_truncated
+# The test-mode models add a missing scan_in setup, an arc on a port that
+# case analysis holds, and on a reset port a removal arc, a missing
+# recovery arc and a bound other than the constraints' own.
+VIEW_MODEL_FAULTS := $(if $(filter shift,$(VIEW_TEST_MODELS)),liberty_shift_scan_in liberty_shift_scan_en \
+                         liberty_shift_bound) \
+                     $(if $(filter capture,$(VIEW_TEST_MODELS)),liberty_capture_removal liberty_capture_recovery \
+                         liberty_capture_test_mode)
+VIEW_FAULTS       := lef_truncated lef_top_metal2 lef_pin_layer liberty_truncated liberty_hold \
+                     netlist_truncated spef_net gds_truncated $(VIEW_MODEL_FAULTS)
 
 test-check-views: views
 	for fault in $(VIEW_FAULTS); do \
@@ -657,31 +700,67 @@ test-check-views: views
 	        || { echo "fault $$fault not found"; exit 1; }; \
 	done
 
-# The block through its models against its own flat timing, at each corner
+# The block through its models against its own flat timing, in each mode
+# with a model and at each corner
 COMPARE_DIR := $(VIEW_DIR)/compare
 
+# Inputs of a released model that miss the comparison's tolerance, each
+# as CORNER:PORT:CHECK:BOUND with its reason where the part sets it
+VIEW_COMPARE_LISTED ?=
+
+# $(1) mode, $(2) run, flat or model, $(3) results named after mode and corner
+define model_compare
+	$(call view_stage,scripts/model_compare.tcl,$(VIEW_LOGS)/compare_$(2)_$(3).log, \
+	    FLOW_VIEW_CORNER=$* FLOW_VIEW_MODE=$(1) FLOW_COMPARE=$(2) FLOW_SDC=$(VIEW_SDC_awg_$(1)) \
+	    FLOW_COMPARE_LISTED='$(VIEW_COMPARE_LISTED)')
+endef
+
 $(COMPARE_DIR)/flat_%.txt: $(VIEW_DIR)/awg_physical.v $(VIEW_DIR)/awg_%.spef $(SDC_FUNC) scripts/model_compare.tcl
-	$(call view_stage,scripts/model_compare.tcl,$(VIEW_LOGS)/compare_flat_$*.log,FLOW_VIEW_CORNER=$* FLOW_COMPARE=flat)
+	$(call model_compare,func,flat,$*)
+
+$(COMPARE_DIR)/flat_shift_%.txt: $(VIEW_DIR)/awg_physical.v $(VIEW_DIR)/awg_%.spef $(SDC_SHIFT) \
+                                 scripts/model_compare.tcl
+	$(call model_compare,shift,flat,shift_$*)
+
+$(COMPARE_DIR)/flat_capture_%.txt: $(VIEW_DIR)/awg_physical.v $(VIEW_DIR)/awg_%.spef $(SDC_CAPTURE) \
+                                   scripts/model_compare.tcl
+	$(call model_compare,capture,flat,capture_$*)
 
 $(COMPARE_DIR)/model_%.txt: $(COMPARE_DIR)/flat_%.txt $(VIEW_DIR)/awg_%.lib $(VIEW_DIR)/awg.v $(SDC_FUNC) \
                             scripts/model_compare.tcl
-	$(call view_stage,scripts/model_compare.tcl,$(VIEW_LOGS)/compare_model_$*.log,FLOW_VIEW_CORNER=$* FLOW_COMPARE=model)
+	$(call model_compare,func,model,$*)
 
-COMPARE_FLAT  := $(foreach corner,$(VIEW_CORNERS),$(COMPARE_DIR)/flat_$(corner).txt)
-COMPARE_MODEL := $(foreach corner,$(VIEW_CORNERS),$(COMPARE_DIR)/model_$(corner).txt)
+$(COMPARE_DIR)/model_shift_%.txt: $(COMPARE_DIR)/flat_shift_%.txt $(VIEW_DIR)/awg_shift_%.lib $(VIEW_DIR)/awg.v \
+                                  $(SDC_SHIFT) scripts/model_compare.tcl
+	$(call model_compare,shift,model,shift_$*)
+
+$(COMPARE_DIR)/model_capture_%.txt: $(COMPARE_DIR)/flat_capture_%.txt $(VIEW_DIR)/awg_capture_%.lib \
+                                    $(VIEW_DIR)/awg.v $(SDC_CAPTURE) scripts/model_compare.tcl
+	$(call model_compare,capture,model,capture_$*)
+
+COMPARE_FLAT  := $(foreach stem,$(VIEW_MODEL_STEMS),$(COMPARE_DIR)/flat_$(stem).txt)
+COMPARE_MODEL := $(foreach stem,$(VIEW_MODEL_STEMS),$(COMPARE_DIR)/model_$(stem).txt)
 
 model-compare: $(COMPARE_FLAT) $(COMPARE_MODEL)
 	cat $(COMPARE_MODEL) > $(COMPARE_DIR)/model_compare.rpt
 	cat $(COMPARE_DIR)/model_compare.rpt
+	grep -h "^Worst port" $(COMPARE_MODEL)
 
-# One corner's model against the flat results already in COMPARE_DIR,
-# without remaking any view, for the test below
+# One corner's model of COMPARE_MODE against the flat results already in
+# COMPARE_DIR, without remaking any view, for the tests below
+COMPARE_MODE ?= func
+
 compare-model-%:
-	$(call view_stage,scripts/model_compare.tcl,$(VIEW_LOGS)/compare_model_$*.log,FLOW_VIEW_CORNER=$* FLOW_COMPARE=model)
+	$(call model_compare,$(COMPARE_MODE),model,$(if $(filter func,$(COMPARE_MODE)),,$(COMPARE_MODE)_)$*)
 
 # The fast model without the hold arcs of ts_strobe must fail the
 # comparison on that port.
 HOLD_FAULT := $(VIEW_DIR)/faulted/compare_hold
+
+# A test-mode model whose input reads 20 ps optimistic, or whose output
+# reads optimistic at all, must fail the comparison on that port.
+COMPARE_FAULTS := $(if $(filter shift,$(VIEW_TEST_MODELS)),compare_shift_setup:shift:$(VIEW_SLOW):scan_in[0]) \
+                  $(if $(filter capture,$(VIEW_TEST_MODELS)),compare_capture_output:capture:$(VIEW_FAST):scan_out[0])
 
 test-model-compare: $(COMPARE_FLAT) $(VIEW_FILES)
 	rm -rf $(HOLD_FAULT) && mkdir -p $(dir $(HOLD_FAULT))
@@ -693,6 +772,30 @@ test-model-compare: $(COMPARE_FLAT) $(VIEW_FILES)
 	fi
 	grep -h "^FAIL model_compare $(VIEW_FAST): timed in one run only: ts_strobe hold" \
 	    $(HOLD_FAULT)/logs/compare_model_$(VIEW_FAST).log
+	for case in $(COMPARE_FAULTS); do \
+	    set -- $$(echo $$case | tr : ' '); \
+	    fault=$(VIEW_DIR)/faulted/$$1; \
+	    rm -rf $$fault; \
+	    python3 tests/cases/view_faults.py $$1 $(VIEW_DIR) $$fault || exit 1; \
+	    mkdir -p $$fault/compare; \
+	    cp $(COMPARE_DIR)/flat_$$2_$$3.txt $$fault/compare/; \
+	    if $(MAKE) --no-print-directory compare-model-$$3 COMPARE_MODE=$$2 VIEW_DIR=$$fault > $$fault.out 2>&1; then \
+	        echo "model_compare passed the faulted model $$1"; exit 1; \
+	    fi; \
+	    grep -hF "FAIL model_compare $$2_$$3: $$4 $$(cat $$fault/expected.txt)" $$fault/logs/compare_model_$$2_$$3.log \
+	        || { echo "fault $$1 not found"; exit 1; }; \
+	done
+
+# Test-mode models of the routed 1.0 block, in a view set of its own so
+# that 1.0's stays as released. The set is read back, and only the faults
+# of the test-mode models are tried on it, as its own make lists them.
+VIEWS_MODES_DIR := build/views_modes
+
+.PHONY: views-modes
+views-modes:
+	$(MAKE) --no-print-directory VIEW_DIR=$(VIEWS_MODES_DIR) VIEW_MODES="func shift capture" views read-views
+	$(MAKE) --no-print-directory VIEW_DIR=$(VIEWS_MODES_DIR) VIEW_MODES="func shift capture" \
+	    VIEW_FAULTS='$$(VIEW_MODEL_FAULTS)' test-check-views
 
 # ===============================================================
 # Release 1.1: the saturating counters, as an ECO on the 1.0 layout
@@ -995,6 +1098,7 @@ G144_VARS     := BUILD=$(G144_DIR) SDC_FUNC=$(G144_SDC) RTL_FILES="$(ECO_RTL)" G
                  SIGNOFF_CONFIG=signoff/awg_144.toml SIGNOFF_FULL=$(SIGNOFF_G144) SCAN_DIR=$(G144_DIR)/scan \
                  SCAN_FINAL_DIR=$(G144_DIR)/scan_final ENDPOINTS=$(G144_DIR)/endpoint_classes.txt \
                  ENDPOINT_MODES=func,shift,capture ROUTE_MODES="awg_func awg_shift awg_capture" \
+                 VIEW_MODES="func shift capture" \
                  LATENCY_FINAL_WORK=build/latency/g144_final PIN_DIR=$(G144_DIR)/pins \
                  PICTURE_ROUTED=doc/images/awg144_routed.png PICTURE_TITLE="awg 144 MHz grade routed layout" \
                  PICTURE_COMMAND="make g144-picture-routed"
@@ -1790,6 +1894,7 @@ M4_VARS     := BUILD=$(M4_DIR) MODES=$(M4_MODES) RTL_FILES="$(M4_RTL)" GRADE_SET
                FLOORPLAN_SCRIPT=m4/floorplan.tcl SIGNOFF_CONFIG=signoff/awg_m4.toml SIGNOFF_FULL=$(SIGNOFF_M4) \
                SCAN_DIR=$(M4_DIR)/scan SCAN_FINAL_DIR=$(M4_DIR)/scan_final ENDPOINTS=$(M4_DIR)/endpoint_classes.txt \
                ENDPOINT_MODES=func,shift,capture ROUTE_MODES="awg_func awg_shift awg_capture" \
+               VIEW_MODES="func shift capture" \
                LATENCY_FINAL_WORK=build/latency/m4_final LATENCY_SOURCE=$(M4_SRC) PIN_DIR=$(M4_DIR)/pins \
                FLOORPLAN_FAULTS="$(M4_FLOORPLAN_FAULTS)" \
                PICTURE_ROUTED=doc/images/awg_m4_routed.png PICTURE_TITLE="awg four-mode derivative routed layout" \
@@ -2012,10 +2117,12 @@ scan-eco-reset-xcheck: scan-eco-scan-shift
 	python3 scripts/reset_xcheck.py --netlist $(SCAN_ECO_NETLIST) --simulator "$(XCHECK_SIMULATOR)" \
 	    --work $(SCAN_ECO_DIR)/xcheck/netlist
 
+# The product's views hold all three modes' constraints and models.
 scan-eco-views: $(END_DESIGN)
 	$(MAKE) --no-print-directory scan-eco-layout
 	$(MAKE) --no-print-directory $(LP_VARS) VIEW_SOURCE=$(SCAN_ECO_ROUTED) VIEW_GDS=$(SCAN_ECO_GDS) \
-	    VIEW_DIR=$(SCAN_ECO_VIEWS) views check-views test-check-views
+	    VIEW_DIR=$(SCAN_ECO_VIEWS) VIEW_MODES="func shift capture" \
+	    views check-views test-check-views model-compare test-model-compare
 
 scan-eco-endpoint-classes:
 	python3 scripts/endpoint_classes.py $(SIGNOFF_SCAN_ECO)/timing --modes func,shift,capture \
@@ -2050,7 +2157,7 @@ ATPG_product_NETLIST := $(SCAN_ECO_NETLIST)
 # The scan test of the four parts in production, on the final netlists
 # that their own checks write
 .PHONY: scan-test
-scan-test: capture-parts capture-compare-models test-capture atpg-parts test-atpg
+scan-test: capture-parts atpg-parts pattern-sim-parts capture-compare-models test-capture test-atpg
 
 # Release 1.7: the deep-memory derivative
 include deep/deep.mk

@@ -49,13 +49,19 @@ DEEP_FLOORPLAN_FAULTS := orientation/cal0 orientation/desc pins_face/desc rows/d
 DEEP_SETTINGS := $(LP_SETTINGS) deep/settings.tcl
 DEEP_MASTERS  := RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 SIGNOFF_DEEP  := build/signoff/awg_deep
+
+# The released func model reads axi_awaddr[13]'s setup 11.8 ps pessimistic
+# at the slow corner, beyond the comparison's 10 ps, and cannot change. The
+# test-mode models, written the same way, read it the same.
+DEEP_COMPARE_LISTED := slow_1p08V_125C:axi_awaddr[13]:setup:0.013
+
 DEEP_VARS      = BUILD=$(DEEP_DIR) MODES=$(DEEP_MODES) RTL_FILES="$(DEEP_RTL)" GRADE_SETTINGS="$(DEEP_SETTINGS)" \
                  SRAM_MASTERS="$(DEEP_MASTERS)" FLOORPLAN_SCRIPT=deep/floorplan.tcl \
                  SIGNOFF_CONFIG=signoff/awg_deep.toml SIGNOFF_FULL=$(SIGNOFF_DEEP) \
                  SCAN_DIR=$(DEEP_DIR)/scan SCAN_FINAL_DIR=$(DEEP_DIR)/scan_final \
                  ENDPOINTS=$(DEEP_DIR)/endpoint_classes.txt ENDPOINT_MODES=func,shift,capture \
                  ROUTE_MODES="awg_func awg_shift awg_capture" VIEW_MODES="func shift capture" \
-                 LATENCY_FINAL_WORK=build/latency/deep_final \
+                 VIEW_COMPARE_LISTED="$(DEEP_COMPARE_LISTED)" LATENCY_FINAL_WORK=build/latency/deep_final \
                  LATENCY_SOURCE=$(DEEP_SRC) PIN_DIR=$(DEEP_DIR)/pins FLOORPLAN_FAULTS="$(DEEP_FLOORPLAN_FAULTS)" \
                  PICTURE_ROUTED=doc/images/awg_deep_routed.png \
                  PICTURE_TITLE="awg deep-memory derivative routed layout" PICTURE_COMMAND="make deep-picture-routed"

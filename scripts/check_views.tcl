@@ -74,13 +74,20 @@ set tolerance 0.005
 set ports [netlist_ports $view_dir/awg.v]
 
 # Outputs that the logic holds constant and inputs that it never reads,
-# as the sign-off configuration lists them, and the test controls that
-# the functional mode holds by case analysis. The model has no arcs on
-# them. The resets have no hold arc, because the constraints drop the
-# hold check of the asynchronous inputs.
-set untimed_ports {axi_bresp[0] axi_rresp[0] axi_awaddr[0] axi_awaddr[1] axi_araddr[0] axi_araddr[1]
-                   scan_en test_mode}
+# as the sign-off configuration lists them. The model has no arcs on them.
+# The resets have no hold arc, because the constraints drop the hold check
+# of the asynchronous inputs.
+set untimed_ports {axi_bresp[0] axi_rresp[0] axi_awaddr[0] axi_awaddr[1] axi_araddr[0] axi_araddr[1]}
 set untimed_arcs  {{rst_core_n hold} {rst_axi_n hold}}
+
+# Test controls that each mode holds by case analysis, which must have no
+# arc at all, and the clock of each reset's domain
+set case_ports {
+    func    {scan_en test_mode}
+    shift   {scan_en test_mode}
+    capture {test_mode}
+}
+set reset_clocks {rst_core_n clk_core rst_axi_n clk_axi}
 
 switch $view {
     lef {
@@ -204,13 +211,23 @@ switch $view {
         # Model in the timing tool
         # ===========================================================
 
-        set file $view_dir/awg_$corner.lib
+        # The func models keep the corner's name alone, and a test mode's
+        # carry the mode in the file and library name.
+        set model_mode [expr {$mode eq "" ? "func" : $mode}]
+        if {$model_mode eq "func"} {
+            set library awg_$corner
+        } elseif {$model_mode in {shift capture}} {
+            set library awg_${model_mode}_$corner
+        } else {
+            error "check_views: no mode $mode"
+        }
+        set file $view_dir/$library.lib
         if {[catch {read_liberty $file} message]} {
             unreadable read $message
         }
-        set cell [lindex [get_lib_cells -quiet awg_$corner/awg] 0]
+        set cell [lindex [get_lib_cells -quiet $library/awg] 0]
         if {$cell eq ""} {
-            unreadable read "no cell awg in library awg_$corner of $file"
+            unreadable read "no cell awg in library $library of $file"
         }
 
         # The library's own corner, taken from the first cell library that
@@ -233,7 +250,7 @@ switch $view {
 
         # Pins against the netlist's ports
         set pins {}
-        foreach pin [get_lib_pins -quiet awg_$corner/awg/*] {
+        foreach pin [get_lib_pins -quiet $library/awg/*] {
             set direction [get_property $pin direction]
             if {$direction in {input output inout}} {
                 dict set pins [get_name $pin] $direction
@@ -250,7 +267,7 @@ switch $view {
             if {$direction ne "input"} {
                 continue
             }
-            set pin [lindex [get_lib_pins awg_$corner/awg/$name] 0]
+            set pin [lindex [get_lib_pins $library/awg/$name] 0]
             if {[get_property $pin is_clock]} {
                 lappend clocks $name
             }
@@ -262,23 +279,31 @@ switch $view {
         verdict capacitance [expr {![llength $unloaded]}] \
             "inputs without capacitance [listing $unloaded]"
 
-        # Arcs: setup and hold of every input against a clock, clock to
-        # output of every output
-        set roles {}
+        # Arcs: setup and hold of every input that the mode leaves free,
+        # against a clock, clock to output of every output
+        set held      [dict get $case_ports $model_mode]
+        set roles     {}
+        set held_arcs {}
         foreach arc_set [$cell timing_arc_sets] {
             set from [get_name [$arc_set from]]
             set to   [get_name [$arc_set to]]
             set role [$arc_set role]
             if {$from in $clocks} {
-                dict lappend roles $to $role
+                dict lappend roles $to [list $from $role]
+            }
+            if {$from in $held || $to in $held} {
+                lappend held_arcs "$from to $to $role"
             }
         }
         set lacking {}
         foreach {name direction} $pins {
-            if {$name in $clocks || $name in $untimed_ports} {
+            if {$name in $clocks || $name in $untimed_ports || $name in $held} {
                 continue
             }
-            set found [expr {[dict exists $roles $name] ? [dict get $roles $name] : {}}]
+            if {$model_mode ne "func" && [dict exists $reset_clocks $name]} {
+                continue
+            }
+            set found [lmap arc [expr {[dict exists $roles $name] ? [dict get $roles $name] : {}}] { lindex $arc 1 }]
             if {$direction eq "input"} {
                 foreach role {setup hold} {
                     if {$role ni $found && [list $name $role] ni $untimed_arcs} {
@@ -291,6 +316,62 @@ switch $view {
         }
         verdict arcs [expr {![llength $lacking]}] \
             "[dict size $roles] pins with clocked arcs, arcs missing [listing $lacking]"
+        verdict "case ports" [expr {![llength $held_arcs]}] \
+            "ports held in mode $model_mode [join $held {, }], arcs on them [listing $held_arcs]"
+
+        # In the test modes each reset carries the bound of its release as
+        # a recovery arc against its own domain's clock, and no other check.
+        if {$model_mode ne "func"} {
+            set faults {}
+            set bounds {}
+            dict for {name clock} $reset_clocks {
+                set arcs [expr {[dict exists $roles $name] ? [dict get $roles $name] : {}}]
+                if {[list $clock recovery] ni $arcs} {
+                    lappend faults "$name no recovery against $clock"
+                }
+                foreach arc $arcs {
+                    if {[lindex $arc 1] ne "recovery"} {
+                        lappend faults "$name [lindex $arc 1] against [lindex $arc 0]"
+                    } else {
+                        lappend bounds "$name [lindex $arc 0]"
+                    }
+                }
+            }
+            verdict resets [expr {![llength $faults]}] \
+                "recovery arcs [join $bounds {, }], faults [listing $faults]"
+
+            # Every recovery arc holds the bound that the mode's hand-off
+            # constraints give the resets.
+            set in  [open $view_dir/awg_$model_mode.sdc r]
+            set sdc [read $in]
+            close $in
+            if {![regexp {set_max_delay -ignore_clock_latency\\\n((?:[^\n]*\\\n)*[^\n]*)} $sdc -> command] ||
+                ![regexp {([0-9.]+)\s*$} $command -> bound]} {
+                error "check_views: no reset bound in awg_$model_mode.sdc"
+            }
+            set in   [open $file r]
+            set text [read $in]
+            close $in
+            set values {}
+            set wrong  {}
+            dict for {name clock} $reset_clocks {
+                if {[string first "{$name}" $command] < 0} {
+                    lappend wrong "$name not bound in awg_$model_mode.sdc"
+                }
+                if {![regexp "    pin\\(\"$name\"\\) \\{(.*?)\n    \\}" $text -> body]} {
+                    error "check_views: no pin $name in the text of $file"
+                }
+                foreach {match value} [regexp -all -inline \
+                        {timing_type : recovery_rising;\s*rise_constraint\(\w+\) \{\s*values\("([^"]*)"\)} $body] {
+                    lappend values $value
+                    if {![string is double -strict $value] || abs($value - $bound) > 1e-4} {
+                        lappend wrong "$name recovery $value"
+                    }
+                }
+            }
+            verdict "reset bound" [expr {[llength $values] && ![llength $wrong]}] \
+                "[llength $values] recovery values against the bound of $bound ns, faults [listing $wrong]"
+        }
     }
 
     netlist {
