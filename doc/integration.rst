@@ -13,6 +13,8 @@ the tool that uses it and stops on the first that fails. The sizes come from
 ``make views`` on the layout of commit 2dc302a.
 The views of release 1.1 are built the same way from the changed layout by
 ``make eco-views`` into ``build/eco/views``. Section 9 lists what changed.
+The four parts in production also hand off the constraints and models of
+modes shift and capture, as section 16 gives.
 
 ==============================  ===========================  ===========  =============================================
 View                            File                         Size         Read back
@@ -120,7 +122,8 @@ models for setup and hold at the ports to these figures. The resets are the
 exception: their bound is a maximum delay that ignores clock latency, and the
 model reads it 0.3 to 1.24 ns optimistic. That bound ends inside the block and
 is closed by the block's own sign-off, so the chip has only to deliver the
-resets as section 4 asks.
+resets as section 4 asks. Since release 1.8 the comparison leaves the
+resets out and judges the other ports in every mode (section 16.3).
 
 4. Resets
 =========
@@ -247,7 +250,7 @@ budget, and setup keeps about 10 ns beyond it.
 ----------------
 
 make scan-test writes each part's stuck-at pattern set as a text view,
-build/atpg/PART/patterns.view (PART is product, g144 or m4). The tester
+build/atpg/PART/patterns.view (PART is product, g144, m4 or deep). The tester
 runs it as the protocol of the awg specification, section 15.1, at 40 ns
 a cycle. A reset cycle starts the sequence (both resets low, test_mode and
 scan_en high, no clock edge). Each pattern then takes L shift cycles of
@@ -282,6 +285,31 @@ strobe BITS                        outputs expected in the capture cycle
 unload K BITS                      scan_out[K] expected in the L unload cycles,
                                    first cycle first
 =================================  ===============================================
+
+Each part's view is also simulated whole on the final netlist that it
+names, with the kit's cell models and the SRAM wrappers, by make
+pattern-sim-PART after the view is written. The simulation follows the
+sequence above cycle by cycle, reset patterns included, and compares every
+expected unload and strobe bit of 0 or 1 with the netlist. An unknown value
+in the netlist against such a bit counts as a mismatch. No bit differs on
+any of the four parts, and the netlist leaves unknown exactly the bits that
+the view marks X. The table gives the figures of the runs on the 1.7
+record build, whose views equal the released ones (record r24).
+
+=======================  ========  ============  ==========  ============
+Part                     Patterns  Unload bits   Don't care  Strobe bits
+                                   compared                  compared
+=======================  ========  ============  ==========  ============
+Product (1.6 change)     1,251     4,652,851     271,085     211,419
+144 MHz grade            1,189     4,181,596     469,772     200,941
+Four-mode derivative     1,208     4,094,432     196,384     204,152
+Deep-memory derivative   1,243     4,660,244     271,980     210,067
+=======================  ========  ============  ==========  ============
+
+The expected bits come from the pattern generator's own simulation of the
+same netlist, so the run shows that the kit's cell models, the SRAM
+wrappers and the tester sequence reproduce the view. The random patterns
+of the capture simulation tie the netlist to the RTL.
 
 7.3 Tester time and coverage
 ----------------------------
@@ -660,3 +688,116 @@ supply file (signoff/awg_deep.supply.toml), on the TopMetal2 lines of 1.0
 tied and fixed as in 1.3. Its scan test follows section 7, with every flop
 on one of the eight chains and the pattern view in
 build/atpg/deep/patterns.view.
+
+16. Test-mode views (release 1.8)
+=================================
+
+16.1 Files
+----------
+
+The four parts in production have views for all three of the block's
+modes. ``make scan-eco-views``, ``make g144-views``, ``make m4-views`` and
+``make deep-views`` write them into ``build/scan_eco/views``,
+``build/g144/views``, ``build/m4/views`` and ``build/deep/views``. Each
+folder holds the layout, abstract, netlists and parasitics of section 1,
+which serve every mode, and the constraints and Liberty models below. Each
+model's library name is its file name without ``.lib``, and its cell is
+awg. The func models and the SDC of func and shift are those of each
+part's release, byte for byte (runs/released.sha256). The views of
+releases 1.0 to 1.4 keep the func and shift constraints and the func
+models alone.
+
+=======  ===============  ===============================  ===============================
+Mode     Constraints      Model, slow (1.08 V, 125 C)      Model, fast (1.32 V, -40 C)
+=======  ===============  ===============================  ===============================
+func     awg_func.sdc     awg_slow_1p08V_125C.lib          awg_fast_1p32V_m40C.lib
+shift    awg_shift.sdc    awg_shift_slow_1p08V_125C.lib    awg_shift_fast_1p32V_m40C.lib
+capture  awg_capture.sdc  awg_capture_slow_1p08V_125C.lib  awg_capture_fast_1p32V_m40C.lib
+=======  ===============  ===============================  ===============================
+
+In each mode the chip times the block with that mode's constraints and
+that mode's model at each corner, with awg.lef for its outline and pins.
+Flat timing at the chip reads awg_physical.v and the SPEF of the corner
+with the same constraints. A model must not be read with another mode's
+constraints. Each model was written in a session with one corner and its
+own mode's constraints alone, with the clock trees propagated. The
+test-mode models carry the setup and hold of every input that the mode
+leaves free against the 40 ns clocks, and the clock-to-output delay of
+every output, scan_out[7:0] included.
+
+The tester holds scan_en and test_mode at 1 throughout shift, and
+test_mode at 1 throughout capture. The shift models therefore have no arcs
+on scan_en or test_mode, and the capture models none on test_mode. In
+capture, scan_en is an ordinary tester input and carries setup and hold
+arcs.
+
+16.2 Resets in the test modes
+-----------------------------
+
+In shift and capture, test_mode bypasses both reset synchronizers, so each
+reset port reaches the reset pins of its whole domain directly. The
+block's sign-off bounds that path at 16 ns from the port to every reset
+pin of the domain, recovery included and clock latency ignored. A reset
+pulse replaces the capture edge of its tester cycle, so no removal check
+applies. The chip must keep two rules.
+
+* No clock edge may come on either clock while a reset changes.
+* Each reset must be released at the block's pin at least 16 ns before
+  the next rising edge of either clock at the block's clock pins.
+
+The test-mode models carry the second rule as a recovery arc of 16 ns on
+each reset port, rst_core_n against clk_core and clk_axi and rst_axi_n
+against clk_axi, and no removal arc. The model writer turns the bound into
+setup arcs that take the clock latency off it, so the view script replaces
+them with the bound itself. The read-back compares each recovery value
+with the bound in the part's SDC.
+
+16.3 Model against flat timing
+------------------------------
+
+``make model-compare`` and its per-part forms time each model of each part
+in a top of its own with the specification's port budgets, and compare the
+result with flat timing of the routed netlist and SPEF in the same mode
+and at the same corner, at every port. An input must agree within 10 ps
+either way, and an output may read only pessimistic. The resets are left
+out of the comparison, because their bound ignores clock latency, which
+flat timing and a model clocked at its pins read differently. Section 16.2
+gives the bound that applies to them.
+
+The table gives, for each part and corner, the input nearest its limit
+and the most pessimistic output, as model minus flat slack. The three
+modes read the same differences at each corner, from the runs on the 1.7
+record build, whose views equal the released ones (record r24).
+
+=======================  ======  ==========================  ==========================
+Part                     Corner  Input nearest its limit     Most pessimistic output
+=======================  ======  ==========================  ==========================
+Product (1.6 change)     slow    axi_awaddr[7] setup, -7.5   scan_out[0] setup, -68.1
+                                 ps                          ps
+Product (1.6 change)     fast    axi_awaddr[7] setup, -8.9   evt_out_data[10] setup,
+                                 ps                          -38.1 ps
+144 MHz grade            slow    axi_awaddr[8] setup, -2.7   axi_rdata[1] setup, -39.2
+                                 ps                          ps
+144 MHz grade            fast    axi_awaddr[7] setup, -7.2   axi_awready setup, -16.4
+                                 ps                          ps
+Four-mode derivative     slow    evt_in_data[74] hold, -6.6  evt_out_data[39] setup,
+                                 ps                          -34.7 ps
+Four-mode derivative     fast    evt_in_data[60] hold, -5.2  scan_out[6] setup, -36.8
+                                 ps                          ps
+Deep-memory derivative   slow    axi_awaddr[13] setup,       evt_out_data[19] setup,
+                                 -11.8 ps (listed)           -68.7 ps
+Deep-memory derivative   fast    axi_awaddr[13] setup, -5.9  axi_rdata[15] setup, -49.9
+                                 ps                          ps
+=======================  ======  ==========================  ==========================
+
+Outputs read 5 to 69 ps pessimistic, because flat timing credits the
+clock path that the launching register shares with the budget's reference
+register and a pin-based model cannot. The least pessimistic output is
+the four-mode derivative's axi_bvalid hold at the fast corner, 5.0 ps. The
+deep-memory derivative's axi_awaddr[13] reads its setup 11.8 ps
+pessimistic at the slow corner in the released func model, 1.8 ps beyond
+the tolerance, and the same in both test-mode models written the same
+way. The func model cannot change, so the comparison lists that port with
+a bound of its own of 13 ps and fails if it moves past that bound or no
+longer needs it. A pessimistic setup arc leaves the chip safe, at 11.8 ps
+of margin given away on one address bit.
