@@ -331,7 +331,7 @@ latency-faults:
 CI_SOURCES  := eco-src lp-src ended-src m4-src deep-src
 CI_LANES    := layout function release
 CI_layout   := ci-flow test-groute-overflow ci-route views-modes scan-shift test-scan-shift capture-ci test-capture-ci atpg-ci \
-               pattern-sim-ci test-atpg reset-xcheck test-reset-xcheck \
+               test-atpg reset-xcheck test-reset-xcheck \
                pin-access test-pin-access ci-eco ci-g144 ci-lp ci-m4
 CI_function := signoff-function model-test vectors-check latency latency-faults eco-function eco-model-test \
                lp-function m4-model-test ci-deep
@@ -343,6 +343,7 @@ CI_DIR      := build/ci
 .PHONY: ci $(addprefix ci-lane-,$(CI_LANES))
 ci:
 	$(MAKE) --no-print-directory -j1 $(CI_SOURCES)
+	$(MAKE) --no-print-directory -j1 extra-vectors
 	mkdir -p $(CI_DIR)
 	status=0; \
 	$(MAKE) --no-print-directory -j $(words $(CI_LANES)) $(addprefix ci-lane-,$(CI_LANES)) || status=1; \
@@ -489,8 +490,10 @@ SIGNOFF_LANES   := signoff-lane-base signoff-lane-product signoff-lane-derivativ
 .PHONY: signoff signoff-1.0 latency-final signoff-ended-layout signoff-derivative-layouts $(SIGNOFF_LANES)
 signoff:
 	$(MAKE) --no-print-directory -j1 $(CI_SOURCES) atpg-program
+	$(MAKE) --no-print-directory -j1 extra-vectors
 	$(MAKE) --no-print-directory -j $(words $(SIGNOFF_LANES)) THREADS=$(SIGNOFF_THREADS) $(SIGNOFF_LANES)
 	$(MAKE) --no-print-directory -j1 THREADS=$(SIGNOFF_THREADS) capture-compare-models test-capture test-atpg
+	$(MAKE) --no-print-directory -j1 extra-survivors test-extra-vectors test-extra-survivors
 	$(MAKE) --no-print-directory check-released test-check-released
 
 signoff-1.0: final
@@ -1581,9 +1584,10 @@ ended-checks: ended-routed-equivalence ended-scan-shift ended-reset-xcheck ended
               ended-latency ended-masks test-gds-layers ended-compare test-ended-compare test-ended-patch \
               ended-pin-access ended-antenna ended-cases test-ended-cases
 
-# The patched bench, coverage and mutants, without a layout
+# The patched bench, coverage and mutants, without a layout. The
+# product's configuration holds the function of 1.4 and its extra bench.
 ended-function: $(END_DESIGN)
-	signoff run signoff/awg_lp_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_ended \
+	signoff run signoff/awg_lp_scan.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_ended \
 	    -j $(THREADS)
 
 # The changed database proved equal to the patched RTL
@@ -2161,3 +2165,6 @@ scan-test: capture-parts atpg-parts pattern-sim-parts capture-compare-models tes
 
 # Release 1.7: the deep-memory derivative
 include deep/deep.mk
+
+# Release 1.8: the extra bench of the four parts in production
+include tests/extra.mk

@@ -102,3 +102,21 @@ workload = "test=workload +period_ns=6.944"
 start  = "build/eco/final/awg.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
 reason = "the grade is a drop-in for release 1.1 on the chip"
+
+# ---------------------------------------------------------------
+# Extra bench
+# ---------------------------------------------------------------
+# The adder survivors of the 1.7 mutant draws, on vectors that
+# tests/cases/extra_cases.py writes into the source copy, outside the
+# design file's twelve runs. The grade has no ENDED interrupt.
+[[extra_bench]]
+top       = "awg_tb"
+files     = ["build/eco/src/tb/awg_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = [
+    "+test=extra_horner_carry10 +seed=41",
+    "+test=extra_tie_bit0 +seed=42",
+    "+test=extra_tie_bit9 +seed=43",
+    "+test=extra_tie_bit10 +seed=44",
+    "+test=extra_carry3 +seed=45"
+]

@@ -125,3 +125,26 @@ max    = 0
 [[goal]]
 figure = "cells_moved"
 max    = 0
+
+# ---------------------------------------------------------------
+# Extra bench
+# ---------------------------------------------------------------
+# The adder survivors of the 1.7 mutant draws and the ENDED sets, on
+# vectors that tests/cases/extra_cases.py writes into the source copy,
+# outside the design file's twelve runs.
+[[extra_bench]]
+top       = "awg_tb"
+files     = ["build/ended/src/tb/awg_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = [
+    "+test=extra_horner_carry10 +seed=41",
+    "+test=extra_tie_bit0 +seed=42",
+    "+test=extra_tie_bit9 +seed=43",
+    "+test=extra_tie_bit10 +seed=44",
+    "+test=extra_carry3 +seed=45",
+    "+test=extra_ended_core +seed=31",
+    "+test=extra_ended_axi +seed=32",
+    "+test=extra_ended_clears +seed=33",
+    "+test=extra_ended_select +seed=34",
+    "+test=extra_ended_carry +seed=35"
+]

@@ -108,3 +108,26 @@ fails = "bench:run/test=horner,seed=4"
 [[fault]]
 patch = "tests/faults/m4_modes7.patch"
 fails = "bench:run/test=workload"
+
+# ---------------------------------------------------------------
+# Extra bench
+# ---------------------------------------------------------------
+# The adder survivors of the 1.7 mutant draws and the ENDED sets, on
+# vectors that tests/cases/extra_cases.py writes into the source copy,
+# outside the design file's twelve runs. Product 6, and with it the
+# carry 3 survivor, does not exist at MODES = 4.
+[[extra_bench]]
+top       = "awg_tb"
+files     = ["build/m4/src/tb/awg_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = [
+    "+test=extra_horner_carry10 +seed=41",
+    "+test=extra_tie_bit0 +seed=42",
+    "+test=extra_tie_bit9 +seed=43",
+    "+test=extra_tie_bit10 +seed=44",
+    "+test=extra_ended_core +seed=31",
+    "+test=extra_ended_axi +seed=32",
+    "+test=extra_ended_clears +seed=33",
+    "+test=extra_ended_select +seed=34",
+    "+test=extra_ended_carry +seed=35"
+]

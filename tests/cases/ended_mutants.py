@@ -12,12 +12,12 @@ class SearchError(Exception):
 
 
 # ---------------------------------------------------------------
-# The three survivors, written into a copy of the RTL
+# Survivors, written into a copy of the RTL
 # ---------------------------------------------------------------
 # Each edit is (file, text before, text after), and the text before must
-# occur exactly once. The carry mutant sits in one instance of a shared
-# module, so the copy gives the tree and the product a parameter that
-# only product 6 sets.
+# occur exactly once. The carry mutants sit in one instance of a shared
+# module, so the copy gives the tree and its callers a parameter that only
+# the mutated instance sets.
 MUTANTS = {
     "select_term": {
         "seed": 8,
@@ -60,6 +60,51 @@ MUTANTS = {
             ("awg_calib.v",
              "            awg_cal_product u_product (",
              "            awg_cal_product #(\n                .STUCK (mode == 6)\n            ) u_product ("),
+        ],
+    },
+    "horner_carry10": {
+        "seed": 14,
+        "where": "u_interp.u_step1_reduce.u_tree.g_level[1].g_group[1]",
+        "change": "carry bit 10 without its a terms",
+        "edits": [
+            ("awg_csa_tree.v",
+             "    parameter WIDTH = 36\n) (",
+             "    parameter WIDTH = 36,\n    parameter CUT   = 0\n) ("),
+            ("awg_csa_tree.v",
+             "                assign result[(2*group+1)*WIDTH +: WIDTH] =\n"
+             "                    {(a[WIDTH-2:0] & b[WIDTH-2:0]) | (a[WIDTH-2:0] & c[WIDTH-2:0])\n",
+             "                wire [WIDTH-2:0] a_kept = (level == 1 && group == 1) ? ~CUT : {(WIDTH-1){1'b1}};\n"
+             "                assign result[(2*group+1)*WIDTH +: WIDTH] =\n"
+             "                    {(a[WIDTH-2:0] & b[WIDTH-2:0] & a_kept) | (a[WIDTH-2:0] & c[WIDTH-2:0] & a_kept)\n"),
+            ("awg_horner_reduce.v",
+             "module awg_horner_reduce (",
+             "module awg_horner_reduce #(\n    parameter CUT = 0\n) ("),
+            ("awg_horner_reduce.v",
+             "        .WIDTH (36)\n    ) u_tree (",
+             "        .WIDTH (36),\n        .CUT   (CUT)\n    ) u_tree ("),
+            ("awg_interp.v",
+             "    awg_horner_reduce u_step1_reduce (",
+             "    awg_horner_reduce #(\n        .CUT (1 << 10)\n    ) u_step1_reduce ("),
+        ],
+    },
+    "tie_bit0": {
+        "seed": 15,
+        "where": "u_calib.u_sum.tie",
+        "change": "total_sum[0] stuck at 1 in the low-column XOR, whose carry bit 0 is 0",
+        "edits": [
+            ("awg_cal_sum.v",
+             "assign tie       = &(total_sum[13:0] ^ {total_carry[13:1], 1'b0});",
+             "assign tie       = &((total_sum[13:0] ^ {total_carry[13:1], 1'b0}) | 14'h0001);"),
+        ],
+    },
+    "tie_bit9": {
+        "seed": 16,
+        "where": "u_calib.u_sum.tie",
+        "change": "bit 9 of the low-column XOR stuck at 1",
+        "edits": [
+            ("awg_cal_sum.v",
+             "assign tie       = &(total_sum[13:0] ^ {total_carry[13:1], 1'b0});",
+             "assign tie       = &((total_sum[13:0] ^ {total_carry[13:1], 1'b0}) | 14'h0200);"),
         ],
     },
 }
