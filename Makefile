@@ -470,13 +470,16 @@ test-reset-xcheck:
 # the same for the release 1.1 change on it, for the 144 MHz grade, for
 # the low-power product, for the release 1.4 and 1.6 changes on that and
 # for both derivatives, then the scan test of the four parts in
-# production. The rebuilt 1.0 to 1.7 files are compared with the released
+# production with the simulation of their pattern views, and the extra
+# bench's survivors written into copies of their RTL. The rebuilt 1.0 to
+# 1.7 layouts and the four parts' views are compared with the released
 # ones. SIGNOFF_ARGS takes --record or --release for the command, and
 # ECO_SIGNOFF_ARGS, G144_SIGNOFF_ARGS, LP_SIGNOFF_ARGS, END_SIGNOFF_ARGS,
 # SCAN_ECO_SIGNOFF_ARGS, M4_SIGNOFF_ARGS and DEEP_SIGNOFF_ARGS for one
 # configuration alone.
 #
-# The sources are made first, one after the other. Three lanes then run
+# The sources are made first, one after the other, and the extra bench's
+# vectors are written into them. Three lanes then run
 # side by side at SIGNOFF_THREADS each: 1.0, 1.1 and the grade; the
 # low-power product with its 1.4 and 1.6 changes; and the two
 # derivatives, whose sign-off waits for the 1.4 layout that their frozen
