@@ -2150,4 +2150,178 @@ A case for them needs a frame of its own, found in the same way.
   its a terms (seed 14), which only the frames case catches, and the tie
   detection of the calibration sum with bit 0 or bit 9 of the low columns
   stuck at 1 (seeds 15 and 16). Section 11.7 gives the operands that would
-  reach each; no case for them has been written.
+  reach each. Release 1.8 gives each a run of the extra bench, which
+  catches it (section 12).
+
+12. Release 1.8: the extra bench
+================================
+
+Each part's design file already holds the twelve runs that the sign-off
+command allows, and its testbench and released vectors stay as they are.
+The runs for the adder survivors of release 1.7 and the ENDED sets of
+section 8.10 therefore form an extra bench of each part in production: the
+locked testbench of the part's source copy, named in an [[extra_bench]]
+table of the part's sign-off configuration, on vectors under test names of
+their own. tests/cases/extra_cases.py writes them from the part's own
+model into the copy's tests/cases once the copy is made, with the operand
+search of section 8.10 run again each time, and make runs it before every
+sign-off and CI run. It fails when the configuration lists other runs
+than it writes, and it never overwrites a file that it did not write.
+
+::
+
+    make extra-vectors
+    make extra-survivors
+    make test-extra-vectors
+    make test-extra-survivors
+
+The sign-off command counts the extra bench in its coverage and mutant
+checks, in make signoff and in CI, but not in a release run, where only
+the design file's twelve runs count. Its bench check and the gate-level
+runs take the twelve runs alone. An extra run that fails fails the
+coverage check, as a listed run without vectors was seen to do. The port
+monitor's trace comparison and the sweep check of the ENDED cases stay
+checks of the project's own in make signoff (section 8.10).
+
+12.1 Runs
+---------
+
+The grade has no ENDED interrupt, and product 6 exists only at MODES = 7,
+so the four-mode derivative has no carry 3 run. That gives ten extra runs
+on the product and the deep-memory derivative, nine on the four-mode
+derivative and five on the grade.
+
+====================  ======  ===========================================  =======  =====  =========  ====
+Run                   Seed    Survivor or set                              Product  Grade  Four-mode  Deep
+====================  ======  ===========================================  =======  =====  =========  ====
+extra_horner_carry10  41      carry bit 10 of Horner stage 1 (seed 14)     yes      yes    yes        yes
+extra_tie_bit0        42      tie detection bit 0 (seed 15)                yes      yes    yes        yes
+extra_tie_bit9        43      tie detection bit 9 (seed 16)                yes      yes    yes        yes
+extra_tie_bit10       44      tie detection bit 10 (seed 10)               yes      yes    yes        yes
+extra_carry3          45      product 6 carry bit 3 (seed 10)              yes      yes    no         yes
+extra_ended_core to   31 to   the five ENDED sets of section 8.10          yes      no     yes        yes
+extra_ended_carry     35
+====================  ======  ===========================================  =======  =====  =========  ====
+
+Each survivor run loads one primitive into zone 0 with the operands in one
+mode and every other mode at 0, and switches to a calibration set in which
+electrodes 0 to 7 carry the coefficient in that mode. It then runs two
+frames, at local time 0 and at the descriptor's step. A run takes 3,365
+cycles at MODES = 7 and 1,869 at MODES = 4, most of them calibration
+writes. The ENDED vectors equal those of the ENDED cases but for their
+title line.
+
+12.2 Operands
+-------------
+
+The Horner run takes zone 0, mode 1 of frame 103 in the deep-memory
+derivative's frames case, where stage 1 gives -29,183 and the mutant
+-29,184. With a coefficient of 1.0 (16,384) the code is the mode value
+itself, -18,786, which the mutant gives as -18,787. The tie operands are
+those of section 11.7, and the searched ones come from the search of
+section 8.10 on each part.
+
+====================  ====  ======  ================================  ======  ======  ======  ====================
+Run                   Mode  K       c3, c2, c1, c0                    t       Model   Mutant  Parts
+====================  ====  ======  ================================  ======  ======  ======  ====================
+extra_horner_carry10  1     16,384  -18,456, -18,045, -2,423, -6,695  0x9A80  0x369E  0x369D  all four
+extra_tie_bit0        0     1       0, 0, 0, 8,191                    0       0x8000  0x8001  all four
+extra_tie_bit9        0     1       0, 0, 0, 7,680                    0       0x8000  0x8001  all four
+extra_tie_bit10       0     10,688  0, 0, 0, 27,664                   0       0xC67E  0xC67F  product, grade, deep
+extra_tie_bit10       0     7,424   0, 0, 0, 23,628                   0       0xA9D2  0xA9D3  four-mode
+extra_carry3          6     28,522  0, 0, 0, 12,288                   0       0xD390  0xD38F  product, grade, deep
+====================  ====  ======  ================================  ======  ======  ======  ====================
+
+The Horner and tie operands are fixed rather than searched on each part.
+They hold on all four, because those stages are the same RTL in each, as
+the mutated copies of section 12.4 show.
+
+12.3 Mutant draws
+-----------------
+
+The draws that left the five survivors were run again on the deep-memory
+derivative with the extra bench, with the command of section 11.5 at four
+threads, and the product's default draw with coverage (record r24). The
+table compares them with sections 11.5 and 11.7.
+
+================  ===================  ===================  ============================================  ======
+Draw              All modules          Control logic        Survivor caught, by                           Time
+================  ===================  ===================  ============================================  ======
+deep, seed 10     29 of 30 (was 27)    17 of 20 (was 17)    tie bit 10 by extra_tie_bit10, carry bit 3    166 s
+                                                            of product 6 by extra_carry3
+deep, seed 14     30 of 30 (was 29)    19 of 20 (was 19)    Horner carry bit 10 by extra_horner_carry10   166 s
+deep, seed 15     28 of 30 (was 27)    18 of 20 (was 18)    tie bit 0 by extra_tie_bit0                   242 s
+deep, seed 16     29 of 30 (was 28)    18 of 20 (was 18)    tie bit 9 by extra_tie_bit9                   203 s
+product, default  30 of 30, 2 proved   19 of 20, 3 set      none needed                                   206 s
+                                       aside
+================  ===================  ===================  ============================================  ======
+
+The product's coverage with the extra bench is 790 of 790 lines and 310 of
+310 branches, as without it. Every other survivor of these draws is a row
+of sections 8.7, 11.6 or 11.7. For a release run the command counts the
+twelve runs alone, which catch 90.0 % and 85.0 % at seed 10, 96.7 % and
+95.0 % at seed 14, 90.0 % and 90.0 % at seed 15 and 93.3 % and 90.0 % at
+seed 16. The command's mutant of seed 15 holds total_sum[0] at 1 at the
+input of the low-column XOR. Bit 0 of the carry row is a constant 0, so
+that is bit 0 of the XOR held at 1, as the copies of section 12.4 write
+it.
+
+12.4 Mutated copies
+-------------------
+
+tests/cases/extra_survivors.py builds the locked bench on a part's RTL and
+on a copy with each survivor that the part has, written in by
+tests/cases/ended_mutants.py, and runs every extra run from a random start
+and from all ones. It passes when the RTL passes every run and each
+survivor fails its own run from both starts. The table gives the runs that
+fail each copy. The RTL passes all of them on every part.
+
+==================  ====================================  ======================================
+Survivor            Runs that fail                        First failure
+==================  ====================================  ======================================
+Horner carry 10     extra_horner_carry10                  frame 1, electrode 0, 0x369D
+tie bit 0           extra_tie_bit0                        frame 0, electrode 0, 0x8001
+tie bit 9           extra_tie_bit9                        frame 0, electrode 0, 0x8001
+tie bit 10          extra_tie_bit10, extra_ended_carry    frame 0, electrode 0, 0xC67F (0xA9D3
+                                                          on the four-mode derivative)
+product 6 carry 3   extra_carry3, extra_ended_carry       frame 0, electrode 0, 0xD38F
+==================  ====================================  ======================================
+
+The grade fails only the survivor runs, since it has no ENDED sets, and
+the four-mode derivative has no carry 3 copy. make test-extra-survivors
+pairs tie bit 0 with the bit 9 run, and the select survivor of seed 8
+with extra_ended_select. Both copies pass those runs, so the check fails,
+as it must. make test-extra-vectors gives the writer a configuration
+without extra_ended_carry, which it refuses.
+
+12.5 Bench time
+---------------
+
+Bench time is the sum of the runs alone, without the build, in the
+simulator's CPU time. report.json gives it for the twelve runs only, and
+the extra runs are summed in the same way from the coverage check's logs
+of the same session, whose build is instrumented (record r24).
+
+==========  ==========  ==========  ==========
+Part        Twelve      Extra       Together
+==========  ==========  ==========  ==========
+Product     16.79 s     0.49 s      17.28 s
+Grade       14.19 s     0.07 s      14.26 s
+Four-mode   14.25 s     0.34 s      14.60 s
+Deep        15.55 s     0.47 s      16.02 s
+==========  ==========  ==========  ==========
+
+The figures depend on the machine's load. Across the draws of section
+12.3 the deep-memory derivative's twelve runs took 10.5 to 19.3 s, and its
+extra runs 0.27 to 0.51 s.
+
+12.6 Weaknesses
+---------------
+
+* The extra bench does not count at a release. The command's bench check
+  and gate-level runs do not take it; only coverage and mutants do.
+* In CI the product, the four-mode and the deep-memory derivatives count
+  the extra bench. The grade counts it in make signoff only.
+* The Horner and tie operands are fixed, not searched on each part.
+* The draws were run again with the extra bench for seeds 10, 14, 15 and
+  16 on the deep-memory derivative and the product's default draw only.
