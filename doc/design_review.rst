@@ -491,3 +491,62 @@ X4    low       The segment read at 7.58 ns keeps +0.14   The product's advance 
                 setup and the read path's hold.           fast corner, both read at the first
                                                           placement.
 ====  ========  ========================================  ========================================  ====================================
+
+11. Review of the test-mode views and open bench cases
+======================================================
+
+One reading hunted the plan of release 1.8 at its limits, at mode changes
+and against its budgets before the plan was fixed. It took the
+requirements, the plan, the constraints, the integration and verification
+notes, the view rules, the sign-off configurations and the sign-off
+command's own help (V1 to V5). No limit changed. Section 12 of the
+verification notes and section 16 of the integration notes give the fixes.
+
+====  ========  ========================================  ========================================  ====================================
+ID    Severity  Failing case                              Fix                                       Covered by
+====  ========  ========================================  ========================================  ====================================
+V1    high      The sign-off command allows twelve bench  The new runs and the ENDED sets form an   The deep-memory derivative's draws
+                runs and every part has twelve. Adding    extra bench of each part: the locked      of seeds 10, 14, 15 and 16 run again
+                five survivor runs and five ENDED sets    testbench on vectors that make writes     with the extra bench, each survivor
+                fails the design check, and appending     before every sign-off and CI run, under   caught; each survivor written into a
+                them to existing runs changes released    new test names, which counts for          copy of every part's RTL failing its
+                vectors that 1.1 and 1.4 share.           coverage and mutants but not at a         own run (make extra-survivors); the
+                                                          release.                                  extra runs in each part's coverage.
+V2    high      No model can read every port within 10    Every port but the resets agrees within   The model comparison of every mode
+                ps when the resets' bound is a maximum    10 ps, and an output reads only           and corner on every part (make
+                delay that ignores clock latency, which   pessimistic. The resets stay out of the   model-compare and its per-part
+                every model reads 0.3 to 1.4 ns           comparison, and the integration notes     forms), with a faulted model of each
+                optimistic, and the func models must      give their bound.                         test mode refused.
+                stay byte for byte.
+V3    high      Reset ports timed at both edges           The test-mode models carry a 16 ns        Read-back of every test-mode model,
+                contradict the signed-off test            recovery arc on each reset port and no    with copies refused for a removal
+                constraints, which drop removal because   removal arc, and the integration notes    arc, a missing recovery arc and a
+                a reset pulse replaces the capture edge   say that no clock edge may come while a   wrong bound; integration notes,
+                of its tester cycle.                      reset changes.                            section 16.2.
+V4    high      The capture simulation runs its own 65    Each part's pattern view also runs whole  make pattern-sim-PART in make
+                random patterns with the resets held      on its final netlist with the kit's cell  signoff for the four parts, with
+                high. It never runs the pattern views,    models and the SRAM wrappers, reset       faulted views (a flipped unload or
+                so checking the view's strobes would      patterns included, against every unload   strobe bit, a strobe taken out or
+                check nothing of it.                      and strobe. The random patterns stay,     cut short) refused in test-capture.
+                                                          with the outputs predicted as well.
+V5    medium    Shift holds scan_en and test_mode by      No arcs on scan_en or test_mode in        Read-back of each test-mode model,
+                case analysis and capture holds           shift and none on test_mode in capture;   with copies refused that carry an
+                test_mode, so a read-back that wants      the integration notes say that the        arc on scan_en in shift or on
+                arcs on every input fails every shift     tester holds them at 1.                   test_mode in capture.
+                model.
+====  ========  ========================================  ========================================  ====================================
+
+Against V2, one input misses the 10 ps in a released model: the
+deep-memory derivative's axi_awaddr[13] reads its setup 11.8 ps
+pessimistic at the slow corner in the func model and in both test-mode
+models. The comparison lists it with a bound of its own and fails if it
+moves (integration notes, section 16.3).
+
+The reading also found three smaller points. The ENDED cases searched
+their carry operands at run time from a scratch folder, so make now
+writes those vectors, search included, before every sign-off and CI run.
+No digest recorded the 1.7 views, so the digests of every view of the
+four parts as built from tag awg-1.7 joined runs/released.sha256 before
+any view script changed, and only the new models carry the mode in their
+names. The bench time had no stated measure, so it is the sum of the runs
+alone, without the build (verification notes, section 12.5).
