@@ -97,3 +97,9 @@ that is signed off. Run 48 is run 46's floorplan and settings on another
 placement seed, which make deep-second-placement rebuilds to show the
 stage spread. Record r23 gives release 1.7's record run and release run,
 with run 46 rebuilt from clean checkouts at five and four threads.
+
+Release 1.8 adds no layout run. It writes views of every mode, an extra
+bench and the pattern-view simulation for the four parts in production,
+whose layouts rebuild byte for byte as released. Record r24 gives the
+views of tag awg-1.7 and the development runs of the new checks, and
+record r25 the record and release runs.
