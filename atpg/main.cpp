@@ -516,30 +516,35 @@ void check_sampler(Checks& checks) {
 }
 
 // A two-port macro between ports and one scan flop on clk_axi. Bit 0 of
-// port A's address can be made unknown through a flop that never sees a
-// clock or a reset.
+// port A's address and the low byte of its write mask can be made unknown
+// through a flop that never sees a clock or a reset.
 std::string wrapper_netlist() {
     std::ostringstream v;
     v << "module awg (clk_core, clk_axi, rst_core_n, rst_axi_n, scan_en, test_mode, scan_in, scan_out,\n"
-         "    a_men, a_wen, a_ren, a_addr, a_din, a_unknown, b_men, b_wen, b_ren, b_addr, b_dout);\n"
+         "    a_men, a_wen, a_ren, a_addr, a_din, a_unknown, a_mask_unknown, b_men, b_wen, b_ren, b_addr, b_dout);\n"
          " input clk_core;\n input clk_axi;\n input rst_core_n;\n input rst_axi_n;\n input scan_en;\n input test_mode;\n"
          " input [0:0] scan_in;\n output [0:0] scan_out;\n"
          " input a_men;\n input a_wen;\n input a_ren;\n input [7:0] a_addr;\n input [31:0] a_din;\n input a_unknown;\n"
+         " input a_mask_unknown;\n"
          " input b_men;\n input b_wen;\n input b_ren;\n input [7:0] b_addr;\n output [31:0] b_dout;\n"
-         " wire low;\n wire high;\n wire stale;\n wire blur;\n wire address0;\n wire [31:0] a_dout;\n"
+         " wire low;\n wire high;\n wire stale;\n wire blur;\n wire address0;\n wire mask_blur;\n wire [31:0] a_dout;\n"
          " sg13g2_tielo tie_low (.L_LO(low));\n sg13g2_tiehi tie_high (.L_HI(high));\n"
          " sg13g2_sdfrbpq_1 chain_flop (.Q(scan_out[0]), .CLK(clk_axi), .RESET_B(rst_axi_n), .SCD(scan_in[0]), .D(low), .SCE(scan_en));\n"
          " sg13g2_sdfrbpq_1 stale_flop (.Q(stale), .CLK(low), .RESET_B(high), .SCD(low), .D(low), .SCE(low));\n"
          " sg13g2_and2_1 blur_gate (.A(stale), .B(a_unknown), .X(blur));\n"
-         " sg13g2_or2_1 address_gate (.A(a_addr[0]), .B(blur), .X(address0));\n";
+         " sg13g2_or2_1 address_gate (.A(a_addr[0]), .B(blur), .X(address0));\n"
+         " sg13g2_nand2_1 mask_gate (.A(stale), .B(a_mask_unknown), .Y(mask_blur));\n";
     auto repeat = [](const std::string& net, int count) {
         std::string list = "{";
         for (int i = 0; i < count; ++i) list += (i ? ", " : "") + net;
         return list + "}";
     };
+    std::string port_a_mask = "{";
+    for (int b = 31; b >= 0; --b) port_a_mask += std::string(b < 31 ? ", " : "") + (b < 8 ? "mask_blur" : "high");
+    port_a_mask += "}";
     v << " RM_IHPSG13_2P_256x32_c2_bm_bist macro (.A_CLK(clk_axi), .A_MEN(a_men), .A_WEN(a_wen), .A_REN(a_ren),\n"
          "    .A_ADDR({a_addr[7:1], address0}), .A_DIN(a_din), .A_DLY(high), .A_DOUT(a_dout), .A_BM("
-      << repeat("high", 32) << "),\n    .A_BIST_CLK(low), .A_BIST_EN(low), .A_BIST_MEN(low), .A_BIST_WEN(low), .A_BIST_REN(low),\n"
+      << port_a_mask << "),\n    .A_BIST_CLK(low), .A_BIST_EN(low), .A_BIST_MEN(low), .A_BIST_WEN(low), .A_BIST_REN(low),\n"
       << "    .A_BIST_ADDR(" << repeat("low", 8) << "), .A_BIST_DIN(" << repeat("low", 32) << "), .A_BIST_BM(" << repeat("low", 32)
       << "),\n    .B_CLK(clk_core), .B_MEN(b_men), .B_WEN(b_wen), .B_REN(b_ren), .B_ADDR(b_addr), .B_DIN(" << repeat("low", 32)
       << "), .B_DLY(high),\n    .B_DOUT(b_dout), .B_BM(" << repeat("high", 32) << "), .B_BIST_CLK(low), .B_BIST_EN(low), .B_BIST_MEN(low),\n"
@@ -604,6 +609,9 @@ void check_wrapper(Options& options, const std::string& work, Checks& checks) {
         pattern({{"b_men", 1}, {"b_ren", 1}}, 0, 0, 3),                                         // whole array unknown
         pattern({{"a_men", 1}, {"a_wen", 1}}, 5, 0x12345678u, 0),                               // a known write again
         pattern({{"b_men", 1}, {"b_ren", 1}}, 0, 0, 5),
+        pattern({{"a_men", 1}, {"a_wen", 1}}, 6, 0x000000F0u, 0),                               // write word 6
+        pattern({{"a_men", 1}, {"a_wen", 1}, {"a_mask_unknown", 1}}, 6, 0x000000F0u, 0),        // same data, mask unknown
+        pattern({{"b_men", 1}, {"b_ren", 1}}, 0, 0, 6),
         pattern({}, 0, 0, 0),
     };
     Machine machine(model);
@@ -627,8 +635,12 @@ void check_wrapper(Options& options, const std::string& work, Checks& checks) {
     checks.expect(dout(4) == bits(0x5A5A5A5Au), "the colliding write still writes (" + dout(4) + ")");
     checks.expect(dout(6) == std::string(32, 'X'), "a write with an unknown address makes the array unknown (" + dout(6) + ")");
     checks.expect(dout(8) == bits(0x12345678u), "a known write after that reads back (" + dout(8) + ")");
-    std::printf("selftest: SRAM wrapper reads %s, %s, %s, %s, %s\n", dout(2).c_str(), dout(3).c_str(), dout(4).c_str(), dout(6).c_str(),
-                dout(8).c_str());
+    // The kit's model leaves a bit under an unknown mask unknown unless the
+    // old and the new bit are both 0, though here they agree.
+    checks.expect(dout(11) == std::string(24, '0') + "XXXX0000",
+                  "a write with unknown mask bits reads as the kit's model gives (" + dout(11) + ")");
+    std::printf("selftest: SRAM wrapper reads %s, %s, %s, %s, %s, %s\n", dout(2).c_str(), dout(3).c_str(), dout(4).c_str(), dout(6).c_str(),
+                dout(8).c_str(), dout(11).c_str());
 
     // The pruned shift evaluation gives what a full evaluation gives.
     Machine full(model);

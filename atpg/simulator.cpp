@@ -542,6 +542,16 @@ void Machine::capture() {
 // ---------------------------------------------------------------
 // SRAM macros with the wrapper rules
 // ---------------------------------------------------------------
+// Masked write as the kit's model writes it, (word & ~mask) | (data & mask)
+// with Verilog's operators rather than an exact mux. Under an unknown mask
+// bit the result is unknown unless the old and the new bit are both 0,
+// even where both are 1, so that the expected bits hold on the kit's model.
+inline Value masked_write(Value mask, Value old, Value data) {
+    Value keep{old.lo | mask.hi, old.hi & mask.lo};
+    Value put{data.lo | mask.lo, data.hi & mask.hi};
+    return {keep.lo & put.lo, keep.hi | put.hi};
+}
+
 // A same-word access by both ports at one edge, or an access with an
 // unknown enable or address, makes the read data unknown; a write with an
 // unknown enable or address makes the whole array unknown.
@@ -631,7 +641,7 @@ void Machine::capture_macro(int index) {
                 old.hi &= ~state.all_unknown;
                 Value bm = mux(ps.bist, values_[port.bm[bit]], values_[port.bist_bm[bit]]);
                 Value din = mux(ps.bist, values_[port.din[bit]], values_[port.bist_din[bit]]);
-                Value written = mux(bm, old, din);
+                Value written = masked_write(bm, old, din);
                 Value word{(old.lo & ~through) | (written.lo & through), (old.hi & ~through) | (written.hi & through)};
                 Value& out = next_dout[p][bit];
                 out.lo = (out.lo & ~read) | (word.lo & read);
@@ -669,7 +679,7 @@ void Machine::capture_macro(int index) {
                 Value& cell = state.array[static_cast<size_t>(address) * bits + bit];
                 Value bm = mux(ps.bist, values_[port.bm[bit]], values_[port.bist_bm[bit]]);
                 Value din = mux(ps.bist, values_[port.din[bit]], values_[port.bist_din[bit]]);
-                Value written = mux(bm, cell, din);
+                Value written = masked_write(bm, cell, din);
                 Value mixed = merge(written, cell);
                 written.lo = (written.lo & ~shared) | (mixed.lo & shared);
                 written.hi = (written.hi & ~shared) | (mixed.hi & shared);
