@@ -331,7 +331,7 @@ latency-faults:
 CI_SOURCES  := eco-src lp-src ended-src m4-src deep-src
 CI_LANES    := layout function release
 CI_layout   := ci-flow test-groute-overflow ci-route views-modes scan-shift test-scan-shift capture-ci test-capture-ci atpg-ci \
-               test-atpg reset-xcheck test-reset-xcheck \
+               pattern-sim-ci test-atpg reset-xcheck test-reset-xcheck \
                pin-access test-pin-access ci-eco ci-g144 ci-lp ci-m4
 CI_function := signoff-function model-test vectors-check latency latency-faults eco-function eco-model-test \
                lp-function m4-model-test ci-deep
