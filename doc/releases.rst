@@ -2,7 +2,7 @@
 awg electrode waveform engine: releases
 =======================================
 
-awg has had eight releases, each signed off and tagged. Release 1.0 is the
+awg has had nine releases, each signed off and tagged. Release 1.0 is the
 block itself, one flat block on IHP SG13G2 with seven SRAM macros, at
 MODES = 7 modes per zone. Release 1.1 makes EARLY_COUNT and SKIP_COUNT
 saturate, as an ECO on the routed 1.0 layout. Release 1.2 adds a speed
@@ -14,7 +14,10 @@ MODES = 4, with five SRAMs on a die of 78 % of the area. Release 1.6 gives
 the three parts in production their stuck-at scan test, and mends one
 capture hold path of the product in metal on the routed 1.4 layout.
 Release 1.7 is the deep-memory derivative: the 1.4 function with 2,048
-segments and 512 descriptors on a larger die. The parts in production are
+segments and 512 descriptors on a larger die. Release 1.8 gives the four
+parts in production views of every test mode, an extra bench for the
+adder survivors and the ENDED cases, and a simulation of their pattern
+views, with no layout change. The parts in production are
 the product of release 1.6 on 1.4's base layers, the 144 MHz grade of
 release 1.2, the four-mode derivative of release 1.5 and the deep-memory
 derivative of release 1.7, each with its scan test.
@@ -33,13 +36,14 @@ Release  Part                  Built from                                  Confi
 1.5      four-mode derivative  synthesis of the 1.4 sources at MODES = 4   awg_m4.toml       awg-1.5
 1.6      scan test             a change in metal on the routed 1.4 layout  awg_lp_scan.toml  awg-1.6
 1.7      deep memory           synthesis of the 1.4 sources with patches   awg_deep.toml     awg-1.7
+1.8      test-mode views       views, vectors and checks, same layouts     the four parts'   awg-1.8
 =======  ====================  ==========================================  ================  =======
 
 Each section gives a release's figures from the record run that signed it
 off. runs/signoff.csv holds the figures of every release from the latest
-record run, on commit 42abfb1, which rebuilt the released 1.0 to 1.6
-layouts byte for byte (section 8); the rows of 1.0 to 1.6 came out equal
-to those of the record run on commit cd0a2a2 (section 7). The sections of
+record run, on commit 2363221, which rebuilt the released 1.0 to 1.7
+layouts and the four parts' views byte for byte (section 9); every row
+came out equal to those of the record run on commit 42abfb1 (section 8). The sections of
 releases 1.0 to 1.5 give the figures of the record runs that signed them
 off; since release 1.6, the configurations of the grade, the four-mode
 derivative and 1.4 as released also time mode capture.
@@ -741,8 +745,100 @@ Still open:
   the record run; the release run holds the slot pops case only, and the
   working build's bench, coverage and default draw pass with both.
 
-9. Open in every release
-========================
+9. Release 1.8: views of every mode, the extra bench and pattern views
+======================================================================
+
+Release 1.8 closes three gaps of the four parts in production and changes
+no layout (awg specification, section 9.4; awg design review, section
+11). Chip integration times and tests the block in func, shift and
+capture, so each part's view set now holds the constraints of all three
+modes and Liberty models of each mode at both corners, six a part
+(integration notes, section 16). The real faults that release 1.7's
+mutant draws left in the Horner and calibration adders get runs of their
+own, which with the ENDED sets form an extra bench of each part beside
+the design's twelve runs (verification notes, section 12). Each part's
+pattern view, which goes to the tester, is now simulated whole on its
+final netlist with the kit's cell models (integration notes, section
+7.2). The product (awg_lp_scan, layout 1.6), the grade (awg_144, 1.2) and
+both derivatives (awg_m4, 1.5, and awg_deep, 1.7) keep their DEF, GDS and
+released views byte for byte, as runs/released.sha256 now shows for the
+views and pattern views too.
+
+The figures below come from ``make signoff SIGNOFF_ARGS=--record`` on a
+clean checkout of commit 2363221 beside the locked files, with an
+empty HOME (record r25), and from the development runs of record r24 on
+the 1.7 record build. The record run rebuilt and signed off releases 1.0
+to 1.7 in three lanes, ran the scan test, the pattern-view simulation and
+the extra bench's mutated copies of the four parts, and found every
+layout, view and pattern view equal to its digest, in 117 minutes 31 seconds.
+``signoff run signoff/NAME.toml --release`` on a clean checkout of commit
+86b50d4 gave each part SIGNOFF PASS with nothing pending, and ``signoff
+lock`` passed. Release 1.8 is tagged awg-1.8.
+
+==============================  ================================  =====================================  ===================
+Target                          Specification                     Measured                               Run
+==============================  ================================  =====================================  ===================
+Views of tag awg-1.7            rebuild byte for byte             41 view files and 4 pattern views      r24
+                                                                  equal; digests added
+Layouts, views as released      byte for byte                     61 of 61 digests equal                 check-released, r25
+Models a part                   func, shift, capture at slow and  6 on each part, func models as         views, r25
+                                fast                              released
+Test-mode arcs                  setup and hold on free inputs,    present; none on scan_en, test_mode    read-back, r25
+                                every output; none on held        in shift, test_mode in capture
+                                inputs
+Reset ports in test modes       recovery bound, no removal        16 ns recovery on each, no removal     read-back, r25
+Models against flat timing      inputs within 10 ps, outputs      inputs at most 8.9 ps but one, 11.8    model-compare, r25
+                                only pessimistic                  ps listed; outputs 5.0 to 68.7 ps
+                                                                  pessimistic
+Faulted views and models        each refused on its fault         14 read-back and 3 comparison faults   test-check-views,
+                                                                  refused                                test-model-compare
+Survivors of draws 10, 14 to    caught by a run                   5 of 5 caught on the deep-memory       r24
+16                                                                derivative's draws
+Mutated copies                  each fails its own run            on all four parts, from both starts    extra-survivors,
+                                                                                                         r25
+Coverage with the extra bench   90 % (bar)                        100 % lines and branches, four parts   sign-off, r25
+Pattern views in simulation     no bit different                  1,189 to 1,251 patterns a part, none   pattern-sim, r25
+                                                                  different
+Outputs of random patterns      no bit different                  13,182 to 14,196 output bits a part    capture-PART, r25
+Sign-off                        SIGNOFF PASS                      the four parts PASS with 31, 30, 31    make signoff, r25
+                                                                  and 31 checks; awg_lp_eco OPEN
+Release runs                    SIGNOFF PASS, nothing pending     PASS with 32, 31, 32 and 32 checks,    --release, r25
+                                                                  record 18 of 18
+CI                              near 20 minutes alone             18 minutes 7 seconds beside the        .ci/run, r25
+                                                                  record run
+==============================  ================================  =====================================  ===================
+
+Closed in release 1.8: the test-mode views of the four parts with their
+read-back, faults and comparison with flat timing in every mode and
+corner; the digests of every view and pattern view of tag awg-1.7 in the
+released digests; the five real survivors of the 1.7 draws, each caught
+by a run of the extra bench; the ENDED cases counted by the coverage and
+mutant checks; the pattern views simulated on the final netlists, and the
+random patterns' outputs compared with the RTL; the pattern generator's
+masked writes made to follow the kit's model; and a record run beside the
+locked files, so that every configuration counts its lock check.
+
+Still open:
+
+* The extra bench counts for coverage and mutants in make signoff and CI
+  but not at a release, and the command's bench check and gate-level runs
+  take the twelve runs alone (verification notes, section 12.6).
+* The deep-memory derivative's axi_awaddr[13] reads 11.8 ps pessimistic at
+  the slow corner in its released func model and in both test-mode models,
+  1.8 ps beyond the comparison's 10 ps, and is listed with a bound of its
+  own (integration notes, section 16.3).
+* The recovery bound in the test-mode models is the constraints' 16 ns,
+  set by the view script, and no flat timing reads it back; the block's
+  sign-off closes the bound itself.
+* The pattern generator's fix of masked writes came after the record run
+  started, so that run generated the pattern views with the old program;
+  the four views regenerate byte for byte with the fix (record r24).
+* A read with an unknown write enable is known in the pattern generator
+  and unknown in the capture simulation; no pattern view meets it in the
+  fault-free machine (atpg/README.rst, Limits).
+
+10. Open in every release
+=========================
 
 The points below hold for every release, the four parts in production
 among them.
@@ -754,11 +850,13 @@ among them.
   signoff runs it on 1.4, the 1.6 change and both derivatives only, and on
   1.4 the worst ratio at half the limits was 199.7 against 200 (record r14),
   so a small margin.
-* The Liberty models read the reset ports' bound 0.3 to 1.24 ns optimistic
-  and cover mode func only; the hand-off SPEF comes from the flow's own
-  extraction, about 2 % above sign-off's (awg integration, section 3).
+* The func models read the reset ports' bound 0.3 to 1.24 ns optimistic,
+  which is why the comparison leaves the resets out, and the views of 1.0
+  to 1.4 cover mode func only; the hand-off SPEF comes from the flow's own
+  extraction, about 2 % above sign-off's (awg integration, sections 3 and
+  16).
 
-10. Building
+11. Building
 ============
 
 The project needs the IHP SG13G2 kit at $PDK_ROOT, the IHP platform of
@@ -818,10 +916,14 @@ Command                         Result
 ``make deep-views``             the deep derivative's views with mode capture's SDC
 ``make deep-second-placement``  the deep derivative routed on placement seed 2
 ``make deep-ended-cases``       the ENDED cases on the deep derivative
+``make views-modes``            test-mode models of the routed 1.0 block, on their own
+``make extra-vectors``          the extra bench's vectors of the four parts
+``make extra-survivors``        each survivor in a copy of each part's RTL
+``make pattern-sim-parts``      each part's pattern view on its final netlist
 ``make capture-parts``          the capture simulation of the four parts
 ``make atpg-parts``             each part's pattern view and its coverage run
 ``make scan-test``              both, the SRAM model comparison and self-tests
-``make check-released``         the rebuilt 1.0 to 1.7 files against their digests
+``make check-released``         the rebuilt layouts and views against their digests
 ==============================  ===================================================
 
 ``make signoff`` makes the sources of every release, then runs three lanes
@@ -833,8 +935,10 @@ signs off and checks the low-power product, the 1.4 change on it and the
 capture hold change on 1.4. The third builds both derivatives and, once
 the 1.4 layout that their frozen check reads is made, signs off and checks
 them. Each lane ends with the capture simulation and coverage run of its
-parts, and then the SRAM model comparison and the scan test's self-tests
-run, and 1.0 to 1.6 are compared with the released digests.
+parts and the simulation of their pattern views, and then the SRAM model
+comparison, the scan test's self-tests and the extra bench's mutated
+copies run, and the released layouts, views and pattern views are
+compared with their digests.
 ``SIGNOFF_ARGS`` passes ``--record`` or ``--release`` to the sign-off
 command, and ``ECO_SIGNOFF_ARGS``, ``G144_SIGNOFF_ARGS``,
 ``LP_SIGNOFF_ARGS``, ``END_SIGNOFF_ARGS``, ``SCAN_ECO_SIGNOFF_ARGS``,
