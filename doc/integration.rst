@@ -294,7 +294,8 @@ expected unload and strobe bit of 0 or 1 with the netlist. An unknown value
 in the netlist against such a bit counts as a mismatch. No bit differs on
 any of the four parts, and the netlist leaves unknown exactly the bits that
 the view marks X. The table gives the figures of the runs on the 1.7
-record build, whose views equal the released ones (record r24).
+record build, whose views equal the released ones (record r24), which the
+record run of release 1.8 repeated bit for bit (record r25).
 
 =======================  ========  ============  ==========  ============
 Part                     Patterns  Unload bits   Don't care  Strobe bits
@@ -767,7 +768,8 @@ gives the bound that applies to them.
 The table gives, for each part and corner, the input nearest its limit
 and the most pessimistic output, as model minus flat slack. The three
 modes read the same differences at each corner, from the runs on the 1.7
-record build, whose views equal the released ones (record r24).
+record build, whose views equal the released ones (record r24), and the
+record run of release 1.8 read the same (record r25).
 
 =======================  ======  ==========================  ==========================
 Part                     Corner  Input nearest its limit     Most pessimistic output
