@@ -39,7 +39,10 @@ as released. The rows that the run wrote for the eight configurations
 came out equal to runs/signoff.csv, which therefore did not change. make
 check-released found all 61 digests of runs/released.sha256 equal: the
 DEF and GDS of releases 1.0 to 1.7, the 41 view files of the four parts
-and their four pattern views.
+and their four pattern views. The 19 files that release 1.8 added to the
+four view sets (awg_capture.sdc of three parts and four test-mode models
+of each) came out equal to the working build's, and their digests joined
+runs/released.sha256 after the run.
 
 2. Views and models
 ===================
