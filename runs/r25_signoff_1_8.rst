@@ -84,6 +84,24 @@ the four parts: the RTL passed every extra run from both starts, and each
 of the five survivors (four on the four-mode derivative) failed its own
 run. Its self-tests failed as they must.
 
+The draws of seeds 10, 14, 15 and 16 then ran again on the deep-memory
+derivative in the same build, four side by side at three threads each
+(build/signoff/deep_mutants_extra_N), with the results of record r24.
+
+=======  ===================  ===================  ==========================================  ======
+Draw     All modules          Control logic        Survivor and the run that catches it        Time
+=======  ===================  ===================  ==========================================  ======
+seed 10  29 of 30, 3 proved   17 of 20             mutant 15, tie bit 10: extra_tie_bit10;     239 s
+                                                   mutant 29, product 6 carry bit 3:
+                                                   extra_carry3
+seed 14  30 of 30, 1 proved,  19 of 20, 1 proved   mutant 22, Horner stage 1 carry bit 10:     186 s
+         1 set aside                               extra_horner_carry10
+seed 15  28 of 30, 2 proved   18 of 20, 3 proved   mutant 16, total_sum[0] stuck at 1:         260 s
+                                                   extra_tie_bit0
+seed 16  29 of 30, 1 proved,  18 of 20, 6 proved   mutant 15, tie bit 9: extra_tie_bit9        328 s
+         1 set aside
+=======  ===================  ===================  ==========================================  ======
+
 4. Scan test and pattern views
 ==============================
 
