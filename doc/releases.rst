@@ -792,7 +792,7 @@ Models against flat timing      inputs within 10 ps, outputs      inputs at most
                                                                   pessimistic
 Faulted views and models        each refused on its fault         14 read-back and 3 comparison faults   test-check-views,
                                                                   refused                                test-model-compare
-Survivors of draws 10, 14 to    caught by a run                   5 of 5 caught on the deep-memory       r24
+Survivors of draws 10, 14 to    caught by a run                   5 of 5 caught on the deep-memory       r24, r25
 16                                                                derivative's draws
 Mutated copies                  each fails its own run            on all four parts, from both starts    extra-survivors,
                                                                                                          r25
