@@ -515,25 +515,33 @@ void check_sampler(Checks& checks) {
     checks.expect(std::set<size_t>(whole.begin(), whole.end()).size() == 10, "a full draw is a permutation");
 }
 
-// A two-port macro between ports and one scan flop on clk_axi. Bit 0 of
-// port A's address and the low byte of its write mask can be made unknown
-// through a flop that never sees a clock or a reset.
+// A two-port and a single-port macro between ports and one scan flop on
+// clk_axi. Bit 0 of port A's address, the low byte of its write mask and
+// the write enable of each macro port can be made unknown through a flop
+// that never sees a clock or a reset. The single-port macro shares port
+// A's address and data.
 std::string wrapper_netlist() {
     std::ostringstream v;
     v << "module awg (clk_core, clk_axi, rst_core_n, rst_axi_n, scan_en, test_mode, scan_in, scan_out,\n"
-         "    a_men, a_wen, a_ren, a_addr, a_din, a_unknown, a_mask_unknown, b_men, b_wen, b_ren, b_addr, b_dout);\n"
+         "    a_men, a_wen, a_ren, a_addr, a_din, a_unknown, a_mask_unknown, a_wen_unknown, a_dout,\n"
+         "    b_men, b_wen, b_ren, b_addr, b_wen_unknown, b_dout, s_men, s_wen, s_ren, s_wen_unknown, s_dout);\n"
          " input clk_core;\n input clk_axi;\n input rst_core_n;\n input rst_axi_n;\n input scan_en;\n input test_mode;\n"
          " input [0:0] scan_in;\n output [0:0] scan_out;\n"
          " input a_men;\n input a_wen;\n input a_ren;\n input [7:0] a_addr;\n input [31:0] a_din;\n input a_unknown;\n"
-         " input a_mask_unknown;\n"
-         " input b_men;\n input b_wen;\n input b_ren;\n input [7:0] b_addr;\n output [31:0] b_dout;\n"
-         " wire low;\n wire high;\n wire stale;\n wire blur;\n wire address0;\n wire mask_blur;\n wire [31:0] a_dout;\n"
+         " input a_mask_unknown;\n input a_wen_unknown;\n output [31:0] a_dout;\n"
+         " input b_men;\n input b_wen;\n input b_ren;\n input [7:0] b_addr;\n input b_wen_unknown;\n output [31:0] b_dout;\n"
+         " input s_men;\n input s_wen;\n input s_ren;\n input s_wen_unknown;\n output [31:0] s_dout;\n"
+         " wire low;\n wire high;\n wire stale;\n wire blur;\n wire address0;\n wire mask_blur;\n"
+         " wire a_write;\n wire b_write;\n wire s_write;\n"
          " sg13g2_tielo tie_low (.L_LO(low));\n sg13g2_tiehi tie_high (.L_HI(high));\n"
          " sg13g2_sdfrbpq_1 chain_flop (.Q(scan_out[0]), .CLK(clk_axi), .RESET_B(rst_axi_n), .SCD(scan_in[0]), .D(low), .SCE(scan_en));\n"
          " sg13g2_sdfrbpq_1 stale_flop (.Q(stale), .CLK(low), .RESET_B(high), .SCD(low), .D(low), .SCE(low));\n"
          " sg13g2_and2_1 blur_gate (.A(stale), .B(a_unknown), .X(blur));\n"
          " sg13g2_or2_1 address_gate (.A(a_addr[0]), .B(blur), .X(address0));\n"
-         " sg13g2_nand2_1 mask_gate (.A(stale), .B(a_mask_unknown), .Y(mask_blur));\n";
+         " sg13g2_nand2_1 mask_gate (.A(stale), .B(a_mask_unknown), .Y(mask_blur));\n"
+         " sg13g2_a21o_1 a_write_gate (.A1(stale), .A2(a_wen_unknown), .B1(a_wen), .X(a_write));\n"
+         " sg13g2_a21o_1 b_write_gate (.A1(stale), .A2(b_wen_unknown), .B1(b_wen), .X(b_write));\n"
+         " sg13g2_a21o_1 s_write_gate (.A1(stale), .A2(s_wen_unknown), .B1(s_wen), .X(s_write));\n";
     auto repeat = [](const std::string& net, int count) {
         std::string list = "{";
         for (int i = 0; i < count; ++i) list += (i ? ", " : "") + net;
@@ -542,14 +550,19 @@ std::string wrapper_netlist() {
     std::string port_a_mask = "{";
     for (int b = 31; b >= 0; --b) port_a_mask += std::string(b < 31 ? ", " : "") + (b < 8 ? "mask_blur" : "high");
     port_a_mask += "}";
-    v << " RM_IHPSG13_2P_256x32_c2_bm_bist macro (.A_CLK(clk_axi), .A_MEN(a_men), .A_WEN(a_wen), .A_REN(a_ren),\n"
+    v << " RM_IHPSG13_2P_256x32_c2_bm_bist macro (.A_CLK(clk_axi), .A_MEN(a_men), .A_WEN(a_write), .A_REN(a_ren),\n"
          "    .A_ADDR({a_addr[7:1], address0}), .A_DIN(a_din), .A_DLY(high), .A_DOUT(a_dout), .A_BM("
       << port_a_mask << "),\n    .A_BIST_CLK(low), .A_BIST_EN(low), .A_BIST_MEN(low), .A_BIST_WEN(low), .A_BIST_REN(low),\n"
       << "    .A_BIST_ADDR(" << repeat("low", 8) << "), .A_BIST_DIN(" << repeat("low", 32) << "), .A_BIST_BM(" << repeat("low", 32)
-      << "),\n    .B_CLK(clk_core), .B_MEN(b_men), .B_WEN(b_wen), .B_REN(b_ren), .B_ADDR(b_addr), .B_DIN(" << repeat("low", 32)
+      << "),\n    .B_CLK(clk_core), .B_MEN(b_men), .B_WEN(b_write), .B_REN(b_ren), .B_ADDR(b_addr), .B_DIN(" << repeat("low", 32)
       << "), .B_DLY(high),\n    .B_DOUT(b_dout), .B_BM(" << repeat("high", 32) << "), .B_BIST_CLK(low), .B_BIST_EN(low), .B_BIST_MEN(low),\n"
       << "    .B_BIST_WEN(low), .B_BIST_REN(low), .B_BIST_ADDR(" << repeat("low", 8) << "), .B_BIST_DIN(" << repeat("low", 32)
-      << "), .B_BIST_BM(" << repeat("low", 32) << "));\nendmodule\n";
+      << "), .B_BIST_BM(" << repeat("low", 32) << "));\n";
+    v << " RM_IHPSG13_1P_256x32_c2_bm_bist single (.A_CLK(clk_core), .A_MEN(s_men), .A_WEN(s_write), .A_REN(s_ren),\n"
+         "    .A_ADDR(a_addr), .A_DIN(a_din), .A_DLY(high), .A_DOUT(s_dout), .A_BM("
+      << repeat("high", 32) << "),\n    .A_BIST_CLK(low), .A_BIST_EN(low), .A_BIST_MEN(low), .A_BIST_WEN(low), .A_BIST_REN(low),\n"
+      << "    .A_BIST_ADDR(" << repeat("low", 8) << "), .A_BIST_DIN(" << repeat("low", 32) << "), .A_BIST_BM(" << repeat("low", 32)
+      << "));\nendmodule\n";
     return v.str();
 }
 
@@ -557,6 +570,7 @@ void check_wrapper(Options& options, const std::string& work, Checks& checks) {
     Part part;
     part.library.read_liberty(options.get("liberty", kit_path("sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib")));
     part.library.read_macro(kit_path("sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v"), "RM_IHPSG13_2P_256x32_c2_bm_bist");
+    part.library.read_macro(kit_path("sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v"), "RM_IHPSG13_1P_256x32_c2_bm_bist");
     check_kernels(part.library, checks);
     std::string netlist = work + "/wrapper.v";
     {
@@ -612,18 +626,25 @@ void check_wrapper(Options& options, const std::string& work, Checks& checks) {
         pattern({{"a_men", 1}, {"a_wen", 1}}, 6, 0x000000F0u, 0),                               // write word 6
         pattern({{"a_men", 1}, {"a_wen", 1}, {"a_mask_unknown", 1}}, 6, 0x000000F0u, 0),        // same data, mask unknown
         pattern({{"b_men", 1}, {"b_ren", 1}}, 0, 0, 6),
+        pattern({{"a_men", 1}, {"a_wen", 1}, {"s_men", 1}, {"s_wen", 1}}, 9, 0xC3C3C3C3u, 0),   // word 9 of both macros
+        pattern({{"a_men", 1}, {"a_ren", 1}, {"s_men", 1}, {"s_ren", 1}}, 9, 0, 0),             // read it
+        pattern({{"b_men", 1}, {"b_ren", 1}, {"b_wen_unknown", 1}}, 0, 0, 9),                   // port B write enable unknown
+        pattern({{"s_men", 1}, {"s_ren", 1}, {"s_wen_unknown", 1}}, 9, 0x3C3C3C3Cu, 0),         // single port write enable unknown
+        pattern({{"a_men", 1}, {"a_wen", 1}}, 9, 0xC3C3C3C3u, 0),                               // word 9 again
+        pattern({{"a_men", 1}, {"a_ren", 1}, {"a_wen_unknown", 1}}, 9, 0x3C3C3C3Cu, 0),         // port A write enable unknown
         pattern({}, 0, 0, 0),
     };
     Machine machine(model);
     Expected expected;
     machine.run(patterns, &expected, nullptr);
-    auto dout = [&](size_t p) {
+    auto read_data = [&](const std::string& port, size_t p) {
         std::string word;
         for (int b = 31; b >= 0; --b)
             for (size_t o = 0; o < model.output_names.size(); ++o)
-                if (model.output_names[o] == "b_dout[" + std::to_string(b) + "]") word += expected.outputs[p][o];
+                if (model.output_names[o] == port + "[" + std::to_string(b) + "]") word += expected.outputs[p][o];
         return word;
     };
+    auto dout = [&](size_t p) { return read_data("b_dout", p); };
     auto bits = [](uint32_t value) {
         std::string word;
         for (int b = 31; b >= 0; --b) word += static_cast<char>('0' + (value >> b & 1));
@@ -641,6 +662,19 @@ void check_wrapper(Options& options, const std::string& work, Checks& checks) {
                   "a write with unknown mask bits reads as the kit's model gives (" + dout(11) + ")");
     std::printf("selftest: SRAM wrapper reads %s, %s, %s, %s, %s, %s\n", dout(2).c_str(), dout(3).c_str(), dout(4).c_str(), dout(6).c_str(),
                 dout(8).c_str(), dout(11).c_str());
+
+    // A read under an unknown write enable may write through.
+    std::string a_known = read_data("a_dout", 13);
+    std::string s_known = read_data("s_dout", 13);
+    std::string b_blurred = dout(14);
+    std::string s_blurred = read_data("s_dout", 15);
+    std::string a_blurred = read_data("a_dout", 17);
+    checks.expect(a_known == bits(0xC3C3C3C3u) && s_known == bits(0xC3C3C3C3u),
+                  "port A and the single port read back a written word (" + a_known + ", " + s_known + ")");
+    checks.expect(b_blurred == std::string(32, 'X'), "port B reads unknown with its write enable unknown (" + b_blurred + ")");
+    checks.expect(s_blurred == std::string(32, 'X'), "the single port reads unknown with its write enable unknown (" + s_blurred + ")");
+    checks.expect(a_blurred == std::string(32, 'X'), "port A reads unknown with its write enable unknown (" + a_blurred + ")");
+    std::printf("selftest: reads with the write enable unknown %s, %s, %s\n", b_blurred.c_str(), s_blurred.c_str(), a_blurred.c_str());
 
     // The pruned shift evaluation gives what a full evaluation gives.
     Machine full(model);

@@ -555,6 +555,8 @@ inline Value masked_write(Value mask, Value old, Value data) {
 // A same-word access by both ports at one edge, or an access with an
 // unknown enable or address, makes the read data unknown; a write with an
 // unknown enable or address makes the whole array unknown.
+// A read under an unknown write enable is unknown too, since the macro may
+// write through where the kit's model keeps the old word.
 void Machine::capture_macro(int index) {
     const MacroInfo& macro = model_.macros[index];
     MacroState& state = macro_state_[index];
@@ -648,7 +650,8 @@ void Machine::capture_macro(int index) {
                 out.hi = (out.hi & ~read) | (word.hi & read);
             }
         }
-        Word unknown = (ps.read_maybe & ~ps.read_sure) | (ps.read_maybe & ~ps.known_address) | (ps.read_maybe & collide);
+        Word unknown = (ps.read_maybe & ~ps.read_sure) | (ps.read_maybe & ~ps.known_address) | (ps.read_maybe & collide) |
+                       (ps.read_maybe & ps.write_maybe & ~ps.write_sure);
         if (unknown)
             for (int bit = 0; bit < bits; ++bit) {
                 next_dout[p][bit].lo &= ~unknown;
