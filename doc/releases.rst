@@ -814,7 +814,8 @@ released digests; the five real survivors of the 1.7 draws, each caught
 by a run of the extra bench; the ENDED cases counted by the coverage and
 mutant checks; the pattern views simulated on the final netlists, and the
 random patterns' outputs compared with the RTL; the pattern generator's
-masked writes made to follow the kit's model; and a record run beside the
+masked writes made to follow the kit's model, and its reads under an
+unknown write enable made unknown; and a record run beside the
 locked files, so that every configuration counts its lock check.
 
 Still open:
@@ -832,9 +833,10 @@ Still open:
 * The pattern generator's fix of masked writes came after the record run
   started, so that run generated the pattern views with the old program;
   the four views regenerate byte for byte with the fix (record r24).
-* A read with an unknown write enable is known in the pattern generator
-  and unknown in the capture simulation; no pattern view meets it in the
-  fault-free machine (atpg/README.rst, Limits).
+* A write with an unknown read enable changes only its own word in the
+  pattern generator and makes the whole array unknown in the capture
+  simulation's wrapper; only a faulty machine meets it, and the generator
+  is the less pessimistic there (atpg/README.rst, Limits).
 
 10. Open in every release
 =========================
