@@ -804,7 +804,7 @@ Sign-off                        SIGNOFF PASS                      the four parts
                                                                   and 31 checks; awg_lp_eco OPEN
 Release runs                    SIGNOFF PASS, nothing pending     PASS with 32, 31, 32 and 32 checks,    --release, r25
                                                                   record 18 of 18
-CI                              near 20 minutes alone             14 minutes 14 seconds, 36 steps        .ci/run, r25
+CI                              near 20 minutes alone             15 minutes 4 seconds, 36 steps         .ci/run, r25
 ==============================  ================================  =====================================  ===================
 
 Closed in release 1.8: the test-mode views of the four parts with their

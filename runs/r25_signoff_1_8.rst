@@ -146,11 +146,14 @@ files missing or changed.
 6. CI
 =====
 
-A clean clone of commit 8d317a1, which adds only records and documents to
-86b50d4, passed ``.ci/run`` with an empty HOME, 36 steps of 36, in 854 s
-(14 minutes 14 seconds; lanes of 519, 447 and 750 s after the sources),
-with no other run on the machine but one of three threads. Before it, a
-clean clone of commit 86b50d4 passed 36 steps of 36 in 1,087 s (18
-minutes 7 seconds; lanes of 797, 648 and 952 s) beside the record run,
-and an earlier rehearsal on commit 2363221, without the pattern-view
-step, took 1,254 s beside the record run's first 21 minutes.
+A clean clone of commit 862ecbc, which holds both pattern generator
+fixes, passed ``.ci/run`` alone on the machine with an empty HOME, 36
+steps of 36, in 904 s (15 minutes 4 seconds; lanes of 574, 497 and 791 s
+after the sources).
+
+Three rehearsals came before it. A clean clone of commit 8d317a1, which
+adds only records and documents to 86b50d4, passed in 854 s (lanes of
+519, 447 and 750 s) beside a run of three threads. A clean clone of
+86b50d4 passed in 1,087 s (lanes of 797, 648 and 952 s) beside the record
+run, and one of commit 2363221, without the pattern-view step, in 1,254 s
+beside the record run's first 21 minutes.
