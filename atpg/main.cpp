@@ -245,10 +245,13 @@ int command_coverage(Options& options) {
     auto sram_input = [&](const Fault& fault) { return pin_net(fault) >= 0 && sram_net[pin_net(fault)] && is_output(fault); };
     auto clock_pin = [&](const Fault& fault) { return pin_net(fault) >= 0 && clock_net[pin_net(fault)]; };
     // The synchronizer side of a reset bypass: the first gate that a
-    // synchronizer's last stage reaches through buffers, its scan link aside
+    // synchronizer's last stage, or the last delay flop after it, reaches
+    // through buffers, its scan link aside
     std::set<std::pair<int, int>> bypass_pins;
     for (const FlopInfo& flop : model.flops) {
-        if (design.instances[flop.instance].name.find("_reset.stage2_reset_n") == std::string::npos) continue;
+        const std::string& name = design.instances[flop.instance].name;
+        if (name.find("_reset.stage2_reset_n") == std::string::npos &&
+            name.find("_reset.g_delay.delay2_reset_n") == std::string::npos) continue;
         std::vector<int> queue{flop.q};
         for (size_t k = 0; k < queue.size(); ++k) {
             if (queue[k] < 0) continue;
