@@ -89,3 +89,12 @@ set_output_delay {*}$axi_edge  -min 0.0  $axi_outputs
 # launches the input.
 set_max_delay 16.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_axi_n}]
 set_false_path -hold                     -from [get_ports {rst_core_n rst_axi_n}]
+
+# From release 1.9 the readies of a core access are held low through one
+# gate while rst_core_n is low in test mode. That path from port to port
+# gets the reset's 16 ns and the 8 ns that the 40 ns cycle leaves between
+# the input and output budgets. Earlier releases have no such gate.
+if {[llength [get_cells -quiet {u_axi.core_access*}]]} {
+    set_max_delay 24.0 -ignore_clock_latency -from [get_ports rst_core_n] \
+        -to [get_ports {axi_awready axi_wready axi_arready}]
+}

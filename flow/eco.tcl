@@ -59,6 +59,11 @@ repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buff
 # repaired under the shift constraints.
 read_sdc $sdc_shift
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+if {$route_capture_sdc ne ""} {
+    unset_case_analysis [get_ports scan_en]
+    read_sdc $route_capture_sdc
+    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+}
 read_sdc $sdc_func
 
 detailed_placement

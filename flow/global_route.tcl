@@ -65,6 +65,20 @@ global_route -start_incremental
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 global_route -end_incremental
+
+# A part whose settings name the capture constraints repairs their hold
+# too, since scan_en reaches the clk_axi flops from a clk_core budget. Case
+# analysis stays across read_sdc, and only capture leaves scan_en free.
+if {$route_capture_sdc ne ""} {
+    unset_case_analysis [get_ports scan_en]
+    read_sdc $route_capture_sdc
+    estimate_parasitics -global_routing
+    timing_line capture
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
+    detailed_placement
+    global_route -end_incremental
+}
 read_sdc $sdc_func
 estimate_parasitics -global_routing
 

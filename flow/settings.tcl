@@ -280,6 +280,7 @@ set hold_buffer_percent 10
 # Detailed routing took up to 0.1 ns of hold from the SRAMs' AXI write
 # data after it was repaired on global routes, so that repair keeps more.
 set route_hold_margin   0.15
+set route_capture_sdc   ""     ;# capture constraints whose hold is repaired too
 
 # The ECO stage reads one extraction model for both corners. Sign-off's
 # minimum RC at the fast corner took 0.03 ns more hold than that model
