@@ -327,16 +327,19 @@ latency-faults:
 # The generated sources come first, since every lane reads them. The
 # layout lane and two lanes of function checks then run side by side, each
 # on its own share of the cores and with its own log, and each step of a
-# lane runs alone.
-CI_SOURCES  := eco-src lp-src ended-src m4-src deep-src
+# lane runs alone. The routed 1.0 block stays, the four parts of release
+# 1.9 go through global placement, and the benches of their copies are
+# spread over the lanes to balance them. No change on a finished layout
+# is made here.
+CI_SOURCES  := eco-src lp-src ended-src m4-src deep-src stall-src
 CI_LANES    := layout function release
 CI_layout   := ci-flow test-groute-overflow ci-route views-modes scan-shift test-scan-shift capture-ci test-capture-ci atpg-ci \
                pattern-sim-ci test-atpg reset-xcheck test-reset-xcheck \
-               pin-access test-pin-access ci-eco ci-g144 ci-lp ci-m4
-CI_function := signoff-function model-test vectors-check latency latency-faults eco-function eco-model-test \
-               lp-function m4-model-test ci-deep
-CI_release  := test-lp-shadow ended-function ended-compare test-ended-compare m4-function deep-model-test \
-               deep-function
+               pin-access test-pin-access ci-stall-g144 ci-stall-product ci-stall-m4 stall-m4-function
+CI_function := signoff-function model-test vectors-check latency latency-faults stall-g144-function \
+               stall-g144-source-model-test stall-product-source-model-test stall-m4-source-model-test ci-stall-deep
+CI_release  := test-lp-shadow stall-product-function ended-compare test-ended-compare stall-deep-source-model-test \
+               stall-deep-function
 CI_THREADS  := 5
 CI_DIR      := build/ci
 
@@ -465,37 +468,40 @@ test-reset-xcheck:
 # Sign-off
 # ===============================================================
 
-# The whole sign-off from the sources: every stage of 1.0 to GDS, the
-# sign-off command, and the project's own checks on the routed block, then
-# the same for the release 1.1 change on it, for the 144 MHz grade, for
-# the low-power product, for the release 1.4 and 1.6 changes on that and
-# for both derivatives, then the scan test of the four parts in
-# production with the simulation of their pattern views, and the extra
-# bench's survivors written into copies of their RTL. The rebuilt 1.0 to
-# 1.7 layouts and the four parts' views are compared with the released
-# ones. SIGNOFF_ARGS takes --record or --release for the command, and
-# ECO_SIGNOFF_ARGS, G144_SIGNOFF_ARGS, LP_SIGNOFF_ARGS, END_SIGNOFF_ARGS,
-# SCAN_ECO_SIGNOFF_ARGS, M4_SIGNOFF_ARGS and DEEP_SIGNOFF_ARGS for one
-# configuration alone.
+# The whole sign-off of release 1.9 from the sources: each of the four
+# parts in production laid out anew from its patched copy, the sign-off
+# command on it and the project's own checks, then its scan test with the
+# simulation of its pattern view, and the extra bench's survivors written
+# into copies of its RTL. Each part's previous fresh layout, which its
+# frozen check reads, is built first, and those layouts are compared with
+# the released ones. The layouts and checks of releases 1.0 to 1.8 keep
+# their own targets, such as eco-signoff or m4-signoff, and are left out.
+# SIGNOFF_ARGS takes --record or --release for the command, and
+# STALL_SIGNOFF_ARGS for the four configurations of release 1.9.
 #
-# The sources are made first, one after the other, and the extra bench's
-# vectors are written into them. Three lanes then run
-# side by side at SIGNOFF_THREADS each: 1.0, 1.1 and the grade; the
-# low-power product with its 1.4 and 1.6 changes; and the two
-# derivatives, whose sign-off waits for the 1.4 layout that their frozen
-# check reads. Each lane ends with the scan test of its parts. Every layout
-# stage is pinned to its thread count, and the released layouts rebuild
-# byte for byte at any count.
+# The sources are made first, the four copies of release 1.9 side by side,
+# and the extra bench's vectors are written into them. Three lanes then
+# run side by side at SIGNOFF_THREADS each: the product; the deep-memory
+# derivative; and the grade followed by the four-mode derivative. Each
+# part is followed by its scan test. Every layout stage is pinned to its
+# thread count, and the released layouts rebuild byte for byte at any
+# count.
 SIGNOFF_FULL    := build/signoff/awg
 SIGNOFF_THREADS ?= 5
-SIGNOFF_LANES   := signoff-lane-base signoff-lane-product signoff-lane-derivatives
+SIGNOFF_LANES   := signoff-lane-product signoff-lane-deep signoff-lane-g144-m4
 
-.PHONY: signoff signoff-1.0 latency-final signoff-ended-layout signoff-derivative-layouts $(SIGNOFF_LANES)
+# The ATPG self-tests generate their short pattern set on the product's
+# final netlist, since make signoff builds no 1.0 layout.
+SIGNOFF_ATPG_TEST  = ATPG_CI_NETLIST=$(STALL_product_DIR)/scan_final/awg_final.v \
+                     ATPG_CI_CHAINS=$(STALL_product_DIR)/place/scan_chains.rpt ATPG_TEST_DIR=build/atpg/test_stall
+
+.PHONY: signoff signoff-1.0 latency-final $(SIGNOFF_LANES)
 signoff:
 	$(MAKE) --no-print-directory -j1 $(CI_SOURCES) atpg-program
 	$(MAKE) --no-print-directory -j1 extra-vectors
 	$(MAKE) --no-print-directory -j $(words $(SIGNOFF_LANES)) THREADS=$(SIGNOFF_THREADS) $(SIGNOFF_LANES)
-	$(MAKE) --no-print-directory -j1 THREADS=$(SIGNOFF_THREADS) capture-compare-models test-capture test-atpg
+	$(MAKE) --no-print-directory -j1 THREADS=$(SIGNOFF_THREADS) capture-compare-models test-capture
+	$(MAKE) --no-print-directory -j1 THREADS=$(SIGNOFF_THREADS) test-atpg $(SIGNOFF_ATPG_TEST)
 	$(MAKE) --no-print-directory -j1 extra-survivors test-extra-vectors test-extra-survivors
 	$(MAKE) --no-print-directory check-released test-check-released
 
@@ -504,29 +510,19 @@ signoff-1.0: final
 	$(MAKE) --no-print-directory latency-final scan-shift-final test-scan-shift-final reset-xcheck test-reset-xcheck \
 	    check-views model-compare endpoint-classes test-endpoint-classes pin-access test-pin-access
 
-signoff-lane-base:
-	$(MAKE) --no-print-directory -j1 signoff-1.0
-	$(MAKE) --no-print-directory -j1 eco-signoff test-eco-equivalence
-	$(MAKE) --no-print-directory -j1 g144-signoff
-	$(MAKE) --no-print-directory -j1 capture-g144 atpg-g144 pattern-sim-g144
-
-signoff-ended-layout:
-	$(MAKE) --no-print-directory -j1 ended-layout
-
-signoff-lane-product: signoff-ended-layout
-	$(MAKE) --no-print-directory -j1 lp-signoff
-	$(MAKE) --no-print-directory -j1 ended-signoff
-	$(MAKE) --no-print-directory -j1 scan-eco-signoff
+signoff-lane-product:
+	$(MAKE) --no-print-directory -j1 stall-product-signoff
 	$(MAKE) --no-print-directory -j1 capture-product atpg-product pattern-sim-product
 
-signoff-derivative-layouts:
-	$(MAKE) --no-print-directory -j1 $(M4_VARS) final picture-routed
-	$(MAKE) --no-print-directory -j1 $(DEEP_VARS) final picture-routed
+signoff-lane-deep:
+	$(MAKE) --no-print-directory -j1 stall-deep-signoff
+	$(MAKE) --no-print-directory -j1 capture-deep atpg-deep pattern-sim-deep
 
-signoff-lane-derivatives: signoff-derivative-layouts signoff-ended-layout
-	$(MAKE) --no-print-directory -j1 m4-signoff
-	$(MAKE) --no-print-directory -j1 deep-signoff
-	$(MAKE) --no-print-directory -j1 capture-m4 atpg-m4 pattern-sim-m4 capture-deep atpg-deep pattern-sim-deep
+signoff-lane-g144-m4:
+	$(MAKE) --no-print-directory -j1 stall-g144-signoff
+	$(MAKE) --no-print-directory -j1 capture-g144 atpg-g144 pattern-sim-g144
+	$(MAKE) --no-print-directory -j1 stall-m4-signoff
+	$(MAKE) --no-print-directory -j1 capture-m4 atpg-m4 pattern-sim-m4
 
 # The five worst endpoints of each check in each mode, by class
 ENDPOINTS      := build/signoff/endpoint_classes.txt
@@ -1048,24 +1044,52 @@ $(ECO_FINAL)/awg_eco_counters.png: $(ECO_FINAL)/awg.def eco/picture.tcl flow/set
 # Released layouts
 # ===============================================================
 
-# The DEF and GDS of releases 1.0 to 1.4, rebuilt from these sources,
-# must equal the released files byte for byte.
-RELEASED := runs/released.sha256
+# The released files that make signoff builds again, rebuilt from these
+# sources, must equal their released digests byte for byte. These are the
+# fresh layouts of releases 1.2, 1.3, 1.5 and 1.7, against which the
+# parts of release 1.9 are frozen. The record keeps the digests of every
+# other release file for builds at their own tags. A listed file that is
+# missing, or that has no line in the record, fails.
+RELEASED       := runs/released.sha256
+RELEASED_DIR   := build/released
+RELEASED_BUILT := build/g144/final/awg.def build/g144/final/awg.gds \
+                  build/lowpower/final/awg.def build/lowpower/final/awg.gds \
+                  build/m4/final/awg.def build/m4/final/awg.gds \
+                  build/deep/final/awg.def build/deep/final/awg.gds
+RELEASED_LIST  ?= $(RELEASED_DIR)/built.sha256
 
 .PHONY: check-released test-check-released
 check-released:
-	sha256sum --strict -c $(RELEASED)
+	mkdir -p $(RELEASED_DIR)
+	rm -f $(RELEASED_LIST)
+	for file in $(RELEASED_BUILT); do \
+	    test -f $$file || { echo "FAIL check-released: $$file is missing"; exit 1; }; \
+	    lines=$$(awk -v file=$$file '/^[0-9a-f]/ && $$2 == file' $(RELEASED)); \
+	    test $$(echo "$$lines" | grep -c .) -eq 1 \
+	        || { echo "FAIL check-released: $$file has no single line in $(RELEASED)"; exit 1; }; \
+	    echo "$$lines" >> $(RELEASED_LIST); \
+	done
+	sha256sum --strict -c $(RELEASED_LIST)
 
-# The record with one digest changed must be refused.
+# The record with the digest of the first listed file changed, and a
+# list that names a file that was never built, must each be refused.
+RELEASED_FIRST := $(firstword $(RELEASED_BUILT))
+
 test-check-released:
-	mkdir -p build/released
-	awk '!done && /^[0-9a-f]/ { $$0 = ($$0 ~ /^0/ ? "1" : "0") substr($$0, 2); done = 1 } { print }' \
-	    $(RELEASED) > build/released/faulted.sha256
-	! cmp -s $(RELEASED) build/released/faulted.sha256
-	if sha256sum --strict -c build/released/faulted.sha256 > build/released/faulted.out 2>&1; then \
+	mkdir -p $(RELEASED_DIR)
+	awk -v file=$(RELEASED_FIRST) '$$2 == file { $$0 = ($$1 ~ /^0/ ? "1" : "0") substr($$0, 2) } { print }' \
+	    $(RELEASED) > $(RELEASED_DIR)/faulted.sha256
+	! cmp -s $(RELEASED) $(RELEASED_DIR)/faulted.sha256
+	if $(MAKE) --no-print-directory check-released RELEASED=$(RELEASED_DIR)/faulted.sha256 \
+	        RELEASED_LIST=$(RELEASED_DIR)/faulted_built.sha256 > $(RELEASED_DIR)/faulted.out 2>&1; then \
 	    echo "check-released passed a changed digest"; exit 1; \
 	fi
-	grep -h "build/flow/final/awg.def: FAILED" build/released/faulted.out
+	grep -hx "$(RELEASED_FIRST): FAILED" $(RELEASED_DIR)/faulted.out
+	if $(MAKE) --no-print-directory check-released RELEASED_BUILT=$(RELEASED_DIR)/never_built.def \
+	        RELEASED_LIST=$(RELEASED_DIR)/missing_built.sha256 > $(RELEASED_DIR)/missing.out 2>&1; then \
+	    echo "check-released passed a missing file"; exit 1; \
+	fi
+	grep -hx "FAIL check-released: $(RELEASED_DIR)/never_built.def is missing" $(RELEASED_DIR)/missing.out
 
 # ===============================================================
 # Speed grade of 144 MHz
@@ -2159,7 +2183,6 @@ include capture/capture.mk
 ATPG_SAMPLE_SEED := 62017
 ATPG_THREADS     ?= $(THREADS)
 include atpg/atpg.mk
-ATPG_product_NETLIST := $(SCAN_ECO_NETLIST)
 
 # The scan test of the four parts in production, on the final netlists
 # that their own checks write
@@ -2171,3 +2194,6 @@ include deep/deep.mk
 
 # Release 1.8: the extra bench of the four parts in production
 include tests/extra.mk
+
+# Release 1.9: the four parts laid out anew with the reset change
+include stall/stall.mk

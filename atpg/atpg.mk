@@ -15,24 +15,26 @@ ATPG_CXX         ?= g++
 ATPG_CXXFLAGS    ?= -O2 -std=c++17 -pthread -Wall -Wextra
 
 # One part: netlist, chain report and output folder
-ATPG_NETLIST ?= build/ended/scan_final/awg_final.v
-ATPG_CHAINS  ?= build/lowpower/place/scan_chains.rpt
+ATPG_NETLIST ?= build/stall/product/scan_final/awg_final.v
+ATPG_CHAINS  ?= build/stall/product/place/scan_chains.rpt
 ATPG_OUT     ?= $(ATPG_BUILD)/product
 
 # ===============================================================
 # Parts
 # ===============================================================
 
+# Each part is its release 1.9 layout. The views keep the folders of the
+# integration notes, so they take the place of the 1.8 views there.
 ATPG_PARTS := product g144 m4 deep
 
-ATPG_product_NETLIST := build/ended/scan_final/awg_final.v
-ATPG_product_CHAINS  := build/lowpower/place/scan_chains.rpt
-ATPG_g144_NETLIST    := build/g144/scan_final/awg_final.v
-ATPG_g144_CHAINS     := build/g144/place/scan_chains.rpt
-ATPG_m4_NETLIST      := build/m4/scan_final/awg_final.v
-ATPG_m4_CHAINS       := build/m4/place/scan_chains.rpt
-ATPG_deep_NETLIST    := build/deep/scan_final/awg_final.v
-ATPG_deep_CHAINS     := build/deep/place/scan_chains.rpt
+ATPG_product_NETLIST := build/stall/product/scan_final/awg_final.v
+ATPG_product_CHAINS  := build/stall/product/place/scan_chains.rpt
+ATPG_g144_NETLIST    := build/stall/g144/scan_final/awg_final.v
+ATPG_g144_CHAINS     := build/stall/g144/place/scan_chains.rpt
+ATPG_m4_NETLIST      := build/stall/m4/scan_final/awg_final.v
+ATPG_m4_CHAINS       := build/stall/m4/place/scan_chains.rpt
+ATPG_deep_NETLIST    := build/stall/deep/scan_final/awg_final.v
+ATPG_deep_CHAINS     := build/stall/deep/place/scan_chains.rpt
 
 # ===============================================================
 # Program

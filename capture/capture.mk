@@ -16,22 +16,23 @@ CAPTURE_SEED        ?= 1
 
 CAPTURE_PARTS := product g144 m4 deep
 
-# The product is release 1.4 with its capture hold mended in metal.
-CAPTURE_product_NETLIST := build/scan_eco/scan_final/awg_final.v
-CAPTURE_product_REPORT  := build/lowpower/place/scan_chains.rpt
-CAPTURE_product_DESIGN  := build/ended/src/design.json
+# Each part is its release 1.9 layout, laid out anew from its patched
+# copy, whose final netlist its own checks write.
+CAPTURE_product_NETLIST := build/stall/product/scan_final/awg_final.v
+CAPTURE_product_REPORT  := build/stall/product/place/scan_chains.rpt
+CAPTURE_product_DESIGN  := build/stall/product/src/design.json
 
-CAPTURE_g144_NETLIST := build/g144/scan_final/awg_final.v
-CAPTURE_g144_REPORT  := build/g144/place/scan_chains.rpt
-CAPTURE_g144_DESIGN  := build/eco/src/design.json
+CAPTURE_g144_NETLIST := build/stall/g144/scan_final/awg_final.v
+CAPTURE_g144_REPORT  := build/stall/g144/place/scan_chains.rpt
+CAPTURE_g144_DESIGN  := build/stall/g144/src/design.json
 
-CAPTURE_m4_NETLIST := build/m4/scan_final/awg_final.v
-CAPTURE_m4_REPORT  := build/m4/place/scan_chains.rpt
-CAPTURE_m4_DESIGN  := build/m4/src/design.json
+CAPTURE_m4_NETLIST := build/stall/m4/scan_final/awg_final.v
+CAPTURE_m4_REPORT  := build/stall/m4/place/scan_chains.rpt
+CAPTURE_m4_DESIGN  := build/stall/m4/src/design.json
 
-CAPTURE_deep_NETLIST := build/deep/scan_final/awg_final.v
-CAPTURE_deep_REPORT  := build/deep/place/scan_chains.rpt
-CAPTURE_deep_DESIGN  := build/deep/src/design.json
+CAPTURE_deep_NETLIST := build/stall/deep/scan_final/awg_final.v
+CAPTURE_deep_REPORT  := build/stall/deep/place/scan_chains.rpt
+CAPTURE_deep_DESIGN  := build/stall/deep/src/design.json
 
 # The RTL files come from each design.json unless CAPTURE_<part>_RTL
 # names others.

@@ -341,12 +341,21 @@ switch $view {
                 "recovery arcs [join $bounds {, }], faults [listing $faults]"
 
             # Every recovery arc holds the bound that the mode's hand-off
-            # constraints give the resets.
+            # constraints give the resets, the maximum delay from them with
+            # no end named. From release 1.9 a second one runs from
+            # rst_core_n to the three readies.
             set in  [open $view_dir/awg_$model_mode.sdc r]
             set sdc [read $in]
             close $in
-            if {![regexp {set_max_delay -ignore_clock_latency\\\n((?:[^\n]*\\\n)*[^\n]*)} $sdc -> command] ||
-                ![regexp {([0-9.]+)\s*$} $command -> bound]} {
+            set command ""
+            foreach {match body} [regexp -all -inline \
+                    {set_max_delay -ignore_clock_latency\\\n((?:[^\n]*\\\n)*[^\n]*)} $sdc] {
+                if {[string first "-to " $body] < 0} {
+                    set command $body
+                    break
+                }
+            }
+            if {$command eq "" || ![regexp {([0-9.]+)\s*$} $command -> bound]} {
                 error "check_views: no reset bound in awg_$model_mode.sdc"
             }
             set in   [open $file r]

@@ -38,9 +38,9 @@ def rtl_sources(rtl_dir, design_file):
     return sources
 
 
-def judge(lines, status):
+def judge(lines, status, start=START):
     """Raises CheckError unless no control output is unknown from cycle
-    START on."""
+    start on."""
     results = {}
     between = None
     done = None
@@ -64,10 +64,10 @@ def judge(lines, status):
         raise CheckError("the run did not reach its end (exit code %d)" % status)
     if status != 0:
         raise CheckError("the simulator exited with code %d" % status)
-    cycles, start, unknown_at_zero = done
-    if (cycles, start) != (CYCLES, START):
+    cycles, bench_start, unknown_at_zero = done
+    if (cycles, bench_start) != (CYCLES, start):
         raise CheckError("the bench ran %d cycles checked from cycle %d, not %d from %d"
-                         % (cycles, start, CYCLES, START))
+                         % (cycles, bench_start, CYCLES, start))
     if unknown_at_zero == 0:
         raise CheckError("no control output was unknown in cycle 0, so the run did not "
                          "start from an unknown state")
@@ -102,6 +102,9 @@ def main():
     parser.add_argument("--simulator", required=True,
                         help="simulator command, with its options and the bench's top")
     parser.add_argument("--work", required=True, help="build folder")
+    parser.add_argument("--bench", default=BENCH, help="bench to run, the design's own copy")
+    parser.add_argument("--start", type=int, default=START,
+                        help="first checked cycle, which the bench must also give")
     parser.add_argument("--timeout", type=int, default=120)
     arguments = parser.parse_args()
     if arguments.netlist and arguments.rtl_dir:
@@ -116,17 +119,17 @@ def main():
             design_files = [os.path.abspath(arguments.netlist)]
         else:
             design_files = rtl_sources(arguments.rtl_dir, arguments.design)
-        sources = cell_models(work) + design_files + [BENCH]
+        sources = cell_models(work) + design_files + [os.path.abspath(arguments.bench)]
         log = os.path.join(work, "xcheck.log")
         status = simulate(arguments.simulator, sources, [], log, arguments.timeout, work)
-        results = judge(read_lines(log), status)
+        results = judge(read_lines(log), status, arguments.start)
     except CheckError as error:
         print("reset xcheck FAIL on %s: %s" % (design, error))
         return 1
 
     settled = max(last for _, _, last in results.values()) + 1
     print("reset xcheck PASS on %s: %d control outputs known in every cycle from %d to %d "
-          "(all known from cycle %d)" % (design, len(SIGNALS), START, CYCLES - 1, settled))
+          "(all known from cycle %d)" % (design, len(SIGNALS), arguments.start, CYCLES - 1, settled))
     return 0
 
 

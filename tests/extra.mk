@@ -17,8 +17,8 @@ EXTRA_CASES      = python3 tests/cases/extra_cases.py
 EXTRA_SURVIVORS  = python3 tests/cases/extra_survivors.py --simulator "$(SIMULATOR) verilate" --jobs $(EXTRA_JOBS)
 EXTRA_PARTS     := product g144 m4 deep
 
-.PHONY: extra-vectors $(addprefix extra-vectors-,$(EXTRA_PARTS))
-extra-vectors: $(addprefix extra-vectors-,$(EXTRA_PARTS))
+.PHONY: extra-vectors $(addprefix extra-vectors-,$(EXTRA_PARTS)) $(addprefix extra-vectors-stall-,$(EXTRA_PARTS))
+extra-vectors: $(addprefix extra-vectors-,$(EXTRA_PARTS)) $(addprefix extra-vectors-stall-,$(EXTRA_PARTS))
 
 extra-vectors-product: $(END_DESIGN)
 	$(EXTRA_CASES) --source $(END_SRC) --config signoff/awg_lp_scan.toml --work $(EXTRA_DIR)/product
@@ -32,6 +32,17 @@ extra-vectors-m4: $(M4_DESIGN)
 extra-vectors-deep: $(DEEP_DESIGN)
 	$(EXTRA_CASES) --source $(DEEP_SRC) --config signoff/awg_deep.toml --work $(EXTRA_DIR)/deep
 
+# The same runs in each part's release 1.9 copy, which its 1.9
+# configuration reads. The copies' rules come from stall/stall.mk, which
+# the Makefile includes after this file, so their paths are spelt out.
+EXTRA_STALL_product_CONFIG := signoff/awg_lp_stall.toml
+EXTRA_STALL_g144_CONFIG    := signoff/awg_144_stall.toml
+EXTRA_STALL_m4_CONFIG      := signoff/awg_m4_stall.toml
+EXTRA_STALL_deep_CONFIG    := signoff/awg_deep_stall.toml
+
+$(addprefix extra-vectors-stall-,$(EXTRA_PARTS)): extra-vectors-stall-%: build/stall/%/src/design.json
+	$(EXTRA_CASES) --source build/stall/$*/src --config $(EXTRA_STALL_$*_CONFIG) --work $(EXTRA_DIR)/stall_$*
+
 # ===============================================================
 # Survivors written into copies of each part's RTL
 # ===============================================================
@@ -39,8 +50,8 @@ extra-vectors-deep: $(DEEP_DESIGN)
 # The locked bench on the RTL and on a copy with each survivor that the
 # part has. The RTL must pass every extra run from both starts, and each
 # survivor must fail its own run from both.
-.PHONY: extra-survivors $(addprefix extra-survivors-,$(EXTRA_PARTS))
-extra-survivors: $(addprefix extra-survivors-,$(EXTRA_PARTS))
+.PHONY: extra-survivors $(addprefix extra-survivors-,$(EXTRA_PARTS)) $(addprefix extra-survivors-stall-,$(EXTRA_PARTS))
+extra-survivors: $(addprefix extra-survivors-,$(EXTRA_PARTS)) $(addprefix extra-survivors-stall-,$(EXTRA_PARTS))
 
 extra-survivors-product: extra-vectors-product
 	$(EXTRA_SURVIVORS) --source $(END_SRC) --config signoff/awg_lp_scan.toml --work $(EXTRA_DIR)/product/survivors
@@ -53,6 +64,10 @@ extra-survivors-m4: extra-vectors-m4
 
 extra-survivors-deep: extra-vectors-deep
 	$(EXTRA_SURVIVORS) --source $(DEEP_SRC) --config signoff/awg_deep.toml --work $(EXTRA_DIR)/deep/survivors
+
+$(addprefix extra-survivors-stall-,$(EXTRA_PARTS)): extra-survivors-stall-%: extra-vectors-stall-%
+	$(EXTRA_SURVIVORS) --source build/stall/$*/src --config $(EXTRA_STALL_$*_CONFIG) \
+	    --work $(EXTRA_DIR)/stall_$*/survivors
 
 # ===============================================================
 # Both scripts on bad inputs
