@@ -34,3 +34,7 @@ set corner_blockages {
 # slew limit, as on the derivatives.
 set tree_setup_margin   1.9
 set route_max_transition 0.75
+
+# The tree of the 1.9 placement offered u_seg0's A_CLK no tap nearer than
+# 0.169 ns to its advance, and the segment reads still meet when routed.
+set sram_advance_tolerance 0.20
