@@ -12,8 +12,16 @@
 # patch that does not exist yet is left out, and the order of the others
 # holds.
 STALL_DIR     := build/stall
-STALL_PATCHES := $(wildcard stall/rtl.patch stall/tb.patch stall/model.patch stall/design.patch)
+STALL_PATCHES := $(wildcard stall/rtl.patch stall/tb.patch stall/model.patch stall/model_ended.patch \
+                            stall/design.patch)
 STALL_PARTS   := product g144 m4 deep
+
+# The grade's sources come from release 1.1, which has no strobe pair at
+# the end of a core reset, so the patch that moves that pair is left out.
+STALL_product_PATCHES := $(STALL_PATCHES)
+STALL_g144_PATCHES    := $(filter-out stall/model_ended.patch,$(STALL_PATCHES))
+STALL_m4_PATCHES      := $(STALL_PATCHES)
+STALL_deep_PATCHES    := $(STALL_PATCHES)
 
 STALL_product_DIR := $(STALL_DIR)/product
 STALL_g144_DIR    := $(STALL_DIR)/g144
@@ -61,7 +69,7 @@ $(STALL_DESIGNS): $(STALL_DIR)/%/src/design.json: $(STALL_PATCHES)
 	rm -rf $(STALL_$*_SRC) && mkdir -p $(STALL_$*_DIR)
 	cp -r $(STALL_$*_BASE) $(STALL_$*_SRC)
 	rm -rf $(STALL_$*_SRC)/tests/cases $(STALL_$*_SRC)/gen_cases.log
-	for patch in $(STALL_PATCHES); do \
+	for patch in $(STALL_$*_PATCHES); do \
 	    patch -s -p1 --no-backup-if-mismatch -d $(STALL_$*_SRC) < $$patch || exit 1; \
 	done
 	sed -i 's|$(STALL_$*_BASE)/|$(STALL_$*_SRC)/|' $@ $(STALL_$*_SRC)/tb/awg_tb.sv
@@ -95,7 +103,7 @@ STALL_deep_RTL    = $(call stall_rtl,$(STALL_deep_DESIGN))
 STALL_product_SETTINGS := $(LP_SETTINGS) stall/settings.tcl stall/product.tcl
 STALL_g144_SETTINGS    := $(G144_SETTINGS) stall/settings.tcl stall/grade.tcl
 STALL_m4_SETTINGS      := $(M4_SETTINGS) stall/settings.tcl
-STALL_deep_SETTINGS    := $(DEEP_SETTINGS) stall/settings.tcl
+STALL_deep_SETTINGS    := $(DEEP_SETTINGS) stall/settings.tcl stall/deep.tcl
 
 # $(1) part
 stall_paths = BUILD=$(STALL_$(1)_DIR) RTL_FILES="$(STALL_$(1)_RTL)" SOURCE_DIR=$(STALL_$(1)_SRC) \
@@ -165,8 +173,8 @@ source-latency: $(SYNTH_DIR)/awg.v
 
 # Four-state reset on the copy's RTL and on the final netlist, with the
 # copy's bench, since the core domain enters reset two edges later from
-# release 1.9 and the outputs are checked from cycle 4
-XCHECK_START ?= 4
+# release 1.9 and the outputs are checked from cycle 3
+XCHECK_START ?= 3
 
 source-reset-xcheck: $(SCAN_FINAL_NETLIST)
 	python3 scripts/reset_xcheck.py --rtl-dir $(SOURCE_DIR)/rtl --design $(SOURCE_DIR)/design.json \
@@ -361,7 +369,13 @@ test-stall-m4-cut-proof: $(STALL_m4_DESIGN) $(STALL_product_DESIGN)
 
 # The open ENDED cases on the copies that carry the interrupt, with the
 # faults and survivors that the product and the four-mode derivative
-# already ran
+# already ran. An end near a core reset is judged by the four flops from
+# the port to the core domain.
+STALL_ENDED_TARGETS := stall-product-ended-cases test-stall-product-ended-cases stall-m4-ended-cases \
+                       test-stall-m4-ended-cases stall-deep-ended-cases
+
+$(STALL_ENDED_TARGETS): ENDED_CASES += --core-stages 4
+
 stall-product-ended-cases: $(STALL_product_DESIGN)
 	$(ENDED_CASES) --source $(STALL_product_SRC) --work $(ENDED_CASES_DIR)/stall_product
 

@@ -41,7 +41,8 @@ EXTRA_STALL_m4_CONFIG      := signoff/awg_m4_stall.toml
 EXTRA_STALL_deep_CONFIG    := signoff/awg_deep_stall.toml
 
 $(addprefix extra-vectors-stall-,$(EXTRA_PARTS)): extra-vectors-stall-%: build/stall/%/src/design.json
-	$(EXTRA_CASES) --source build/stall/$*/src --config $(EXTRA_STALL_$*_CONFIG) --work $(EXTRA_DIR)/stall_$*
+	$(EXTRA_CASES) --source build/stall/$*/src --config $(EXTRA_STALL_$*_CONFIG) --work $(EXTRA_DIR)/stall_$* \
+	    --core-stages 4
 
 # ===============================================================
 # Survivors written into copies of each part's RTL

@@ -386,7 +386,7 @@ def transfers(trace):
 # A write takes effect at the clk_axi edge that raises axi_bvalid, and a
 # read returns the registers as they stood before the edge that raises
 # axi_rvalid. irq after edge k is ENDED and IRQ_ENABLE [2] after edge k - 2.
-def judge_ended(trace, sidecar, core, spans, writes, reads, rule, complete):
+def judge_ended(trace, sidecar, core, spans, writes, reads, rule, complete, core_stages):
     failures = []
     figures = {"sets": 0, "lost_core": 0, "lost_axi": 0, "irq_edges": 0, "reads": 0}
     strobes = [edge["k"] for edge in trace.edges if edge["strobe"]]
@@ -404,7 +404,7 @@ def judge_ended(trace, sidecar, core, spans, writes, reads, rule, complete):
                 inside = [again for first, again in spans if first + 2 <= setting <= again + 2]
                 sets[inside[0] + 4 if inside else setting] = True
                 outcomes.append((index, zone, written, setting, "set"))
-            elif core_lost(written, setting, core):
+            elif core_lost(written, setting, core, core_stages):
                 figures["lost_core"] += 1
                 outcomes.append((index, zone, written, setting, "lost"))
             elif axi_lost(setting, spans):
@@ -615,7 +615,7 @@ def coverage_failures(test, seen):
 # ---------------------------------------------------------------
 # One run's verdict
 # ---------------------------------------------------------------
-def judge(result, sidecar, rule):
+def judge(result, sidecar, rule, core_stages):
     verdict = {"failures": [], "figures": {}, "seen": {}}
     if "error" in result:
         verdict["failures"].append(result["error"])
@@ -635,7 +635,8 @@ def judge(result, sidecar, rule):
         verdict["exact"] = trace.exact
         core, spans = reset_edges(trace)
         writes, reads = transfers(trace)
-        failures, figures, outcomes = judge_ended(trace, sidecar, core, spans, writes, reads, rule, complete)
+        failures, figures, outcomes = judge_ended(trace, sidecar, core, spans, writes, reads, rule, complete,
+                                                  core_stages)
         verdict["failures"] += failures
         verdict["figures"].update(figures)
         select_failures, select_figures = judge_select(trace, core, spans, writes, reads)
@@ -707,6 +708,9 @@ def main():
     parser.add_argument("--judge-rule", choices=["interface", "model"], default="interface",
                         help="model judges the trace by the model's order of events at the resets, "
                              "which the RTL must fail")
+    parser.add_argument("--core-stages", type=int, choices=[2, 4], default=2,
+                        help="flops from rst_core_n to the core domain's reset: 2 up to release 1.8, 4 from "
+                             "release 1.9, where the core domain enters reset after edge F + 3")
     parser.add_argument("--timeout", type=int, default=600)
     arguments = parser.parse_args()
 
@@ -775,7 +779,8 @@ def main():
         data = os.path.join(work, "cases")
         sidecars = {}
         for test in tests:
-            plan, model_ends = ended_vectors.build(test, gen, scenario_module, model, modes, answers)
+            plan, model_ends = ended_vectors.build(test, gen, scenario_module, model, modes, answers,
+                                                   arguments.core_stages)
             sidecars[test] = ended_vectors.write(plan, model_ends, data)
             print("vectors %-13s %4d commands %4d frame entries %6d cycles, %d episodes"
                   % (test, len(plan.sc.commands), len(plan.sc.frames), plan.sc.end_time,
@@ -823,15 +828,16 @@ def main():
             results[(job[0], result["test"], result["start"])] = result
 
     # Verdicts
-    print("ended cases on %s at MODES = %d%s" % (os.path.relpath(source, ROOT), modes,
-          ", with %s" % variants[-1][0] if modified else ""))
+    print("ended cases on %s at MODES = %d, core reset after edge F + %d%s"
+          % (os.path.relpath(source, ROOT), modes, arguments.core_stages - 1,
+             ", with %s" % variants[-1][0] if modified else ""))
     failed = 0
     verdicts = {}
     for label, _ in variants:
         for test in tests:
             for start, _ in STARTS:
                 result = results[(binaries[label], test, start)]
-                verdict = judge(result, sidecars[test], arguments.judge_rule)
+                verdict = judge(result, sidecars[test], arguments.judge_rule, arguments.core_stages)
                 verdicts[(label, test, start)] = verdict
                 figures = verdict["figures"]
                 words = "%d irq edges, %d sets, %d lost at a core reset, %d at an AXI reset, %d reads" % (

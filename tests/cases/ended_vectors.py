@@ -66,11 +66,14 @@ def load_model(source):
 # ---------------------------------------------------------------
 # All figures are clk_core edges. A strobe sampled at edge T writes zone
 # z's ended flag at E = T + 4 + z, and the first clk_axi edge after it,
-# S, sets ENDED. F is the first edge that samples rst_core_n low: the end
-# is lost unless S <= F + 1. For an AXI reset, A and G are the first
-# clk_axi edges that sample rst_axi_n low and high again: the AXI
-# registers are in reset from just after A + 2 through G + 2, so a set at
-# S with A + 2 <= S <= G + 2 is lost, and one before A + 2 is cleared.
+# S, sets ENDED. F is the first edge that samples rst_core_n low. Behind
+# the two-flop core synchronizer the end is lost unless S <= F + 1, and
+# behind the synchronizer and two delay flops of release 1.9 unless
+# S <= F + 3, since the core domain enters reset two edges later. For an
+# AXI reset, A and G are the first clk_axi edges that sample rst_axi_n low
+# and high again: the AXI registers are in reset from just after A + 2
+# through G + 2, so a set at S with A + 2 <= S <= G + 2 is lost, and one
+# before A + 2 is cleared.
 def end_edges(strobe, zones):
     ends = []
     for zone in range(4):
@@ -80,8 +83,8 @@ def end_edges(strobe, zones):
     return ends
 
 
-def core_lost(written, setting, core_edges):
-    return any(written - 1 <= first <= setting - 2 for first in core_edges)
+def core_lost(written, setting, core_edges, stages=2):
+    return any(written - stages + 1 <= first <= setting - stages for first in core_edges)
 
 
 def axi_lost(setting, axi_spans):
@@ -92,8 +95,9 @@ def axi_lost(setting, axi_spans):
 # Building blocks
 # ---------------------------------------------------------------
 class Plan:
-    def __init__(self, gen, scenario_module, model, name, modes):
+    def __init__(self, gen, scenario_module, model, name, modes, core_stages=2):
         self.m = model
+        self.core_stages = core_stages
         self.gen = gen
         self.scenario = scenario_module
 
@@ -370,7 +374,7 @@ def lost(plan, policy, written, setting):
     resets = [e for e in plan.sc.frames if e.kind == plan.scenario.FRAME_RESET]
     core_edges = [e.time[policy] for e in resets if e.core]
     axi_spans = [(odd_ceil(e.time[policy]), odd_ceil(e.time[policy] + e.axi)) for e in resets if e.axi]
-    return core_lost(written, setting, core_edges) or axi_lost(setting, axi_spans)
+    return core_lost(written, setting, core_edges, plan.core_stages) or axi_lost(setting, axi_spans)
 
 
 def policy_timeline(plan, policy):
@@ -423,8 +427,8 @@ def fix_reads(plan, policy, timeline):
 # ---------------------------------------------------------------
 # Files
 # ---------------------------------------------------------------
-def build(name, gen, scenario_module, model, modes, answers=None):
-    plan = Plan(gen, scenario_module, model, name, modes)
+def build(name, gen, scenario_module, model, modes, answers=None, core_stages=2):
+    plan = Plan(gen, scenario_module, model, name, modes, core_stages)
     if name == "ended_core":
         build_core(plan)
     elif name == "ended_axi":

@@ -122,8 +122,8 @@ def survivor_scenario(gen, model, modes, name, seed, operands):
     return sc
 
 
-def ended_scenario(gen, scenario_module, model, modes, name, test, answers):
-    plan, _ = ended_vectors.build(test, gen, scenario_module, model, modes, answers)
+def ended_scenario(gen, scenario_module, model, modes, name, test, answers, core_stages):
+    plan, _ = ended_vectors.build(test, gen, scenario_module, model, modes, answers, core_stages)
     plan.sc.name = name
     return plan.sc
 
@@ -205,6 +205,9 @@ def main():
     parser.add_argument("--source", required=True, help="source copy (design.json, rtl, tb, model)")
     parser.add_argument("--config", required=True, help="sign-off configuration whose extra bench runs them")
     parser.add_argument("--work", required=True, help="folder of the operand search")
+    parser.add_argument("--core-stages", type=int, choices=[2, 4], default=2,
+                        help="flops from rst_core_n to the core domain's reset: 2 up to release 1.8, 4 from "
+                             "release 1.9, where the core domain enters reset after edge F + 3")
     arguments = parser.parse_args()
 
     try:
@@ -247,7 +250,8 @@ def main():
                                             last[0], len(sc.codes), sc.end_time))
         if ended:
             for name, seed, test in ENDED_RUNS:
-                sc = ended_scenario(gen, scenario_module, model, modes, name, test, answers)
+                sc = ended_scenario(gen, scenario_module, model, modes, name, test, answers,
+                                    arguments.core_stages)
                 files.update(rendered(gen, sc))
                 runs.append("+test=%s +seed=%d" % (name, seed))
                 print("vectors %-21s %4d commands %4d frame entries, %d frames, %d cycles"
