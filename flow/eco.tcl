@@ -52,7 +52,7 @@ set before        [cell_states]
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 
 # Shift paths are cut by case analysis in mode func, so their hold is

@@ -274,6 +274,7 @@ set sram_advance_tolerance 0.10
 
 set setup_margin        0.05
 set tree_setup_margin   0.05   ;# of the repair after the clock tree
+set eco_setup_margin    0.05   ;# of the repair in the ECO stage
 set hold_margin         0.10   ;# hold into the SRAM pins needs it
 set hold_buffer_percent 10
 

@@ -27,3 +27,13 @@ set corner_blockages {
 # 0.175 ns to its target (0.850 against 1.025 ns, 0.175 ns more advance),
 # and its calibration reads and their inputs still meet when routed.
 set sram_advance_tolerance 0.20
+
+# ===============================================================
+# ECO stage
+# ===============================================================
+
+# Sign-off read three sequencer endpoints 0.007 ns short at the slow
+# corner, where the ECO stage's extraction gave +0.085 ns, since sign-off
+# takes the rules' capacitance 12 % up at that corner. The ECO stage's
+# setup repair keeps more in hand.
+set eco_setup_margin    0.20
