@@ -48,6 +48,7 @@ lassign $die_size    die_width die_height
 lassign $core_origin core_margin core_margin_y
 lassign $core_size   core_width core_height
 set utilization [expr {($cell_area + $scan_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "FLOORPLAN starting utilization %.2f %%" [expr {100 * $utilization}]]
 lassign $start_utilization low high
 if {$utilization < $low || $utilization > $high} {
     error [format "floorplan: starting utilization %.2f %% is outside the band %.0f to %.0f %% on the fixed core" \
