@@ -129,13 +129,36 @@ resets out and judges the other ports in every mode (section 16.3).
 =========
 
 rst_core_n and rst_axi_n are asynchronous, active low, and synchronized on
-both edges inside the block, each in its own domain. They may be asserted and
-released at any time and in either order, with both clocks running.
-rst_core_n must stay low for at least 8 clk_core cycles and rst_axi_n for at
-least 8 clk_axi cycles. The awg specification, section 2.2, gives what each
-reset clears and what the other domain sees. In mode shift and in scan
-capture, test_mode bypasses both synchronizers and the reset ports reach the
-registers directly.
+both edges inside the block by two flops, each in its own domain, and
+rst_core_n reaches the core domain two clk_core edges later. They may be asserted and released at any time
+and in either order, with both clocks running. rst_core_n must stay low for
+at least 8 clk_core cycles and rst_axi_n for at least 8 clk_axi cycles. The
+awg specification, section 2.2, gives what each reset clears and what the
+other domain sees.
+
+The next table gives the edges at which each domain enters and leaves
+reset in mode func. F is the first edge of the domain's clock that samples
+its reset port low, and R the first that samples it high again. Each
+domain stays in reset for as many cycles of its clock as its port is low.
+
+======  ===========  =======================  =======================  ======================
+Domain  Clock        Enters reset just after  Leaves reset just after  First edge that loads
+======  ===========  =======================  =======================  ======================
+core    clk_core     F + 3                    R + 3                    R + 4
+AXI     clk_axi      F + 1                    R + 1                    R + 2
+======  ===========  =======================  =======================  ======================
+
+The pulse sequencer's first strobe after a core reset is accepted at
+edge R + 4 at the earliest. In releases 1.0 to 1.8 the core domain enters
+reset just after edge F + 1 and leaves it just after edge R + 1. During a
+core reset the AXI slave gives no handshake to a PUSH or QUEUE_COMMIT write
+or a descriptor or segment access until the core domain leaves reset, and
+the access then completes normally (awg interface, section 4). Register and
+calibration accesses proceed.
+
+In mode shift and in scan capture, test_mode bypasses both synchronizers
+and the core domain's delay flops, and the reset ports reach the registers directly, so each domain is in
+reset exactly while its port is low.
 
 5. Pins
 =======
@@ -190,6 +213,61 @@ the same, since the Metal1 rails between straps carry most of the drop.
 Where the chip lays wide TopMetal2 lines side by side over the block, the
 kit's rule keeps them at least 5 um apart. The block draws no TopMetal2, so
 the rule binds the chip's straps only.
+
+6.1 Power
+---------
+
+The block's power budget on the chip is 26.8 mW at the typical corner for
+the product and both derivatives, and 37 mW for the 144 MHz grade. Sign-off
+judges it on each part's workload, averaged over the whole run. Power rises
+with the share of cycles that carry frames (the duty of dac_valid), so a
+chip that runs frames more often than the workload draws more. The next
+table gives each part's measured power on its workload and on its frames
+run, each averaged over the whole run, and the share of that run's cycles
+that carry frames.
+
+=======================  ======  ===========================  ===========================
+Part                     Record  Workload                     Frames run
+=======================  ======  ===========================  ===========================
+Product (release 1.4)    r13     24.05 mW, 4,800 of 11,319    35.52 mW, 8,160 of 11,303
+                                 cycles (42.4 %)              cycles (72.2 %)
+144 MHz grade            r09     35.32 mW, 4,800 of 11,319    no frames run
+                                 cycles (42.4 %)
+Four-mode derivative     r17     19.31 mW, 4,800 of 8,507     24.81 mW, 8,160 of 9,991
+                                 cycles (56.4 %)              cycles (81.7 %)
+Deep-memory derivative   r23     25.49 mW, 4,800 of 11,319    37.60 mW, 8,160 of 11,303
+                                 cycles (42.4 %)              cycles (72.2 %)
+=======================  ======  ===========================  ===========================
+
+Each workload runs 150 frames and each frames run 255, back to back after
+a set-up over AXI, and both figures average over the set-up as well. At
+MODES = 4 the set-up writes fewer segment and calibration words, so the
+four-mode derivative's frames run is shorter.
+
+Power at other frame shares is estimated by taking it as linear in the
+share s between the two runs, with P_w and s_w the workload's power and
+share and P_f and s_f those of the frames run:
+
+    P(s) = P_w + (P_f - P_w) x (s - s_w) / (s_f - s_w)
+
+Back-to-back frames have s = 1, which lies beyond both runs, and the budget
+B is reached at s = s_w + (B - P_w) x (s_f - s_w) / (P_f - P_w). The next
+table gives both estimates.
+
+=======================  ===========  ===========================  ===========================
+Part                     Budget (mW)  Budget holds up to a frame   Back-to-back frames,
+                                      share of, estimate           estimate (mW)
+=======================  ===========  ===========================  ===========================
+Product                  26.8         49.6 %                       46.2
+144 MHz grade            37           not estimated                not estimated
+Four-mode derivative     26.8         90.8 %                       28.8
+Deep-memory derivative   26.8         45.6 %                       48.9
+=======================  ===========  ===========================  ===========================
+
+The grade has no frames run, so neither figure is estimated for it. Where
+the chip runs a part's frames above the share in the table over any window
+that its supply budget averages, it must budget that part's figure for
+back-to-back frames.
 
 7. Scan
 =======
@@ -677,11 +755,12 @@ The segment SRAMs' clock pins are taken 0.65 ns ahead of the clk_core
 register mean, which the views carry like any other internal arrival.
 
 The power budget of 26.8 mW holds on the derivative's workload, whose
-frames take 42.4 % of its cycles. With power taken as linear in the frame
-share between the workload (25.49 mW) and continuous frames (37.60 mW),
-the budget holds up to a frame share of about 48 %. The chip must keep
-the derivative's frames below that share over any window that its supply
-budget averages, or budget 37.6 mW.
+frames take 42.4 % of its cycles (25.49 mW). Taken as linear in the frame
+share between the workload and the frames run (37.60 mW, frames in 72.2 %
+of its cycles), as section 6.1 derives, the budget holds up to a frame
+share of about 46 %. The chip must keep the derivative's frames below that
+share over any window that its supply budget averages, or budget about
+49 mW for back-to-back frames.
 
 The chip's feed points on the derivative's straps are those of its own
 supply file (signoff/awg_deep.supply.toml), on the TopMetal2 lines of 1.0
@@ -697,16 +776,16 @@ build/atpg/deep/patterns.view.
 ----------
 
 The four parts in production have views for all three of the block's
-modes. ``make scan-eco-views``, ``make g144-views``, ``make m4-views`` and
-``make deep-views`` write them into ``build/scan_eco/views``,
-``build/g144/views``, ``build/m4/views`` and ``build/deep/views``. Each
+modes. For release 1.9 ``make stall-product-views``, ``make
+stall-g144-views``, ``make stall-m4-views`` and ``make stall-deep-views``
+write them into ``build/stall/PART/views`` (PART is product, g144, m4 or
+deep). Each
 folder holds the layout, abstract, netlists and parasitics of section 1,
 which serve every mode, and the constraints and Liberty models below. Each
 model's library name is its file name without ``.lib``, and its cell is
-awg. The func models and the SDC of func and shift are those of each
-part's release, byte for byte (runs/released.sha256). The views of
-releases 1.0 to 1.4 keep the func and shift constraints and the func
-models alone.
+awg. runs/released.sha256 holds the digests of each part's views of
+releases 1.8 and 1.9. The views of releases 1.0 to 1.4 keep the func and
+shift constraints and the func models alone.
 
 =======  ===============  ===============================  ===============================
 Mode     Constraints      Model, slow (1.08 V, 125 C)      Model, fast (1.32 V, -40 C)
@@ -803,3 +882,35 @@ way. The func model cannot change, so the comparison lists that port with
 a bound of its own of 13 ps and fails if it moves past that bound or no
 longer needs it. A pessimistic setup arc leaves the chip safe, at 11.8 ps
 of margin given away on one address bit.
+
+17. Changes in release 1.9
+==========================
+
+Release 1.9 changes the function of every part in production at one
+point: a queue, descriptor or segment access is no longer handshaken while
+the core domain is in reset (section 4 and the awg interface, section 4).
+Each part is laid out anew from synthesis. Its port names, pin positions,
+pin order, outline, supply layers, clocks, port budgets and latency are
+those of its previous release, as each part's frozen check against that
+release's layout shows, so a chip takes the new views in place of the old
+ones. Its base layers and masks are new.
+
+==============================  =====================================================================
+What the chip sees              Change from the previous release of each part
+==============================  =====================================================================
+Function, registers, latency    core reset entered and left two clk_core edges later; core accesses
+                                stall through the whole reset; latency unchanged
+Ports, pins, outline            none
+Base layers and masks           all new
+Timing views                    new, from the new layouts, in build/stall/PART/views
+Spare cells                     as many groups as before (none on the grade), none used
+Pattern view                    new, build/atpg/PART/patterns.view, from the new final netlist
+==============================  =====================================================================
+
+The three readies of a core access are gated with rst_core_n in the test
+modes (awg specification, section 17.1). The constraints bound that path
+at 24 ns in shift and capture, and the test-mode models carry no arc for
+it, so the bound is closed by the block's own sign-off, as the resets'
+bound is (section 16.2). In the test-mode models rst_core_n now carries a
+recovery arc against clk_axi as well as clk_core, since it reaches the
+slave's decision in test mode.

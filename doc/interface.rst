@@ -46,11 +46,13 @@ specification, sections 3 and 7.
 The slave serves one transaction at a time. It accepts a write when
 axi_awvalid and axi_wvalid are both high, raising axi_awready and axi_wready
 together for one cycle, and a read when axi_arvalid is high. When a write and
-a read are both waiting in an idle cycle, the write is served first. The
-response is held on axi_bvalid or axi_rvalid until the master takes it, and
-the next transaction is accepted only after that. Address bits 1:0 are
-ignored. A write that stalls because the core domain is in reset
-does not hold back a read.
+a read are both waiting in an idle cycle, the write is served first. A write
+is waiting once axi_awvalid and axi_wvalid are both high, so a write whose
+data comes after its address lets a waiting read go first. The response is
+held on axi_bvalid or axi_rvalid until the master takes it, and the next
+transaction is accepted only after that. Address bits 1:0 are ignored. A
+write that stalls because the core domain is in reset does not hold back a
+read.
 
 Responses are OKAY (0b00) or SLVERR (0b10). An address outside the map below
 gives SLVERR, and a read of it returns 0. Such an access is answered from the
@@ -59,16 +61,19 @@ take each byte lane that axi_wstrb enables. A write with a partial or empty
 axi_wstrb to PUSH, QUEUE_COMMIT or CAL_SELECT gives SLVERR and does nothing.
 A write to a read-only register answers OKAY and changes nothing.
 
-Registers in the clk_axi domain answer within 4 clk_axi cycles. An access to a
-queue, descriptor or segment is a request to the core domain and completes
-within 16 clk_axi cycles while the core is out of reset.
+Registers answer within 4 clk_axi cycles and calibration accesses within 5,
+counted from the first clk_axi edge at which the request is offered to an
+idle slave. A PUSH or QUEUE_COMMIT write and a descriptor or segment access
+are requests to the core domain. Counted from the same edge, each completes
+within 16 clk_axi cycles once the core is out of reset.
 
 3. Address map
 ==============
 
 The next table lists the registers. Access RW is read-write, RO read-only, WO
 write-only (reads return 0), and W1C write one to clear. The domain is where
-the register lives.
+the register lives. Bits that the tables do not name read 0 and are ignored
+on writes.
 
 =======  ===============  ======  ========  ==========================================================
 Offset   Name             Access  Domain    Contents
@@ -81,13 +86,19 @@ Offset   Name             Access  Domain    Contents
 0x0010   EARLY_COUNT      RO      clk_core  [15:0] strobes dropped since core reset, saturating
 0x0014   SKIP_COUNT       RO      clk_core  [15:0] entries skipped since core reset, saturating
 0x0018   CAL_SELECT       RW      both      write [2:0] set to switch to; read [2:0] active set,
-                                            [8] switch pending, [14:12] last requested set
+                                            [8] switch pending, which clears one clk_axi edge
+                                            after [2:0] shows the new set, [14:12] last
+                                            requested set
 0x001C   QUEUE_STATUS     RO      clk_core  byte z: [2:0] entries held by zone z, [6:4] committed
 0x0020   QUEUE_COMMIT     WO      clk_core  [3:0] zone mask
-0x0024   PUSH_START_LO    RW      clk_axi   start time bits 31:0 of the next push
+0x0024   PUSH_START_LO    RW      clk_axi   start time bits 31:0 of every later push, held until
+                                            written
 0x0028   PUSH             WO      clk_core  [15:0] start time bits 47:32, [23:16] primitive, [25:24] zone
 0x002C   ZONE_STATUS      RO      clk_core  [3:0] loaded flags, [7:4] ended flags
 =======  ===============  ======  ========  ==========================================================
+
+A read of CAL_SELECT in the clk_axi cycle between those two changes returns
+the new set in [2:0] with [8] still 1.
 
 EARLY_COUNT and SKIP_COUNT saturate from release 1.1. Each stops at 0xFFFF,
 also when one frame would skip past it, and holds there until core reset.
@@ -96,7 +107,7 @@ in both releases.
 
 irq is high while any bit of IRQ_STATUS and IRQ_ENABLE is set in both, one
 clk_axi cycle after the bits change. IRQ_STATUS bits are set by the core's
-events (section 4.1 and 4.3 of the specification) and stay set until cleared.
+events (sections 3.1 and 4.3 of the specification) and stay set until cleared.
 An event and a clear of the same bit in the same cycle leave the bit set.
 
 ENDED (IRQ_STATUS [2]) and its enable (IRQ_ENABLE [2]) exist from release
@@ -114,16 +125,31 @@ in one frame may set it at more than one edge (zones 0 and 3 are four
 clk_core cycles apart), and a clear that takes effect between two of them
 is followed by a new set. An end while ENDED is set leaves it set.
 
-The resets act through their two-flop synchronizers (section 2.2 of the
-specification). Let F be the first clk_core edge that samples rst_core_n
-low. The core domain enters reset just after edge F + 1, which clears the
-ended flags and does not set ENDED. An end written at edge E sets ENDED if F is E + 1 or later, or if F
-is E and E + 1 is a clk_axi edge, and is lost otherwise. An AXI reset
-clears ENDED and IRQ_ENABLE [2] with the other bits. Let G be the first
-clk_axi edge that samples rst_axi_n high, counted in clk_axi edges. An end
-sets ENDED only where its clk_axi edge is G + 2 or later. A reset pin that changes within the
-setup window of an edge may be sampled at that edge or the next, and the
-outcome of either is allowed.
+rst_core_n acts through a two-flop synchronizer and two delay flops, and
+rst_axi_n through a two-flop synchronizer (section 2.2 of the
+specification). Edge numbers near a core reset count clk_core edges, and a
+clk_axi edge takes the number of the clk_core edge that it falls on. Let F be the first clk_core edge that samples
+rst_core_n low and R the first that samples it high again. The core domain
+enters reset just after edge F + 3, which clears the ended flags and does
+not set ENDED, and leaves reset just after edge R + 3. An end written at
+edge E sets ENDED if F is E - 1 or later, or if F is E - 2 and E + 1 is a
+clk_axi edge, and is lost otherwise. The end is therefore lost when the
+clk_axi edge that would set ENDED comes after edge F + 3.
+
+In releases 1.0 to 1.8 the core domain enters reset just after edge F + 1
+and leaves it just after edge R + 1. In releases 1.4 to 1.8 an end written
+at edge E therefore sets ENDED if F is E + 1 or later, or if F is E and
+E + 1 is a clk_axi edge, and is lost otherwise.
+
+An AXI reset clears ENDED and IRQ_ENABLE [2] with the other bits. Let G be
+the first clk_axi edge that samples rst_axi_n high, counted in clk_axi
+edges. An end sets ENDED only where its clk_axi edge is G + 2 or later. A
+reset pin that changes within the setup window of an edge may be sampled at
+that edge or the next, and the outcome of either is allowed.
+
+EARLY and SKIP are set in the same way as ENDED, resets included, with the
+edge after the one that drops the strobe (EARLY) or edge 2 of the frame
+(SKIP) in place of the end's edge.
 
 In releases 1.0 to 1.3 bit 2 of both registers reads 0 and ignores writes,
 so software tells release 1.4 apart by writing 1 to IRQ_ENABLE [2] and
@@ -218,9 +244,31 @@ Push to a full zone                    SLVERR, nothing changes. Uncommitted entr
 Commit against strobe                  a commit answered before edge 0 takes part in that frame. One in
                                        flight at edge 0 takes part in that frame or the next (order free).
 IRQ_STATUS clear against event         the bit stays set.
-Transfer in flight at core reset       SLVERR. The write may or may not have taken effect (a push is then
-                                       cleared by the reset anyway).
+Transfer in flight at core reset       SLVERR for a PUSH or QUEUE_COMMIT write or a descriptor or segment
+                                       transfer, whose write may or may not have taken effect (a push is
+                                       then cleared by the reset anyway). Register and calibration
+                                       transfers complete normally. A transfer answered by edge F + 3
+                                       (section 3) is not in flight.
 Transfer in flight at AXI reset        no response. A core request already seen completes.
-Access while the core is in reset      queue, descriptor and segment accesses stall without a handshake
-                                       until the core leaves reset. Registers and calibration proceed.
+Access while the core is in reset      PUSH and QUEUE_COMMIT writes and descriptor and segment accesses
+                                       stall without a handshake until the core leaves reset. No
+                                       handshake falls at clk_axi edges F + 4 to R + 3 (section 3). A
+                                       stalled access keeps its valid high and then completes normally,
+                                       and a stalled PUSH holds its entry after the reset, as
+                                       QUEUE_STATUS shows. Every other register access, QUEUE_STATUS and
+                                       reads of PUSH and QUEUE_COMMIT included, and calibration accesses
+                                       proceed.
 =====================================  ====================================================================
+
+In scan capture (test_mode 1, scan_en 0) the core domain is in reset exactly
+while rst_core_n is low, and a PUSH or QUEUE_COMMIT write or a descriptor or
+segment access gets no handshake at a clk_axi edge at which the pin is low.
+A ready that the slave raised for such an access before the pin fell is held
+low from the fall of the pin, with no handshake, and the slave decides again
+once the pin is high.
+
+In releases 1.0 to 1.8 the core domain enters reset just after edge F + 1, a
+transfer answered by edge F + 1 is not in flight, and a PUSH or QUEUE_COMMIT
+write or a descriptor or segment access can still be handshaken at the first
+clk_axi edge after the core domain enters reset (F + 2 or F + 3). That
+access ends with SLVERR, as one in flight does.

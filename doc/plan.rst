@@ -79,11 +79,38 @@ pulses.
 ----------
 
 rst_core_n and rst_axi_n are active low and asynchronous at the ports. Each
-passes through a two-flop awg_reset_sync in its own domain, which synchronizes
-both the assertion and the release. Every register of a domain therefore
-enters and leaves reset at a clock edge of that domain, so no SRAM pin and no
-signal sampled by the other domain changes between edges. The clocks must run
-while a reset is asserted.
+passes through an awg_reset_sync in its own domain, which synchronizes both
+the assertion and the release, with two flops (stage1_reset_n and
+stage2_reset_n). In the core domain two more flops (delay1_reset_n and
+delay2_reset_n of u_core_reset) follow the synchronizer, so the domain
+enters and leaves reset two clk_core edges after the synchronizer's output.
+Every register of a domain therefore enters and leaves reset at a clock edge
+of that domain, so no SRAM pin and no signal sampled by the other domain changes
+between edges. The clocks must run while a reset is asserted.
+
+The next table gives those edges. F is the first edge of the domain's own
+clock that samples its reset pin low, and R the first that samples it high
+again. A domain stays in reset for as many cycles of its clock as its pin is
+low.
+
+=======  ==========  =======================  =======================  ======================
+Domain   Pin         Enters reset just after  Leaves reset just after  First edge that loads
+=======  ==========  =======================  =======================  ======================
+core     rst_core_n  F + 3                    R + 3                    R + 4
+AXI      rst_axi_n   F + 1                    R + 1                    R + 2
+=======  ==========  =======================  =======================  ======================
+
+Edge R + 4 is also the first clk_core edge that can accept a strobe. In
+releases 1.0 to 1.8 the core domain has no delay flops, and enters reset
+just after edge F + 1 and leaves it just after edge R + 1.
+
+The AXI slave decides its readies one clk_axi edge before the handshake. For a
+PUSH or QUEUE_COMMIT write or a descriptor or segment access it reads the
+core synchronizer's output, which the core domain follows two clk_core edges
+later, so it raises the readies only when the core domain will still be out
+of reset at the handshake edge. No such
+access is handshaken at a clk_axi edge at which the core domain is in reset.
+The awg interface, sections 3 and 4, gives the edges at the ports.
 
 The next table gives what each reset clears and what the other domain sees.
 SRAM contents are never cleared.
@@ -91,25 +118,27 @@ SRAM contents are never cleared.
 ===========  ==============================================  ================================================
 Reset        Clears                                          Seen by the other domain
 ===========  ==============================================  ================================================
-rst_core_n   queues, zone state (every zone unloaded),       an outstanding queue, descriptor or segment
-             frame timing, counters, active calibration      request ends with SLVERR, and its write may or
-             set (0), pipelines, DAC outputs, event pipe,    may not have taken effect. New such accesses
-             switch acknowledge                              stall, without a handshake, until the core
-                                                             domain leaves reset. Register and calibration
-                                                             accesses proceed. Core-side registers read
-                                                             their reset values.
-rst_axi_n    AXI slave state, IRQ_STATUS, IRQ_ENABLE,        frames continue with the current settings. A
-             PUSH_START_LO, a pending set switch, irq        request that clk_core has already seen
+rst_core_n   queues, zone state (every zone unloaded),       a queue, descriptor or segment request that is
+             frame timing, counters, active calibration      in flight at the reset ends with SLVERR, and its
+             set (0), pipelines, DAC outputs, event pipe,    write may or may not have taken effect. New such
+             switch acknowledge                              accesses stall, without a handshake, until the
+                                                             core domain leaves reset. Register and
+                                                             calibration accesses proceed. Core-side
+                                                             registers read their reset values.
+rst_axi_n    AXI slave state, IRQ_STATUS, IRQ_ENABLE,        frames continue with the current settings, and a
+             PUSH_START_LO, CAL_SELECT [14:12], a pending    pending set switch that the core has not taken
+             set switch, irq                                 is dropped. A queue, descriptor or segment
+                                                             request that clk_core has already seen
                                                              completes, with no response.
 ===========  ==============================================  ================================================
 
 The minimum reset lengths below let every pipeline, handshake and held signal
-clear. rst_core_n must stay low for at least 8 clk_core cycles. Two of these
-assert the synchronizer, and the rest keep the core domain in reset for at
-least three clk_axi edges, so that the AXI slave sees it. rst_axi_n must stay
-low for at least 8 clk_axi cycles. The core completes any request that it has
-seen within 12 clk_core cycles, so by the time the AXI slave leaves reset the
-core has lowered its acknowledge and holds no old request.
+clear. rst_core_n must stay low for at least 8 clk_core cycles. At that
+length the core domain is in reset at four clk_axi edges, so that the AXI
+slave sees it. rst_axi_n must stay low for at least 8 clk_axi cycles. The
+core completes any request that it has seen within 12 clk_core cycles, so by
+the time the AXI slave leaves reset the core has lowered its acknowledge and
+holds no old request.
 
 While a domain is in reset, none of its ports accepts a transfer. In core
 reset ts_strobe and the event bus are ignored and dac_valid and evt_out_valid
@@ -121,13 +150,19 @@ are low. In AXI reset axi_awready, axi_wready and axi_arready are low.
 Scan is full, with eight chains stitched by location after placement: chains 0
 to 6 on clk_core and chain 7 on clk_axi, so no chain mixes clocks. In mode
 shift, scan_en and test_mode are 1 and both clocks run at 40 ns. test_mode
-bypasses both reset synchronizers, so the reset ports reach the registers
-directly. Clock gates are the kit's sg13g2_slgcp_1 behind awg_clock_gate, with
+bypasses both reset synchronizers and the core domain's delay flops, so the
+reset ports reach the registers directly. Clock gates are the kit's sg13g2_slgcp_1 behind awg_clock_gate, with
 the test enable on scan_en. Each gate is held open while its domain is in
 reset, so every register behind it sees a clock edge during reset whatever
-state it starts in. In mode func, scan_en and test_mode are 0. With
-test_mode high and scan_en low (scan capture) the block works as in mode func,
-with the resets applied directly.
+state it starts in. In mode func, scan_en and test_mode are 0. With test_mode
+high and scan_en low (scan capture) the block works as in mode func, with the
+resets applied directly. The outcomes of section 2.2 hold in capture only with
+the minimum reset lengths given there. In capture each domain is in reset
+exactly while its pin is low, and the AXI slave decides a PUSH or QUEUE_COMMIT
+write or a descriptor or segment access on rst_core_n itself. A ready that it
+raised for such an access before rst_core_n fell is held low while the pin is
+low, by a gate on axi_awready, axi_wready and axi_arready that only test_mode
+enables, and the access is decided again once the pin is high.
 
 3. Frames
 =========
@@ -323,8 +358,9 @@ in bits 15:0. Port A of each macro is on clk_axi and serves AXI. Port B is on
 clk_core and reads one word from each macro per cycle, for one electrode.
 
 A write to CAL_SELECT requests a switch to a set. The core takes the request at
-the read of electrode 0 of the next frame (edge 9 + MODES), and every read of
-that frame uses the new set. The set number travels with the read stream, so a
+the first read of electrode 0 (edge 9 + MODES of a frame) after the request
+reaches it, which can be in the frame that is running, and every read of that
+frame uses the new set. The set number travels with the read stream, so a
 frame never mixes two sets. Because one frame's 32 reads end before the next
 frame's first read, the outgoing set has been read in full when the switch
 takes place. A pending switch is kept through a core reset and taken at the
@@ -1044,7 +1080,8 @@ Case                                     Outcome
 =======================================  =========================================================
 Core reset in mid-sequence               the ended flags, ended_hold and ended_event clear just
                                          after the second clk_core edge that samples rst_core_n
-                                         low; ENDED is not set, and keeps its value
+                                         low, or the fourth from release 1.9 (section 2.2). ENDED
+                                         is not set, and keeps its value
 End close to a core reset                set if the clk_axi edge that samples it comes before the
                                          core domain enters reset, lost otherwise
 AXI reset in mid-traffic                 ENDED and IRQ_ENABLE [2] clear with the other bits, and
@@ -1562,7 +1599,69 @@ workload is the product's frames in the same cycles (150 frames in 11,319
 cycles, frames in 42.4 % of them), with segment and descriptor numbers
 spread over both whole memories. Each 1024x64 read costs 91.8 pJ against
 68.9 pJ in the 512x64, 28 reads a frame. Sign-off reads 25.49 mW on the
-workload (record r23), against the product's 24.05 mW, and 37.60 mW on
-continuous frames, a figure without a target. Taken as linear in the
-frame share between those two, the budget holds up to a share of about
-48 %.
+workload (record r23), against the product's 24.05 mW.
+
+The frames run of the same record (make deep-frames-power) reads 37.60 mW,
+a figure without a target, averaged over the whole run like the workload.
+The first 3,035 of its 11,303 cycles are set-up, and the DAC bus is valid
+from cycle 3,055 to 11,214, so frames fill 72.2 % of its cycles. Taken as
+linear in the frame share between the two runs, the budget holds up to a
+share of about 46 %, and back-to-back frames are estimated at about 49 mW.
+The awg integration notes, section 6.1, give the derivation.
+
+17. Core accesses near a core reset
+===================================
+
+Up to release 1.8 the AXI slave raised the readies of a queue, descriptor
+or segment access on the core reset net one clk_axi edge before the
+handshake. A core reset whose first sampling edge F fell just before that
+edge still let the handshake through, one or two clk_core cycles after
+the core domain had entered reset, and the access then ended with
+SLVERR. Release 1.9 mends this on the four parts in production.
+
+17.1 Logic
+----------
+
+The decision needs the core domain's reset state at the handshake edge
+one clk_axi edge ahead of it. The synchronizer's second flop is the first
+signal that the sign-off crossings check lets logic read, so the core
+domain takes its reset from two more flops behind it (section 2.2), and
+the slave decides a core access on the synchronizer's output. The path
+from stage2_reset_n to the slave's registers is a clk_core to clk_axi
+transfer of one clk_core period, as every other.
+
+In test mode both synchronizers and the delay flops are bypassed, so the
+pin can fall between the decision and the handshake. The three readies
+are then gated with the pin for a core access, which one register of the
+slave records at the decision, and the slave goes back to idle without a
+handshake. The gate is off while test_mode is 0.
+
+The change adds the two delay flops, the access register and the gates of
+the decision and of the test-mode gate. It changes no port or register of
+the interface, and no timing other than the edges of section 2.2.
+
+17.2 Layout
+-----------
+
+Each part is laid out anew from synthesis of its 1.9 sources on its own
+floorplan, die and pins, which stay as in its previous release. The
+routed stage balance is a failing step of each part's checks. Five settings
+came from the first layouts (record r26):
+
+* Capture hold is repaired at global route and in the ECO stage, with
+  scan_en free. The product missed it by 0.034 ns from scan_en to
+  u_axi_reset's first flop, the pin that release 1.6 mended in metal.
+* The product takes the deep-memory derivative's synthesis margins,
+  since its routed stage spread was 1.825 ns.
+* The grade takes the product's window and corner blockages, since one
+  gcell edge was a track over in its tier window.
+* The product and the deep-memory derivative each take one corner
+  blockage more, at the north mouth of the tier window and of the channel
+  west of u_cal2, where one gcell edge was a track over.
+* The product and the grade take an SRAM clock advance tolerance of
+  0.20 ns, since their trees offered no tap nearer than 0.169 and 0.175
+  ns to one advance.
+
+In shift and capture the path from rst_core_n through the gate to the
+readies is bounded at 24 ns: the reset's 16 ns and the 8 ns that the 40 ns
+cycle leaves between the input and output budgets.

@@ -2325,3 +2325,93 @@ extra runs 0.27 to 0.51 s.
 * The Horner and tie operands are fixed, not searched on each part.
 * The draws were run again with the extra bench for seeds 10, 14, 15 and
   16 on the deep-memory derivative and the product's default draw only.
+
+13. Release 1.9: core accesses near a core reset
+================================================
+
+Release 1.9 gives each part a case of its own in the transfer run of its
+bench, since the design file holds the twelve runs that the sign-off
+command allows. It sweeps one core reset of the minimum length, 8 clk_core
+cycles, over the offer of each core-bound access: a PUSH after
+PUSH_START_LO, a QUEUE_COMMIT, a descriptor read and a segment write. Each
+access is offered at every clk_core edge from F - 10 to F + 3, with F on
+a clk_axi edge and between two, in mode func and in scan capture, and
+runs to its response. The wider start lets some accesses complete before
+the reset. stall/tb.patch adds the task to each part's copy of the
+testbench, and stall/model.patch writes its lines into the transfer
+vectors from the copy's model.
+
+The case checks the rules of the awg interface, sections 3 and 4, at
+every clk_axi edge. The next table gives the checks.
+
+=================================  =====================================================
+Check                              Pass rule
+=================================  =====================================================
+No handshake in reset              none at edges F + 4 to R + 3 (func), none at an edge
+                                   with rst_core_n low (capture)
+In flight                          a handshake at or before F + 3 answers OKAY or
+                                   SLVERR, and a push in flight leaves QUEUE_STATUS 0
+Held off                           handshake within 4 clk_axi cycles after the core
+                                   domain leaves reset, OKAY, and the push holds its
+                                   entry (QUEUE_STATUS 1)
+Data                               descriptor read data and segment read-back
+Answer time                        within 16 clk_axi cycles of the handshake
+Reset edges                        the event bus cleared at exactly edges F + 3 to R + 4
+                                   (func) or F to R (capture)
+=================================  =====================================================
+
+The model takes a core reset lag of four edges in mode func, and the
+ENDED cases of section 8.10 and the extra bench take the 1.9 rule through
+the option --core-stages 4 (an end is lost when its clk_axi edge comes
+after F + 3). The reset x-check runs each copy's bench, which checks every
+cycle from edge 3, where the core domain has entered reset.
+
+13.1 Results
+------------
+
+The next table gives the runs on each part's 1.9 copy (development runs
+of record r27 in build/tbwork2, at four threads).
+
+==============================  ==============  ==============  ==============  ==============
+Run                             Product         Grade           Four-mode       Deep-memory
+==============================  ==============  ==============  ==============  ==============
+Twelve runs, 1.9 RTL            pass, 14.5 s    pass, 16.3 s    pass, 19.5 s    pass, 18.6 s
+Transfer, RTL without the fix   fails           fails           fails           fails
+Model tests                     36 of 36        25 of 25        38 of 38        42 of 42
+ENDED cases, 1.9 rule           10 runs pass    none            10 runs pass    10 runs pass
+ENDED cases, 1.4 rule           2 of 10 fail    none            not run         not run
+Extra runs                      10 of 10        5 of 5          9 of 9          10 of 10
+==============================  ==============  ==============  ==============  ==============
+
+Without the RTL change each part's transfer run stops at the reset edge
+check, since that core domain enters reset at F + 1::
+
+    BENCH FAIL transfer cycle 727: stall push in func, F between clk_axi
+    edges, offered at F-10: event bus cleared at cycle F+1 (R-7)
+
+The handshake check alone was seen to fail on a copy whose readies are
+decided on the core reset net instead of the synchronizer's output
+("handshake at edge F+5 (R-3), while the core domain is in reset"), and
+the capture sweep on a copy without the test-mode gate ("handshake at
+edge F+1 (R-7)"). The transfer run grows from 7,495 to 17,351 cycles.
+
+13.2 Weaknesses
+---------------
+
+* The case has no run of its own, since the design file holds twelve.
+* The 4 clk_axi cycles allowed after the reset for a held-off access are
+  the testbench's bound; the interface gives none.
+* In capture the descriptor read and the segment write in flight answered
+  SLVERR only, never OKAY.
+* Only the minimum reset length is swept, with no AXI reset in the sweep
+  and scan_en at 0 in capture.
+* The general protocol check samples at the falling edge, so the case
+  clears its record where the test-mode gate drops a ready after that
+  edge.
+* The loose reset windows of the rest of the bench stay as they are. The
+  exact edges are checked inside the case only.
+* The ENDED core sweep (F - E from -2 to 3) reaches a lost end only at
+  -2 with the flag on an odd edge; -3 and -4 are not swept.
+* The proof harness of the CAL_SELECT survivor (section 9.5) still builds
+  the two-flop core reset of release 1.8 and leaves the slave's new
+  inputs free.
