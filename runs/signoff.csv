@@ -31,6 +31,22 @@ awg_144,setup_slack_ns,0.127688
 awg_144,synth_cells,22987
 awg_144,timed_endpoints,39644
 awg_144,wire_length_um,1.9327e+06
+awg_144_stall,bench_dac_codes_per_cycle,1
+awg_144_stall,bench_strobe_to_dac_cycles,20
+awg_144_stall,bench_strobe_to_dac_spread,0
+awg_144_stall,cell_area_um2,483019
+awg_144_stall,core_area_um2,2.16904e+06
+awg_144_stall,die_area_um2,2.23983e+06
+awg_144_stall,excepted_endpoints,15154
+awg_144_stall,exceptions,13
+awg_144_stall,hold_slack_ns,0.131578
+awg_144_stall,max_delays_ns,44
+awg_144_stall,period_ns,6.944
+awg_144_stall,power_mw,35.4652
+awg_144_stall,setup_slack_ns,0.09974
+awg_144_stall,synth_cells,23069
+awg_144_stall,timed_endpoints,39660
+awg_144_stall,wire_length_um,1.9754e+06
 awg_deep,bench_dac_codes_per_cycle,1
 awg_deep,bench_strobe_to_dac_cycles,20
 awg_deep,bench_strobe_to_dac_spread,0
@@ -47,6 +63,22 @@ awg_deep,setup_slack_ns,1.05649
 awg_deep,synth_cells,23246
 awg_deep,timed_endpoints,40269
 awg_deep,wire_length_um,2.04207e+06
+awg_deep_stall,bench_dac_codes_per_cycle,1
+awg_deep_stall,bench_strobe_to_dac_cycles,20
+awg_deep_stall,bench_strobe_to_dac_spread,0
+awg_deep_stall,cell_area_um2,510550
+awg_deep_stall,core_area_um2,2.65882e+06
+awg_deep_stall,die_area_um2,2.73713e+06
+awg_deep_stall,excepted_endpoints,15446
+awg_deep_stall,exceptions,13
+awg_deep_stall,hold_slack_ns,0.140868
+awg_deep_stall,max_delays_ns,44
+awg_deep_stall,period_ns,8.68
+awg_deep_stall,power_mw,25.0544
+awg_deep_stall,setup_slack_ns,0.948654
+awg_deep_stall,synth_cells,23382
+awg_deep_stall,timed_endpoints,40285
+awg_deep_stall,wire_length_um,2.05237e+06
 awg_eco,bench_dac_codes_per_cycle,1
 awg_eco,bench_strobe_to_dac_cycles,20
 awg_eco,bench_strobe_to_dac_spread,0
@@ -111,6 +143,22 @@ awg_lp_scan,setup_slack_ns,1.2113
 awg_lp_scan,synth_cells,23094
 awg_lp_scan,timed_endpoints,39986
 awg_lp_scan,wire_length_um,2.03351e+06
+awg_lp_stall,bench_dac_codes_per_cycle,1
+awg_lp_stall,bench_strobe_to_dac_cycles,20
+awg_lp_stall,bench_strobe_to_dac_spread,0
+awg_lp_stall,cell_area_um2,506956
+awg_lp_stall,core_area_um2,2.16904e+06
+awg_lp_stall,die_area_um2,2.23983e+06
+awg_lp_stall,excepted_endpoints,15342
+awg_lp_stall,exceptions,13
+awg_lp_stall,hold_slack_ns,0.124846
+awg_lp_stall,max_delays_ns,44
+awg_lp_stall,period_ns,8.68
+awg_lp_stall,power_mw,24.2006
+awg_lp_stall,setup_slack_ns,1.69812
+awg_lp_stall,synth_cells,23187
+awg_lp_stall,timed_endpoints,40016
+awg_lp_stall,wire_length_um,2.02168e+06
 awg_m4,bench_dac_codes_per_cycle,1
 awg_m4,bench_strobe_to_dac_cycles,17
 awg_m4,bench_strobe_to_dac_spread,0
