@@ -175,3 +175,19 @@ awg_m4,setup_slack_ns,1.79552
 awg_m4,synth_cells,18681
 awg_m4,timed_endpoints,35446
 awg_m4,wire_length_um,1.61568e+06
+awg_m4_stall,bench_dac_codes_per_cycle,1
+awg_m4_stall,bench_strobe_to_dac_cycles,17
+awg_m4_stall,bench_strobe_to_dac_spread,0
+awg_m4_stall,cell_area_um2,425629
+awg_m4_stall,core_area_um2,1.69146e+06
+awg_m4_stall,die_area_um2,1.75403e+06
+awg_m4_stall,excepted_endpoints,13698
+awg_m4_stall,exceptions,13
+awg_m4_stall,hold_slack_ns,0.13935
+awg_m4_stall,max_delays_ns,44
+awg_m4_stall,period_ns,8.68
+awg_m4_stall,power_mw,19.2386
+awg_m4_stall,setup_slack_ns,1.62142
+awg_m4_stall,synth_cells,18769
+awg_m4_stall,timed_endpoints,35462
+awg_m4_stall,wire_length_um,1.59848e+06
