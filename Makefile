@@ -1045,17 +1045,24 @@ $(ECO_FINAL)/awg_eco_counters.png: $(ECO_FINAL)/awg.def eco/picture.tcl flow/set
 # ===============================================================
 
 # The released files that make signoff builds again, rebuilt from these
-# sources, must equal their released digests byte for byte. These are the
-# fresh layouts of releases 1.2, 1.3, 1.5 and 1.7, against which the
-# parts of release 1.9 are frozen. The record keeps the digests of every
-# other release file for builds at their own tags. A listed file that is
-# missing, or that has no line in the record, fails.
+# sources, must equal their released digests byte for byte: the fresh
+# layouts of releases 1.2, 1.3, 1.5 and 1.7, against which the parts of
+# release 1.9 are frozen, and the layouts, views and pattern views of the
+# four 1.9 parts. The record keeps the digests of every other release file
+# for builds at their own tags, and a path of two releases takes its last
+# line. A listed file that is missing, or that has no line in the record,
+# fails.
 RELEASED       := runs/released.sha256
 RELEASED_DIR   := build/released
-RELEASED_BUILT := build/g144/final/awg.def build/g144/final/awg.gds \
+RELEASED_VIEWS := awg.gds awg.lef awg.v awg_physical.v awg_slow_1p08V_125C.spef awg_fast_1p32V_m40C.spef \
+                  $(foreach mode,func shift capture,awg_$(mode).sdc) \
+                  $(foreach prefix,awg awg_shift awg_capture,$(prefix)_slow_1p08V_125C.lib $(prefix)_fast_1p32V_m40C.lib)
+RELEASED_BUILT  = build/g144/final/awg.def build/g144/final/awg.gds \
                   build/lowpower/final/awg.def build/lowpower/final/awg.gds \
                   build/m4/final/awg.def build/m4/final/awg.gds \
-                  build/deep/final/awg.def build/deep/final/awg.gds
+                  build/deep/final/awg.def build/deep/final/awg.gds \
+                  $(foreach part,$(STALL_PARTS),build/stall/$(part)/final/awg.def build/stall/$(part)/final/awg.gds \
+                      $(addprefix build/stall/$(part)/views/,$(RELEASED_VIEWS)) build/atpg/$(part)/patterns.view)
 RELEASED_LIST  ?= $(RELEASED_DIR)/built.sha256
 
 .PHONY: check-released test-check-released
@@ -1064,9 +1071,8 @@ check-released:
 	rm -f $(RELEASED_LIST)
 	for file in $(RELEASED_BUILT); do \
 	    test -f $$file || { echo "FAIL check-released: $$file is missing"; exit 1; }; \
-	    lines=$$(awk -v file=$$file '/^[0-9a-f]/ && $$2 == file' $(RELEASED)); \
-	    test $$(echo "$$lines" | grep -c .) -eq 1 \
-	        || { echo "FAIL check-released: $$file has no single line in $(RELEASED)"; exit 1; }; \
+	    lines=$$(awk -v file=$$file '/^[0-9a-f]/ && $$2 == file' $(RELEASED) | tail -1); \
+	    test -n "$$lines" || { echo "FAIL check-released: $$file has no line in $(RELEASED)"; exit 1; }; \
 	    echo "$$lines" >> $(RELEASED_LIST); \
 	done
 	sha256sum --strict -c $(RELEASED_LIST)
