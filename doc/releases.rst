@@ -2,7 +2,7 @@
 awg electrode waveform engine: releases
 =======================================
 
-awg has had nine releases, each signed off and tagged. Release 1.0 is the
+awg has had ten releases, each signed off and tagged. Release 1.0 is the
 block itself, one flat block on IHP SG13G2 with seven SRAM macros, at
 MODES = 7 modes per zone. Release 1.1 makes EARLY_COUNT and SKIP_COUNT
 saturate, as an ECO on the routed 1.0 layout. Release 1.2 adds a speed
@@ -17,10 +17,11 @@ Release 1.7 is the deep-memory derivative: the 1.4 function with 2,048
 segments and 512 descriptors on a larger die. Release 1.8 gives the four
 parts in production views of every test mode, an extra bench for the
 adder survivors and the ENDED cases, and a simulation of their pattern
-views, with no layout change. The parts in production are
-the product of release 1.6 on 1.4's base layers, the 144 MHz grade of
-release 1.2, the four-mode derivative of release 1.5 and the deep-memory
-derivative of release 1.7, each with its scan test.
+views, with no layout change. Release 1.9 stalls core accesses at the AXI
+slave for the whole of a core reset and lays out the four parts in
+production anew on their footprints and pins. The parts in production are
+the product, the 144 MHz grade, the four-mode derivative and the
+deep-memory derivative of release 1.9, each with its scan test.
 
 The table gives what each release was built from, its sign-off
 configuration in signoff/ and its tag.
@@ -37,16 +38,21 @@ Release  Part                  Built from                                  Confi
 1.6      scan test             a change in metal on the routed 1.4 layout  awg_lp_scan.toml  awg-1.6
 1.7      deep memory           synthesis of the 1.4 sources with patches   awg_deep.toml     awg-1.7
 1.8      test-mode views       views, vectors and checks, same layouts     the four parts'   awg-1.8
+1.9      core reset stall      synthesis of each part's sources with the   awg_lp_stall,     awg-1.9
+                               1.9 patches, on its own floorplan           awg_144_stall,
+                                                                           awg_m4_stall,
+                                                                           awg_deep_stall
 =======  ====================  ==========================================  ================  =======
 
 Each section gives a release's figures from the record run that signed it
-off. runs/signoff.csv holds the figures of every release from the latest
-record run, on commit 2363221, which rebuilt the released 1.0 to 1.7
-layouts and the four parts' views byte for byte (section 9); every row
-came out equal to those of the record run on commit 42abfb1 (section 8). The sections of
-releases 1.0 to 1.5 give the figures of the record runs that signed them
-off; since release 1.6, the configurations of the grade, the four-mode
-derivative and 1.4 as released also time mode capture.
+off. runs/signoff.csv holds the figures of the four 1.9 configurations
+from the record run of release 1.9 (section 10), and those of releases
+1.0 to 1.8 from the record run on commit 2363221 (section 9), which
+rebuilt the released 1.0 to 1.7 layouts and the four parts' views byte
+for byte. Since release 1.9 make signoff builds and signs off the parts
+in production alone; the targets of the earlier releases stay in the
+tree and run as released at their tags, tag awg-1.8 (commit e30fd78) for
+the last of them.
 
 1. Release 1.0
 ==============
@@ -415,7 +421,7 @@ Hold, slow and fast             slack >= 0                        +0.395 ns slow
 New paths alone                 slack >= 0                        setup +1.802 ns, hold +0.134 ns      change report (flow's
                                                                   fast                                 extraction)
 Power on the workload, typical  at most 26.8 mW (goal)            24.05 mW (1.3: 24.01 mW)             sign-off power
-Power on continuous frames      beside the goal, no target        35.52 mW (1.1: 37.53, 1.3: 35.48)    frames-power
+Power on the frames run         beside the goal, no target        35.52 mW (1.1: 37.53, 1.3: 35.48)    frames-power
 Clock skew, clock slew          as 1.3, at most 150 ps slew       0.178 ns, 99 ps                      sign-off clocks
 Static IR drop                  1 % for the block                 0.098 % on VDD and VSS               sign-off
 DRC, LVS, antennas, router      no violation                      0, pass, 0, 0                        sign-off
@@ -450,9 +456,9 @@ Still open:
 * The 1.4 patch script finds registers that change without reading a new
   one on random vectors only; the equivalence checks of the result stand
   behind it.
-* On continuous frames with all four zones loaded 1.4 draws 35.52 mW, above
-  the 26.8 mW goal, which the specification's workload judges (1.3: 35.48
-  mW, 1.1: 37.53 mW).
+* On the frames run, with frames in 72.2 % of its cycles and all four
+  zones loaded, 1.4 draws 35.52 mW, above the 26.8 mW goal, which the
+  specification's workload judges (1.3: 35.48 mW, 1.1: 37.53 mW).
 * The corner report on the changed database reads 1.3's gcell use; whether
   the incremental route updates the stored use was not checked, so the
   count of new nets at the window's corners (none) is the figure.
@@ -510,7 +516,7 @@ Strobe to zone 0's first code   <= 26 cycles, fixed               17 cycles in e
 Stage balance, routed           each stage within 1.3 ns          0.673 ns (2.432 to 3.105 ns)         m4-route-report
 Throughput                      one code per cycle                1.0000 on the workload               sign-off bench
 Power on the workload, typical  at most 26.8 mW (goal)            19.31 mW (1.4: 24.05 mW)             sign-off power
-Power on continuous frames      beside the goal, no target        24.81 mW (1.4: 35.52 mW)             m4-frames-power
+Power on the frames run         beside the goal, no target        24.81 mW (1.4: 35.52 mW)             m4-frames-power
 Cells                           ceiling 52,000                    18,681 synthesized (r02 at           sign-off size
                                                                   MODES = 4: 18,567); 25,744 placed
 Clock slew, skew                at most 150 ps at every pin       64 ps; skew 0.247 ns                 sign-off clocks
@@ -691,7 +697,7 @@ Stage balance, routed           each stage within 1.3 ns          0.758 ns (2.51
                                                                   0.921 ns on placement seed 2         deep-second-placement
 Throughput                      one code per cycle                1.0000 on the workload               sign-off bench
 Power on the workload, typical  at most 26.8 mW (goal)            25.49 mW (product: 24.05 mW)         sign-off power
-Power on continuous frames      beside the goal, no target        37.60 mW (product: 35.52 mW)         deep-frames-power
+Power on the frames run         beside the goal, no target        37.60 mW (product: 35.52 mW)         deep-frames-power
 Cells                           ceiling 60,000                    23,246 synthesized (product          sign-off size
                                                                   23,094); 31,306 placed
 Clock slew, skew                at most 150 ps at every pin       63 ps; skew 0.191 ns                 sign-off clocks
@@ -731,8 +737,9 @@ Still open:
   or the descriptor window, which the faults of the sign-off and the
   model tests stand for.
 * The power budget holds on the derivative's workload (frames in 42.4 %
-  of the cycles) and up to about 48 % frames; on continuous frames it
-  draws 37.60 mW (awg integration, section 15).
+  of the cycles) and up to about 46 % frames. Its frames run (frames in
+  72.2 % of the cycles) reads 37.60 mW, and back-to-back frames are
+  estimated at about 49 mW (awg integration, section 6.1).
 * An access every cycle to the 1024x64 and 512x32 macros at 8.680 ns
   rests on the kit's Liberty alone, which gives no minimum cycle time.
 * Two survivors of draw 10 in the calibration sum are caught only by the
@@ -838,7 +845,107 @@ Still open:
   simulation's wrapper; only a faulty machine meets it, and the generator
   is the less pessimistic there (atpg/README.rst, Limits).
 
-10. Open in every release
+10. Release 1.9: core accesses stalled for the whole core reset
+================================================================
+
+Release 1.9 mends one fault of every part in production. A PUSH,
+QUEUE_COMMIT, descriptor or segment access offered around the start of a
+core reset could be handshaken one or two clk_core cycles after the core
+domain had entered reset, and was then answered SLVERR, where the
+interface asks for a stall until the core leaves reset (awg specification,
+section 17). The core domain now takes its reset two clk_core edges after
+its synchronizer, and the AXI slave decides a core access on the
+synchronizer's output, so no such access is handshaken while the core
+domain is in reset; in scan capture the readies are gated with the reset
+pin. The core domain enters and leaves reset at F + 3 and R + 3
+(specification, section 2.2). Each part is laid out anew from synthesis
+on its own floorplan, footprint and pins (record r26), and the routed
+stage balance is now a failing check of every part. The ECO layouts of
+releases 1.1, 1.4 and 1.6 and their scripts leave make signoff and CI.
+
+The figures below come from ``make signoff SIGNOFF_ARGS=--record`` on a
+clean checkout of commit 481209f beside the locked files, with an empty
+HOME (record r27), which built the four parts and the previous layouts
+that their frozen checks read, signed off and checked each part, ran its
+scan test and pattern-view simulation, and found the rebuilt earlier
+layouts equal to their digests, in 109 minutes 37 seconds. ``signoff run
+signoff/NAME.toml --release`` on a clean checkout of commit 6f34d74
+(e73b209 for the four-mode derivative) gave each part SIGNOFF PASS with
+nothing pending, and ``signoff lock`` passed. Release 1.9 is tagged
+awg-1.9.
+
+The next table gives the targets of release 1.9 on the product, the
+grade, the four-mode and the deep-memory derivative, in that order.
+
+==============================  ================================  =====================================  ===================
+Target                          Specification                     Measured                               Run
+==============================  ================================  =====================================  ===================
+Core access during core reset   no handshake at F + 4 to R + 3,   none on the four parts; the case       bench (transfer),
+                                none with rst_core_n low in       fails on the RTL before the change     r27
+                                capture
+Reset edges                     core domain in reset from F + 3   event bus cleared at exactly F + 3     bench, r27
+                                to R + 3                          to R + 4
+clk_core setup, slow, OCV       slack >= 0 at 8.680 ns (grade     +1.698, +0.100, +1.621, +0.949 ns      sign-off, r27
+                                6.944 ns)
+Hold, slow and fast, func       slack >= 0                        +0.409/+0.125, +0.403/+0.132,          sign-off, r27
+                                                                  +0.396/+0.139, +0.371/+0.141 ns
+Capture setup, hold             slack >= 0                        +6.784/+0.125, +6.882/+0.132,          sign-off, r27
+                                                                  +6.676/+0.139, +6.923/+0.141 ns
+Routed stage spread             within 1.3 ns                     0.904, 0.823, 0.710, 0.982 ns          stage-spread, r27
+Starting utilization            53 %                              53.11, 53.05, 52.89, 53.15 %           floorplan, r27
+Static IR drop                  2 % per rail                      0.115, 0.164, 0.128, 0.116 %           sign-off, r27
+Strobe to zone 0's first code   <= 26 cycles, fixed               20, 20, 17, 20                         latency, r27
+Power on the workload           26.8 mW (goal)                    24.20, 35.47, 19.24, 25.05 mW          sign-off, r27
+Footprint and pins              as the previous release           4 of 4 frozen items on each part       sign-off, r27
+DRC, LVS, antennas              no violation                      0, pass, 0 on each part                sign-off, r27
+Coverage                        90 % lines and branches           100 % on each part                     sign-off, r27
+Stuck-at test coverage          Wilson lower end >= 95 %          97.43, 96.75, 97.71, 97.60 %           atpg-PART, r27
+Pattern views in simulation     no bit different                  1,192, 1,290, 1,206, 1,343 patterns    pattern-sim, r27
+Models against flat timing      inputs within 10 ps               3.5, 8.3, 3.9, 10.0 ps                 model-compare, r27
+Sign-off                        SIGNOFF PASS                      PASS with 31, 30, 31 and 31 checks     make signoff, r27
+Release runs                    SIGNOFF PASS, nothing pending     PASS with 32, 31, 32 and 32 checks,    --release, r27
+                                                                  record 18 of 18
+CI                              near 20 minutes alone             35 of 35 steps in 1,305 s beside       .ci/run, r27
+                                                                  the record run, two threads a lane
+==============================  ================================  =====================================  ===================
+
+Closed in release 1.9: no core access is handshaken while the core domain
+is in reset, in mode func on both phases of F and in scan capture, with a
+case of its own in each part's bench that fails on the RTL before the
+change; the routed stage balance held to 1.3 ns on every part, by a step
+of each part's checks that fails above it; the product's capture hold and
+the placement of 1.4's four flops on the scan chains, since the product
+is laid out anew; and the grade's own routed report, which now times its
+func mode at 144 MHz rather than the product's clock.
+
+Still open:
+
+* The stall case runs inside each part's transfer run, at the minimum
+  reset length only, and the ENDED core sweep no longer reaches offsets
+  -3 and -4 (verification notes, section 13.2).
+* The test-mode path from rst_core_n through the ready gate has no arc in
+  the test-mode models; its 24 ns bound is closed by the block's
+  sign-off (integration notes, section 17).
+* The deep-memory derivative's func and test-mode models read
+  axi_awaddr[10]'s setup 10.0 ps pessimistic at the slow corner, exactly
+  the comparison's bound, which it meets with no margin.
+* Each part's layout, stage spread and setup rest on one placement. Only
+  the deep-memory derivative is also made on a second seed (make
+  stall-deep-second-placement). The grade keeps +0.100 ns of setup at
+  sign-off, with the ECO stage's repair aiming at 0.20 ns.
+* The power estimates at back-to-back frames rest on the frames runs of
+  the earlier layouts; release 1.9 ran the four-mode derivative's frames
+  run again (24.68 mW against 24.81 mW) but not the product's or the
+  deep-memory derivative's (integration notes, section 6.1).
+* The extra bench counts for coverage and mutants in make signoff and CI
+  but not at a release (verification notes, section 12.6).
+* The recovery bound in the test-mode models is the constraints' 16 ns,
+  set by the view script, and no flat timing reads it back.
+* A write with an unknown read enable changes only its own word in the
+  pattern generator and makes the whole array unknown in the capture
+  simulation's wrapper (atpg/README.rst, Limits).
+
+11. Open in every release
 =========================
 
 The points below hold for every release, the four parts in production
@@ -848,16 +955,15 @@ among them.
   cross the block's straps (awg integration, section 6), not at real bumps.
 * The stricter KLayout antenna deck found nothing on the 1.0, 1.1, grade and
   product GDS when it was run by hand (records r04, r06, r09 and r11). make
-  signoff runs it on 1.4, the 1.6 change and both derivatives only, and on
-  1.4 the worst ratio at half the limits was 199.7 against 200 (record r14),
-  so a small margin.
+  signoff runs it on the four 1.9 parts, and on 1.4 the worst ratio at half
+  the limits was 199.7 against 200 (record r14), so a small margin.
 * The func models read the reset ports' bound 0.3 to 1.24 ns optimistic,
   which is why the comparison leaves the resets out, and the views of 1.0
   to 1.4 cover mode func only; the hand-off SPEF comes from the flow's own
   extraction, about 2 % above sign-off's (awg integration, sections 3 and
   16).
 
-11. Building
+12. Building
 ============
 
 The project needs the IHP SG13G2 kit at $PDK_ROOT, the IHP platform of
@@ -877,7 +983,7 @@ Command                         Result
 ``make views``                  the hand-off views, build/flow/views
 ``make check-views``            each view read back by the tool that takes it
 ``make model-compare``          the Liberty models against flat timing
-``make signoff``                every release's sign-off, views and own checks
+``make signoff``                the parts' sign-off, views, own checks and scan test
 ``make picture-routed``         the layout picture
 ``make latency``                the latency check on the RTL
 ``make eco-src``                the patched sources of 1.1, build/eco/src
@@ -901,7 +1007,7 @@ Command                         Result
 ``make ended-views``            the 1.4 views, build/ended/views
 ``make ended-compare``          the 1.4 RTL against 1.3's, every bench run
 ``make ended-masks``            the mask layers that differ between 1.3 and 1.4
-``make frames-power``           1.1, 1.3 and 1.4 priced on continuous frames
+``make frames-power``           1.1, 1.3 and 1.4 priced on the frames run
 ``make ended-antenna``          the stricter antenna deck on 1.4, with its fault test
 ``make ended-cases``            release 1.4's ENDED cases near resets and clears
 ``make m4-final``               the derivative's routed layout and GDS, build/m4/final
@@ -925,38 +1031,37 @@ Command                         Result
 ``make atpg-parts``             each part's pattern view and its coverage run
 ``make scan-test``              both, the SRAM model comparison and self-tests
 ``make check-released``         the rebuilt layouts and views against their digests
+``make stall-src``              the 1.9 copies of the four parts, build/stall/PART/src
+``make stall-PART-final``       a 1.9 part's routed layout and GDS (PART is product,
+                                g144, m4 or deep)
+``make stall-PART-signoff``     a 1.9 part's sign-off and its own checks
+``make stall-PART-views``       a 1.9 part's views, build/stall/PART/views
+``make stall-PART-checks``      a 1.9 part's own checks, the stage spread among them
+``make stall-PART-function``    a 1.9 part's bench, coverage and mutants, no layout
 ==============================  ===================================================
 
-``make signoff`` makes the sources of every release, then runs three lanes
-side by side at ``SIGNOFF_THREADS`` (5) each. The first builds every stage
-of 1.0 from the sources to GDS, runs the whole sign-off and the project's
-own checks on it, then makes the 1.1 change and does the same for that
-layout, then builds, signs off and checks the grade. The second builds,
-signs off and checks the low-power product, the 1.4 change on it and the
-capture hold change on 1.4. The third builds both derivatives and, once
-the 1.4 layout that their frozen check reads is made, signs off and checks
-them. Each lane ends with the capture simulation and coverage run of its
-parts and the simulation of their pattern views, and then the SRAM model
+``make signoff`` makes the sources, the 1.9 copies among them, and the
+extra bench's vectors, then runs three lanes side by side at
+``SIGNOFF_THREADS`` (5) each: the product; the deep-memory derivative; and
+the grade followed by the four-mode derivative. For each part it builds
+the previous layout that the part's frozen check reads, lays the part out
+from synthesis, runs the whole sign-off and the project's own checks on
+it, the routed stage spread among them, and then the capture simulation,
+the coverage run and the simulation of its pattern view. The SRAM model
 comparison, the scan test's self-tests and the extra bench's mutated
-copies run, and the released layouts, views and pattern views are
-compared with their digests.
-``SIGNOFF_ARGS`` passes ``--record`` or ``--release`` to the sign-off
-command, and ``ECO_SIGNOFF_ARGS``, ``G144_SIGNOFF_ARGS``,
-``LP_SIGNOFF_ARGS``, ``END_SIGNOFF_ARGS``, ``SCAN_ECO_SIGNOFF_ARGS``,
-``M4_SIGNOFF_ARGS`` and ``DEEP_SIGNOFF_ARGS`` to the 1.1, grade, product,
-1.4, capture change and derivative runs alone.
+copies follow, and the rebuilt previous layouts are compared with their
+digests. ``SIGNOFF_ARGS`` passes ``--record`` or ``--release`` to the
+sign-off command, and ``STALL_SIGNOFF_ARGS`` to the four 1.9 runs alone.
 
-Releases 1.0 to 1.4 are still built by the same tree, byte for byte as
-released; ``make ended-layout`` builds 1.4 from the routed product and
-``make m4-final`` builds the derivative. ``make g144-final`` builds the
-grade and ``signoff run signoff/awg_144.toml`` signs it off; ``make
-lp-final`` builds the product and ``signoff run signoff/awg_lp.toml`` signs
-it off. ``make final`` builds the 1.0 layout and ``make views`` its views,
-and ``signoff run signoff/awg.toml`` signs it off. ``make eco-layout``
-builds 1.1 from the routed 1.0 layout, ``make eco-views`` its views, and
-``signoff run signoff/awg_eco.toml`` signs it off. ``make check-released``
-compares both with runs/released.sha256. Commit 7a9aded, tagged awg-1.0, and
-commit ed0cbe4, tagged awg-1.1, hold the sources as released.
+The targets of releases 1.0 to 1.8 stay in the tree and are no longer
+part of make signoff or CI: ``make final`` and ``make views`` build the
+1.0 layout and its views, ``make eco-layout`` the 1.1 change on it,
+``make g144-final`` the 1.2 grade, ``make lp-final`` the 1.3 product,
+``make ended-layout`` the 1.4 change, ``make m4-final`` and ``make
+deep-final`` the derivatives of 1.5 and 1.7 and ``make scan-eco-layout``
+the 1.6 change, each signed off by its configuration in signoff/. They
+rebuild as released at their tags, tag awg-1.8 (commit e30fd78) for the
+layouts of 1.0 to 1.7 with their 1.8 views.
 
 The folders of the tree hold the files below.
 
@@ -974,6 +1079,7 @@ ended/               the 1.4 patches, the change's layout script and settings
 m4/                  the derivative's patches, floorplan, row check and settings
 deep/                the deep derivative's patches, floorplan, settings and rules
 scan_eco/            the 1.6 capture hold change's layout script and settings
+stall/               the 1.9 patches, layout settings and build rules
 capture/             the capture simulation, its benches and SRAM wrappers
 atpg/                the pattern generator and fault simulator of the scan test
 constraints/         the SDC of modes func, shift and capture, and the

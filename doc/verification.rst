@@ -2129,8 +2129,8 @@ A case for them needs a frame of its own, found in the same way.
 * The workload's frame cycles are held to the product's by the model and
   the generator. On the RTL, cycle equality was shown by one comparison of
   traces, not by a check that runs each time.
-* The frames case, which prices continuous frames, reads the lower half of
-  u_seg0 and descriptors 0 to 3 only.
+* The frames case, which prices frames after its set-up, reads the lower
+  half of u_seg0 and descriptors 0 to 3 only.
 * The transfer run's reset sweep covers segment 300 and descriptor 77; the
   upper halves are stalled only at the fixed points of the resets run.
 * When only the depth of CONFIG differs, the testbench's message still

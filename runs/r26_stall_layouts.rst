@@ -3,7 +3,7 @@ r26: layouts of release 1.9
 ====================================
 
 Release 1.9 lays out the four parts in production anew from synthesis of
-their 1.9 sources (runs 49 to 64 of the run list). Each run was made by
+their 1.9 sources (runs 49 to 65 of the run list). Each run was made by
 the stage rules of the Makefile at three or four threads, the trials in
 build/try19 with their settings added and the others by make
 stall-PART-final into build/stall/PART. The stage rules fail a layout on
@@ -17,7 +17,7 @@ hold miss in func, shift or capture or on a stage spread over 1.3 ns.
 The table gives the flow's own timing: setup at the slow corner and the
 worst hold at the fast one in func, shift and capture, after routing and
 the ECO stage with the flow's extraction, and the routed stage spread.
-The ready gate of runs 49 to 52, 55 to 58, 60 and 62 reads the core reset
+The ready gate of runs 49 to 52, 55 to 58, 61 and 63 reads the core reset
 net in test mode; the others read the synchronizer's output, which is
 the released RTL.
 
@@ -34,20 +34,21 @@ Run  Change                                        Setup     Hold fast  Stage   
 56   SRAM advance tolerance 0.20 ns                +0.179    +0.148     global       n/a     one edge over
 57   the product's window blockage                 +0.031    +0.150     global       n/a     two edges over
 58   and its three corner blockages                +0.110    +0.143     routed       0.643   calib 2, interp 2
-59   gate on the synchronizer's output             +0.085    +0.142     sign-off     0.823   calib 3, interp 4
-60   four-mode, 1.9 sources, its settings          +1.644    +0.141     routed       0.944   calib 2, interp 5
-61   gate on the synchronizer's output             +1.613    +0.144     sign-off     0.710   calib 2, interp 5
-62   deep, 1.9 sources, its settings               +1.094    +0.143     routed       1.101   calib 2, interp 5
-63   gate on the synchronizer's output             n/a       n/a        global       n/a     one edge over
-64   a corner blockage at u_cal2's north-west      +0.959    +0.142     sign-off     0.982   calib 3, interp 5
+59   gate on the synchronizer's output             +0.085    +0.142     routed       0.823   calib 3, interp 4
+60   ECO stage setup margin 0.20 ns                +0.125    +0.142     sign-off     0.823   calib 3, interp 4
+61   four-mode, 1.9 sources, its settings          +1.644    +0.141     routed       0.944   calib 2, interp 5
+62   gate on the synchronizer's output             +1.613    +0.144     sign-off     0.710   calib 2, interp 5
+63   deep, 1.9 sources, its settings               +1.094    +0.143     routed       1.101   calib 2, interp 5
+64   gate on the synchronizer's output             n/a       n/a        global       n/a     one edge over
+65   a corner blockage at u_cal2's north-west      +0.959    +0.142     sign-off     0.982   calib 3, interp 5
 ===  ============================================  ========  =========  ===========  ======  ==================
 
-Runs 54, 59, 61 and 64 are the layouts of release 1.9. Every run from 52
+Runs 54, 60, 62 and 65 are the layouts of release 1.9. Every run from 52
 on has capture hold repaired, and the hold column of runs 51 and 52 is
 mode capture's. Runs 49, 56 and 57 show the setup and hold after repair
-at global routing, where the overflow stopped them; run 63's log was
-overwritten by run 64. Run 58 routed but failed sign-off's crossings
-check (section 5).
+at global routing, where the overflow stopped them; run 64's log was
+overwritten by run 65. Run 58 routed but failed sign-off's crossings
+check (section 5), and run 59 its slack check (section 6).
 
 2. Capture hold
 ===============
@@ -121,10 +122,26 @@ consensus term on the raw pin::
 Medium effort built the same (setup +0.136 ns, crossings failed). The
 gate now reads the synchronizer's output, which is the same pin in test
 mode, and the crossings check passes on all four parts. That netlist
-change moved every placement, which is why runs 53, 59, 61 and 63
+change moved every placement, which is why runs 53, 59, 62 and 64
 followed.
 
-6. Results
+6. Grade setup at sign-off
+==========================
+
+Sign-off's slack check read run 59 0.007 ns short at the slow corner on
+three sequencer endpoints, where the flow's ECO stage read +0.085 ns::
+
+    fail setup/func/slow_1p08V_125C: -0.006769 ns (at least 0),
+    u_seq.request_data[24]$_DFF_PP0_/Q to u_seq.entry_order[20]$_DFFE_PP0P_/D;
+    3 of 8125 endpoints miss, by 0.01585 ns in all
+
+Sign-off takes the extraction rules' capacitance 12 % up at the slow
+corner, where the ECO stage takes them as they are. The ECO stage's setup
+repair now has a margin of its own, 0.20 ns on the grade (run 60), which
+gives +0.125 ns in the stage and +0.100 ns at sign-off. The margin stays
+at 0.05 ns on the other parts.
+
+7. Results
 ==========
 
 The next table gives the four layouts of release 1.9 from the routed
@@ -135,7 +152,7 @@ Part        Setup     Hold,     Capture   Utilization  Spread  Cells other
                       fast      hold                           than fill
 ==========  ========  ========  ========  ===========  ======  ===========
 Product     +1.721    +0.142    +0.142    57 %         0.904   29,691
-Grade       +0.085    +0.142    +0.142    56 %         0.823   27,571
+Grade       +0.125    +0.142    +0.142    56 %         0.823   27,571
 Four-mode   +1.613    +0.144    +0.144    57 %         0.710   23,938
 Deep        +0.959    +0.142    +0.142    57 %         0.982   29,655
 ==========  ========  ========  ========  ===========  ======  ===========

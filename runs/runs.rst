@@ -60,6 +60,23 @@ Run  MODES  Change                              Stage      WNS (ns)  TNS (ns)  H
 46   7      margin on calibration stage 2       sign-off   +1.056    0.000     +0.123     0         0    31,306        r22
 47   7      run 46, repair to 2.3 ns            routed     +1.054    0.000     +0.140     0         n/a                r22
 48   7      run 46 on placement seed 2          routed     +0.986    0.000     +0.141     0         n/a                r22
+49   7      1.9 product, product settings       global     +1.508    0.000     +0.148     1 edge    n/a                r26
+50   7      corner blockage, north-east mouth   routed     +1.294    0.000     +0.141     0         n/a                r26
+51   7      deep derivative's margins           routed     +1.678    0.000     -0.034     0         n/a                r26
+52   7      capture hold repaired               routed     +1.678    0.000     +0.140     0         n/a                r26
+53   7      gate on the synchronizer output     tree       n/a                            n/a       n/a                r26
+54   7      SRAM advance tolerance 0.20 ns      sign-off   +1.698    0.000     +0.125     0         0    31,614        r27
+55   7      1.9 grade, grade settings           tree       n/a                            n/a       n/a                r26
+56   7      SRAM advance tolerance 0.20 ns      global     +0.179    0.000     +0.148     1 edge    n/a                r26
+57   7      product's window blockage           global     +0.031    0.000     +0.150     2 edges   n/a                r26
+58   7      and its corner blockages            routed     +0.110    0.000     +0.143     0         n/a                r26
+59   7      gate on the synchronizer output     routed     +0.085    0.000     +0.142     0         n/a                r26
+60   7      ECO setup margin 0.20 ns            sign-off   +0.100    0.000     +0.132     0         0    29,447        r27
+61   4      1.9 four-mode, its settings         routed     +1.644    0.000     +0.141     0         n/a                r26
+62   4      gate on the synchronizer output     sign-off   +1.621    0.000     +0.139     0         0    25,574        r27
+63   7      1.9 deep, its settings              routed     +1.094    0.000     +0.143     0         n/a                r26
+64   7      gate on the synchronizer output     global     n/a                            1 edge    n/a                r26
+65   7      corner blockage, north-west corner  sign-off   +0.949    0.000     +0.141     0         0    31,676        r27
 ===  =====  ==================================  =========  ========  ========  =========  ========  ===  ============  ======
 
 The routed area of run 8 is 479,181 um2 of cells and seven macros in a core
@@ -103,3 +120,15 @@ bench and the pattern-view simulation for the four parts in production,
 whose layouts rebuild byte for byte as released. Record r24 gives the
 views of tag awg-1.7 and the development runs of the new checks, and
 record r25 the record and release runs.
+
+Runs 49 to 65 are release 1.9, each part laid out anew from synthesis of
+its 1.9 sources with its previous floorplan, die and pins. Runs 49 to 52,
+55 to 58, 61 and 63 carry the first form of the RTL change, whose
+test-mode ready gate reads the core reset net, and the others the
+released form (record r26, section 5). Runs 53 and 55 stopped in the
+clock tree on an SRAM clock advance beyond its tolerance. The sign-off
+runs 54, 60, 62 and 65 are the layouts of release 1.9, with sign-off's
+figures from record r27; their hold is the worst of every mode and corner,
+capture at the fast corner on each. The other figures are the flow's
+own, after global routing where the run stopped there and after routing
+and the ECO stage otherwise.
