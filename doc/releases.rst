@@ -905,8 +905,7 @@ Models against flat timing      inputs within 10 ps               3.5, 8.3, 3.9,
 Sign-off                        SIGNOFF PASS                      PASS with 31, 30, 31 and 31 checks     make signoff, r27
 Release runs                    SIGNOFF PASS, nothing pending     PASS with 32, 31, 32 and 32 checks,    --release, r27
                                                                   record 18 of 18
-CI                              near 20 minutes alone             35 of 35 steps in 1,305 s beside       .ci/run, r27
-                                                                  the record run, two threads a lane
+CI                              near 20 minutes alone             35 of 35 steps in 921 s, alone         .ci/run, r27
 ==============================  ================================  =====================================  ===================
 
 Closed in release 1.9: no core access is handshaken while the core domain

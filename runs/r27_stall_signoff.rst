@@ -122,10 +122,11 @@ A copy whose readies read the core reset net instead failed with
 5. CI
 =====
 
-A clean clone of commit 481209f passed ``make ci`` with an empty HOME,
-35 steps of 35, in 1,305 s (lanes of 1,032, 601 and 1,111 s), at two
-threads a lane beside the record run's twelve, so its time is no
-measure of CI run alone.
+A clean clone of commit 8683e9f passed ``.ci/run`` alone on the machine
+with an empty HOME, 35 steps of 35, in 921 s (15 minutes 21 seconds;
+lanes of 762, 344 and 688 s after the sources). A rehearsal on a clean
+clone of 481209f had passed 35 of 35 in 1,305 s at two threads a lane
+beside the record run.
 
 6. Not run
 ==========
